@@ -1,0 +1,268 @@
+========================
+Laudar-ACQ design review
+========================
+
+The plan was reviewed before design work began, by reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Every finding below comes with the case that fails. The plan was
+then fixed, and the architecture that resulted was reviewed again in the same
+way, which gave the second table. Runs are named by their testbench plusarg
+(``+test=...``) or by the flow check that covers them.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Descriptors bound to windows by arrival order. At full load carrier
+       9's window streams while its descriptor waits, so every beat is
+       dropped and the descriptor binds to the next carrier-9 window. Every
+       later carrier-9 header is then computed on the wrong samples. A TLAST
+       four beats early or late, or a compute reset in mid-window, slips the
+       same way.
+     - high
+     - Windows are framed per carrier by TLAST and close at TLAST or after
+       L/2 beats. Descriptors wait in an 8-entry queue and bind by window
+       tag (S1). A buffer is taken at the window's first beat. A window with
+       no free buffer gets an OVERFLOW header, one with no descriptor is
+       dropped and counted, and a short one gets a SHORT_WINDOW header.
+     - ``test=overload`` (descriptors faster than one per hold, carriers
+       reused), ``test=framing`` (TLAST four beats early and late, then
+       three bursts of that carrier), ``test=reset_compute`` (reset in
+       mid-window, then a new descriptor)
+     - not yet run
+   * - R2
+     - A one-cycle ``reg_rst_n`` pulse lands while read A's acknowledge is
+       still in the synchronizer. The port sees the acknowledge low, takes
+       read B and completes it with A's acknowledge and data, and every
+       later transfer is one behind. In the mirror case an acknowledge
+       raised just before a compute reset reaches ``reg_ack`` with reset
+       data.
+     - high
+     - Four-phase handshake. Both resets are stretched. After either reset
+       the port takes a request only once both handshake levels read low.
+       The holding registers have no reset. A transfer that meets a compute
+       reset completes before it with its own data or is performed again
+       after it. No read has a side effect.
+     - ``test=reset_register`` and ``test=reset_compute``, each sweeping the
+       reset's phase against a transfer and then reading distinct registers
+       back to back
+     - not yet run
+   * - R3
+     - The register file sits behind a clock gate and resets are
+       synchronous. A compute reset with no register write in progress gives
+       the gate no edge, so enable and the UW keep their old values, and
+       stay unknown at power-up.
+     - high
+     - Every clock-gate enable is ORed with its domain's reset, which lasts
+       long enough for the gate to pass edges.
+     - ``scripts/xcheck_reset.sh`` (four-state power-up from unknown flops
+       with the latch-based gate model), ``test=reset_compute`` (enable, UW
+       and layouts read back at their reset values)
+     - not yet run
+   * - R4
+     - The butterfly was cut by function. Crossbar stages held about 170 ps
+       of logic and multiply stages at least 445 ps at SS, a spread of 250
+       to 300 ps against the 60 ps target, and repair does not reduce
+       positive slack.
+     - high
+     - The stages are cut by delay against a per-stage budget in the
+       specification. The read crossbar shares the bank-access stage, the
+       twiddle is Booth-encoded a stage early, one carry-save tree takes
+       both products and the a x 2^15 term, and the write crossbar shares
+       the rounding stage. The depth stays at most 9 and stage registers
+       are named per stage.
+     - per-stage slack report (``scripts/stage_slack.tcl``) at the first
+       placement and on the final routed database
+     - not yet run
+   * - R5
+     - At L = 64 the burst is the UW alone. Pilot reads fall outside the
+       window into stale data and the data count is -48. Layout (4, 5, 8)
+       overlaps two blocks, and p3 = 63 wraps the buffer address.
+     - high
+     - L runs from 112 to 512 in steps of 8. LAYOUT writes are refused
+       unless legal. A descriptor with L out of range or a layout that does
+       not fit consumes its window and is answered with DESCRIPTOR_ERROR,
+       without the correlator or FFT.
+     - ``test=edges`` (L = 64 to 104 with every layout, L = 112 with (4, 6,
+       8), p3 at its limit), ``test=registers`` (overlapping layouts
+       refused)
+     - not yet run
+   * - R6
+     - "Power truncated to 32 bits" named no bits. The correlator power needs
+       44 bits, and a burst at +-4096 gives 2^36, which reads 0 if the low
+       bits are kept. The model and the RTL could pick different bits.
+     - medium
+     - The correlator power is bits 43 to 12 of the sum of squares. The FFT
+       power is exact in 32 bits, as the specification shows. The
+       thresholds are in these units.
+     - ``test=edges`` (bursts at +-4096 and +-64, compared bit for bit)
+     - not yet run
+   * - R7
+     - At I = Q = -32768 with an all -1-j pilot pattern each wiped symbol is
+       +65536, so the sum of eight is 2^19 and wraps in 20 bits. The pilot
+       points flip against the UW points and the peak moves. The correlator
+       sum can reach exactly 2^21, and a twiddle of 1.0 does not fit 16
+       bits.
+     - medium
+     - Frame sums saturate to +-(2^19 - 1). The correlator clips -32768 to
+       -32767, which keeps its sum below 2^21. W^0 is (32767, 0). The
+       specification shows that no butterfly output leaves 20 bits. The
+       model holds every rule.
+     - ``test=edges`` (full-scale burst with all -1-j pilots, frame points
+       and frequency against the model)
+     - not yet run
+   * - R8
+     - "First maximum" followed processing order. With zero input all
+       powers are 0, and the reported bin depends on the pass order and on
+       B (bin 128 gives -4096 instead of 0).
+     - medium
+     - Ties go to the lowest bin and the lowest lag, by comparing indices.
+     - ``test=edges`` (zero-input burst) in the B = 2 build and in a B = 1
+       build, with identical headers
+     - not yet run
+   * - R9
+     - The hold goal uses the butterfly count, which the bench never
+       printed. Had the full-load run printed the header latency, queueing
+       would have put it near the hold plus 1,430 cycles.
+     - medium
+     - ``test=workload`` prints ``FIGURE fft_hold_cycles`` and ``FIGURE
+       fft_butterflies``. Only ``test=latency``, with the FFT free, prints
+       ``FIGURE header_latency_cycles``.
+     - ``test=workload``, ``test=latency``, and both goals computed by the
+       sign-off bench check
+     - not yet run
+   * - R10
+     - A hand-built trunk with clock gates below it leaves gated branches
+       unbalanced (84 ps seen on ASAP7 with 72 gates). The corner feed and a
+       gate on the FFT branch put the insertion delay near 370 ps against
+       350.
+     - medium
+     - The trunk runs from the south-west corner to one tap at the centre
+       of the sinks, and the tree builder balances everything below it,
+       gated nets included. The gates sit near the tap, clock wires are
+       estimated with M5 resistance and the clock buffers are SLVT.
+     - clock-tree report with latency by group (FFT, egress, ingress,
+       register file), insertion delay and skew on the routed database
+     - not yet run
+   * - R11
+     - The goal allowed a 612-cycle hold at B = 2, against 610 in the
+       requirements.
+     - low
+     - The goal is 1024/B + 98 cycles.
+     - ``test=workload`` (``fft_hold_cycles``)
+     - not yet run
+   * - R12
+     - The sign-off cell ceiling of 100,000 lets a 150,000-cell synthesis
+       pass, against about 50,000 planned.
+     - low
+     - Not adopted. The key is a synthesis ceiling at twice the estimate,
+       because ASAP7 synthesis settings alone move the count by half. The
+       planned 50,000 is tracked by our own cell count at each synthesis
+       and placement.
+     - cell count in the synthesis and placement reports
+     - not yet run
+   * - R13
+     - The targets are stated at SS, but sign-off computes IR drop at the
+       typical corner by default. The FFT cluster draws about 3 W/mm2
+       against a block average of 1.9, which gives about 2.4% locally at a
+       50 um bump pitch.
+     - medium
+     - The limits set the power corner to SS. The specification states the
+       bump pitch and the sources, and the M8 and M9 mesh is denser over
+       the FFT.
+     - sign-off power and IR checks at SS
+     - not yet run
+   * - R14
+     - With ``scan_en`` held at 1 in the flow's SDC, no clock passes a clock
+       gate in the timer, so shift-mode hold behind the gates is never
+       repaired.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, and the
+       sign-off modes set them by case analysis.
+     - shift-mode hold at FF in the full sign-off run
+     - not yet run
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - Descriptors are bound by order alone. A carrier's window that
+       arrives before its descriptor is dropped, the descriptor binds to the
+       next window of the carrier, and every later burst of that carrier
+       slips by one.
+     - high
+     - Windows bind by window tag (``s_axis_tuser[9:6]``, descriptor bits
+       9:6). A waiting descriptor whose tag is passed over is answered with
+       MISSED_WINDOW.
+     - ``test=framing``, ``test=overload``
+     - not yet run
+   * - S2
+     - An overflow header can overtake an earlier burst of its carrier, and
+       no header says which burst it answers.
+     - high
+     - Every header carries the descriptor's start time stamp and tag.
+       Headers of one carrier may leave out of order.
+     - ``test=overload`` (headers matched by carrier, tag and time stamp),
+       ``test=workload``
+     - not yet run
+   * - S3
+     - With egress stalled, overflow and error headers keep coming and need
+       unlimited storage.
+     - high
+     - A queue entry is held until egress takes its answer, so at most
+       eight answers wait and ``desc_ready`` holds off further descriptors.
+     - ``test=backpressure``
+     - not yet run
+   * - S4
+     - The correlation and peak thresholds have no defined effect, so the
+       model and the RTL can disagree on every weak burst.
+     - medium
+     - Below the correlation threshold the answer is NO_CORRELATION and the
+       burst skips the FFT. Below the peak threshold it is NO_PEAK.
+       Equality passes.
+     - ``test=thresholds`` (powers just below, at and above each threshold)
+     - not yet run
+   * - S5
+     - The effect of enable and busy is undefined. A burst still counted as
+       busy after a compute reset keeps every locked register refused, so
+       the engine cannot be configured again.
+     - high
+     - Clearing enable only holds ``desc_ready`` low and accepted work
+       finishes. Busy means a queue entry in use or egress holding a
+       packet, and a compute reset clears both. Locked writes are refused
+       while enabled or busy.
+     - ``test=registers``, ``test=reset_compute``
+     - not yet run
+   * - S6
+     - An 8-cycle compute reset is shorter than the register port's
+       acknowledge-to-request-drop path (about 19 ns). A transfer that
+       completed just before the reset is performed again after it, and a
+       repeated write of enable = 1 leaves the engine enabled with a
+       cleared configuration.
+     - high
+     - The compute reset is stretched to 24 cycles (21.3 ns).
+     - ``test=reset_compute`` (phase of ``rst_n`` swept against
+       transfers, each acknowledged transfer performed once)
+     - not yet run

@@ -1,0 +1,868 @@
+========================
+Laudar-ACQ specification
+========================
+
+Laudar-ACQ is the burst acquisition engine of a multi-carrier TDMA return-link
+demodulator. For every burst it finds the symbol timing and the carrier
+frequency offset. It then passes the burst's data symbols on, taken at that
+timing, behind a header that carries both estimates. One engine serves one
+channelizer band of up to 64 carriers, and the gateway ASIC holds four
+engines. The block is hardened flat in ASAP7 at 1.125 GHz. The level and its
+top module are both named ``laudar_acq``.
+
+The controller announces each burst with a descriptor, and the channelizer
+then streams the burst's capture window. The engine answers every descriptor
+with one packet: a header, followed by the data symbols when the acquisition
+succeeded. Timing comes from a correlation against the unique word (UW).
+Frequency comes from the periodogram of the UW and three pilot blocks, a
+periodogram over disjoint pilot blocks [PALMER]_ (section 2.2.2) whose maximum
+is the maximum-likelihood estimate [FITZ]_ (section II). It is computed with a
+zero-padded 256-point FFT and refined by parabolic interpolation between the
+peak bin and its neighbours [PALMER]_ (section 2.2.1, equation 2.31).
+
+The ports, packet formats and registers are specified in ``interface.rst``.
+This note holds the internals, the arithmetic common to the model and the RTL,
+and the physical plan.
+
+
+Burst format
+============
+
+A descriptor announces a capture window of L symbols, where L is a multiple of
+8 from 112 to 512. At two samples a symbol and four samples a beat, a window
+is 2L samples, L/2 stream beats and L/2 buffer words. Buffer word w holds
+beat w of the window, so window sample n is sample n mod 4 of word
+floor(n/4).
+
+The first and last 16 symbols of the window are guard for the timing search.
+The burst proper has N = L - 32 symbols, numbered k = 0 to N - 1. At timing
+tau, a sample offset from -32 to +32 in half-symbol steps, symbol k is window
+sample ``32 + 2k + tau``. The earliest symbol at the earliest timing is sample
+0, and the latest at the latest timing is sample 2L - 2, so every symbol of
+every timing lies inside the window.
+
+- The UW is k = 0 to 31.
+- Pilot block q (q = 1, 2, 3) is k = 8 p_q to 8 p_q + 15, with (p1, p2, p3)
+  taken from the layout register that the descriptor selects.
+- The data symbols are every k from 32 to N - 1 that lies in no pilot block,
+  in increasing k. There are N - 80 of them, from 0 at L = 112 to 400 at
+  L = 512.
+
+A layout is legal when 4 <= p1, p1 + 2 <= p2 and p2 + 2 <= p3 <= 58. A legal
+layout keeps the pilot blocks clear of the UW and of each other, and keeps
+every non-zero FFT input in the first 60 points of the frame. A layout fits a
+burst when 8 p3 + 16 <= N. A descriptor is valid when L is in range and a
+multiple of 8, and its layout is legal and fits. The smallest valid burst is
+L = 112 with layout (4, 6, 8), which has no data symbols.
+
+UW and pilot symbols are QPSK with a 2-bit code c. Bit c[0] set negates the
+in-phase part and bit c[1] set negates the quadrature part, so the symbol is
+``(+-1) + j(+-1)``. The pilot pattern of 16 symbols is the same for all three
+blocks, and symbol k = 8 p_q + i of block q is pilot symbol i.
+
+
+Units
+=====
+
+A burst passes through the units in a fixed order. Every unit serves one burst
+at a time, and only the unit that currently serves a burst addresses its
+sample buffer. The single-port buffers therefore need no arbitration beyond
+the burst's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Scheduler
+     - ``acq_scheduler``, ``acq_desc_queue``
+     - descriptor queue, window binding, buffer ownership, grants, answers,
+       busy and status, counter pulses
+   * - Ingress
+     - ``acq_ingress``
+     - sample port, per-carrier framing, buffer writes
+   * - Sample buffers
+     - ``acq_buffer_port``, ``acq_buffer_ram``
+     - four 256x128 single-port SRAMs with their read multiplexers
+   * - Correlator
+     - ``acq_correlator``, ``acq_corr_tap``, ``acq_corr_power``
+     - 32-tap UW correlation over 65 lags, timing decision
+   * - Pilot unit
+     - ``acq_pilot``
+     - modulation wipe, sums by eight, frame writes
+   * - Frame register
+     - ``acq_frame``
+     - two slots of ten non-zero FFT input points
+   * - FFT
+     - ``acq_fft``, ``acq_butterfly``, ``acq_fft_bank``,
+       ``acq_twiddle_rom``
+     - 256-point radix-2 FFT, power and peak search, neighbour reads
+   * - Interpolator
+     - ``acq_interp``
+     - parabolic offset by one division, frequency word
+   * - Egress
+     - ``acq_egress``
+     - header and data beats on the output stream
+   * - Register file
+     - ``acq_regfile``
+     - register storage and the compute side of the handshake
+   * - Register port
+     - ``acq_reg_port``
+     - ``reg_clk`` side of the handshake
+   * - Clocking
+     - ``acq_reset_sync``, ``acq_sync``, ``acq_clock_gate``
+     - reset synchronizers, two-flop synchronizers, clock gates
+
+Scheduler and descriptor queue
+------------------------------
+
+Descriptors enter an 8-entry queue. The queue keeps the acceptance order of
+its entries, and this order is the burst's age for every later decision. An
+entry is held from acceptance until egress takes its answer, so at most eight
+answers can ever wait and a stalled egress holds off further descriptors
+through ``desc_ready``.
+
+The descriptor pins are registered before the queue sees them, so the
+``desc_ready`` flop is set without knowing whether the current cycle
+transfers. It therefore asks for a second free entry while it is high, as
+the interface description states.
+
+An entry waits with its carrier and window tag until a window of that carrier
+starts. The binding rules, including the treatment of tags that are behind,
+are given in the interface description. A bound entry then moves through
+filling, ready, correlator, pilot unit, frame, FFT and interpolator, and
+finally holds a pending answer. A burst that ends early carries its status
+from the point where it stopped.
+
+Grants go oldest first:
+
+- the correlator to the oldest burst whose window is complete,
+- the pilot unit to the oldest burst that has passed the correlator, when one
+  of the two frame slots is free,
+- the FFT to the oldest filled frame slot, which is freed at FFT done,
+- the interpolator to the burst that the FFT has just finished.
+
+A buffer is owned from the window's first beat until its burst is answered
+with status 2, 4 or 5, or until egress has accepted the last beat of its
+status-0 packet (the header when it has no data beats). Egress takes the
+oldest pending answer, and takes the next only after the previous packet's
+last beat was accepted. The scheduler also drives ``STATUS`` and the counter
+pulses.
+
+Ingress
+-------
+
+Ingress registers each beat at the pin. ``s_axis_tready`` comes from a flop
+and is low only while the compute domain is in reset, because the channelizer
+cannot wait. A small state per carrier (window open, bound entry, buffer, word
+count, discard) frames the 64 interleaved carriers. At a window's first beat
+ingress asks the scheduler for a binding and a buffer. The beat is then written
+to buffer word 0, and each following beat of the carrier to the next word,
+until the window closes at TLAST or after L/2 beats. Beats that are not kept
+are discarded up to the carrier's TLAST.
+
+Sample buffers
+--------------
+
+Four ``fakeram_256x128`` macros, one burst each, sit behind ``acq_buffer_ram``
+in ``acq_buffer_port``. Each of the three readers (correlator, pilot unit,
+egress) has its own read interface. A read has a latency of three cycles: the
+port registers the request, the macro registers the read, and the port
+registers the selected data. A write replaces the whole word and reaches the
+macro two cycles after ingress presents it.
+
+Correlator
+----------
+
+The correlator is a transposed-form FIR at symbol spacing over the first 32
+words of the buffer (samples 0 to 127), one sample a cycle. Each sample is
+clipped and pre-added once into S and D, and the pair is broadcast to all 32
+taps. Each tap picks S or D from its UW code and adds or subtracts it into a
+22-bit partial sum of each component in one cycle, then passes the sum two
+registers down the chain. The 65 outputs are squared and compared as they
+leave the chain. A burst takes about 140 cycles. The arithmetic is given
+below.
+
+Pilot unit
+----------
+
+The pilot unit reads the UW and pilot words at the chosen timing. That is 40
+words, or 44 when tau mod 4 is 2 or 3 because each block then straddles one
+more word. It wipes the modulation off each known symbol with adds and
+subtracts only, sums by eight with saturation and writes the ten non-zero
+frame points of the burst into a free frame slot. A burst takes about 50
+cycles.
+
+Frame register
+--------------
+
+``acq_frame`` holds two slots, so the pilot unit can prepare the next burst
+while the FFT works. A slot holds the ten non-zero points (index 0 to 3 for
+frame points 0 to 3, index 4 to 9 for p1, p1 + 1, p2, p2 + 1, p3, p3 + 1) and
+the layout {p3, p2, p1}. Every other frame point is zero and is never stored.
+The FFT's first pass reads the slot directly, so zero padding costs no bank
+writes.
+
+FFT
+---
+
+A 256-point radix-2 decimation-in-time FFT with ``FFT_BUTTERFLIES`` (B)
+butterflies a cycle, 2 by default and 1 accepted. The data is held in four
+two-port ``fakeregfile_128x64`` banks behind ``acq_fft_bank``. Twiddles come
+from ``acq_twiddle_rom``, which ``scripts/gen_twiddle.tcl`` generates. The last
+pass also forms the power of every output and keeps the peak. The FFT then
+reads the two neighbours of the peak back from the banks and asserts done.
+The organization and its arguments are given below.
+
+Interpolator
+------------
+
+``acq_interp`` starts at FFT done. It forms the parabolic offset from the
+peak and its two neighbours with one division and assembles the frequency
+word. The quotient lies in -16 to 16, so a short restoring division is enough.
+
+Egress
+------
+
+Egress sends the header beat and then the data symbols, four a beat, read
+from the buffer at the chosen timing. The buffer read path crosses the die
+and is pipelined. The output register is the port register, and
+``m_axis_tready`` may enable it directly.
+
+Register file and port
+----------------------
+
+The register storage lives in the compute domain in ``acq_regfile``. The port
+on ``reg_clk`` (``acq_reg_port``) captures the request into holding registers
+and raises a request level. The compute side synchronizes the level, performs
+the access once on its rising edge, writes the read-data and error holding
+registers and raises an acknowledge level. The port synchronizes that level,
+copies the held result to its outputs, raises ``reg_ack`` and drops its
+request level. The holding registers have no reset. They are stable whenever
+the other domain samples them, because each is written before the level that
+announces it changes. Only the two levels cross through ``acq_sync``.
+
+
+Arithmetic
+==========
+
+The model and the RTL must agree bit for bit. Every rule below holds exactly
+as written.
+
+Formats and rounding
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Sample I, Q
+     - signed 16
+     - two's complement
+   * - Correlator S, D
+     - signed 17
+     - from clipped samples
+   * - Correlator partial sum
+     - signed 22
+     - exact
+   * - Correlator power
+     - unsigned 32
+     - bits 43 to 12 of the 44-bit sum of squares
+   * - Pilot wiped symbol
+     - signed 18
+     - from raw samples, exact
+   * - Frame point
+     - signed 20 a component
+     - sum of eight, saturated to +-(2^19 - 1)
+   * - FFT data
+     - signed 20 a component
+     - each pass halves with round-half-even
+   * - Twiddle
+     - signed 16 a component
+     - W^0 = (32767, 0)
+   * - FFT power
+     - unsigned 32
+     - exact
+   * - Frequency
+     - signed 16
+     - 2^-16 of the symbol rate
+
+Round-half-even by 2^16 (``RHE``) of a value v is
+
+::
+
+    q = v >>> 16                (arithmetic shift)
+    r = v[15:0]
+    RHE(v) = q + ((r > 0x8000) || (r == 0x8000 && q[0]))
+
+Modulation wipe
+---------------
+
+Wiping multiplies a sample by the conjugate of a QPSK symbol. With S = I + Q
+and D = I - Q:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Code
+     - Real part
+     - Imaginary part
+   * - 00
+     - S
+     - -D
+   * - 01
+     - -D
+     - -S
+   * - 10
+     - D
+     - S
+   * - 11
+     - -S
+     - D
+
+Correlation
+-----------
+
+Each component is clipped first, I' = -32767 when I = -32768 and I' = I
+otherwise, and likewise for Q. S and D are formed from I' and Q'. Then
+
+::
+
+    C(tau)     = sum over k = 0..31 of wipe(x'[32 + 2k + tau], uw_k)
+                 for tau = -32..32
+    Power(tau) = (Cr^2 + Ci^2)[43:12]
+    tau*       = the lowest tau with the largest Power(tau)
+
+In the transposed-form FIR, tap m holds ``conj(uw_(31-m))`` and the chain
+output at sample n (n = 62 to 126) is C(n - 94). The decision compares lag
+values, not arrival order.
+
+Pilot sums
+----------
+
+The pilot unit works on raw samples without the clip.
+
+::
+
+    r_k   = x[32 + 2k + tau*]
+    a_k   = uw_k for k < 32, pilot_i for k = 8 p_q + i
+    z_k   = wipe(r_k, a_k)
+    F[m]  = sat(sum over k = 8m..8m+7 of z_k),  per component
+    sat(v) = min(max(v, -(2^19 - 1)), 2^19 - 1)
+
+The sum is formed exactly before the saturation. F is non-zero only at
+m = 0, 1, 2, 3, p1, p1 + 1, p2, p2 + 1, p3, p3 + 1 and is zero up to 255.
+A point is stored as {Q[19:0], I[19:0]}.
+
+FFT passes and twiddles
+-----------------------
+
+The input is in bit-reversed order, ``x0[i] = F[bitrev8(i)]``, and the output
+in natural order. Pass s (0 to 7) runs, for every j with bit s of j clear,
+
+::
+
+    k = j mod 2^s
+    e = k << (7 - s)
+    (x[j], x[j + 2^s]) = BF(x[j], x[j + 2^s], W^e)
+
+with the butterfly, per component,
+
+::
+
+    t = W * b          exact, tr = br*wr - bi*wi and ti = br*wi + bi*wr
+    A = RHE(a * 2^15 + t)
+    B = RHE(a * 2^15 - t)
+
+The ROM holds W^e for e = 0 to 63, 32 bits each as {wi, wr}:
+
+::
+
+    wr_e = min(32767, round(32768 * cos(2*pi*e/256)))
+    wi_e = -min(32767, round(32768 * sin(2*pi*e/256)))
+
+where round is to the nearest integer with ties away from zero. For e = 64 to
+127, ``W^e = -j W^(e-64)``, that is (wr, wi) = (wi_(e-64), -wr_(e-64)). W^0 is
+encoded as (32767, 0) because +1.0 does not fit 16 bits. No component is
+-32768, so the -j rotation (a swap and one negation) is always exact.
+
+After the last pass, ``P[n] = Xr^2 + Xi^2`` exactly. The peak n* is the lowest
+n with the largest P, decided by comparing indices because the passes do not
+visit the bins in order. The neighbours are ``P[(n* - 1) mod 256]`` and
+``P[(n* + 1) mod 256]``.
+
+Parabolic interpolation
+-----------------------
+
+::
+
+    num  = P[n* + 1] - P[n* - 1]                 (signed)
+    den  = 2 P[n*] - P[n* - 1] - P[n* + 1]       (never negative)
+    off  = 0 if den = 0, else trunc(16 * num / den)  (toward zero)
+    b    = n* if n* < 128, else n* - 256
+    freq = 32 b + off
+
+This is equation 2.31 of [PALMER]_ in units of 1/32 bin. The frame samples
+are eight symbols apart, so one bin is 1/2048 of the symbol rate, or 32 LSB of
+the 16-bit frequency. Because P[n*] is the largest power, \|num\| <= den and off
+lies in -16 to 16. The frequency lies in -4112 to 4080 and fits 16 bits. The
+zero padding from 60 used points to 256 is about four times, within the two to
+eight times that [PALMER]_ (section 2.2.1) gives for parabolic interpolation.
+
+Value ranges
+------------
+
+We saturate nothing inside the FFT. The following bounds show why no value
+can leave its format.
+
+*Correlator.* After the clip every component is at most 32767, so
+\|S\| and \|D\| are at most 65534. The 32-term sum is at most 32 x 65534 =
+2,097,088, below 2^21 = 2,097,152, so 22 signed bits hold it exactly. Without
+the clip a full-scale burst would reach exactly 2^21. The sum of squares is
+below 2 x 2^42 = 2^43 and fits the 44 bits.
+
+*Pilot unit.* A raw S can be -65536, whose negation needs 18 bits. The sum of
+eight lies in -2^19 to 2^19 and needs 21 bits before the saturation.
+
+*FFT data.* A frame point has a magnitude of at most (2^19 - 1) sqrt 2. After
+pass s, the value at j is 2^-(s+1) times a sum, with unit twiddles, of the
+2^(s+1) frame points whose low 7 - s index bits match. Half of them have index
+128 or more, where the frame is zero, and at most ten are non-zero overall.
+The magnitude after pass s is therefore at most
+
+::
+
+    2^-(s+1) * min(2^s, 10) * 2^19 sqrt 2  <=  2^18 sqrt 2  <  370,800
+
+against the 20-bit limit of 2^19 = 524,288. Rounding adds at most half an LSB
+a component per pass. A twiddle deviates from its unit value by less than
+0.003%, which adds at most 4 LSB a pass while the operands are largest.
+Together they stay below 30 LSB after eight passes, far inside the margin of
+about 150,000. Every butterfly output therefore fits 20 bits. Note that pass 0
+has b = 0 in every butterfly, because its b inputs are frame points 128 to
+255.
+
+*FFT power.* After pass 7 the magnitude is at most 2^-8 x 10 x 2^19 sqrt 2 +
+30, below 29,000, so each component is below 2^15. P is then below 2^30 and is
+exact in 32 unsigned bits.
+
+*Interpolator.* P is below 2^30, so den is below 2^31 and \|16 num\| below
+2^34.
+
+
+FFT organization
+================
+
+Bank map
+--------
+
+Point x (x[7:0]) lives in
+
+::
+
+    bank    = {x1^x3^x5^x7, x0^x2^x4^x6}
+    address = {region, x[7:2]}
+
+Given the bank and x[7:2], bits x0 and x1 follow, so the map is one to one and
+fills 64 words of each bank per region. Pass s writes region s mod 2 and,
+from pass 1 on, reads region (s - 1) mod 2. Pass 0 reads the frame register.
+A pass therefore never writes a word that it has still to read. The result of
+pass 7 stays in region 1 for the neighbour reads.
+
+Butterfly order
+---------------
+
+With B = 2, pass s pairs bit s with the partner bit t = s ^ 1. Each cycle
+handles the four points that differ only in bits s and t, which are two
+butterflies (bit t clear and bit t set). A pass takes 64 cycles, and the order
+of the 64 groups within a pass is free.
+
+Both butterflies share one twiddle register. Butterfly 0 (bit t clear) uses
+W^e. Butterfly 1 uses W^e when t > s, and W^(e+64) = -j W^e when t < s,
+because its k then gains 2^(s-1). The -j is applied per butterfly by its
+``rotate`` input. With B = 1, one butterfly runs a cycle in 128 cycles a pass.
+
+No bank port conflict
+---------------------
+
+Flipping an even bit of x flips bank bit 0 (vector 01), and flipping an odd
+bit flips bank bit 1 (vector 10). Bits s and t = s ^ 1 are one even and one
+odd, so the four points of a cycle sit in banks b, b ^ 01, b ^ 10 and b ^ 11,
+which are four different banks. Every bank read port sees one read a cycle.
+The writes of a cycle go to the same four points a fixed depth later, so they
+too fall in four different banks, on the separate write port. With B = 1 the
+two points differ in one bit and lie in two banks.
+
+No read before its write
+------------------------
+
+A pass starts reading only after the last write of the previous pass has been
+captured. Let D be the butterfly depth, from the edge at which a bank captures
+the read address to the edge at which it captures the write (at most 9). A
+pass then takes 128/B + D cycles, and no read of pass s + 1 can see a value
+that pass s has not yet written. The hold of one acquisition is
+
+::
+
+    hold = 8 * (128/B + D) + E
+
+where E covers the start, the last power and peak decision and the neighbour
+reads. The limit 1024/B + 98 then needs 8 D + E <= 98 for either B. At
+D = 9 this leaves E <= 26 cycles, and the hold is at most 610 cycles at B = 2
+and 1122 at B = 1.
+
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 36
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Relation
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 5.0 ns
+     - compute domain
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - 5.0 ns
+     - asynchronous to ``clk``
+
+The only crossings are the request and acknowledge levels of the register
+port, each through a two-flop ``acq_sync``, and the holding registers that
+those levels announce.
+
+Each domain has its own reset pin (``rst_n``, ``reg_rst_n``, active low). An
+``acq_reset_sync`` takes the pin through two flops and stretches it into the
+active-high synchronous ``rst``. The reset stays asserted while the
+synchronized pin is low and for a fixed count of cycles after it rises, and
+lasts at least that count for any pulse that is captured. No ASAP7 scan flop
+has an asynchronous reset, so both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Domain
+     - Stretch
+     - Reason
+   * - ``clk``
+     - 24 cycles (21.3 ns)
+     - longer than the port's acknowledge-to-request-drop path, see below
+   * - ``reg_clk``
+     - 8 cycles (32 ns)
+     - clears the port and its acknowledge synchronizer
+
+The compute stretch follows from the register port. A transfer that completes
+just before a compute reset has its acknowledge sampled by the port at the
+latest when the reset clears it. The port drops its request level at most
+four ``reg_clk`` cycles (16 ns) after that sample, and the compute
+synchronizer needs up to three ``clk`` cycles (2.7 ns) to see the drop, about
+19 ns in all. A 21.3 ns reset therefore ends only after the request is seen
+low, and a completed transfer is never performed again.
+
+In ``scan_mode`` the synchronizer is bypassed, ``rst = !rst_n`` directly, so
+the tester controls reset.
+
+Clock gates (``acq_clock_gate`` around ``ICGx1_ASAP7_75t_L``) stop the
+correlator, the pilot unit, the FFT datapath and the register-file write
+storage while idle. The test enable of every gate is ``scan_en``. Every gate's
+enable is ORed with its domain's ``rst``, because a synchronous reset must
+see clock edges to reach the flops behind the gate.
+
+The design is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).
+Fifteen chains hold ``clk`` flops and one holds the ``reg_clk`` flops. The
+chains are stitched after placement, and the RTL ties ``scan_out`` low. In
+shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 5 ns.
+
+
+Timing plan
+===========
+
+Targets apply at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Clock
+uncertainty is 27 ps for setup and 8 ps for hold. The two SRAM macros have a
+typical-only timing view (218 ps clock to output, 50 ps setup), so they carry
+a 10% derate (240 ps and 55 ps) and every figure that rests on them is an
+estimate.
+
+Logic per stage
+---------------
+
+An LVT flop at SS takes about 75 ps from clock to output at a light load and
+about 20 ps of setup. From 889 ps this leaves 889 - 27 - 75 - 20 = 767 ps,
+and 5% OCV on that path leaves about 730 ps of logic and wire a stage.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival, so the insertion delay cancels.
+Every port with a budget is registered in the first flop after its pin, and
+every output comes straight from a flop. A port register whose clock arrives
+off the mean loses the difference from its budget, so port registers must lie
+within 40 ps (half the skew target) of the mean arrival. The minimum input
+delay is 0, which needs hold buffers at the inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Inside the block
+   * - Samples (``s_axis_*``)
+     - ``clk``
+     - 355 ps
+     - 889 - 27 - 355 = 507 ps
+   * - Descriptors (``desc_*``), both ways
+     - ``clk``
+     - 480 ps
+     - 889 - 27 - 480 = 382 ps
+   * - Egress (``m_axis_*``), both ways
+     - ``clk``
+     - 400 ps
+     - 889 - 27 - 400 = 462 ps
+   * - Register port (``reg_*``)
+     - ``reg_clk``
+     - 2.0 ns
+     - 4000 - 27 - 2000 = 1973 ps
+   * - Scan, shift mode
+     - both at 5.0 ns
+     - 2.0 ns
+     - 5000 - 27 - 2000 = 2973 ps
+
+Clock tree
+----------
+
+The compute clock enters at the south-west corner. The target insertion delay
+is 350 ps with 80 ps of skew. The FFT and egress are farthest from the entry
+and set the insertion delay.
+
+Butterfly stages
+----------------
+
+The butterfly is cut by delay, not by function, so that the worst setup slack
+of its logic stages lies within 60 ps across stages. The read crossbar shares
+the bank-access stage, the twiddle is Booth-encoded a stage early, one
+carry-save tree takes both products and the a x 2^15 term, and the write
+crossbar shares the rounding stage. Stage registers are named ``bf_st<N>_*``,
+and ``scripts/stage_slack.tcl`` reports each stage's worst slack. The 60 ps
+spread applies to stages 1 to D - 1, because stage D carries only the wire to
+the bank. The budget of 700 ps keeps 30 ps of the logic limit in hand for
+wire that placement adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 18 22
+
+   * - Stage
+     - Content
+     - Budget
+     - Worst slack at SS
+   * - 1
+     - bank read (240 ps derated), read crossbar, twiddle Booth encoding
+       alongside
+     - 700 ps
+     - to be confirmed by placement
+   * - 2 to D - 1
+     - partial products, one carry-save tree, carry-propagate add,
+       rounding and write crossbar, cut by delay
+     - 700 ps each
+     - to be confirmed by placement
+   * - D
+     - write registers to the bank write port (55 ps setup derated)
+     - 700 ps
+     - to be confirmed by placement
+
+The stage cut and the depth D (at most 9) are recorded here from the first
+placement.
+
+Cloning
+-------
+
+The twiddle and bank-address registers feed both butterflies, and the
+correlator's S and D registers feed 32 taps. They are cloned from placed
+timing, and the clone table lists each clone's slack before and after.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The first estimate is 7,500 um2 of standard cells, scan flops included. The
+macros take 4 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 5,618 + 1,124 = 6,742 um2.
+At the starting utilization of 52%, cells and macros over the core, the core is
+(7,500 + 6,742) / 0.52 = 27,400 um2. At an aspect ratio of 1.6:1 that is
+about 209 x 131 um. The first synthesis replaces the cell estimate and fixes
+the outline.
+
+Placement
+---------
+
+Data flows from west to east.
+
+- Ingress sits on the west edge.
+- The four sample buffers stand in a row along the south edge of the western
+  half, long edges north-south. They form two back-to-back pairs with their
+  pins facing outwards. The first pair faces west into the ingress channel
+  and east into the middle channel. The second pair faces west into the
+  middle channel and east into the third channel. The three channels hold the
+  write fan-out, the read multiplexers and the hold buffers that the SRAM
+  pins need. At the first estimate the row takes 4 x 16.72 = 67 um of the
+  western half's 105 um, which leaves about 12 um a channel, and 84 um of the
+  131 um height.
+- Over the buffer row only M5 to M7 are free, so the read multiplexers sit in
+  the channels and one bus per reader leaves the row.
+- The correlator and the pilot unit sit east of the buffers in the middle of
+  the die.
+- The four FFT banks form a 2x2 cluster flush with the north edge of the
+  eastern half. Their pins face a central north-south channel that holds the
+  butterflies. The cluster is 2 x 33.6 = 67 um tall. The interpolator sits
+  beside it.
+- Egress sits along the east edge, south of the FFT.
+- The scheduler, the register file and the register-port logic sit under the
+  north pins.
+- The compute clock enters at the south-west corner, under the package's
+  clock bump. A trunk on upper metal with a non-default rule carries it to
+  one tap at the centre of the sinks, and the tree builder balances everything
+  below the tap, gated branches included. The clock gates sit near the tap
+  and the clock buffers are SLVT.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 12 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - West
+     - ``s_axis_*``
+     - 141
+     - 0.9 um
+   * - East
+     - ``m_axis_*``
+     - 132
+     - 1.0 um
+   * - North
+     - ``desc_*``, ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - 144
+     - 1.5 um
+   * - South
+     - ``scan_*``, with ``clk`` and ``rst_n`` at the south-west corner
+     - 36
+     - 5.8 um
+
+Routing and power
+-----------------
+
+Signals route on M1 to M7. M8 and M9 carry power only. The grid is the ASAP7
+rail with M5 and M6 straps, under an M8 and M9 mesh that is denser over the
+FFT, estimated to draw about 3 W/mm2 against a block average near 1.9 W/mm2. The
+macros' M4 supply pins are reached by straps over them. We model the supply
+as sources on the M9 mesh at the bump sites on a 50 um pitch, until the
+chip's bump map is fixed.
+
+Static IR drop must stay within 2% per rail at SS, which is 12.6 mV at
+0.63 V, with 3 mW per sample buffer and 1.5 mW per FFT bank (18 mW of macro
+power). The 2% is this block's share, measured from its own M9 mesh.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 8 14 26
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Ports and timing
+   * - Sample buffer
+     - ``acq_buffer_ram``
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - one read/write port, pins on one long edge (M4), read data the cycle
+       after the request
+   * - FFT bank
+     - ``acq_fft_bank``
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - one read and one write port, pins on one long edge, write mask tied
+       to ones, read data the cycle after the request
+
+Both macros have typical-only timing (218 ps clock to output, 50 ps setup)
+and carry the 10% derate. The simulation models in ``sim/`` are our own,
+because the platform's models do not behave as the wrappers need. A write
+replaces the word, reads are registered and read data holds while the macro
+is not read.
+
+
+Changes against the first plan
+==============================
+
+A second review of the plan found six more faults. The plan was changed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - Windows bind to descriptors by window tag (``s_axis_tuser[9:6]``,
+       descriptor bits 9:6). A waiting descriptor whose tag is passed over is
+       answered with status 6.
+     - Bound by order alone, the descriptors of a carrier slip by one for
+       good after a single missed window.
+   * - Every header carries the descriptor's start time stamp and tag.
+       Headers of one carrier may leave out of order.
+     - An overflow header could overtake an earlier burst of its carrier, and
+       no header said which burst it answered.
+   * - A queue entry is held until egress takes its answer, so at most eight
+       answers wait and ``desc_ready`` holds off further descriptors.
+     - Overflow and error headers needed unlimited storage while egress was
+       stalled.
+   * - Below the correlation threshold the answer is status 4 and the burst
+       skips the FFT. Below the peak threshold it is status 5. Equality
+       passes.
+     - The thresholds had no defined effect.
+   * - ``CONTROL.enable = 0`` only holds ``desc_ready`` low, and accepted work
+       finishes. Busy means any queue entry in use or egress holding a
+       packet. Locked writes are refused while enabled or busy.
+     - The effect of enable and busy was undefined, and configuration could
+       be locked out after a reset.
+   * - The compute reset is stretched to 24 cycles (21.3 ns).
+     - At 8 cycles it was shorter than the register port's
+       acknowledge-to-request-drop path (about 19 ns), so a transfer that had
+       completed could be performed again.
+
+
+References
+==========
+
+.. [PALMER] J. M. Palmer, "Real-Time Carrier Frequency Estimation Using
+   Disjoint Pilot Symbol Blocks", Brigham Young University, 2009.
+
+.. [FITZ] M. P. Fitz, "Further Results in the Fast Estimation of a Single
+   Frequency", IEEE Transactions on Communications, 1994.

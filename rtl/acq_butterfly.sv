@@ -1,0 +1,281 @@
+// Pipelined radix-2 butterfly that returns (a * 2^15 +/- W * b) / 2^16 rounded half to even.
+module acq_butterfly (
+  input  logic        clk,
+  input  logic        valid_in,
+  input  logic [39:0] a,          // {Q, I}
+  input  logic [39:0] b,          // {Q, I}
+  input  logic [31:0] twiddle,    // {wi, wr}
+  input  logic        rotate,     // use -j W
+  output logic        valid_out,
+  output logic [39:0] A,          // {Q, I}
+  output logic [39:0] B           // {Q, I}
+);
+
+  // Every sum is kept modulo 2^36, which holds a * 2^15 + W * b exactly
+  // in the bits that reach the 20-bit result.
+  localparam int W = 36;
+  localparam int ROWS = 19;
+
+  // Sign-extension constants of the 16 partial-product rows of one
+  // tree, less one so that A and B take the same rounding constant.
+  localparam logic [W-1:0] TREE_CONSTANT = W'(-(64'd21845 << 21) - 64'd1);
+
+  // Low bits of the a * 2^15 operand, the rest of the rounding constant.
+  localparam logic [14:0] HALF_LESS_ONE = 15'h7fff;
+
+  // BOOTH HELPERS
+
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);  // {neg, two, one}
+    logic [2:0] digit;
+    digit[0] = bits[1] ^ bits[0];
+    digit[1] = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
+    digit[2] = bits[2];
+    return digit;
+  endfunction
+
+  function automatic logic [W-1:0] booth_row(input logic [2:0] digit, input logic [19:0] multiplicand,
+                                             input int position);
+    logic [20:0] multiple;
+    logic [20:0] row;
+    multiple = ({21{digit[0]}} & {multiplicand[19], multiplicand}) | ({21{digit[1]}} & {multiplicand, 1'b0});
+    row = multiple ^ {21{digit[2]}};
+    return W'({!row[20], row[19:0]}) << position;
+  endfunction
+
+  function automatic logic [2*W-1:0] compress(input logic [W-1:0] x, input logic [W-1:0] y,
+                                              input logic [W-1:0] z);  // {carry, sum}
+    logic [W-1:0] sum;
+    logic [W-1:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Kogge-Stone carries, written out so that synthesis keeps a
+  // logarithmic carry depth in stages 3 and 4.
+  function automatic logic [20:0] prefix_sum(input logic [20:0] x, input logic [20:0] y);
+    logic [20:0] carry_generate;
+    logic [20:0] carry_propagate;
+    carry_generate = x & y;
+    carry_propagate = x ^ y;
+    for (int span = 1; span < 21; span = span * 2) begin
+      for (int i = 20; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
+      end
+    end
+    return (x ^ y) ^ {carry_generate[19:0], 1'b0};
+  endfunction
+
+  // STAGE 1: TWIDDLE DIGITS
+
+  // The operands come straight from the bank read crossbar, so this stage
+  // only registers them and Booth-encodes the twiddle in the meantime.
+  logic [2:0] digit_wr [8];
+  logic [2:0] digit_wi [8];
+  logic [2:0] digit_rot_wr [8];
+  logic [2:0] digit_rot_wi [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (k == 0) begin
+        digit_wr[k] = booth_digit({twiddle[1:0], 1'b0});
+        digit_wi[k] = booth_digit({twiddle[17:16], 1'b0});
+      end else begin
+        digit_wr[k] = booth_digit(twiddle[2*k+1 -: 3]);
+        digit_wi[k] = booth_digit(twiddle[16+2*k+1 -: 3]);
+      end
+
+      // -j W = wi - j wr, and a negated digit is the same digit with neg flipped.
+      digit_rot_wr[k] = rotate ? digit_wi[k] : digit_wr[k];
+      digit_rot_wi[k] = rotate ? (digit_wr[k] ^ 3'b100) : digit_wi[k];
+    end
+  end
+
+  logic        bf_st1_valid;
+  logic [39:0] bf_st1_a;
+  logic [39:0] bf_st1_b;
+  logic [2:0]  bf_st1_digit_wr [8];
+  logic [2:0]  bf_st1_digit_wi [8];
+
+  always_ff @(posedge clk) begin
+    bf_st1_valid <= valid_in;
+    bf_st1_a <= a;
+    bf_st1_b <= b;
+    bf_st1_digit_wr <= digit_rot_wr;
+    bf_st1_digit_wi <= digit_rot_wi;
+  end
+
+  // STAGE 2: PARTIAL PRODUCTS
+
+  logic [W-1:0] real_rows [ROWS];
+  logic [W-1:0] imag_rows [ROWS];
+  logic [W-1:0] real_neg_first;
+  logic [W-1:0] real_neg_second;
+  logic [W-1:0] imag_neg_first;
+  logic [W-1:0] imag_neg_second;
+
+  always_comb begin
+    real_neg_first = '0;
+    real_neg_second = '0;
+    imag_neg_first = '0;
+    imag_neg_second = '0;
+    for (int k = 0; k < 8; k++) begin
+      // tr = br wr - bi wi
+      real_rows[k] = booth_row(bf_st1_digit_wr[k], bf_st1_b[19:0], 2*k);
+      real_rows[8+k] = booth_row(bf_st1_digit_wi[k] ^ 3'b100, bf_st1_b[39:20], 2*k);
+      real_neg_first[2*k] = bf_st1_digit_wr[k][2];
+      real_neg_second[2*k] = !bf_st1_digit_wi[k][2];
+
+      // ti = br wi + bi wr
+      imag_rows[k] = booth_row(bf_st1_digit_wi[k], bf_st1_b[19:0], 2*k);
+      imag_rows[8+k] = booth_row(bf_st1_digit_wr[k], bf_st1_b[39:20], 2*k);
+      imag_neg_first[2*k] = bf_st1_digit_wi[k][2];
+      imag_neg_second[2*k] = bf_st1_digit_wr[k][2];
+    end
+    real_rows[16] = real_neg_first;
+    real_rows[17] = real_neg_second;
+    real_rows[18] = TREE_CONSTANT;
+    imag_rows[16] = imag_neg_first;
+    imag_rows[17] = imag_neg_second;
+    imag_rows[18] = TREE_CONSTANT;
+  end
+
+  // STAGE 2: CARRY-SAVE LEVELS 1 TO 5
+
+  logic [W-1:0] real_level1 [13];
+  logic [W-1:0] imag_level1 [13];
+  logic [W-1:0] real_level2 [9];
+  logic [W-1:0] imag_level2 [9];
+  logic [W-1:0] real_level3 [6];
+  logic [W-1:0] imag_level3 [6];
+  logic [W-1:0] real_level4 [4];
+  logic [W-1:0] imag_level4 [4];
+  logic [W-1:0] real_level5 [3];
+  logic [W-1:0] imag_level5 [3];
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      {real_level1[2*g+1], real_level1[2*g]} = compress(real_rows[3*g], real_rows[3*g+1], real_rows[3*g+2]);
+      {imag_level1[2*g+1], imag_level1[2*g]} = compress(imag_rows[3*g], imag_rows[3*g+1], imag_rows[3*g+2]);
+    end
+    real_level1[12] = real_rows[18];
+    imag_level1[12] = imag_rows[18];
+
+    for (int g = 0; g < 4; g++) begin
+      {real_level2[2*g+1], real_level2[2*g]} = compress(real_level1[3*g], real_level1[3*g+1], real_level1[3*g+2]);
+      {imag_level2[2*g+1], imag_level2[2*g]} = compress(imag_level1[3*g], imag_level1[3*g+1], imag_level1[3*g+2]);
+    end
+    real_level2[8] = real_level1[12];
+    imag_level2[8] = imag_level1[12];
+
+    for (int g = 0; g < 3; g++) begin
+      {real_level3[2*g+1], real_level3[2*g]} = compress(real_level2[3*g], real_level2[3*g+1], real_level2[3*g+2]);
+      {imag_level3[2*g+1], imag_level3[2*g]} = compress(imag_level2[3*g], imag_level2[3*g+1], imag_level2[3*g+2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      {real_level4[2*g+1], real_level4[2*g]} = compress(real_level3[3*g], real_level3[3*g+1], real_level3[3*g+2]);
+      {imag_level4[2*g+1], imag_level4[2*g]} = compress(imag_level3[3*g], imag_level3[3*g+1], imag_level3[3*g+2]);
+    end
+
+    {real_level5[1], real_level5[0]} = compress(real_level4[0], real_level4[1], real_level4[2]);
+    {imag_level5[1], imag_level5[0]} = compress(imag_level4[0], imag_level4[1], imag_level4[2]);
+    real_level5[2] = real_level4[3];
+    imag_level5[2] = imag_level4[3];
+  end
+
+  logic         bf_st2_valid;
+  logic [39:0]  bf_st2_a;
+  logic [W-1:0] bf_st2_real [3];
+  logic [W-1:0] bf_st2_imag [3];
+
+  always_ff @(posedge clk) begin
+    bf_st2_valid <= bf_st1_valid;
+    bf_st2_a <= bf_st1_a;
+    bf_st2_real <= real_level5;
+    bf_st2_imag <= imag_level5;
+  end
+
+  // STAGE 3: CARRY-SAVE LEVEL 6
+
+  logic [W-1:0] real_level6 [2];
+  logic [W-1:0] imag_level6 [2];
+
+  always_comb begin
+    {real_level6[1], real_level6[0]} = compress(bf_st2_real[0], bf_st2_real[1], bf_st2_real[2]);
+    {imag_level6[1], imag_level6[0]} = compress(bf_st2_imag[0], bf_st2_imag[1], bf_st2_imag[2]);
+  end
+
+  // STAGE 3: ADD AND SUBTRACT a * 2^15
+
+  logic [W-1:0] real_term;
+  logic [W-1:0] imag_term;
+  logic [W-1:0] pair_s [4];    // sum real, sum imag, difference real, difference imag
+  logic [W-1:0] pair_c [4];
+
+  assign real_term = {bf_st2_a[19], bf_st2_a[19:0], HALF_LESS_ONE};
+  assign imag_term = {bf_st2_a[39], bf_st2_a[39:20], HALF_LESS_ONE};
+
+  // The free carry bit 0 and the carry-in below bring the constant to 2^15 + 1.
+  always_comb begin
+    {pair_c[0], pair_s[0]} = compress(real_term, real_level6[0], real_level6[1]);
+    {pair_c[1], pair_s[1]} = compress(imag_term, imag_level6[0], imag_level6[1]);
+    {pair_c[2], pair_s[2]} = compress(real_term, ~real_level6[0], ~real_level6[1]);
+    {pair_c[3], pair_s[3]} = compress(imag_term, ~imag_level6[0], ~imag_level6[1]);
+    for (int n = 0; n < 4; n++) begin
+      pair_c[n][0] = 1'b1;
+    end
+  end
+
+  // STAGE 3: LOW HALF OF THE CARRY-PROPAGATE ADD
+
+  // Only the carry into bit 16 and the tie (bits 15:0 all zero) leave the low half.
+  logic [20:0] low_total [4];
+  logic        low_carry [4];
+  logic        low_tie [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      low_total[n] = prefix_sum({4'h0, pair_s[n][15:0], 1'b1}, {4'h0, pair_c[n][15:0], 1'b1});
+      low_carry[n] = low_total[n][17];
+      low_tie[n] = low_total[n][16:1] == 16'h0000;
+    end
+  end
+
+  logic        bf_st3_valid;
+  logic [19:0] bf_st3_high_s [4];
+  logic [19:0] bf_st3_high_c [4];
+  logic        bf_st3_carry [4];
+  logic        bf_st3_tie [4];
+
+  always_ff @(posedge clk) begin
+    bf_st3_valid <= bf_st2_valid;
+    for (int n = 0; n < 4; n++) begin
+      bf_st3_high_s[n] <= pair_s[n][35:16];
+      bf_st3_high_c[n] <= pair_c[n][35:16];
+      bf_st3_carry[n] <= low_carry[n];
+      bf_st3_tie[n] <= low_tie[n];
+    end
+  end
+
+  // STAGE 4: HIGH HALF AND ROUNDING
+
+  // Adding 2^15 rounds half up, so a tie only has to clear the result's
+  // bit 0 to round half to even instead.
+  logic [20:0] high_total [4];
+  logic [19:0] rounded [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      high_total[n] = prefix_sum({bf_st3_high_s[n], bf_st3_carry[n]}, {bf_st3_high_c[n], bf_st3_carry[n]});
+      rounded[n] = {high_total[n][20:2], high_total[n][1] & !bf_st3_tie[n]};
+    end
+  end
+
+  // The caller's write register closes stage 4, after its write crossbar.
+  assign valid_out = bf_st3_valid;
+  assign A = {rounded[1], rounded[0]};
+  assign B = {rounded[3], rounded[2]};
+
+endmodule
