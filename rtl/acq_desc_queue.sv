@@ -2,6 +2,7 @@
 module acq_desc_queue (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_early,
   input  logic             enable,
   input  logic [143:0]     layouts,
 
@@ -119,7 +120,7 @@ module acq_desc_queue (
   assign two_free = one_free & ((free_after & (free_after - 8'd1)) != 8'd0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_early) begin
       desc_ready <= 1'b0;
     end else begin
       desc_ready <= enable & (desc_ready ? two_free : one_free);

@@ -2,6 +2,7 @@
 module acq_ingress (
   input  logic            clk,
   input  logic            rst,
+  input  logic            rst_early,
 
   input  logic [127:0]    s_axis_tdata,
   input  logic            s_axis_tvalid,
@@ -113,11 +114,10 @@ module acq_ingress (
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
+    s_axis_tready <= !rst_early;
     if (rst) begin
-      s_axis_tready <= 1'b0;
       pin_valid <= 1'b0;
     end else begin
-      s_axis_tready <= 1'b1;
       pin_valid <= s_axis_tvalid & s_axis_tready;
     end
   end

@@ -22,6 +22,7 @@ module acq_reg_port (
   logic ack_sync;
   logic take_request;
   logic complete;
+  logic abandoned;                // master dropped reg_req before its acknowledge
 
   // REQUEST PIN
   always_ff @(posedge reg_clk) begin
@@ -55,19 +56,30 @@ module acq_reg_port (
   end
 
   // HANDSHAKE
+  // A master that drops reg_req before the acknowledge (its own reset, say)
+  // has abandoned the transfer. The compute side still completes it, but its
+  // acknowledge is swallowed here, so that a request raised meanwhile is
+  // never answered with the abandoned transfer's data.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       req_level <= 1'b0;
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
+      abandoned <= 1'b0;
     end else begin
+      if (complete) begin
+        abandoned <= 1'b0;
+      end else if (req_level && !request_in) begin
+        abandoned <= 1'b1;
+      end
+
       if (take_request) begin
         req_level <= 1'b1;
       end else if (complete) begin
         req_level <= 1'b0;
       end
 
-      if (complete) begin
+      if (complete && !abandoned && request_in) begin
         reg_ack <= 1'b1;
       end else if (!request_in) begin
         reg_ack <= 1'b0;

@@ -5,7 +5,8 @@ module acq_reset_sync #(
   input  logic clk,
   input  logic rst_n_pin,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_early          // rst one cycle ahead, for the port readies
 );
 
   localparam int COUNT_WIDTH = $clog2(STRETCH);
@@ -38,5 +39,10 @@ module acq_reset_sync #(
   // In scan mode the pin drives reset directly, so the tester controls it
   // without waiting on the synchronizer and the stretch.
   assign rst = scan_mode ? !rst_n_pin : rst_stretched;
+
+  // The readies are flops themselves, so they are computed from the next
+  // value of rst. They then fall in the first cycle of reset and rise in the
+  // first cycle after it.
+  assign rst_early = scan_mode ? !rst_n_pin : (!pin_sync || stretch_count != '0);
 
 endmodule

@@ -2,6 +2,7 @@
 module acq_scheduler (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_early,
 
   input  logic             enable,
   input  logic [143:0]     layouts,
@@ -214,6 +215,7 @@ module acq_scheduler (
   acq_desc_queue u_desc_queue (
     .clk           (clk),
     .rst           (rst),
+    .rst_early     (rst_early),
     .enable        (enable),
     .layouts       (layouts),
     .desc_data     (desc_data),

@@ -39,6 +39,7 @@ module laudar_acq #(
 
   // RESETS
   logic             rst;
+  logic             rst_early;
   logic             reg_rst;
 
   // REGISTER FILE
@@ -164,7 +165,8 @@ module laudar_acq #(
     .clk       (clk),
     .rst_n_pin (rst_n),
     .scan_mode (scan_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_early (rst_early)
   );
 
   acq_reset_sync #(
@@ -173,7 +175,8 @@ module laudar_acq #(
     .clk       (reg_clk),
     .rst_n_pin (reg_rst_n),
     .scan_mode (scan_mode),
-    .rst       (reg_rst)
+    .rst       (reg_rst),
+    .rst_early ()
   );
 
   // REGISTER PORT
@@ -225,6 +228,7 @@ module laudar_acq #(
   acq_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .rst_early     (rst_early),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -256,6 +260,7 @@ module laudar_acq #(
   acq_scheduler u_scheduler (
     .clk              (clk),
     .rst              (rst),
+    .rst_early        (rst_early),
     .enable           (enable),
     .layouts          (layouts),
     .corr_threshold   (corr_threshold),
