@@ -70,7 +70,7 @@ package acq_model_pkg;
     endfunction
 
     static function logic [63:0] make_descriptor(int carrier, int tag, int length, int layout,
-                                                    logic [31:0] stamp, logic [8:0] spare);
+                                                 logic [31:0] stamp, logic [8:0] spare);
       logic [63:0] desc;
       desc = '0;
       desc[5:0] = carrier[5:0];
@@ -136,7 +136,7 @@ package acq_model_pkg;
 
     // Multiply by the conjugate of QPSK symbol code c (bit 0 negates I, bit 1 negates Q).
     static function void wipe(input int i, input int q, input logic [1:0] code,
-                                 output int re, output int im);
+                              output int re, output int im);
       int sum;
       int difference;
       sum = i + q;
@@ -191,7 +191,7 @@ package acq_model_pkg;
     endfunction
 
     static function void correlate(input window_t x, input logic [63:0] uw,
-                                      output int tau, output logic [31:0] power);
+                                   output int tau, output logic [31:0] power);
       logic [31:0] candidate;
       tau = -32;
       power = correlation_power(x, uw, -32);
@@ -217,7 +217,7 @@ package acq_model_pkg;
 
     // Sum by eight of the wiped known symbols 8m..8m+7, raw samples.
     static function logic [39:0] frame_point(window_t x, int tau, int first_symbol,
-                                                logic [15:0][1:0] symbols, int offset);
+                                             logic [15:0][1:0] symbols, int offset);
       int sum_re;
       int sum_im;
       int re;
@@ -231,8 +231,8 @@ package acq_model_pkg;
         k = first_symbol + i;
         wipe(sample_i(x[32 + 2 * k + tau]), sample_q(x[32 + 2 * k + tau]),
              symbols[offset + i], re, im);
-        sum_re += longint'(re);
-        sum_im += longint'(im);
+        sum_re += re;
+        sum_im += im;
       end
       point_re = 20'(saturate_frame(sum_re));
       point_im = 20'(saturate_frame(sum_im));
@@ -240,7 +240,7 @@ package acq_model_pkg;
     endfunction
 
     static function void pilot_frame(input window_t x, input int tau, input acq_config_t cfg,
-                                        input logic [17:0] layout, output frame_t frame);
+                                     input logic [17:0] layout, output frame_t frame);
       logic [15:0][1:0] symbols;
       int position;
       for (int m = 0; m < 256; m++) begin
@@ -403,7 +403,7 @@ package acq_model_pkg;
     endfunction
 
     static function void data_beats(input window_t x, input int tau, input int length,
-                                       input logic [17:0] layout, output logic [127:0] beats[$]);
+                                    input logic [17:0] layout, output logic [127:0] beats[$]);
       logic [127:0] beat;
       int count;
       beats = {};
@@ -456,7 +456,7 @@ package acq_model_pkg;
 
     // ACQUISITION
     static function void measure(input window_t x, input logic [63:0] desc, input acq_config_t cfg,
-                                    output acq_result_t result);
+                                 output acq_result_t result);
       frame_t frame;
       logic [31:0] power[256];
       logic [17:0] layout;
@@ -488,7 +488,7 @@ package acq_model_pkg;
 
     // Expected packet of a full window: the header, then the data beats of status 0.
     static function void acquire(input window_t x, input logic [63:0] desc, input acq_config_t cfg,
-                                    output acq_result_t result, output logic [127:0] packet[$]);
+                                 output acq_result_t result, output logic [127:0] packet[$]);
       logic [127:0] beats[$];
       measure(x, desc, cfg, result);
       packet = {};

@@ -11,48 +11,57 @@ module acq_corr_power (
   output logic [31:0] out_power
 );
 
-  logic        magnitude_valid;
-  logic [6:0]  magnitude_tau;
+  localparam int STAGES = 5;
+
+  logic [STAGES-1:0] stage_valid;
+  logic [6:0]        stage_tau [STAGES];
+
   logic [20:0] magnitude_re;
   logic [20:0] magnitude_im;
+  logic [6:0]  digit_re [3];
+  logic [6:0]  digit_im [3];
 
-  logic        product_valid;
-  logic [6:0]  product_tau;
-  logic [19:0] product_re_high;
-  logic [20:0] product_re_cross;
-  logic [21:0] product_re_low;
-  logic [19:0] product_im_high;
-  logic [20:0] product_im_cross;
-  logic [21:0] product_im_low;
+  logic [13:0] re_aa;
+  logic [13:0] re_ab;
+  logic [13:0] re_ac;
+  logic [13:0] re_bb;
+  logic [13:0] re_bc;
+  logic [13:0] re_cc;
+  logic [13:0] im_aa;
+  logic [13:0] im_ab;
+  logic [13:0] im_ac;
+  logic [13:0] im_bb;
+  logic [13:0] im_bc;
+  logic [13:0] im_cc;
 
-  logic        square_valid;
-  logic [6:0]  square_tau;
-  logic [41:0] square_re;
-  logic [41:0] square_im;
+  logic [14:0] weight_28;
+  logic [14:0] weight_22;
+  logic [16:0] weight_14;
+  logic [14:0] weight_8;
+  logic [14:0] weight_0;
 
-  logic [43:0] power_sum;
+  logic [22:0] sum_low;
+  logic [28:0] sum_high;
+  logic [28:0] total_high;
 
   // VALID AND LAG PIPELINE
   always_ff @(posedge clk) begin
     if (rst) begin
-      magnitude_valid <= 1'b0;
-      product_valid <= 1'b0;
-      square_valid <= 1'b0;
-      out_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      magnitude_valid <= in_valid;
-      product_valid <= magnitude_valid;
-      square_valid <= product_valid;
-      out_valid <= square_valid;
+      stage_valid <= {stage_valid[STAGES-2:0], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    magnitude_tau <= in_tau;
-    product_tau <= magnitude_tau;
-    square_tau <= product_tau;
-    out_tau <= square_tau;
+    stage_tau[0] <= in_tau;
+    for (int i = 1; i < STAGES; i++) begin
+      stage_tau[i] <= stage_tau[i - 1];
+    end
   end
+
+  assign out_valid = stage_valid[STAGES-1];
+  assign out_tau = stage_tau[STAGES-1];
 
   // MAGNITUDE
   // The sums never reach -2^21, so the magnitude fits 21 bits.
@@ -61,28 +70,54 @@ module acq_corr_power (
     magnitude_im <= in_im[21] ? 21'(-in_im) : in_im[20:0];
   end
 
-  // PARTIAL PRODUCTS
-  // Each magnitude is split into a 10-bit high and an 11-bit low part.
+  // DIGIT PRODUCTS
+  // With m = a 2^14 + b 2^7 + c in 7-bit digits,
+  // m^2 = aa 2^28 + ab 2^22 + ac 2^15 + bb 2^14 + bc 2^8 + cc.
+  // Small products keep every stage within one short carry chain.
+  assign digit_re[0] = magnitude_re[20:14];
+  assign digit_re[1] = magnitude_re[13:7];
+  assign digit_re[2] = magnitude_re[6:0];
+  assign digit_im[0] = magnitude_im[20:14];
+  assign digit_im[1] = magnitude_im[13:7];
+  assign digit_im[2] = magnitude_im[6:0];
+
   always_ff @(posedge clk) begin
-    product_re_high <= magnitude_re[20:11] * magnitude_re[20:11];
-    product_re_cross <= magnitude_re[20:11] * magnitude_re[10:0];
-    product_re_low <= magnitude_re[10:0] * magnitude_re[10:0];
-    product_im_high <= magnitude_im[20:11] * magnitude_im[20:11];
-    product_im_cross <= magnitude_im[20:11] * magnitude_im[10:0];
-    product_im_low <= magnitude_im[10:0] * magnitude_im[10:0];
+    re_aa <= digit_re[0] * digit_re[0];
+    re_ab <= digit_re[0] * digit_re[1];
+    re_ac <= digit_re[0] * digit_re[2];
+    re_bb <= digit_re[1] * digit_re[1];
+    re_bc <= digit_re[1] * digit_re[2];
+    re_cc <= digit_re[2] * digit_re[2];
+    im_aa <= digit_im[0] * digit_im[0];
+    im_ab <= digit_im[0] * digit_im[1];
+    im_ac <= digit_im[0] * digit_im[2];
+    im_bb <= digit_im[1] * digit_im[1];
+    im_bc <= digit_im[1] * digit_im[2];
+    im_cc <= digit_im[2] * digit_im[2];
   end
 
-  // SQUARES
+  // SUMS BY WEIGHT
   always_ff @(posedge clk) begin
-    square_re <= {product_re_high, product_re_low} + {9'd0, product_re_cross, 12'd0};
-    square_im <= {product_im_high, product_im_low} + {9'd0, product_im_cross, 12'd0};
+    weight_28 <= {1'b0, re_aa} + {1'b0, im_aa};
+    weight_22 <= {1'b0, re_ab} + {1'b0, im_ab};
+    weight_14 <= {2'd0, re_bb} + {2'd0, im_bb} + {2'd0, re_ac, 1'b0} + {2'd0, im_ac, 1'b0};
+    weight_8 <= {1'b0, re_bc} + {1'b0, im_bc};
+    weight_0 <= {1'b0, re_cc} + {1'b0, im_cc};
+  end
+
+  // LOW AND HIGH PARTS
+  // sum_low carries weight 2^0 and sum_high weight 2^14.
+  always_ff @(posedge clk) begin
+    sum_low <= {8'd0, weight_0} + {weight_8, 8'd0};
+    sum_high <= {12'd0, weight_14} + {6'd0, weight_22, 8'd0} + {weight_28, 14'd0};
   end
 
   // POWER
-  assign power_sum = {2'd0, square_re} + {2'd0, square_im};
+  // Bit 43 of the full sum is always 0.
+  assign total_high = sum_high + {20'd0, sum_low[22:14]};
 
   always_ff @(posedge clk) begin
-    out_power <= power_sum[43:12];
+    out_power <= {1'b0, total_high, sum_low[13:12]};
   end
 
 endmodule

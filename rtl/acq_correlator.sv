@@ -17,6 +17,8 @@ module acq_correlator (
 );
 
   localparam int TAPS = 32;
+  localparam logic [6:0] LAG_FIRST = 7'h60;  // -32
+  localparam logic [6:0] LAG_LAST = 7'd32;
 
   logic         gclk;
 
@@ -215,7 +217,7 @@ module acq_correlator (
   // A later lag replaces the best only when strictly larger, so ties keep the
   // lowest lag.
   always_ff @(posedge gclk) begin
-    if (power_valid && (power_tau == 7'h60 || power_value > power)) begin
+    if (power_valid && (power_tau == LAG_FIRST || power_value > power)) begin
       power <= power_value;
       tau <= power_tau;
     end
@@ -225,7 +227,7 @@ module acq_correlator (
     if (rst) begin
       done <= 1'b0;
     end else begin
-      done <= power_valid && power_tau == 7'd32;
+      done <= power_valid && power_tau == LAG_LAST;
     end
   end
 

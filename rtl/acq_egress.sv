@@ -2,6 +2,7 @@
 module acq_egress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         ans_valid,
   input  logic [127:0] ans_header,
   input  logic         ans_data,
@@ -35,12 +36,15 @@ module acq_egress (
   logic         header_last;
 
   logic         packet_ok;
+  logic         packet_data;
+  logic [1:0]   packet_buf;
   logic [6:0]   packet_tau;
   logic         packet_misaligned;
   logic [5:0]   packet_p1;
   logic [5:0]   packet_p2;
   logic [5:0]   packet_p3;
   logic [7:0]   packet_half_length;
+  logic [7:0]   data_pairs;
   logic [7:0]   pairs_left;
   logic         packet_setup;
   logic         packet_launch;
@@ -60,7 +64,7 @@ module acq_egress (
   logic [7:0]   seq_address;
   logic [7:0]   seq_last;
   logic         pair_read;
-  logic         issue;
+  logic         read_request;
   logic         enter;
   logic [3:0]   reserved;
 
@@ -130,16 +134,21 @@ module acq_egress (
       packet_p2 <= ans_p2;
       packet_p3 <= ans_p3;
       packet_half_length <= ans_nsym[8:1];
-      egr_done_buf <= ans_buf;
-      egr_rd_buf <= ans_buf;
+      packet_data <= ans_data;
+      packet_buf <= ans_buf;
     end
   end
 
+  assign egr_done_buf = packet_buf;
+  assign egr_rd_buf = packet_buf;
+
   // DATA SEGMENTS
+  // A status-0 answer has N - 80 data symbols, two to a read.
   // Data symbols k run from 32 to N - 1 around the three pilot blocks, in
   // four segments of whole beats. Symbol k lies in word 8 + k/2 + floor(tau/4).
   // With tau mod 4 equal to 2 or 3 a segment needs one word more, whose first
   // word only fills the carry register.
+  assign data_pairs = packet_data ? packet_half_length - 8'd40 : 8'd0;
   assign packet_misaligned = packet_tau[1];
   assign base_address = 8'd8 + {{3{packet_tau[6]}}, packet_tau[6:2]};
   assign last_address = base_address - {7'd0, !packet_misaligned};
@@ -174,17 +183,19 @@ module acq_egress (
 
   // READ SEQUENCE
   // A read that yields a symbol pair needs a reserved place in the beat FIFO,
-  // counted in pairs from issue until the beat leaves the FIFO.
+  // counted in pairs from the request until the beat leaves the FIFO. Nine
+  // pairs fill the four entries and the half beat, and they also cover the
+  // nine-cycle round trip from request to release, so a pair a cycle is kept up.
   assign pair_read = !(packet_misaligned && seq_first);
-  assign issue = seq_active && (!pair_read || reserved < 4'(PAIR_LIMIT));
-  assign enter = packet_launch || (issue && seq_address == seq_last);
+  assign read_request = seq_active && (!pair_read || reserved < 4'(PAIR_LIMIT));
+  assign enter = packet_launch || (read_request && seq_address == seq_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_active <= 1'b0;
       segment_mask <= 4'd0;
     end else if (packet_setup) begin
-      segment_mask <= (pairs_left == 8'd0) ? 4'd0 : ~setup_empty;
+      segment_mask <= (data_pairs == 8'd0) ? 4'd0 : ~setup_empty;
     end else if (enter) begin
       seq_active <= segment_mask != 4'd0;
       segment_mask[segment_next] <= 1'b0;
@@ -196,16 +207,16 @@ module acq_egress (
       seq_address <= segment_first[segment_next];
       seq_last <= segment_last[segment_next];
       seq_first <= 1'b1;
-    end else if (issue) begin
+    end else if (read_request) begin
       seq_address <= seq_address + 8'd1;
       seq_first <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      pairs_left <= ans_data ? 8'((ans_nsym - 10'd80) >> 1) : 8'd0;
-    end else if (issue && pair_read) begin
+    if (packet_setup) begin
+      pairs_left <= data_pairs;
+    end else if (read_request && pair_read) begin
       pairs_left <= pairs_left - 8'd1;
     end
   end
@@ -216,7 +227,7 @@ module acq_egress (
     end else if (capture) begin
       reserved <= 4'd2;
     end else begin
-      reserved <= reserved + {3'd0, issue && pair_read} - {2'd0, taken, 1'b0};
+      reserved <= reserved + {3'd0, read_request && pair_read} - {2'd0, taken, 1'b0};
     end
   end
 
@@ -224,12 +235,12 @@ module acq_egress (
     if (rst) begin
       egr_rd_en <= 1'b0;
     end else begin
-      egr_rd_en <= issue;
+      egr_rd_en <= read_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (read_request) begin
       egr_rd_addr <= seq_address;
       read_pair <= pair_read;
       read_last <= pair_read && pairs_left == 8'd1;
@@ -309,6 +320,7 @@ module acq_egress (
     end
   end
 
+  // FIFO HEAD
   // The port register takes the head entry on its own enable. The rest of
   // the logic learns one cycle later from ready_seen whether the entry left,
   // so m_axis_tready drives nothing but the port registers and ready_seen.
@@ -325,8 +337,9 @@ module acq_egress (
   end
 
   // OUTPUT PORT
+  // rst_early drops the valid in the first cycle of a compute reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_early) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;

@@ -62,7 +62,8 @@ module acq_pilot (
 
   logic        sd_valid;
   logic [6:0]  sd_index;
-  logic [1:0]  sd_code;
+  logic        sd_first;
+  logic [1:0]  code;
   logic [16:0] sd_s;
   logic [16:0] sd_d;
 
@@ -234,12 +235,18 @@ module acq_pilot (
     end
   end
 
-  // PRE-ADD
+  // PRE-ADD AND WIPE CONTROLS
+  // Code 00 adds (S, -D), 01 (-D, -S), 10 (D, S) and 11 (-S, D).
+  assign code = (symbol_count[6:5] == 2'd0) ? uw_codes[1:0] : pilot_codes[1:0];
+
   always_ff @(posedge gclk) begin
     sd_s <= {pick_sample[15], pick_sample[15:0]} + {pick_sample[31], pick_sample[31:16]};
     sd_d <= {pick_sample[15], pick_sample[15:0]} - {pick_sample[31], pick_sample[31:16]};
     sd_index <= symbol_count;
-    sd_code <= (symbol_count[6:5] == 2'd0) ? uw_codes[1:0] : pilot_codes[1:0];
+    sd_first <= symbol_count[2:0] == 3'd0;
+    swap <= code[0] ^ code[1];
+    negate_re <= code[0];
+    negate_im <= ~code[1];
   end
 
   always_ff @(posedge gclk) begin
@@ -251,16 +258,11 @@ module acq_pilot (
   end
 
   // WIPE AND SUM BY EIGHT
-  // Code 00 adds (S, -D), 01 (-D, -S), 10 (D, S) and 11 (-S, D).
-  assign swap = sd_code[0] ^ sd_code[1];
-  assign negate_re = sd_code[0];
-  assign negate_im = ~sd_code[1];
-
   assign operand_re = swap ? {{4{sd_d[16]}}, sd_d} : {{4{sd_s[16]}}, sd_s};
   assign operand_im = swap ? {{4{sd_s[16]}}, sd_s} : {{4{sd_d[16]}}, sd_d};
 
-  assign base_re = (sd_index[2:0] == 3'd0) ? 21'd0 : acc_re;
-  assign base_im = (sd_index[2:0] == 3'd0) ? 21'd0 : acc_im;
+  assign base_re = sd_first ? 21'd0 : acc_re;
+  assign base_im = sd_first ? 21'd0 : acc_im;
 
   always_ff @(posedge gclk) begin
     if (sd_valid) begin

@@ -449,6 +449,7 @@ module laudar_acq #(
   acq_egress u_egress (
     .clk             (clk),
     .rst             (rst),
+    .rst_early       (rst_early),
     .ans_valid       (ans_valid),
     .ans_header      (ans_header),
     .ans_data        (ans_data),

@@ -37,7 +37,7 @@ module laudar_acq_tb;
   // The bench cannot read the design's parameter, so this is a copy of the FFT_BUTTERFLIES default.
   localparam int FFT_BUTTERFLIES = 2;
 
-  localparam int DESC_LEAD = 1;            // cycles from a descriptor's acceptance to its window
+  localparam int DESC_ADVANCE = 1;         // cycles from a descriptor's acceptance to its window
   localparam int FREE_MARGIN = 8;          // cycles after a packet by which its buffer must be free
   localparam real REG_HALF_PERIOD = 2.0;
   localparam real REG_PHASE = 1.37;
@@ -716,7 +716,7 @@ module laudar_acq_tb;
         gated = 1'b0;
         if (beat.need_id >= 0) begin
           rec = all_records[beat.need_id];
-          if (rec.state <= REC_OFFERED || (rec.state != REC_LOST && rec.accept_cycle + longint'(DESC_LEAD) > at)) begin
+          if (rec.state <= REC_OFFERED || (rec.state != REC_LOST && rec.accept_cycle + longint'(DESC_ADVANCE) > at)) begin
             gated = 1'b1;
           end
         end
@@ -1127,12 +1127,12 @@ module laudar_acq_tb;
         shape.tau = taus[n];
         simple_burst(7 + n, n, lengths[n], fitting_layout(lengths[n]), shape, rec);
         wait_quiet(4000);
-        if (rec.result.status == STATUS_OK) begin
+        if (rec.state == REC_DONE && rec.result.status == STATUS_OK) begin
           $display("burst length %0d tau %0d: header %0d cycles after its last sample", lengths[n], taus[n],
                    rec.header_cycle - rec.last_beat_cycle);
         end
         else begin
-          fail($sformatf("latency burst %0d answered with status %0d", n, rec.result.status));
+          fail($sformatf("latency burst %0d in state %0d with status %0d", n, rec.state, rec.result.status));
         end
       end
       $display("FIGURE header_latency_cycles %0d", worst_latency);
