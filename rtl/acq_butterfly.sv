@@ -52,7 +52,7 @@ module acq_butterfly (
   endfunction
 
   // Kogge-Stone carries, written out so that synthesis keeps a
-  // logarithmic carry depth in stages 3 and 4.
+  // logarithmic carry depth in stages 4 to 6.
   function automatic logic [20:0] prefix_sum(input logic [20:0] x, input logic [20:0] y);
     logic [20:0] carry_generate;
     logic [20:0] carry_propagate;
@@ -102,8 +102,10 @@ module acq_butterfly (
     bf_st1_valid <= valid_in;
     bf_st1_a <= a;
     bf_st1_b <= b;
-    bf_st1_digit_wr <= digit_rot_wr;
-    bf_st1_digit_wi <= digit_rot_wi;
+    for (int k = 0; k < 8; k++) begin
+      bf_st1_digit_wr[k] <= digit_rot_wr[k];
+      bf_st1_digit_wi[k] <= digit_rot_wi[k];
+    end
   end
 
   // STAGE 2: PARTIAL PRODUCTS
@@ -141,7 +143,7 @@ module acq_butterfly (
     imag_rows[18] = TREE_CONSTANT;
   end
 
-  // STAGE 2: CARRY-SAVE LEVELS 1 TO 5
+  // STAGE 2: CARRY-SAVE LEVELS 1 TO 3
 
   logic [W-1:0] real_level1 [13];
   logic [W-1:0] imag_level1 [13];
@@ -149,10 +151,6 @@ module acq_butterfly (
   logic [W-1:0] imag_level2 [9];
   logic [W-1:0] real_level3 [6];
   logic [W-1:0] imag_level3 [6];
-  logic [W-1:0] real_level4 [4];
-  logic [W-1:0] imag_level4 [4];
-  logic [W-1:0] real_level5 [3];
-  logic [W-1:0] imag_level5 [3];
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
@@ -173,38 +171,44 @@ module acq_butterfly (
       {real_level3[2*g+1], real_level3[2*g]} = compress(real_level2[3*g], real_level2[3*g+1], real_level2[3*g+2]);
       {imag_level3[2*g+1], imag_level3[2*g]} = compress(imag_level2[3*g], imag_level2[3*g+1], imag_level2[3*g+2]);
     end
+  end
 
+  logic         bf_st2_valid;
+  logic [39:0]  bf_st2_a;
+  logic [W-1:0] bf_st2_real [6];
+  logic [W-1:0] bf_st2_imag [6];
+
+  always_ff @(posedge clk) begin
+    bf_st2_valid <= bf_st1_valid;
+    bf_st2_a <= bf_st1_a;
+    for (int r = 0; r < 6; r++) begin
+      bf_st2_real[r] <= real_level3[r];
+      bf_st2_imag[r] <= imag_level3[r];
+    end
+  end
+
+  // STAGE 3: CARRY-SAVE LEVELS 4 TO 6
+
+  logic [W-1:0] real_level4 [4];
+  logic [W-1:0] imag_level4 [4];
+  logic [W-1:0] real_level5 [3];
+  logic [W-1:0] imag_level5 [3];
+  logic [W-1:0] real_level6 [2];
+  logic [W-1:0] imag_level6 [2];
+
+  always_comb begin
     for (int g = 0; g < 2; g++) begin
-      {real_level4[2*g+1], real_level4[2*g]} = compress(real_level3[3*g], real_level3[3*g+1], real_level3[3*g+2]);
-      {imag_level4[2*g+1], imag_level4[2*g]} = compress(imag_level3[3*g], imag_level3[3*g+1], imag_level3[3*g+2]);
+      {real_level4[2*g+1], real_level4[2*g]} = compress(bf_st2_real[3*g], bf_st2_real[3*g+1], bf_st2_real[3*g+2]);
+      {imag_level4[2*g+1], imag_level4[2*g]} = compress(bf_st2_imag[3*g], bf_st2_imag[3*g+1], bf_st2_imag[3*g+2]);
     end
 
     {real_level5[1], real_level5[0]} = compress(real_level4[0], real_level4[1], real_level4[2]);
     {imag_level5[1], imag_level5[0]} = compress(imag_level4[0], imag_level4[1], imag_level4[2]);
     real_level5[2] = real_level4[3];
     imag_level5[2] = imag_level4[3];
-  end
 
-  logic         bf_st2_valid;
-  logic [39:0]  bf_st2_a;
-  logic [W-1:0] bf_st2_real [3];
-  logic [W-1:0] bf_st2_imag [3];
-
-  always_ff @(posedge clk) begin
-    bf_st2_valid <= bf_st1_valid;
-    bf_st2_a <= bf_st1_a;
-    bf_st2_real <= real_level5;
-    bf_st2_imag <= imag_level5;
-  end
-
-  // STAGE 3: CARRY-SAVE LEVEL 6
-
-  logic [W-1:0] real_level6 [2];
-  logic [W-1:0] imag_level6 [2];
-
-  always_comb begin
-    {real_level6[1], real_level6[0]} = compress(bf_st2_real[0], bf_st2_real[1], bf_st2_real[2]);
-    {imag_level6[1], imag_level6[0]} = compress(bf_st2_imag[0], bf_st2_imag[1], bf_st2_imag[2]);
+    {real_level6[1], real_level6[0]} = compress(real_level5[0], real_level5[1], real_level5[2]);
+    {imag_level6[1], imag_level6[0]} = compress(imag_level5[0], imag_level5[1], imag_level5[2]);
   end
 
   // STAGE 3: ADD AND SUBTRACT a * 2^15
@@ -217,7 +221,7 @@ module acq_butterfly (
   assign real_term = {bf_st2_a[19], bf_st2_a[19:0], HALF_LESS_ONE};
   assign imag_term = {bf_st2_a[39], bf_st2_a[39:20], HALF_LESS_ONE};
 
-  // The free carry bit 0 and the carry-in below bring the constant to 2^15 + 1.
+  // The free carry bit 0 and the carry-in of the low half bring the constant to 2^15 + 1.
   always_comb begin
     {pair_c[0], pair_s[0]} = compress(real_term, real_level6[0], real_level6[1]);
     {pair_c[1], pair_s[1]} = compress(imag_term, imag_level6[0], imag_level6[1]);
@@ -228,53 +232,97 @@ module acq_butterfly (
     end
   end
 
-  // STAGE 3: LOW HALF OF THE CARRY-PROPAGATE ADD
-
-  // Only the carry into bit 16 and the tie (bits 15:0 all zero) leave the low half.
-  logic [20:0] low_total [4];
-  logic        low_carry [4];
-  logic        low_tie [4];
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      low_total[n] = prefix_sum({4'h0, pair_s[n][15:0], 1'b1}, {4'h0, pair_c[n][15:0], 1'b1});
-      low_carry[n] = low_total[n][17];
-      low_tie[n] = low_total[n][16:1] == 16'h0000;
-    end
-  end
-
-  logic        bf_st3_valid;
-  logic [19:0] bf_st3_high_s [4];
-  logic [19:0] bf_st3_high_c [4];
-  logic        bf_st3_carry [4];
-  logic        bf_st3_tie [4];
+  logic         bf_st3_valid;
+  logic [W-1:0] bf_st3_pair_s [4];
+  logic [W-1:0] bf_st3_pair_c [4];
 
   always_ff @(posedge clk) begin
     bf_st3_valid <= bf_st2_valid;
     for (int n = 0; n < 4; n++) begin
-      bf_st3_high_s[n] <= pair_s[n][35:16];
-      bf_st3_high_c[n] <= pair_c[n][35:16];
-      bf_st3_carry[n] <= low_carry[n];
-      bf_st3_tie[n] <= low_tie[n];
+      bf_st3_pair_s[n] <= pair_s[n];
+      bf_st3_pair_c[n] <= pair_c[n];
     end
   end
 
-  // STAGE 4: HIGH HALF AND ROUNDING
+  // STAGE 4: BITS 15 TO 0 OF THE CARRY-PROPAGATE ADD
+
+  // Only the carry into bit 16 and the tie (bits 15:0 all zero) leave the
+  // low half. The sum bits i are all zero exactly when s_i ^ c_i equals the
+  // carry into bit i assuming zeros below, s_(i-1) | c_(i-1), so the tie
+  // needs no carry propagation.
+  logic [20:0] low_total [4];
+  logic [15:0] low_zero [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      low_total[n] = prefix_sum({4'h0, bf_st3_pair_s[n][15:0], 1'b1}, {4'h0, bf_st3_pair_c[n][15:0], 1'b1});
+      low_zero[n] = ~(bf_st3_pair_s[n][15:0] ^ bf_st3_pair_c[n][15:0]
+                      ^ {bf_st3_pair_s[n][14:0] | bf_st3_pair_c[n][14:0], 1'b1});
+    end
+  end
+
+  logic        bf_st4_valid;
+  logic [19:0] bf_st4_high_s [4];
+  logic [19:0] bf_st4_high_c [4];
+  logic        bf_st4_carry [4];
+  logic        bf_st4_tie [4];
+
+  always_ff @(posedge clk) begin
+    bf_st4_valid <= bf_st3_valid;
+    for (int n = 0; n < 4; n++) begin
+      bf_st4_high_s[n] <= bf_st3_pair_s[n][35:16];
+      bf_st4_high_c[n] <= bf_st3_pair_c[n][35:16];
+      bf_st4_carry[n] <= low_total[n][17];
+      bf_st4_tie[n] <= &low_zero[n];
+    end
+  end
+
+  // STAGE 5: BITS 29 TO 16
+
+  logic [20:0] middle_total [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      middle_total[n] = prefix_sum({6'h00, bf_st4_high_s[n][13:0], bf_st4_carry[n]},
+                                   {6'h00, bf_st4_high_c[n][13:0], bf_st4_carry[n]});
+    end
+  end
+
+  logic        bf_st5_valid;
+  logic [13:0] bf_st5_middle [4];
+  logic [5:0]  bf_st5_top_s [4];
+  logic [5:0]  bf_st5_top_c [4];
+  logic        bf_st5_carry [4];
+  logic        bf_st5_tie [4];
+
+  always_ff @(posedge clk) begin
+    bf_st5_valid <= bf_st4_valid;
+    for (int n = 0; n < 4; n++) begin
+      bf_st5_middle[n] <= middle_total[n][14:1];
+      bf_st5_carry[n] <= middle_total[n][15];
+      bf_st5_top_s[n] <= bf_st4_high_s[n][19:14];
+      bf_st5_top_c[n] <= bf_st4_high_c[n][19:14];
+      bf_st5_tie[n] <= bf_st4_tie[n];
+    end
+  end
+
+  // STAGE 6: BITS 35 TO 30 AND ROUNDING
 
   // Adding 2^15 rounds half up, so a tie only has to clear the result's
   // bit 0 to round half to even instead.
-  logic [20:0] high_total [4];
+  logic [20:0] top_total [4];
   logic [19:0] rounded [4];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      high_total[n] = prefix_sum({bf_st3_high_s[n], bf_st3_carry[n]}, {bf_st3_high_c[n], bf_st3_carry[n]});
-      rounded[n] = {high_total[n][20:2], high_total[n][1] & !bf_st3_tie[n]};
+      top_total[n] = prefix_sum({14'h0000, bf_st5_top_s[n], bf_st5_carry[n]},
+                                {14'h0000, bf_st5_top_c[n], bf_st5_carry[n]});
+      rounded[n] = {top_total[n][6:1], bf_st5_middle[n][13:1], bf_st5_middle[n][0] & !bf_st5_tie[n]};
     end
   end
 
-  // The caller's write register closes stage 4, after its write crossbar.
-  assign valid_out = bf_st3_valid;
+  // The caller's write register closes stage 6, after its write crossbar.
+  assign valid_out = bf_st5_valid;
   assign A = {rounded[1], rounded[0]};
   assign B = {rounded[3], rounded[2]};
 

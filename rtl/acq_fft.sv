@@ -27,7 +27,7 @@ module acq_fft #(
   // Edges from the bank's read-address capture to its write capture. A
   // pass waits this many idle issue cycles, so that its first read is
   // captured one edge after the last write of the pass before.
-  localparam logic [2:0] DEPTH = 3'd5;
+  localparam logic [2:0] DEPTH = 3'd7;
 
   // Sign-extension constant of the 16 Booth rows of Xr^2 + Xi^2.
   localparam logic [31:0] POWER_CONSTANT = 32'(-(64'd21845 << 17));
@@ -295,36 +295,36 @@ module acq_fft #(
 
   // ADDRESS STAGE CONTROL AND TWIDDLE INDEX
 
-  logic       ctl_ad_valid;
-  logic       ctl_ad_neighbour;
-  logic       ctl_ad_high;
-  logic       ctl_ad_last;
-  logic [2:0] ctl_ad_pass;
-  logic [7:0] ctl_ad_base;
+  logic       control_addr_valid;
+  logic       control_addr_neighbour;
+  logic       control_addr_high;
+  logic       control_addr_last;
+  logic [2:0] control_addr_pass;
+  logic [7:0] control_addr_base;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctl_ad_valid <= 1'b0;
-      ctl_ad_last <= 1'b0;
+      control_addr_valid <= 1'b0;
+      control_addr_last <= 1'b0;
     end else begin
-      ctl_ad_valid <= issue_valid;
-      ctl_ad_last <= issue_last;
+      control_addr_valid <= issue_valid;
+      control_addr_last <= issue_last;
     end
-    ctl_ad_neighbour <= issue_neighbour;
-    ctl_ad_high <= issue_high;
-    ctl_ad_pass <= issue_pass;
-    ctl_ad_base <= issue_base;
+    control_addr_neighbour <= issue_neighbour;
+    control_addr_high <= issue_high;
+    control_addr_pass <= issue_pass;
+    control_addr_base <= issue_base;
   end
 
-  logic [5:0]             tw_ad_index;
-  logic [BUTTERFLIES-1:0] tw_ad_rotate;
+  logic [5:0]             twiddle_addr_index;
+  logic [BUTTERFLIES-1:0] twiddle_addr_rotate;
 
   // The second butterfly needs W^(e+64) = -j W^e when its pair bit is below bit s.
   always_ff @(posedge gclk) begin
-    tw_ad_index <= issue_exponent[5:0];
-    tw_ad_rotate[0] <= issue_exponent[6];
+    twiddle_addr_index <= issue_exponent[5:0];
+    twiddle_addr_rotate[0] <= issue_exponent[6];
     if (BUTTERFLIES == 2) begin
-      tw_ad_rotate[BUTTERFLIES-1] <= issue_exponent[6] | issue_pass[0];
+      twiddle_addr_rotate[BUTTERFLIES-1] <= issue_exponent[6] | issue_pass[0];
     end
   end
 
@@ -333,28 +333,29 @@ module acq_fft #(
   logic [31:0] twiddle_rom_word;
 
   acq_twiddle_rom u_twiddle_rom (
-    .index   (tw_ad_index),
+    .index   (twiddle_addr_index),
     .twiddle (twiddle_rom_word)
   );
 
-  logic [31:0]            tw_st0_word;
-  logic [BUTTERFLIES-1:0] tw_st0_rotate;
+  logic [31:0]            twiddle_st0_word;
+  logic [BUTTERFLIES-1:0] twiddle_st0_rotate;
 
   always_ff @(posedge gclk) begin
-    tw_st0_word <= twiddle_rom_word;
-    tw_st0_rotate <= tw_ad_rotate;
+    twiddle_st0_word <= twiddle_rom_word;
+    twiddle_st0_rotate <= twiddle_addr_rotate;
   end
 
   logic [7:0]  frame_index;
   logic [17:0] frame_positions;
   logic [5:0]  frame_position [10];
   logic        frame_read;
-  logic        ad_reads;
+  logic        addr_reads;
 
-  assign frame_index = bit_reverse(ctl_ad_base);
+  assign frame_index = bit_reverse(control_addr_base);
   assign frame_positions = slot_select ? slot1_p : slot0_p;
-  assign frame_read = ctl_ad_valid & !ctl_ad_neighbour & (ctl_ad_pass == 3'd0) & (frame_index[7:6] == 2'b00);
-  assign ad_reads = ctl_ad_valid & (ctl_ad_neighbour | (ctl_ad_pass != 3'd0));
+  assign frame_read = control_addr_valid & !control_addr_neighbour & (control_addr_pass == 3'd0)
+                      & (frame_index[7:6] == 2'b00);
+  assign addr_reads = control_addr_valid & (control_addr_neighbour | (control_addr_pass != 3'd0));
 
   // Points 0 to 3 are the unique word, then p1, p1+1, p2, p2+1, p3, p3+1.
   always_comb begin
@@ -367,20 +368,22 @@ module acq_fft #(
     end
   end
 
-  logic [7:0] ad_index [SLOTS];
-  logic [3:0] xbar_st0_select [SLOTS];
+  logic [7:0] addr_index [SLOTS];
+  logic [3:0] crossbar_st0_select [SLOTS];
   logic [9:0] frame_st0_hit [2];
 
   always_comb begin
     for (int p = 0; p < SLOTS; p++) begin
-      ad_index[p] = ctl_ad_neighbour ? ctl_ad_base : slot_index(ctl_ad_pass, ctl_ad_base, p);
+      addr_index[p] = control_addr_neighbour ? control_addr_base
+                                             : slot_index(control_addr_pass, control_addr_base, p);
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int p = 0; p < SLOTS; p++) begin
       for (int q = 0; q < 4; q++) begin
-        xbar_st0_select[p][q] <= ad_reads && (p == 0 || !ctl_ad_neighbour) && bank_of(ad_index[p]) == 2'(q);
+        crossbar_st0_select[p][q] <= addr_reads && (p == 0 || !control_addr_neighbour)
+                                     && bank_of(addr_index[p]) == 2'(q);
       end
     end
     for (int i = 0; i < 10; i++) begin
@@ -389,25 +392,25 @@ module acq_fft #(
     end
   end
 
-  logic       ctl_st0_valid;
-  logic       ctl_st0_neighbour;
-  logic       ctl_st0_high;
-  logic       ctl_st0_last;
-  logic [2:0] ctl_st0_pass;
-  logic [7:0] ctl_st0_base;
+  logic       control_st0_valid;
+  logic       control_st0_neighbour;
+  logic       control_st0_high;
+  logic       control_st0_last;
+  logic [2:0] control_st0_pass;
+  logic [7:0] control_st0_base;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctl_st0_valid <= 1'b0;
-      ctl_st0_last <= 1'b0;
+      control_st0_valid <= 1'b0;
+      control_st0_last <= 1'b0;
     end else begin
-      ctl_st0_valid <= ctl_ad_valid;
-      ctl_st0_last <= ctl_ad_last;
+      control_st0_valid <= control_addr_valid;
+      control_st0_last <= control_addr_last;
     end
-    ctl_st0_neighbour <= ctl_ad_neighbour;
-    ctl_st0_high <= ctl_ad_high;
-    ctl_st0_pass <= ctl_ad_pass;
-    ctl_st0_base <= ctl_ad_base;
+    control_st0_neighbour <= control_addr_neighbour;
+    control_st0_high <= control_addr_high;
+    control_st0_pass <= control_addr_pass;
+    control_st0_base <= control_addr_base;
   end
 
   // STAGE 1: READ CROSSBAR
@@ -426,37 +429,50 @@ module acq_fft #(
     for (int p = 0; p < SLOTS; p++) begin
       slot_data[p] = (p == 0) ? frame_point : 40'd0;
       for (int q = 0; q < 4; q++) begin
-        slot_data[p] = slot_data[p] | ({40{xbar_st0_select[p][q]}} & bank_rdata[q][39:0]);
+        slot_data[p] = slot_data[p] | ({40{crossbar_st0_select[p][q]}} & bank_rdata[q][39:0]);
       end
     end
   end
 
-  // Neighbour reads borrow slot 0 of the crossbar.
-  logic        nb_valid;
-  logic        nb_high;
-  logic [31:0] nb_data;      // low 16 bits of {Q, I}
+  // Neighbour reads borrow slot 0 of the crossbar and park the point in
+  // the idle write register of bank 0, which feeds power unit 0.
+  logic neighbour_capture;
+  logic neighbour_valid;
+  logic neighbour_high;
+
+  assign neighbour_capture = control_st0_valid & control_st0_neighbour;
 
   always_ff @(posedge gclk) begin
-    nb_valid <= ctl_st0_valid & ctl_st0_neighbour;
-    nb_high <= ctl_st0_high;
-    nb_data <= {slot_data[0][35:20], slot_data[0][15:0]};
+    neighbour_valid <= neighbour_capture;
+    neighbour_high <= control_st0_high;
   end
 
-  logic       ctl_st1_last;
-  logic [2:0] ctl_st1_pass;
-  logic [7:0] ctl_st1_base;
+  // The control of a group follows its butterfly stages down to stage 4.
+  logic       control_st_last [1:4];
+  logic [2:0] control_st_pass [1:4];
+  logic [7:0] control_st_base [1:4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctl_st1_last <= 1'b0;
+      control_st_last[1] <= 1'b0;
     end else begin
-      ctl_st1_last <= ctl_st0_last;
+      control_st_last[1] <= control_st0_last;
     end
-    ctl_st1_pass <= ctl_st0_pass;
-    ctl_st1_base <= ctl_st0_base;
+    control_st_pass[1] <= control_st0_pass;
+    control_st_base[1] <= control_st0_base;
+
+    for (int k = 2; k <= 4; k++) begin
+      if (rst) begin
+        control_st_last[k] <= 1'b0;
+      end else begin
+        control_st_last[k] <= control_st_last[k-1];
+      end
+      control_st_pass[k] <= control_st_pass[k-1];
+      control_st_base[k] <= control_st_base[k-1];
+    end
   end
 
-  // STAGES 1 TO 4: BUTTERFLIES
+  // STAGES 1 TO 6: BUTTERFLIES
 
   logic                   bf_valid [BUTTERFLIES];
   logic [39:0]            bf_result [SLOTS];
@@ -464,38 +480,24 @@ module acq_fft #(
   for (genvar f = 0; f < BUTTERFLIES; f++) begin : g_butterfly
     acq_butterfly u_butterfly (
       .clk       (gclk),
-      .valid_in  (ctl_st0_valid & !ctl_st0_neighbour),
+      .valid_in  (control_st0_valid & !control_st0_neighbour),
       .a         (slot_data[2*f]),
       .b         (slot_data[2*f+1]),
-      .twiddle   (tw_st0_word),
-      .rotate    (tw_st0_rotate[f]),
+      .twiddle   (twiddle_st0_word),
+      .rotate    (twiddle_st0_rotate[f]),
       .valid_out (bf_valid[f]),
       .A         (bf_result[2*f]),
       .B         (bf_result[2*f+1])
     );
   end
 
-  logic       ctl_st2_last;
-  logic [2:0] ctl_st2_pass;
-  logic [7:0] ctl_st2_base;
+  // STAGE 5: WRITE CROSSBAR SELECTS AND ADDRESSES
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ctl_st2_last <= 1'b0;
-    end else begin
-      ctl_st2_last <= ctl_st1_last;
-    end
-    ctl_st2_pass <= ctl_st1_pass;
-    ctl_st2_base <= ctl_st1_base;
-  end
-
-  // STAGE 3: WRITE CROSSBAR SELECTS AND ADDRESSES
-
-  logic [SLOTS-1:0] xbar_st3_select [4];
-  logic [6:0]       ctl_st3_waddr [4];
-  logic             ctl_st3_scan;
-  logic             ctl_st3_last;
-  logic [2:0]       ctl_st3_pass;
+  logic [SLOTS-1:0] crossbar_st5_select [4];
+  logic [6:0]       control_st5_waddr [4];
+  logic             control_st5_scan;
+  logic             control_st5_last;
+  logic [2:0]       control_st5_pass;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
@@ -503,30 +505,30 @@ module acq_fft #(
       address = '0;
       for (int p = 0; p < SLOTS; p++) begin
         logic [7:0] index;
-        index = slot_index(ctl_st2_pass, ctl_st2_base, p);
-        xbar_st3_select[q][p] <= bank_of(index) == 2'(q);
+        index = slot_index(control_st_pass[4], control_st_base[4], p);
+        crossbar_st5_select[q][p] <= bank_of(index) == 2'(q);
         if (bank_of(index) == 2'(q)) begin
-          address = address | {ctl_st2_pass[0], index[7:2]};
+          address = address | {control_st_pass[4][0], index[7:2]};
         end
       end
-      ctl_st3_waddr[q] <= address;
+      control_st5_waddr[q] <= address;
     end
     if (rst) begin
-      ctl_st3_last <= 1'b0;
+      control_st5_last <= 1'b0;
     end else begin
-      ctl_st3_last <= ctl_st2_last;
+      control_st5_last <= control_st_last[4];
     end
-    ctl_st3_scan <= ctl_st2_pass == LAST_PASS;
-    ctl_st3_pass <= ctl_st2_pass;
+    control_st5_scan <= control_st_pass[4] == LAST_PASS;
+    control_st5_pass <= control_st_pass[4];
   end
 
-  // STAGE 4: ROUNDED RESULTS THROUGH THE WRITE CROSSBAR
+  // STAGE 6: ROUNDED RESULTS THROUGH THE WRITE CROSSBAR
 
-  logic [39:0] bf_st4_wdata [4];
-  logic [6:0]  bf_st4_waddr [4];
-  logic        bf_st4_wen [4];
-  logic        bf_st4_scan;
-  logic        bf_st4_last;
+  logic [39:0] bf_st6_wdata [4];
+  logic [6:0]  bf_st6_waddr [4];
+  logic        bf_st6_wen [4];
+  logic        bf_st6_scan;
+  logic        bf_st6_last;
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < 4; q++) begin
@@ -535,15 +537,15 @@ module acq_fft #(
       data = '0;
       enable = 1'b0;
       for (int p = 0; p < SLOTS; p++) begin
-        data = data | ({40{xbar_st3_select[q][p]}} & bf_result[p]);
-        enable = enable | (xbar_st3_select[q][p] & bf_valid[p/2]);
+        data = data | ({40{crossbar_st5_select[q][p]}} & bf_result[p]);
+        enable = enable | (crossbar_st5_select[q][p] & bf_valid[p/2]);
       end
-      bf_st4_wdata[q] <= data;
-      bf_st4_wen[q] <= enable;
-      bf_st4_waddr[q] <= ctl_st3_waddr[q];
+      bf_st6_wdata[q] <= (q == 0 && neighbour_capture) ? slot_data[0] : data;
+      bf_st6_wen[q] <= enable;
+      bf_st6_waddr[q] <= control_st5_waddr[q];
     end
-    bf_st4_scan <= ctl_st3_scan;
-    bf_st4_last <= ctl_st3_last;
+    bf_st6_scan <= control_st5_scan;
+    bf_st6_last <= control_st5_last;
   end
 
   // BANKS
@@ -554,208 +556,221 @@ module acq_fft #(
       .ren   (bank_rd_en[q]),
       .raddr (bank_rd_addr[q]),
       .rdata (bank_rdata[q]),
-      .wen   (bf_st4_wen[q]),
-      .waddr (bf_st4_waddr[q]),
-      .wdata ({24'h000000, bf_st4_wdata[q]})
+      .wen   (bf_st6_wen[q]),
+      .waddr (bf_st6_waddr[q]),
+      .wdata ({24'h000000, bf_st6_wdata[q]})
     );
   end
 
   // POWER CANDIDATES OF THE LAST PASS
 
-  logic [39:0] cand_data [SLOTS];
-  logic [7:0]  cand_index [SLOTS];
-  logic        cand_valid [SLOTS];
+  logic [39:0] candidate_data [SLOTS];
+  logic [7:0]  candidate_index [SLOTS];
+  logic        candidate_valid [SLOTS];
 
-  if (BUTTERFLIES == 2) begin : g_cand_bank
+  if (BUTTERFLIES == 2) begin : g_candidate_bank
     always_comb begin
       for (int c = 0; c < SLOTS; c++) begin
-        cand_data[c] = bf_st4_wdata[c];
-        cand_index[c] = index_of(2'(c), bf_st4_waddr[c][5:0]);
-        cand_valid[c] = bf_st4_wen[c] & bf_st4_scan;
+        candidate_data[c] = bf_st6_wdata[c];
+        candidate_index[c] = index_of(2'(c), bf_st6_waddr[c][5:0]);
+        candidate_valid[c] = bf_st6_wen[c] & bf_st6_scan;
       end
     end
-  end else begin : g_cand_slot
+  end else begin : g_candidate_slot
     // One butterfly writes two of the four banks, so each candidate picks its bank.
-    logic [3:0] bf_st4_cand_select [SLOTS];
+    logic [3:0] bf_st6_candidate_select [SLOTS];
 
     always_ff @(posedge gclk) begin
       for (int c = 0; c < SLOTS; c++) begin
         for (int q = 0; q < 4; q++) begin
-          bf_st4_cand_select[c][q] <= xbar_st3_select[q][c];
+          bf_st6_candidate_select[c][q] <= neighbour_capture ? (c == 0 && q == 0) : crossbar_st5_select[q][c];
         end
       end
     end
 
     always_comb begin
       for (int c = 0; c < SLOTS; c++) begin
-        cand_data[c] = '0;
-        cand_index[c] = '0;
-        cand_valid[c] = 1'b0;
+        candidate_data[c] = '0;
+        candidate_index[c] = '0;
+        candidate_valid[c] = 1'b0;
         for (int q = 0; q < 4; q++) begin
-          cand_data[c] = cand_data[c] | ({40{bf_st4_cand_select[c][q]}} & bf_st4_wdata[q]);
-          cand_index[c] = cand_index[c] | ({8{bf_st4_cand_select[c][q]}} & index_of(2'(q), bf_st4_waddr[q][5:0]));
-          cand_valid[c] = cand_valid[c] | (bf_st4_cand_select[c][q] & bf_st4_wen[q] & bf_st4_scan);
+          candidate_data[c] = candidate_data[c] | ({40{bf_st6_candidate_select[c][q]}} & bf_st6_wdata[q]);
+          candidate_index[c] = candidate_index[c]
+                               | ({8{bf_st6_candidate_select[c][q]}} & index_of(2'(q), bf_st6_waddr[q][5:0]));
+          candidate_valid[c] = candidate_valid[c] | (bf_st6_candidate_select[c][q] & bf_st6_wen[q] & bf_st6_scan);
         end
       end
     end
   end
 
-  // POWER STAGE 1: BOOTH ROWS OF Xr^2 + Xi^2 AND FOUR CARRY-SAVE LEVELS
+  // POWER STAGE 1: BOOTH ROWS OF Xr^2 + Xi^2 AND FIVE CARRY-SAVE LEVELS
 
   // Every output lies within +-2^15, so the low 16 bits of each component
   // give the power exactly.
-  logic [31:0] pw_rows [SLOTS][19];
-  logic [31:0] pw_level1 [SLOTS][13];
-  logic [31:0] pw_level2 [SLOTS][9];
-  logic [31:0] pw_level3 [SLOTS][6];
-  logic [31:0] pw_level4 [SLOTS][4];
+  logic [31:0] power_rows [SLOTS][19];
+  logic [31:0] power_level1 [SLOTS][13];
+  logic [31:0] power_level2 [SLOTS][9];
+  logic [31:0] power_level3 [SLOTS][6];
+  logic [31:0] power_level4 [SLOTS][4];
+  logic [31:0] power_level5 [SLOTS][3];
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
       logic [15:0] point_re;
       logic [15:0] point_im;
-      point_re = (c == 0 && nb_valid) ? nb_data[15:0] : cand_data[c][15:0];
-      point_im = (c == 0 && nb_valid) ? nb_data[31:16] : cand_data[c][35:20];
+      point_re = candidate_data[c][15:0];
+      point_im = candidate_data[c][35:20];
       for (int k = 0; k < 8; k++) begin
-        pw_rows[c][k] = square_row(point_re, k);
-        pw_rows[c][8+k] = square_row(point_im, k);
+        power_rows[c][k] = square_row(point_re, k);
+        power_rows[c][8+k] = square_row(point_im, k);
       end
-      pw_rows[c][16] = square_negations(point_re);
-      pw_rows[c][17] = square_negations(point_im);
-      pw_rows[c][18] = POWER_CONSTANT;
+      power_rows[c][16] = square_negations(point_re);
+      power_rows[c][17] = square_negations(point_im);
+      power_rows[c][18] = POWER_CONSTANT;
 
       for (int g = 0; g < 6; g++) begin
-        {pw_level1[c][2*g+1], pw_level1[c][2*g]} = compress(pw_rows[c][3*g], pw_rows[c][3*g+1], pw_rows[c][3*g+2]);
+        {power_level1[c][2*g+1], power_level1[c][2*g]} =
+          compress(power_rows[c][3*g], power_rows[c][3*g+1], power_rows[c][3*g+2]);
       end
-      pw_level1[c][12] = pw_rows[c][18];
+      power_level1[c][12] = power_rows[c][18];
       for (int g = 0; g < 4; g++) begin
-        {pw_level2[c][2*g+1], pw_level2[c][2*g]} = compress(pw_level1[c][3*g], pw_level1[c][3*g+1], pw_level1[c][3*g+2]);
+        {power_level2[c][2*g+1], power_level2[c][2*g]} =
+          compress(power_level1[c][3*g], power_level1[c][3*g+1], power_level1[c][3*g+2]);
       end
-      pw_level2[c][8] = pw_level1[c][12];
+      power_level2[c][8] = power_level1[c][12];
       for (int g = 0; g < 3; g++) begin
-        {pw_level3[c][2*g+1], pw_level3[c][2*g]} = compress(pw_level2[c][3*g], pw_level2[c][3*g+1], pw_level2[c][3*g+2]);
+        {power_level3[c][2*g+1], power_level3[c][2*g]} =
+          compress(power_level2[c][3*g], power_level2[c][3*g+1], power_level2[c][3*g+2]);
       end
       for (int g = 0; g < 2; g++) begin
-        {pw_level4[c][2*g+1], pw_level4[c][2*g]} = compress(pw_level3[c][3*g], pw_level3[c][3*g+1], pw_level3[c][3*g+2]);
+        {power_level4[c][2*g+1], power_level4[c][2*g]} =
+          compress(power_level3[c][3*g], power_level3[c][3*g+1], power_level3[c][3*g+2]);
       end
+      {power_level5[c][1], power_level5[c][0]} =
+        compress(power_level4[c][0], power_level4[c][1], power_level4[c][2]);
+      power_level5[c][2] = power_level4[c][3];
     end
   end
 
-  logic [31:0] pw_st1_rows [SLOTS][4];
-  logic [7:0]  pw_st1_index [SLOTS];
-  logic        pw_st1_valid [SLOTS];
-  logic        pw_st1_last;
-  logic        pw_st1_nb;
-  logic        pw_st1_nb_high;
+  logic [31:0] power_st1_rows [SLOTS][3];
+  logic [7:0]  power_st1_index [SLOTS];
+  logic        power_st1_valid [SLOTS];
+  logic        power_st1_last;
+  logic        power_st1_neighbour;
+  logic        power_st1_neighbour_high;
 
   always_ff @(posedge gclk) begin
-    pw_st1_rows <= pw_level4;
-    pw_st1_index <= cand_index;
-    pw_st1_valid <= cand_valid;
-    pw_st1_last <= bf_st4_last;
-    pw_st1_nb <= nb_valid;
-    pw_st1_nb_high <= nb_high;
+    for (int c = 0; c < SLOTS; c++) begin
+      for (int r = 0; r < 3; r++) begin
+        power_st1_rows[c][r] <= power_level5[c][r];
+      end
+      power_st1_index[c] <= candidate_index[c];
+      power_st1_valid[c] <= candidate_valid[c];
+    end
+    power_st1_last <= bf_st6_last;
+    power_st1_neighbour <= neighbour_valid;
+    power_st1_neighbour_high <= neighbour_high;
   end
 
-  // POWER STAGE 2: LAST CARRY-SAVE LEVELS AND LOW HALF
+  // POWER STAGE 2: LAST CARRY-SAVE LEVEL AND LOW HALF
 
-  logic [31:0] pw_level5 [SLOTS][3];
-  logic [31:0] pw_level6 [SLOTS][2];
-  logic [17:0] pw_low_total [SLOTS];
+  logic [31:0] power_level6 [SLOTS][2];
+  logic [17:0] power_low_total [SLOTS];
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
-      {pw_level5[c][1], pw_level5[c][0]} = compress(pw_st1_rows[c][0], pw_st1_rows[c][1], pw_st1_rows[c][2]);
-      pw_level5[c][2] = pw_st1_rows[c][3];
-      {pw_level6[c][1], pw_level6[c][0]} = compress(pw_level5[c][0], pw_level5[c][1], pw_level5[c][2]);
-      pw_low_total[c] = prefix_sum({1'b0, pw_level6[c][0][15:0], 1'b0}, {1'b0, pw_level6[c][1][15:0], 1'b0});
+      {power_level6[c][1], power_level6[c][0]} =
+        compress(power_st1_rows[c][0], power_st1_rows[c][1], power_st1_rows[c][2]);
+      power_low_total[c] = prefix_sum({1'b0, power_level6[c][0][15:0], 1'b0},
+                                      {1'b0, power_level6[c][1][15:0], 1'b0});
     end
   end
 
-  logic [15:0] pw_st2_low [SLOTS];
-  logic        pw_st2_carry [SLOTS];
-  logic [15:0] pw_st2_high_s [SLOTS];
-  logic [15:0] pw_st2_high_c [SLOTS];
-  logic [7:0]  pw_st2_index [SLOTS];
-  logic        pw_st2_valid [SLOTS];
-  logic        pw_st2_last;
-  logic        pw_st2_nb;
-  logic        pw_st2_nb_high;
+  logic [15:0] power_st2_low [SLOTS];
+  logic        power_st2_carry [SLOTS];
+  logic [15:0] power_st2_high_s [SLOTS];
+  logic [15:0] power_st2_high_c [SLOTS];
+  logic [7:0]  power_st2_index [SLOTS];
+  logic        power_st2_valid [SLOTS];
+  logic        power_st2_last;
+  logic        power_st2_neighbour;
+  logic        power_st2_neighbour_high;
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < SLOTS; c++) begin
-      pw_st2_low[c] <= pw_low_total[c][16:1];
-      pw_st2_carry[c] <= pw_low_total[c][17];
-      pw_st2_high_s[c] <= pw_level6[c][0][31:16];
-      pw_st2_high_c[c] <= pw_level6[c][1][31:16];
+      power_st2_low[c] <= power_low_total[c][16:1];
+      power_st2_carry[c] <= power_low_total[c][17];
+      power_st2_high_s[c] <= power_level6[c][0][31:16];
+      power_st2_high_c[c] <= power_level6[c][1][31:16];
+      power_st2_index[c] <= power_st1_index[c];
+      power_st2_valid[c] <= power_st1_valid[c];
     end
-    pw_st2_index <= pw_st1_index;
-    pw_st2_valid <= pw_st1_valid;
-    pw_st2_last <= pw_st1_last;
-    pw_st2_nb <= pw_st1_nb;
-    pw_st2_nb_high <= pw_st1_nb_high;
+    power_st2_last <= power_st1_last;
+    power_st2_neighbour <= power_st1_neighbour;
+    power_st2_neighbour_high <= power_st1_neighbour_high;
   end
 
   // POWER STAGE 3: HIGH HALF
 
-  logic [17:0] pw_high_total [SLOTS];
+  logic [17:0] power_high_total [SLOTS];
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
-      pw_high_total[c] = prefix_sum({1'b0, pw_st2_high_s[c], pw_st2_carry[c]}, {1'b0, pw_st2_high_c[c], pw_st2_carry[c]});
+      power_high_total[c] = prefix_sum({1'b0, power_st2_high_s[c], power_st2_carry[c]},
+                                       {1'b0, power_st2_high_c[c], power_st2_carry[c]});
     end
   end
 
-  logic [31:0] pw_st3_power [SLOTS];
-  logic [7:0]  pw_st3_index [SLOTS];
-  logic        pw_st3_valid [SLOTS];
-  logic        pw_st3_last;
-  logic        pw_st3_nb;
-  logic        pw_st3_nb_high;
+  logic [31:0] power_st3_power [SLOTS];
+  logic [7:0]  power_st3_index [SLOTS];
+  logic        power_st3_valid [SLOTS];
+  logic        power_st3_last;
+  logic        power_st3_neighbour;
+  logic        power_st3_neighbour_high;
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < SLOTS; c++) begin
-      pw_st3_power[c] <= {pw_high_total[c][16:1], pw_st2_low[c]};
+      power_st3_power[c] <= {power_high_total[c][16:1], power_st2_low[c]};
+      power_st3_index[c] <= power_st2_index[c];
+      power_st3_valid[c] <= power_st2_valid[c];
     end
-    pw_st3_index <= pw_st2_index;
-    pw_st3_valid <= pw_st2_valid;
-    pw_st3_last <= pw_st2_last;
-    pw_st3_nb <= pw_st2_nb;
-    pw_st3_nb_high <= pw_st2_nb_high;
+    power_st3_last <= power_st2_last;
+    power_st3_neighbour <= power_st2_neighbour;
+    power_st3_neighbour_high <= power_st2_neighbour_high;
   end
 
   // PEAK STAGE 1: PAIRS OF ONE BUTTERFLY
 
   // Keys are {valid, power, ~bin}, so the larger key is the larger power
   // and, between equal powers, the lower bin.
-  logic [40:0] pw_key [SLOTS];
-  logic [40:0] pk_st1_key [BUTTERFLIES];
-  logic        pk_st1_last;
+  logic [40:0] power_key [SLOTS];
+  logic [40:0] peak_st1_key [BUTTERFLIES];
+  logic        peak_st1_last;
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
-      pw_key[c] = pw_st3_valid[c] ? {1'b1, pw_st3_power[c], ~pw_st3_index[c]} : 41'd0;
+      power_key[c] = power_st3_valid[c] ? {1'b1, power_st3_power[c], ~power_st3_index[c]} : 41'd0;
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int f = 0; f < BUTTERFLIES; f++) begin
-      pk_st1_key[f] <= larger(pw_key[2*f], pw_key[2*f+1]);
+      peak_st1_key[f] <= larger(power_key[2*f], power_key[2*f+1]);
     end
-    pk_st1_last <= pw_st3_last;
+    peak_st1_last <= power_st3_last;
   end
 
   // PEAK STAGE 2: BOTH BUTTERFLIES
 
-  logic [40:0] pk_st2_key;
-  logic        pk_st2_last;
+  logic [40:0] peak_st2_key;
+  logic        peak_st2_last;
 
   always_ff @(posedge gclk) begin
-    pk_st2_key <= larger(pk_st1_key[0], pk_st1_key[BUTTERFLIES-1]);
-    pk_st2_last <= pk_st1_last;
+    peak_st2_key <= larger(peak_st1_key[0], peak_st1_key[BUTTERFLIES-1]);
+    peak_st2_last <= peak_st1_last;
   end
 
-  assign peak_final = pk_st2_last;
+  assign peak_final = peak_st2_last;
 
   // PEAK STAGE 3: RUNNING MAXIMUM
 
@@ -763,7 +778,7 @@ module acq_fft #(
     if (start_accept) begin
       peak_key <= '0;
     end else begin
-      peak_key <= larger(peak_key, pk_st2_key);
+      peak_key <= larger(peak_key, peak_st2_key);
     end
   end
 
@@ -772,41 +787,20 @@ module acq_fft #(
 
   // NEIGHBOUR POWERS
 
-  assign result_final = pw_st3_nb & pw_st3_nb_high;
+  assign result_final = power_st3_neighbour & power_st3_neighbour_high;
 
   always_ff @(posedge gclk) begin
-    if (pw_st3_nb && !pw_st3_nb_high) begin
-      low_power <= pw_st3_power[0];
+    if (power_st3_neighbour && !power_st3_neighbour_high) begin
+      low_power <= power_st3_power[0];
     end
-    if (pw_st3_nb && pw_st3_nb_high) begin
-      high_power <= pw_st3_power[0];
+    if (power_st3_neighbour && power_st3_neighbour_high) begin
+      high_power <= power_st3_power[0];
     end
   end
 
   // BANK SCHEME CHECKS
 
-  // Every cycle's points lie in different banks, on the read and on the write side.
-  always_ff @(posedge clk) begin
-    if (!rst && issue_valid && !issue_neighbour) begin
-      for (int p = 0; p < SLOTS; p++) begin
-        for (int other = p + 1; other < SLOTS; other++) begin
-          assert (bank_of(issue_index[p]) != bank_of(issue_index[other]));
-        end
-      end
-    end
-    if (!rst && bf_valid[0]) begin
-      for (int q = 0; q < 4; q++) begin
-        for (int p = 0; p < SLOTS; p++) begin
-          for (int other = p + 1; other < SLOTS; other++) begin
-            assert (!(xbar_st3_select[q][p] && xbar_st3_select[q][other]));
-          end
-        end
-      end
-    end
-  end
-
-  // No bank read of pass s + 1 (or of the neighbours, counted as pass 8) is
-  // captured before, or at the same edge as, the last write of pass s.
+  // The registers below feed only the assertions, and synthesis drops them.
   logic [3:0] check_read_pass;
   logic [2:0] check_write_pass;
   logic [3:0] check_written_pass;
@@ -818,13 +812,13 @@ module acq_fft #(
   end
 
   always_ff @(posedge gclk) begin
-    check_write_pass <= ctl_st3_pass;
+    check_write_pass <= control_st5_pass;
   end
 
   always_comb begin
     check_write_points = '0;
     for (int q = 0; q < 4; q++) begin
-      check_write_points = check_write_points + 3'(bf_st4_wen[q]);
+      check_write_points = check_write_points + 3'(bf_st6_wen[q]);
     end
   end
 
@@ -834,7 +828,6 @@ module acq_fft #(
       check_written_count <= '0;
     end else if (check_write_points != 3'd0) begin
       if ({1'b0, check_write_pass} != check_written_pass) begin
-        assert (check_written_pass == 4'd15 || check_written_count == 9'd256);
         check_written_pass <= {1'b0, check_write_pass};
         check_written_count <= 9'(check_write_points);
       end else begin
@@ -843,7 +836,32 @@ module acq_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every cycle's points lie in different banks, on the read and on the
+  // write side. No bank read of pass s + 1 (the neighbours count as pass 8)
+  // is captured before, or at the same edge as, the last write of pass s.
+  always @(posedge clk) begin
+    if (!rst && issue_valid && !issue_neighbour) begin
+      for (int p = 0; p < SLOTS; p++) begin
+        for (int other = 0; other < SLOTS; other++) begin
+          assert (other <= p || bank_of(issue_index[p]) != bank_of(issue_index[other]));
+        end
+      end
+    end
+
+    if (!rst && bf_valid[0]) begin
+      for (int q = 0; q < 4; q++) begin
+        for (int p = 0; p < SLOTS; p++) begin
+          for (int other = 0; other < SLOTS; other++) begin
+            assert (other <= p || !(crossbar_st5_select[q][p] && crossbar_st5_select[q][other]));
+          end
+        end
+      end
+    end
+
+    if (!rst && !start_accept && check_write_points != 3'd0 && {1'b0, check_write_pass} != check_written_pass) begin
+      assert (check_written_pass == 4'd15 || check_written_count == 9'd256);
+    end
+
     if (!rst && (bank_rd_en[0] || bank_rd_en[1] || bank_rd_en[2] || bank_rd_en[3])) begin
       assert (check_written_pass == check_read_pass
               || (check_written_pass == check_read_pass - 4'd1 && check_written_count == 9'd256));

@@ -1,4 +1,4 @@
-// Parabolic interpolation of the periodogram peak with one restoring division.
+// Parabolic interpolation of the peak bin into a frequency with one restoring division.
 module acq_interp (
   input  logic        clk,
   input  logic        rst,
@@ -12,97 +12,97 @@ module acq_interp (
   output logic [15:0] freq
 );
 
+  // Phase 0 forms the dividend and divisor, phases 1 to 5 each give one
+  // quotient bit (16, 8, 4, 2, 1) and phase 6 writes the frequency.
+  localparam logic [2:0] FIRST_STEP = 3'd1;
+  localparam logic [2:0] LAST_PHASE = 3'd6;
+
+  logic [2:0] phase;
+
   // CONTROL
-  logic [2:0]  step;              // 0 idle, 1 operands, 2 division, 3 result
-  logic [2:0]  bit_count;
 
-  // OPERANDS
-  logic [7:0]  bin;
-  logic [32:0] peak_twice;
-  logic [32:0] side_sum;
-  logic [32:0] numerator;         // high - low, two's complement
-  logic [33:0] denominator;
-  logic        negative;
-  logic [33:0] remainder;
-  logic [4:0]  quotient;
-
-  logic [33:0] trial;
-  logic        fits;
-
-  assign trial = remainder - denominator;
-  assign fits = (remainder >= denominator);
-
-  // SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
-      step <= 3'd0;
-      bit_count <= 3'd0;
+      busy <= 1'b0;
       done <= 1'b0;
+      phase <= '0;
     end else begin
       done <= 1'b0;
-      case (step)
-        3'd0: begin
-          if (start) begin
-            step <= 3'd1;
-          end
-        end
-        3'd1: begin
-          step <= 3'd2;
-          bit_count <= 3'd4;
-        end
-        3'd2: begin
-          if (bit_count == 3'd0) begin
-            step <= 3'd3;
-          end else begin
-            bit_count <= bit_count - 3'd1;
-          end
-        end
-        default: begin
-          step <= 3'd0;
+      if (start && !busy) begin
+        busy <= 1'b1;
+        phase <= '0;
+      end else if (busy) begin
+        phase <= phase + 3'd1;
+        if (phase == LAST_PHASE) begin
+          busy <= 1'b0;
           done <= 1'b1;
         end
-      endcase
+      end
     end
   end
 
-  assign busy = (step != 3'd0);
+  // DIFFERENCES TO THE PEAK
 
-  // DATAPATH
+  // With P the largest power, num = high - low = below - above and
+  // den = below + above, where below = P - low and above = P - high.
+  logic [31:0] below;
+  logic [31:0] above;
+  logic [7:0]  bin;
+
   always_ff @(posedge clk) begin
-    if (step == 3'd0 && start) begin
+    if (start && !busy) begin
+      below <= peak_power - low_power;
+      above <= peak_power - high_power;
       bin <= peak_bin;
-      peak_twice <= {peak_power, 1'b0};
-      side_sum <= {1'b0, low_power} + {1'b0, high_power};
-      numerator <= {1'b0, high_power} - {1'b0, low_power};
     end
+  end
 
-    if (step == 3'd1) begin
-      denominator <= {1'b0, peak_twice} - {1'b0, side_sum};
-      negative <= numerator[32];
-      remainder <= numerator[32] ? {1'b0, -numerator} : {1'b0, numerator};
-      quotient <= 5'd0;
+  // DIVIDEND AND DIVISOR
+
+  logic [32:0] rising;
+  logic [32:0] falling;
+  logic [32:0] divisor;
+  logic [33:0] remainder;
+  logic        negative;
+  logic        flat;
+  logic [4:0]  quotient;
+
+  assign rising = {1'b0, below} - {1'b0, above};
+  assign falling = {1'b0, above} - {1'b0, below};
+
+  // RESTORING DIVISION
+
+  // |num| <= den, so the first step gives the integer bit and four
+  // doublings give the rest of 16 |num| / den, truncated.
+  logic [34:0] trial;
+  logic        fits;
+
+  assign trial = {1'b0, remainder} - {2'b00, divisor};
+  assign fits = !trial[34];
+
+  always_ff @(posedge clk) begin
+    if (busy && phase == 3'd0) begin
+      divisor <= {1'b0, below} + {1'b0, above};
+      negative <= rising[32];
+      remainder <= rising[32] ? {1'b0, falling} : {1'b0, rising};
+    end else if (busy && phase >= FIRST_STEP && phase < LAST_PHASE) begin
+      remainder <= (fits ? trial[33:0] : remainder) << 1;
+      quotient <= {quotient[3:0], fits};
     end
+    flat <= divisor == '0;
+  end
 
-    // Restoring division: the first step yields the integer bit, the
-    // remaining four the fraction, so the quotient is floor(16 |num| / den).
-    if (step == 3'd2) begin
-      if (fits) begin
-        quotient <= {quotient[3:0], 1'b1};
-        remainder <= {trial[32:0], 1'b0};
-      end else begin
-        quotient <= {quotient[3:0], 1'b0};
-        remainder <= {remainder[32:0], 1'b0};
-      end
-    end
+  // FREQUENCY
 
-    if (step == 3'd3) begin
-      if (denominator == 34'd0) begin
-        freq <= {{3{bin[7]}}, bin, 5'd0};
-      end else if (negative) begin
-        freq <= {{3{bin[7]}}, bin, 5'd0} - {11'd0, quotient};
-      end else begin
-        freq <= {{3{bin[7]}}, bin, 5'd0} + {11'd0, quotient};
-      end
+  // freq = 32 b + off, with b the bin as a signed 8-bit number and a zero
+  // divisor giving off = 0.
+  logic [5:0] offset;
+
+  assign offset = flat ? 6'd0 : (negative ? -{1'b0, quotient} : {1'b0, quotient});
+
+  always_ff @(posedge clk) begin
+    if (busy && phase == LAST_PHASE) begin
+      freq <= {{3{bin[7]}}, bin, 5'b00000} + {{10{offset[5]}}, offset};
     end
   end
 

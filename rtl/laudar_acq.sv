@@ -1,6 +1,6 @@
 // Burst acquisition engine for one channelizer band of the return link.
 module laudar_acq #(
-  parameter int FFT_BUTTERFLIES = 2
+  parameter int FFT_BUTTERFLIES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

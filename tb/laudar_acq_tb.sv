@@ -35,7 +35,7 @@ module laudar_acq_tb;
   import acq_model_pkg::*;
 
   // The bench cannot read the design's parameter, so this is a copy of the FFT_BUTTERFLIES default.
-  localparam int FFT_BUTTERFLIES = 2;
+  localparam int FFT_BUTTERFLIES = 1;
 
   localparam int DESC_ADVANCE = 1;         // cycles from a descriptor's acceptance to its window
   localparam int FREE_MARGIN = 8;          // cycles after a packet by which its buffer must be free
