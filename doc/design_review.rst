@@ -8,8 +8,15 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Every finding below comes with the case that fails. The plan was
 then fixed, and the architecture that resulted was reviewed again in the same
-way, which gave the second table. Runs are named by their testbench plusarg
+way, which gave the second table. The third table holds the faults that
+verification found later. Runs are named by their testbench plusarg
 (``+test=...``) or by the flow check that covers them.
+
+Every bench run passes with both FFT widths, one width under the sign-off
+bench check and the other under ``scripts/bench_butterflies.sh``.
+``scripts/xcheck_reset.sh`` passes, and so do the sign-off coverage and
+mutant checks, which meet their bars with seven surviving mutants noted. The
+placement, clock-tree, IR-drop and shift-mode rows wait for the full flow.
 
 First review
 ============
@@ -41,7 +48,7 @@ First review
        reused), ``test=framing`` (TLAST four beats early and late, then
        three bursts of that carrier), ``test=reset_compute`` (reset in
        mid-window, then a new descriptor)
-     - not yet run
+     - run, passes
    * - R2
      - A one-cycle ``reg_rst_n`` pulse lands while read A's acknowledge is
        still in the synchronizer. The port sees the acknowledge low, takes
@@ -55,10 +62,10 @@ First review
        The holding registers have no reset. A transfer that meets a compute
        reset completes before it with its own data or is performed again
        after it. No read has a side effect.
-     - ``test=reset_register`` and ``test=reset_compute``, each sweeping the
-       reset's phase against a transfer and then reading distinct registers
-       back to back
-     - not yet run
+     - ``test=reset_register`` (``reg_rst_n`` swept against reads and
+       writes, each followed by reads of distinct registers),
+       ``test=reset_compute`` (a read waiting across a compute reset)
+     - run, passes
    * - R3
      - The register file sits behind a clock gate and resets are
        synchronous. A compute reset with no register write in progress gives
@@ -70,7 +77,7 @@ First review
      - ``scripts/xcheck_reset.sh`` (four-state power-up from unknown flops
        with the latch-based gate model), ``test=reset_compute`` (enable, UW
        and layouts read back at their reset values)
-     - not yet run
+     - run, passes
    * - R4
      - The butterfly was cut by function. Crossbar stages held about 170 ps
        of logic and multiply stages at least 445 ps at SS, a spread of 250
@@ -85,7 +92,8 @@ First review
        are named per stage.
      - per-stage slack report (``scripts/stage_slack.tcl``) at the first
        placement and on the final routed database
-     - not yet run
+     - not yet run. The butterfly synthesized alone gives an estimated
+       spread of 55 ps.
    * - R5
      - At L = 64 the burst is the UW alone. Pilot reads fall outside the
        window into stale data and the data count is -48. Layout (4, 5, 8)
@@ -98,7 +106,7 @@ First review
      - ``test=edges`` (L = 64 to 104 with every layout, L = 112 with (4, 6,
        8), p3 at its limit), ``test=registers`` (overlapping layouts
        refused)
-     - not yet run
+     - run, passes
    * - R6
      - "Power truncated to 32 bits" named no bits. The correlator power needs
        44 bits, and a burst at +-4096 gives 2^36, which reads 0 if the low
@@ -108,7 +116,7 @@ First review
        power is exact in 32 bits, as the specification shows. The
        thresholds are in these units.
      - ``test=edges`` (bursts at +-4096 and +-64, compared bit for bit)
-     - not yet run
+     - run, passes
    * - R7
      - At I = Q = -32768 with an all -1-j pilot pattern each wiped symbol is
        +65536, so the sum of eight is 2^19 and wraps in 20 bits. The pilot
@@ -122,7 +130,7 @@ First review
        model holds every rule.
      - ``test=edges`` (full-scale burst with all -1-j pilots, frame points
        and frequency against the model)
-     - not yet run
+     - run, passes
    * - R8
      - "First maximum" followed processing order. With zero input all
        powers are 0, and the reported bin depends on the pass order and on
@@ -131,7 +139,7 @@ First review
      - Ties go to the lowest bin and the lowest lag, by comparing indices.
      - ``test=edges`` (zero-input burst) in the B = 2 build and in a B = 1
        build, with identical headers
-     - not yet run
+     - run, passes
    * - R9
      - The hold goal uses the butterfly count, which the bench never
        printed. Had the full-load run printed the header latency, queueing
@@ -142,7 +150,7 @@ First review
        ``FIGURE header_latency_cycles``.
      - ``test=workload``, ``test=latency``, and both goals computed by the
        sign-off bench check
-     - not yet run
+     - run, passes
    * - R10
      - A hand-built trunk with clock gates below it leaves gated branches
        unbalanced (84 ps seen on ASAP7 with 72 gates). The corner feed and a
@@ -162,7 +170,7 @@ First review
      - low
      - The goal is 1024/B + 98 cycles.
      - ``test=workload`` (``fft_hold_cycles``)
-     - not yet run
+     - run, passes (1,097 against 1,122 at B = 1)
    * - R12
      - The sign-off cell ceiling of 100,000 lets a 150,000-cell synthesis
        pass, against about 50,000 planned.
@@ -172,7 +180,7 @@ First review
        planned 50,000 is tracked by our own cell count at each synthesis
        and placement.
      - cell count in the synthesis and placement reports
-     - not yet run
+     - synthesis run (69,008 cells at B = 1), placement not yet run
    * - R13
      - The targets are stated at SS, but sign-off computes IR drop at the
        typical corner by default. The FFT cluster draws about 3 W/mm2
@@ -208,61 +216,98 @@ Second review
      - Covered by
      - Status
    * - S1
-     - Descriptors are bound by order alone. A carrier's window that
-       arrives before its descriptor is dropped, the descriptor binds to the
-       next window of the carrier, and every later burst of that carrier
-       slips by one.
+     - A carrier's window arrives before its descriptor and is dropped. With
+       binding by order the descriptor takes the next window of the carrier,
+       and every later burst of that carrier slips by one.
      - high
      - Windows bind by window tag (``s_axis_tuser[9:6]``, descriptor bits
        9:6). A waiting descriptor whose tag is passed over is answered with
        MISSED_WINDOW.
      - ``test=framing``, ``test=overload``
-     - not yet run
+     - run, passes
    * - S2
-     - An overflow header can overtake an earlier burst of its carrier, and
-       no header says which burst it answers.
+     - An overflow header overtakes an earlier burst of its carrier, and no
+       header says which burst it answers.
      - high
      - Every header carries the descriptor's start time stamp and tag.
        Headers of one carrier may leave out of order.
      - ``test=overload`` (headers matched by carrier, tag and time stamp),
        ``test=workload``
-     - not yet run
+     - run, passes
    * - S3
      - With egress stalled, overflow and error headers keep coming and need
        unlimited storage.
      - high
      - A queue entry is held until egress takes its answer, so at most
-       eight answers wait and ``desc_ready`` holds off further descriptors.
+       eight answers wait in the queue and one in egress, and
+       ``desc_ready`` holds off further descriptors.
      - ``test=backpressure``
-     - not yet run
+     - run, passes
    * - S4
-     - The correlation and peak thresholds have no defined effect, so the
-       model and the RTL can disagree on every weak burst.
+     - The thresholds have no defined effect, so the model and the RTL can
+       disagree on every weak burst.
      - medium
      - Below the correlation threshold the answer is NO_CORRELATION and the
        burst skips the FFT. Below the peak threshold it is NO_PEAK.
        Equality passes.
      - ``test=thresholds`` (powers just below, at and above each threshold)
-     - not yet run
+     - run, passes
    * - S5
-     - The effect of enable and busy is undefined. A burst still counted as
-       busy after a compute reset keeps every locked register refused, so
-       the engine cannot be configured again.
+     - A burst still counted as busy after a compute reset keeps every
+       locked register refused, so the engine cannot be configured again.
      - high
      - Clearing enable only holds ``desc_ready`` low and accepted work
        finishes. Busy means a queue entry in use or egress holding a
        packet, and a compute reset clears both. Locked writes are refused
        while enabled or busy.
      - ``test=registers``, ``test=reset_compute``
-     - not yet run
+     - run, passes
    * - S6
      - An 8-cycle compute reset is shorter than the register port's
        acknowledge-to-request-drop path (about 19 ns). A transfer that
-       completed just before the reset is performed again after it, and a
-       repeated write of enable = 1 leaves the engine enabled with a
-       cleared configuration.
+       completed just before the reset is performed again after it.
      - high
      - The compute reset is stretched to 24 cycles (21.3 ns).
-     - ``test=reset_compute`` (phase of ``rst_n`` swept against
-       transfers, each acknowledged transfer performed once)
-     - not yet run
+     - ``test=reset_register`` (``rst_n`` swept against a locked write that
+       is refused, which must never be performed after the reset)
+     - run, passes
+
+Found in verification
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - A master is reset together with the port by a one-cycle
+       ``reg_rst_n`` pulse in the middle of a write, drops ``reg_req`` and
+       raises a read right after. The port still holds the write in the
+       cycles before its synchronized reset asserts, and the read completes
+       with the write's acknowledge and result.
+     - high
+     - A transfer whose request drops before its acknowledge is abandoned.
+       The compute side still performs it, the port gives no ``reg_ack``
+       for it and takes the next request only after its acknowledge has
+       come and gone.
+     - ``test=reset_register`` (one-cycle and three-cycle ``reg_rst_n``
+       pulses swept against reads and writes)
+     - run, passes
+   * - V2
+     - A master keeps ``reg_req`` high through a register reset. The
+       request is taken again and a write is performed twice. The single
+       ``reg_ack`` reports only the second performance, so if the lock rose
+       in between it would report a refusal although the first took effect.
+     - medium
+     - None yet. Listed as a known weakness in the interface
+       specification, with the rule that a master lowers ``reg_req`` while
+       ``reg_rst_n`` is asserted.
+     - no run. The bench's master lowers ``reg_req`` with every register
+       reset.
+     - open

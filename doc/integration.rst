@@ -4,7 +4,12 @@ Laudar-ACQ integration notes
 
 Laudar-ACQ is a flat ASAP7 block, one per channelizer band, with the top
 module ``laudar_acq``. These notes list what the chip must provide around it.
-The ports and their behaviour are specified in ``interface.rst``.
+The ports and their behaviour are specified in the interface specification.
+
+The block is built with ``FFT_BUTTERFLIES`` = 1, and every hand-off view is
+of that build. One acquisition holds the FFT for 1,097 cycles at full load,
+so one engine sustains about 1.03 million acquisitions a second at
+1.125 GHz.
 
 Clocks
 ======
@@ -24,7 +29,9 @@ Clocks
      - 4.0 ns (250 MHz)
      - asynchronous to ``clk``, pin on the north edge
 
-In shift mode both clocks run at 5.0 ns. Both clocks must run whenever a
+In shift mode the tester drives both clocks at 5.0 ns, in phase from one
+source, because the shift constraints time the two domains together. Both
+clocks must run whenever a
 reset is asserted, because every flop is reset synchronously.
 
 Resets
@@ -32,8 +39,8 @@ Resets
 
 Each domain has its own active-low reset pin (``rst_n`` for ``clk``,
 ``reg_rst_n`` for ``reg_clk``). Either may be asserted alone and at any
-phase. The block synchronizes each pin and stretches it to 24 ``clk`` cycles
-and 8 ``reg_clk`` cycles after the pin rises. Hold a pin low for at least two
+phase. The block synchronizes each pin and keeps its reset asserted for
+24 ``clk`` cycles or 8 ``reg_clk`` cycles after the synchronized pin rises. Hold a pin low for at least two
 cycles of its clock. At power-up assert both.
 
 After a compute reset the controller must:
@@ -51,6 +58,13 @@ or after the reset. A write acknowledged before the reset was cleared by it
 and belongs to step 2. Repeat any transfer that a register reset left without
 an acknowledge. Reads have no side effects and writes set fixed values, so a
 repeat is safe.
+
+The register master must lower ``reg_req`` while ``reg_rst_n`` is asserted,
+which is easiest when one reset serves both. A request held high through a
+register reset is taken again and can be performed twice (see the
+interface specification, section Known weaknesses). A master that gives
+up a transfer by lowering ``reg_req`` early gets no acknowledge for it, and
+its next request waits until the block has finished the abandoned one.
 
 To change the configuration in operation, clear CONTROL.enable, wait for
 STATUS.busy to read 0, then write. A descriptor whose window never arrives

@@ -167,7 +167,8 @@ Ports
 The streams follow AXI4-Stream. A beat transfers in a cycle in which its
 valid and ready are both high. Once ``m_axis_tvalid`` is high, it stays high
 with ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` unchanged until
-the beat is accepted, except that a compute reset drops it.
+the beat is accepted, except that a compute reset drops it. The beats of a
+packet need not be back to back.
 
 Output values while nothing is valid:
 
@@ -177,8 +178,11 @@ Output values while nothing is valid:
 
    * - Outputs
      - Value
-   * - ``s_axis_tready``, ``desc_ready``, ``m_axis_tvalid``, ``reg_ack``
-     - 0 during and after reset, until the rules below raise them
+   * - ``s_axis_tready``, ``desc_ready``, ``m_axis_tvalid``
+     - 0 in every cycle of a compute reset, the first included, until the
+       rules below raise them
+   * - ``reg_ack``
+     - 0 during a register reset, until the rules below raise it
    * - ``scan_out``
      - 0 outside shift mode
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
@@ -225,26 +229,26 @@ Descriptors
 
 A descriptor is valid when 112 <= L <= 512, L is a multiple of 8, and the
 selected layout is legal and fits, as defined in the specification (section
-Burst format). The layout registers reset to an illegal layout, so a
-descriptor that selects a layout never written is invalid. Validity is judged
-when the descriptor binds to a window.
+Burst format). Validity is judged against the layout registers when the
+descriptor is accepted. The layout registers reset to an illegal layout, so a
+descriptor that selects a layout never written is invalid.
 
 A descriptor transfers in every cycle in which ``desc_valid`` and
-``desc_ready`` are both high, and a transferred descriptor is never lost.
-``desc_ready`` comes from a flop, and it is high in a cycle only when all of
-these held in the cycle before:
+``desc_ready`` are both high, and a transferred descriptor is never lost. A
+queue entry is in use from the cycle after its descriptor transfers until the
+cycle before its header is first valid on ``m_axis``. ``desc_ready`` comes
+from a flop, and it is high in cycle t + 1 exactly when all of these hold:
 
-- the compute domain is out of reset,
-- ``CONTROL.enable`` is 1,
-- the queue can take a descriptor in this cycle even if the previous cycle
-  also transferred one, that is at least two of the eight entries are free,
-  or one is free and ``desc_ready`` was low.
+- the compute domain is out of reset in cycles t and t + 1,
+- ``CONTROL.enable`` is 1 in cycle t,
+- at least two entries are free in cycle t if ``desc_ready`` is high in
+  cycle t, and at least one if it is low.
 
-A queue entry is in use from the descriptor's transfer until egress takes its
-answer, at the latest in the cycle in which the answer's header is first valid
-on ``m_axis``. A testbench may rely on these consequences:
+The last condition allows for a transfer in cycle t. A testbench may rely on
+these consequences:
 
 - ``desc_ready`` is low whenever eight entries are in use,
+- with one entry free, ``desc_ready`` is high at most every other cycle,
 - with the engine enabled and out of reset, all eight entries can be filled,
 - ``desc_ready`` rises within two cycles of enable being set with two entries
   free, and falls within two cycles of enable being cleared.
@@ -253,11 +257,19 @@ on ``m_axis``. A testbench may rely on these consequences:
 Window binding
 ==============
 
+A descriptor can bind to a window only when it transferred at least one
+cycle before the window's first beat. A descriptor that transfers in the same
+cycle as that beat, or later, misses the window. The window is then dropped
+and counted as below, and the descriptor waits for a later window with its
+tag or is passed over.
+
 At the first beat of a window of carrier c with tag t, in this order:
 
 1. Every waiting descriptor of carrier c whose tag d is behind t, that is
-   (t - d) mod 16 in 1 to 8, is answered with status 6 (MISSED_WINDOW).
-   Descriptors ahead of t, (t - d) mod 16 in 9 to 15, keep waiting.
+   (t - d) mod 16 in 1 to 8, is answered with status 6 (MISSED_WINDOW). This
+   holds at every window start, also when the window is then dropped or
+   bound to an invalid descriptor. Descriptors ahead of t, (t - d) mod 16 in
+   9 to 15, keep waiting.
 2. The waiting descriptor of carrier c with tag t binds to the window. If
    there are several, the oldest binds.
 3. If none binds, the window is dropped up to TLAST and every beat of it,
@@ -267,17 +279,14 @@ At the first beat of a window of carrier c with tag t, in this order:
 5. A bound valid descriptor that finds no free buffer is answered with
    status 3. The window is discarded up to TLAST and its beats are not
    counted.
-6. Otherwise the burst takes a free buffer, and the beat is its first word.
+6. A first beat that also carries TLAST is answered with status 2 and takes
+   no buffer.
+7. Otherwise the burst takes a free buffer, and the beat is its first word.
 
 A filling window closes at TLAST or after L/2 beats, whichever comes first.
 A window closed by TLAST before L/2 beats is answered with status 2. Beats
-after the L/2-th are discarded up to TLAST and are not counted. A first beat
-that also carries TLAST is a window of one beat. The next window of the
-carrier starts after its TLAST in every case.
-
-A descriptor is certain to be waiting for a window when it transferred at
-least four cycles before the window's first beat. For a descriptor that
-transfers later than that, whether it binds to the window is not defined.
+after the L/2-th are discarded up to TLAST and are not counted. The next
+window of the carrier starts after its TLAST in every case.
 
 A waiting descriptor whose window never arrives holds its entry, and so holds
 ``STATUS.busy``, until a later window of its carrier passes it over or a
@@ -288,9 +297,17 @@ Output packets
 ==============
 
 Every accepted descriptor is answered with exactly one packet, unless a
-compute reset clears it first. The first beat
-is the header (``m_axis_tuser`` = 1). Only status 0 has data beats, and every
-other packet is its header alone with TLAST.
+compute reset clears it first. The first beat is the header
+(``m_axis_tuser`` = 1). Only status 0 has data beats, and every other packet
+is its header alone with TLAST.
+
+An answer becomes pending only when its burst finishes or fails, so headers
+of one carrier can leave out of the order of their descriptors. A testbench
+must match each header to its descriptor by carrier, tag and time stamp.
+Egress sends one packet at a time. When several answers wait, the packet of
+the oldest descriptor goes next, except that an answer that becomes pending
+just as egress takes the next one can be passed by a younger one. With
+egress stalled, eight answers wait in the queue and one more in egress.
 
 Header
 ------
@@ -405,7 +422,8 @@ Registers are 32 bits wide and ``reg_addr`` is the register index.
      - STATUS
      - RO
      - 0
-     - [0] enable, [1] busy, [5:2] queue entries in use, [9:6] buffers in use
+     - [0] enable, [1] busy, [5:2] queue entries in use, [9:6] number of
+       buffers in use (0 to 4)
    * - 0x02
      - UW_LOW
      - RW, locked
@@ -455,9 +473,13 @@ Registers are 32 bits wide and ``reg_addr`` is the register index.
 Symbols use the 2-bit QPSK code of the specification (section Burst format).
 The thresholds are in the units of the powers they are compared with: the
 correlator power (bits 43 to 12 of the sum of squares) and the FFT power.
-Busy means that a queue entry is in use or that egress holds a packet. The
-header counters count when a header beat is accepted, and DROPPED_BEATS when
-a dropped beat is accepted on ``s_axis``.
+Busy means that a descriptor has transferred and the last beat of its packet
+has not yet been accepted. ``STATUS.busy`` rises two ``clk`` cycles after a
+descriptor transfers and falls three cycles after the last beat of the last
+such packet is accepted. The header counters count header beats accepted on
+``m_axis``, and DROPPED_BEATS dropped beats accepted on ``s_axis``. Each
+counts four ``clk`` cycles after the acceptance, so a read performed from
+that cycle on includes it.
 
 Access rules:
 
@@ -513,25 +535,34 @@ of ``reg_req`` until ``reg_ack`` rises, and may raise ``reg_req`` again once
 the port is idle, so a request is a level. With the compute domain out of
 reset, ``reg_ack`` rises at most 12 ``reg_clk`` cycles after ``reg_req``.
 
+A master that lowers ``reg_req`` before ``reg_ack`` rises has abandoned the
+transfer. If the port had already taken it, the block still performs it but
+raises no ``reg_ack`` for it, and takes the next request only after the
+compute side has finished with the abandoned one. A later request is
+therefore never answered with an abandoned transfer's result.
+
 
 Resets
 ======
 
 Each reset pin is synchronized and stretched. The compute reset is asserted
-two to three ``clk`` cycles after ``rst_n`` falls, and lasts until 24 ``clk``
-cycles after the synchronized pin rises, and at least 24 cycles for any pulse.
-The register reset does the same on ``reg_clk`` with 8 cycles. A pin must be
-held low for at least two cycles of its clock to be seen, and both clocks
-must run during reset. "In reset" below means the stretched internal reset.
-No port accepts a transfer while the logic behind it is in reset.
+at the third ``clk`` edge, counting from the first that samples ``rst_n``
+low. It lasts until 24 ``clk`` cycles after the synchronized pin rises, and
+at least 24 cycles for any pulse. The register reset does the same on ``reg_clk`` with 8 cycles. A pin
+must be held low for at least two cycles of its clock to be seen, and both
+clocks must run during reset. "In reset" below means the stretched internal
+reset. No port accepts a transfer while the logic behind it is in reset.
 
 Compute reset alone
 -------------------
 
 - It clears every burst in flight, the descriptor queue, the register file
   (CONTROL.enable = 0 included) and the counters.
-- While it lasts, ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid`` are
-  low and no register transfer is performed or acknowledged.
+- ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid`` are low in every
+  cycle of it, the first included, and no register transfer is performed or
+  acknowledged while it lasts.
+- ``s_axis_tready`` is high again in the first cycle after it, and a beat
+  offered in that cycle is accepted.
 - A packet cut by the reset is not finished. The next packet starts with a
   header beat.
 - After it, every carrier's next beat starts a new window. The remainder of a
@@ -555,11 +586,10 @@ After either reset
 ------------------
 
 The port takes a request only once both handshake levels read low, its own
-request level and the synchronized acknowledge. A request that the master
-still holds high at that point is taken as a new transfer and acknowledged
-once. It may then have been performed twice. A write either sets a register
-to a fixed value or is refused, and no read has a side effect, so the state is
-the same as after one performance.
+request level and the synchronized acknowledge. A master that lowers
+``reg_req`` during a register reset starts afresh afterwards. A request held
+high through a register reset is taken again, as described under Known
+weaknesses.
 
 
 Requests that meet
@@ -586,10 +616,12 @@ Requests that meet
      - Each binds to the window with its own tag, whatever the order of
        acceptance. With equal tags the older binds first and the younger
        waits for the next window with that tag.
-   * - A descriptor that transfers within four cycles of its window's first
-       beat
-     - Binding is not defined. If it does not bind, the window is dropped
-       and counted, and the descriptor waits to be passed over.
+   * - A descriptor that transfers in the same cycle as its window's first
+       beat, or later
+     - It misses the window, which is dropped and counted. The descriptor
+       waits for a later window with its tag or is passed over.
+   * - A first beat that meets several outcomes
+     - They apply in the order of section Window binding.
    * - A beat of a carrier with no waiting descriptor
      - Its window is dropped up to TLAST and every beat is counted.
    * - A window that finds no free buffer
@@ -597,19 +629,17 @@ Requests that meet
    * - Two bursts ready for the correlator, pilot unit or FFT
      - The older descriptor is served first.
    * - Two answers pending at once
-     - Egress sends the older descriptor's packet first.
+     - As in section Output packets.
    * - Egress stalled
      - Answers wait in their queue entries. With eight entries in use
        ``desc_ready`` stays low and later windows find no descriptor.
-   * - A beat or descriptor during a compute reset
-     - Not accepted, ready is low.
+   * - A beat, descriptor or output beat in the first cycle of a compute
+       reset
+     - Not transferred, because ready or valid is already low.
+   * - A master that lowers ``reg_req`` before ``reg_ack``
+     - The transfer is abandoned, as in section Register port.
    * - A register transfer that meets a reset
      - As in section Resets.
-
-Headers of one carrier may leave out of the order of their descriptors,
-because an answer becomes pending only when its burst finishes or fails. The
-order is defined only among answers pending at the same time. A testbench
-must match each header to its descriptor by carrier, tag and time stamp.
 
 
 Latency and throughput
@@ -623,7 +653,7 @@ Latency and throughput
      - Bound
      - Condition
    * - FFT hold
-     - 1024/B + 98 cycles (610 at B = 2, 1122 at B = 1)
+     - 1024/B + 98 cycles (1,122 at B = 1, 610 at B = 2)
      - every burst
    * - Header latency
      - FFT hold + 400 cycles
@@ -632,11 +662,26 @@ Latency and throughput
      - one FFT burst per FFT hold
      - full load
 
+B is the FFT width ``FFT_BUTTERFLIES``, and the block is built with B = 1.
 The FFT hold counts from one FFT grant to the earliest cycle in which the
 next grant can be made. At full load a filled frame slot is always waiting,
 so the FFT is granted once every hold, and the mean spacing of consecutive
 status 0 and status 5 headers equals the hold. The header latency counts from
 the cycle in which the window's last beat is accepted to the first cycle in
 which its header is valid on ``m_axis``, with no other burst in the engine.
-At 1.125 GHz and B = 2 the engine sustains about 1.84 million acquisitions a
+At 1.125 GHz and B = 1 the bound gives at least 1.0 million acquisitions a
 second.
+
+
+Known weaknesses
+================
+
+A master that keeps ``reg_req`` high through a register reset has its
+request taken again after the reset. A write can then be performed twice
+with the same data, and the master gets exactly one ``reg_ack``, which
+carries the result of the last performance only. Every write sets a fixed
+value, so the register ends as after one performance. The acknowledge is not
+tied to the first performance, however, so if the lock rose between the two,
+``reg_err`` would be 1 although the write took effect. A master should lower
+``reg_req`` whenever ``reg_rst_n`` is asserted. The design has no fix for
+this yet.

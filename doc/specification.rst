@@ -20,9 +20,9 @@ is the maximum-likelihood estimate [FITZ]_ (section II). It is computed with a
 zero-padded 256-point FFT and refined by parabolic interpolation between the
 peak bin and its neighbours [PALMER]_ (section 2.2.1, equation 2.31).
 
-The ports, packet formats and registers are specified in ``interface.rst``.
-This note holds the internals, the arithmetic common to the model and the RTL,
-and the physical plan.
+The ports, packet formats and registers are specified in the interface
+specification. This note holds the internals, the arithmetic common to the
+model and the RTL, and the physical plan.
 
 
 Burst format
@@ -51,9 +51,11 @@ every timing lies inside the window.
 A layout is legal when 4 <= p1, p1 + 2 <= p2 and p2 + 2 <= p3 <= 58. A legal
 layout keeps the pilot blocks clear of the UW and of each other, and keeps
 every non-zero FFT input in the first 60 points of the frame. A layout fits a
-burst when 8 p3 + 16 <= N. A descriptor is valid when L is in range and a
-multiple of 8, and its layout is legal and fits. The smallest valid burst is
-L = 112 with layout (4, 6, 8), which has no data symbols.
+burst when 8 p3 + 16 <= N. For L <= 512 the fit rule alone gives p3 <= 58,
+so that bound matters only to the LAYOUT write check. A descriptor is valid
+when L is in range and a multiple of 8, and its layout is legal and fits.
+The smallest valid burst is L = 112 with layout (4, 6, 8), which has no data
+symbols.
 
 UW and pilot symbols are QPSK with a 2-bit code c. Bit c[0] set negates the
 in-phase part and bit c[1] set negates the quadrature part, so the symbol is
@@ -119,22 +121,32 @@ Scheduler and descriptor queue
 ------------------------------
 
 Descriptors enter an 8-entry queue. The queue keeps the acceptance order of
-its entries, and this order is the burst's age for every later decision. An
-entry is held from acceptance until egress takes its answer, so at most eight
-answers can ever wait and a stalled egress holds off further descriptors
-through ``desc_ready``.
+its entries in an age matrix, and this order is the burst's age for every
+later decision. An entry is held from acceptance until egress takes its
+answer. Egress takes an answer, and so frees its entry, before the header
+leaves. With egress stalled, eight answers wait in the queue and a ninth in
+egress, and ``desc_ready`` holds off further descriptors.
 
-The descriptor pins are registered before the queue sees them, so the
+The descriptor pins are registered before the queue sees them, and the
+descriptor takes the free entry of lowest index in the next cycle. The
 ``desc_ready`` flop is set without knowing whether the current cycle
-transfers. It therefore asks for a second free entry while it is high, as
-the interface description states.
+transfers, so it is computed as if every cycle with ``desc_ready`` high
+transferred. It stays high only while a second entry is free beyond the one
+that transfer may take, and with one entry left it is high at most every
+other cycle. The exact rule is given in the interface specification.
+
+Validity is judged against the layout registers when the descriptor takes
+its entry, and the entry keeps only the layout index. The lock rule keeps the
+layouts fixed while any entry is in use. Busy also counts a descriptor that
+sits in the pin register, one cycle before it takes an entry, while
+``STATUS[5:2]`` counts entries only.
 
 An entry waits with its carrier and window tag until a window of that carrier
-starts. The binding rules, including the treatment of tags that are behind,
-are given in the interface description. A bound entry then moves through
-filling, ready, correlator, pilot unit, frame, FFT and interpolator, and
-finally holds a pending answer. A burst that ends early carries its status
-from the point where it stopped.
+starts. The binding rules, the order of outcomes at a window's first beat and
+how early a descriptor must arrive before its window are given in the interface
+specification. A bound entry then moves through filling, ready, correlator,
+pilot unit, frame, FFT and interpolator, and finally holds a pending answer.
+A burst that ends early carries its status from the point where it stopped.
 
 Grants go oldest first:
 
@@ -144,24 +156,41 @@ Grants go oldest first:
 - the FFT to the oldest filled frame slot, which is freed at FFT done,
 - the interpolator to the burst that the FFT has just finished.
 
-A buffer is owned from the window's first beat until its burst is answered
+At most one burst ever waits for the FFT, because the running FFT holds one
+of the two frame slots. A window takes the free buffer of lowest index. A
+buffer is owned from the window's first beat until its burst is answered
 with status 2, 4 or 5, or until egress has accepted the last beat of its
-status-0 packet (the header when it has no data beats). Egress takes the
-oldest pending answer, and takes the next only after the previous packet's
-last beat was accepted. The scheduler also drives ``STATUS`` and the counter
-pulses.
+status-0 packet (the header when it has no data beats).
+
+The scheduler offers the oldest pending answer on ``ans_*`` in every cycle,
+from registers. Egress takes the answer offered in a cycle with
+``ans_valid`` high and ``egr_busy`` low, and confirms with ``ans_take`` in
+the next cycle. The scheduler frees the entry at ``ans_take`` and does not
+offer the captured answer again in between. Egress keeps ``egr_busy`` high
+until the packet's last beat is accepted, so the next answer is taken only
+then. An older burst that finishes late is still offered first, because the
+choice is made again in every cycle.
+
+The scheduler also drives ``STATUS`` and the counter pulses. The counter
+pulses are registered, one cycle after the egress pulses.
 
 Ingress
 -------
 
 Ingress registers each beat at the pin. ``s_axis_tready`` comes from a flop
 and is low only while the compute domain is in reset, because the channelizer
-cannot wait. A small state per carrier (window open, bound entry, buffer, word
-count, discard) frames the 64 interleaved carriers. At a window's first beat
-ingress asks the scheduler for a binding and a buffer. The beat is then written
-to buffer word 0, and each following beat of the carrier to the next word,
-until the window closes at TLAST or after L/2 beats. Beats that are not kept
-are discarded up to the carrier's TLAST.
+cannot wait. A mode (idle, fill, discard, drop) and a buffer index per
+carrier frame the 64 interleaved carriers, and each buffer has its own word
+counter. At a window's first beat ingress matches the waiting entries of the
+carrier, chooses the outcome and takes a buffer. The beat is then written to
+buffer word 0, and each following beat of the carrier to the next word, until
+the window closes at TLAST or after L/2 beats. Beats that are not kept are
+discarded up to the carrier's TLAST.
+
+The decision is made two cycles after the beat's handshake, and the write
+request follows one cycle later. The carrier table is written one cycle after the decision, so
+a beat that directly follows one of its own carrier takes the decided mode
+and buffer from the decision stage instead of the table.
 
 Sample buffers
 --------------
@@ -177,23 +206,29 @@ Correlator
 ----------
 
 The correlator is a transposed-form FIR at symbol spacing over the first 32
-words of the buffer (samples 0 to 127), one sample a cycle. Each sample is
-clipped and pre-added once into S and D, and the pair is broadcast to all 32
-taps. Each tap picks S or D from its UW code and adds or subtracts it into a
-22-bit partial sum of each component in one cycle, then passes the sum two
-registers down the chain. The 65 outputs are squared and compared as they
-leave the chain. A burst takes about 140 cycles. The arithmetic is given
+words of the buffer (samples 0 to 127). It reads one word every four cycles
+and takes one sample a cycle. Each sample is clipped and pre-added once into
+S and D, and the pair (``corr_sample_s``, ``corr_sample_d``) is broadcast to
+all 32 taps (``g_tap[m].u_tap``). Each tap picks S or D from its UW code and
+adds or subtracts it into a 22-bit partial sum of each component in one
+cycle, then passes the sum two registers down the chain. The 65 outputs are
+squared in a five-stage pipeline of 7-bit digits and compared as they leave
+it. A burst takes 139 cycles from start to done. The arithmetic is given
 below.
 
 Pilot unit
 ----------
 
-The pilot unit reads the UW and pilot words at the chosen timing. That is 40
-words, or 44 when tau mod 4 is 2 or 3 because each block then straddles one
-more word. It wipes the modulation off each known symbol with adds and
-subtracts only, sums by eight with saturation and writes the ten non-zero
-frame points of the burst into a free frame slot. A burst takes about 50
-cycles.
+The pilot unit reads the UW and pilot words at the chosen timing, one word
+every two cycles. That is 40 words, or 44 when tau mod 4 is 2 or 3 because
+each block then straddles one more word. It wipes the modulation off each
+known symbol with adds and subtracts only, sums by eight with saturation and
+writes the ten non-zero frame points of the burst into a free frame slot, in
+index order. The layout is written with point 0, and done follows point 9 by
+one cycle. A burst takes 89 cycles, or 96 when tau mod 4 is 2 or 3.
+
+The correlator and the pilot unit sample every input (buffer, slot, tau,
+layout, UW and pilot pattern) only in their start cycle.
 
 Frame register
 --------------
@@ -201,48 +236,94 @@ Frame register
 ``acq_frame`` holds two slots, so the pilot unit can prepare the next burst
 while the FFT works. A slot holds the ten non-zero points (index 0 to 3 for
 frame points 0 to 3, index 4 to 9 for p1, p1 + 1, p2, p2 + 1, p3, p3 + 1) and
-the layout {p3, p2, p1}. Every other frame point is zero and is never stored.
-The FFT's first pass reads the slot directly, so zero padding costs no bank
-writes.
+the layout {p3, p2, p1}, written on ``fr_pos_we``. The slots have no reset.
+Every other frame point is zero and is never stored. The FFT's first pass
+reads the slot directly, so zero padding costs no bank writes.
 
 FFT
 ---
 
 A 256-point radix-2 decimation-in-time FFT with ``FFT_BUTTERFLIES`` (B)
-butterflies a cycle, 2 by default and 1 accepted. The data is held in four
-two-port ``fakeregfile_128x64`` banks behind ``acq_fft_bank``. Twiddles come
-from ``acq_twiddle_rom``, which ``scripts/gen_twiddle.tcl`` generates. The last
+butterflies a cycle, where B is 1 or 2. The data is held in four two-port
+``fakeregfile_128x64`` banks behind ``acq_fft_bank``. Twiddles come from
+``acq_twiddle_rom``, which ``scripts/gen_twiddle.tcl`` generates. The last
 pass also forms the power of every output and keeps the peak. The FFT then
 reads the two neighbours of the peak back from the banks and asserts done.
 The organization and its arguments are given below.
 
+We build the block with B = 1, the top's default. The first synthesis (ORFS
+at SS, same settings) gave 83,868 cells with two butterflies and 69,008 with
+one. One butterfly comes nearer the planned 50,000 cells, and its hold of
+1,097 cycles stays within 1024/B + 98 = 1,122. Both widths pass every bench
+run, and ``scripts/bench_butterflies.sh`` runs the bench with the other
+width.
+
+The datapath from the twiddle registers to the results runs on the FFT's
+gated clock. The sequencer, the bank read-port registers and the control
+pipeline run on ``clk``.
+
 Interpolator
 ------------
 
-``acq_interp`` starts at FFT done. It forms the parabolic offset from the
-peak and its two neighbours with one division and assembles the frequency
-word. The quotient lies in -16 to 16, so a short restoring division is enough.
+``acq_interp`` starts one cycle after FFT done and samples its inputs in
+that cycle. It forms the parabolic offset from the peak and its two
+neighbours with one division and assembles the frequency word. The quotient
+lies in -16 to 16, so a restoring division of five steps, one quotient bit a
+cycle, is enough. Done follows start by 8 cycles.
 
 Egress
 ------
 
 Egress sends the header beat and then the data symbols, four a beat, read
-from the buffer at the chosen timing. The buffer read path crosses the die
-and is pipelined. The output register is the port register, and
-``m_axis_tready`` may enable it directly.
+from the buffer at the chosen timing. Each buffer read yields a pair of
+symbols. The data symbols lie in four segments, between the UW, the three
+pilot blocks and the end of the burst, and each segment is a whole number of
+beats. The buffer read path crosses the die and is pipelined.
+
+Beats pass through a FIFO of four entries. A read is made only with a place
+reserved for its pair, and nine pairs in flight fill the four entries and the
+half beat. They also cover the nine-cycle round trip from the request to the
+release of the place, so one pair a cycle is sustained. In steady state a
+data beat leaves every two cycles, and the first data beat follows the header
+by 9 to 10 cycles.
+
+The output register is the port register. ``m_axis_tready`` drives only the
+enables of its 131 flops and one flop that records it (``ready_seen``), and
+the rest of egress learns of an acceptance one cycle later. The header, the
+counter and the buffer-release pulses (``egr_header_sent``,
+``egr_header_ok``, ``egr_done``) therefore come two cycles after the
+accepting cycle. A status-0 answer with N = 80 is one beat, and its
+``egr_done`` comes with the header.
 
 Register file and port
 ----------------------
 
 The register storage lives in the compute domain in ``acq_regfile``. The port
-on ``reg_clk`` (``acq_reg_port``) captures the request into holding registers
-and raises a request level. The compute side synchronizes the level, performs
-the access once on its rising edge, writes the read-data and error holding
-registers and raises an acknowledge level. The port synchronizes that level,
-copies the held result to its outputs, raises ``reg_ack`` and drops its
-request level. The holding registers have no reset. They are stable whenever
-the other domain samples them, because each is written before the level that
-announces it changes. Only the two levels cross through ``acq_sync``.
+on ``reg_clk`` (``acq_reg_port``) registers ``reg_req`` in its own input flop.
+When it takes a request it loads ``reg_we``, ``reg_addr`` and ``reg_wdata``
+into holding registers, which are the first flops after those pins, and
+raises a request level.
+
+The compute side synchronizes the level and, on its rising edge, copies the
+holding registers into its own. It decodes the access one cycle later, and
+one cycle after that the write takes effect and the acknowledge level rises,
+with the read-data and error holding registers already written. The write strobes
+are one-hot and registered. The port synchronizes the acknowledge, copies the
+held result to ``reg_rdata`` and ``reg_err``, raises ``reg_ack`` and drops
+its request level. The compute side drops the acknowledge once the
+synchronized request reads low. ``reg_ack`` rises about 7 ``reg_clk`` cycles
+after ``reg_req``.
+
+The holding registers have no reset. They are stable whenever the other
+domain samples them, because each is written before the level that announces
+it changes. Only the two levels cross through ``acq_sync``. ``reg_err`` is
+reset to 0 and ``reg_rdata`` has no reset.
+
+A master that drops ``reg_req`` before the acknowledge has abandoned the
+transfer. If the port had taken it, the compute side still performs it, but
+the port swallows its acknowledge and takes the next request only after that acknowledge has come
+and gone. Otherwise a request raised meanwhile would be answered with the
+abandoned transfer's result.
 
 
 Arithmetic
@@ -390,11 +471,23 @@ The ROM holds W^e for e = 0 to 63, 32 bits each as {wi, wr}:
 where round is to the nearest integer with ties away from zero. For e = 64 to
 127, ``W^e = -j W^(e-64)``, that is (wr, wi) = (wi_(e-64), -wr_(e-64)). W^0 is
 encoded as (32767, 0) because +1.0 does not fit 16 bits. No component is
--32768, so the -j rotation (a swap and one negation) is always exact.
+-32768, so the -j rotation (a swap and one negation) is always exact. The ROM
+is combinational and is indexed by e mod 64. The butterfly applies the -j
+for e >= 64 (see Butterfly order).
 
-After the last pass, ``P[n] = Xr^2 + Xi^2`` exactly. The peak n* is the lowest
-n with the largest P, decided by comparing indices because the passes do not
-visit the bins in order. The neighbours are ``P[(n* - 1) mod 256]`` and
+In the butterfly, each result component comes from one carry-save tree,
+modulo 2^36, that takes both products and the a x 2^15 term. That term
+enters as {a, 0x7FFF}, a -1 constant sits in the tree and two free carry
+slots add the rest, so the tree adds 2^15 in all. Bits 35:16 of the sum are
+then the result rounded half up, and bit 0 is cleared on a tie, which gives
+round-half-even.
+
+After the last pass, ``P[n] = Xr^2 + Xi^2`` exactly. Every component is below
+2^15 by then (see the value ranges), so the power is formed from the low 16
+bits of each component. The peak n* is the lowest n with the largest P,
+decided by comparing indices because the passes do not visit the bins in
+order. The running maximum compares the key {valid, P, ~n} strictly, so ties
+keep the lowest bin. The neighbours are ``P[(n* - 1) mod 256]`` and
 ``P[(n* + 1) mod 256]``.
 
 Parabolic interpolation
@@ -480,13 +573,16 @@ Butterfly order
 
 With B = 2, pass s pairs bit s with the partner bit t = s ^ 1. Each cycle
 handles the four points that differ only in bits s and t, which are two
-butterflies (bit t clear and bit t set). A pass takes 64 cycles, and the order
-of the 64 groups within a pass is free.
+butterflies (bit t clear and bit t set). A pass takes 64 cycles. With B = 1,
+one butterfly runs a cycle in 128 cycles a pass. The order of the groups
+within a pass is free, and we run them in natural order with zeros
+inserted at bits s and t (at bit s for B = 1).
 
 Both butterflies share one twiddle register. Butterfly 0 (bit t clear) uses
 W^e. Butterfly 1 uses W^e when t > s, and W^(e+64) = -j W^e when t < s,
 because its k then gains 2^(s-1). The -j is applied per butterfly by its
-``rotate`` input. With B = 1, one butterfly runs a cycle in 128 cycles a pass.
+``rotate`` input: butterfly 0 rotates when e[6] is set, and butterfly 1 when
+e[6] or s[0] is set.
 
 No bank port conflict
 ---------------------
@@ -504,18 +600,44 @@ No read before its write
 
 A pass starts reading only after the last write of the previous pass has been
 captured. Let D be the butterfly depth, from the edge at which a bank captures
-the read address to the edge at which it captures the write (at most 9). A
-pass then takes 128/B + D cycles, and no read of pass s + 1 can see a value
-that pass s has not yet written. The hold of one acquisition is
+the read address to the edge at which it captures the write (at most 9). The
+sequencer waits D idle cycles after each pass, so a pass takes
+128/B + D cycles, and no read of pass s + 1 can see a value that pass s has
+not yet written. The hold of one acquisition is
 
 ::
 
     hold = 8 * (128/B + D) + E
 
-where E covers the start, the last power and peak decision and the neighbour
-reads. The limit 1024/B + 98 then needs 8 D + E <= 98 for either B. At
-D = 9 this leaves E <= 26 cycles, and the hold is at most 610 cycles at B = 2
-and 1122 at B = 1.
+where E covers the end of the acquisition after the last pass. The limit
+1024/B + 98 needs 8 D + E <= 98 for either B. The built butterfly has D = 7
+(six logic stages and the write), and E = 15 (three power stages, three peak
+stages, the neighbour reads and done), so 8 D + E = 71. The neighbours
+n* - 1 and n* + 1 are read from region 1 in two cycles, because they can
+share a bank (14 and 16, for example).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - B
+     - Start to done, from the formula
+     - Grant to release, measured
+     - Limit
+   * - 1
+     - 1,095
+     - 1,097
+     - 1,122
+   * - 2
+     - 583
+     - 585
+     - 610
+
+The workload run measures the hold as the largest spacing of status-0
+headers at full load, which adds the grant and release cycles to the
+formula. The latency run measures a header latency of 1,352 cycles at B = 1
+and 840 at B = 2, the hold plus 255 in both cases, against the bound of the
+hold plus 400.
 
 
 Clocks, resets and test
@@ -544,10 +666,19 @@ those levels announce.
 
 Each domain has its own reset pin (``rst_n``, ``reg_rst_n``, active low). An
 ``acq_reset_sync`` takes the pin through two flops and stretches it into the
-active-high synchronous ``rst``. The reset stays asserted while the
-synchronized pin is low and for a fixed count of cycles after it rises, and
-lasts at least that count for any pulse that is captured. No ASAP7 scan flop
-has an asynchronous reset, so both clocks must run during reset.
+active-high synchronous ``rst``, a flop output. The reset stays asserted
+while the synchronized pin is low and for exactly the stretch count of cycles
+after the last cycle in which it reads low, so it lasts at least that count
+for any pulse that is captured. No ASAP7 scan flop has an asynchronous reset, so both
+clocks must run during reset.
+
+The handshake outputs of the streams are flops themselves, so a reset that
+reached them through ``rst`` would let one more transfer through in its
+first cycle. The compute
+synchronizer therefore also gives ``rst_early``, which is ``rst`` one cycle
+ahead. It clears ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid``, so
+all three are low from the first cycle of a compute reset, and
+``s_axis_tready`` rises in the first cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +701,13 @@ four ``reg_clk`` cycles (16 ns) after that sample, and the compute
 synchronizer needs up to three ``clk`` cycles (2.7 ns) to see the drop, about
 19 ns in all. A 21.3 ns reset therefore ends only after the request is seen
 low, and a completed transfer is never performed again.
+
+The register stretch covers the opposite case. The register reset clears the
+port's acknowledge synchronizer, which then reads low whatever the compute
+side's acknowledge level is. That level needs about four ``clk`` cycles to
+fall once the request level has dropped, and the 32 ns register reset
+outlasts them, so the port never takes a new request while an old
+acknowledge is still high. This holds only while ``clk`` runs.
 
 In ``scan_mode`` the synchronizer is bypassed, ``rst = !rst_n`` directly, so
 the tester controls reset.
@@ -607,10 +745,13 @@ Port budgets
 
 Budgets count from the mean clock arrival, so the insertion delay cancels.
 Every port with a budget is registered in the first flop after its pin, and
-every output comes straight from a flop. A port register whose clock arrives
-off the mean loses the difference from its budget, so port registers must lie
-within 40 ps (half the skew target) of the mean arrival. The minimum input
-delay is 0, which needs hold buffers at the inputs.
+every output comes straight from a flop. The one exception is
+``m_axis_tready``, which drives the enables of the egress port registers.
+A port register whose clock arrives off the mean loses the difference from
+its budget. The sign-off clock check holds every register on a port path
+within 5% of the period (44 ps on ``clk``) or 30 ps of the mean arrival.
+The minimum input delay is 0, which needs hold buffers at
+the inputs.
 
 .. list-table::
    :header-rows: 1
@@ -656,43 +797,71 @@ of its logic stages lies within 60 ps across stages. The read crossbar shares
 the bank-access stage, the twiddle is Booth-encoded a stage early, one
 carry-save tree takes both products and the a x 2^15 term, and the write
 crossbar shares the rounding stage. Stage registers are named ``bf_st<N>_*``,
-and ``scripts/stage_slack.tcl`` reports each stage's worst slack. The 60 ps
-spread applies to stages 1 to D - 1, because stage D carries only the wire to
-the bank. The budget of 700 ps keeps 30 ps of the logic limit in hand for
-wire that placement adds.
+and ``scripts/stage_slack.tcl`` reports each stage's worst slack on the
+placed or routed database. The 60 ps spread applies to the six logic stages,
+because the last stage carries only the wire to the bank. Each stage has a
+budget of 700 ps, which keeps 30 ps of the logic limit in hand for wire that
+placement adds.
+
+The figures below come from the butterfly synthesized alone and timed with
+OpenSTA at 889 ps and SS, with no wires and an ideal clock, using the flow's
+abc speed script and a Kogge-Stone adder map. They are estimates. The
+per-stage report of the first placement replaces them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 18 22
+   :widths: 10 54 18 18
 
    * - Stage
      - Content
-     - Budget
-     - Worst slack at SS
+     - Arrival (ps)
+     - Slack (ps)
    * - 1
-     - bank read (240 ps derated), read crossbar, twiddle Booth encoding
-       alongside
-     - 700 ps
-     - to be confirmed by placement
-   * - 2 to D - 1
-     - partial products, one carry-save tree, carry-propagate add,
-       rounding and write crossbar, cut by delay
-     - 700 ps each
-     - to be confirmed by placement
-   * - D
-     - write registers to the bank write port (55 ps setup derated)
-     - 700 ps
-     - to be confirmed by placement
+     - bank clock to output, read crossbar (frame point in pass 0), twiddle
+       rotation and Booth encoding alongside
+     - 367
+     - 508
+   * - 2
+     - Booth partial products (19 rows a tree), carry-save levels 1 to 3
+     - 392
+     - 483
+   * - 3
+     - carry-save levels 4 to 6, the a x 2^15 rows for A and B
+     - 390
+     - 485
+   * - 4
+     - carry into bit 16, tie detection without carry propagation
+     - 345
+     - 538
+   * - 5
+     - bits 29:16 with carry-in
+     - 391
+     - 491
+   * - 6
+     - bits 35:30, rounding, write crossbar into the bank write registers
+       ``bf_st6_*`` in ``acq_fft``
+     - 280 + 110
+     - 499
+   * - 7
+     - write registers to the bank write port
+     - 86
+     - not timed
 
-The stage cut and the depth D (at most 9) are recorded here from the first
-placement.
+The spread over stages 1 to 6 is 55 ps. A flat synthesis of the whole FFT
+spreads the same stages to 193 ps, because abc pads the short paths up to
+the longest path in the run. We therefore keep ``acq_butterfly`` as its own
+synthesis hierarchy. The measured figure is the per-stage report of the
+first placement.
 
 Cloning
 -------
 
-The twiddle and bank-address registers feed both butterflies, and the
-correlator's S and D registers feed 32 taps. They are cloned from placed
-timing, and the clone table lists each clone's slack before and after.
+The twiddle register (``twiddle_st0_word``) feeds every butterfly, the bank
+read-address registers (``bank_rd_addr``) drive the four banks, and the
+correlator's ``corr_sample_s`` and ``corr_sample_d`` feed 32 taps. They are
+cloned from placed timing, and the clone table lists each clone's slack
+before and after. With B = 1 the twiddle register feeds a single butterfly,
+so its fan-out is half that of the plan.
 
 
 Floorplan
@@ -809,7 +978,8 @@ Memories
      - 4
      - 8.36 x 33.6
      - one read and one write port, pins on one long edge, write mask tied
-       to ones, read data the cycle after the request
+       to ones, write data bits 63:40 tied to 0, read data the cycle after
+       the request
 
 Both macros have typical-only timing (218 ps clock to output, 50 ps setup)
 and carry the 10% derate. The simulation models in ``sim/`` are our own,

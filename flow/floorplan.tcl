@@ -1,0 +1,65 @@
+source flow/platform.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach liberty [corner_liberty SS] {
+  read_liberty $liberty
+}
+read_verilog $build_dir/1_2_yosys.v
+link_design $design
+
+# AREA AT THE START
+# Every flop is counted at the size of its scan twin, which replaces it
+# before placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# CORE AND DIE
+# The core is a 1.6:1 rectangle at 52% utilization. Its sides are whole
+# multiples of 0.432 um across and 2.16 um up, so that rows, sites and the
+# M4 and M5 tracks meet at every macro corner placed on that grid.
+set utilization 0.52
+set aspect 1.6
+set grid_x 0.432
+set grid_y 2.16
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {round(sqrt($core_target * $aspect) / $grid_x) * $grid_x}]
+set core_height [expr {round($core_target / $core_width / $grid_y) * $grid_y}]
+
+# The margin leaves room for the pins and the core ring of end caps.
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan \
+  -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set report [open $build_dir/reports/2_1_floorplan.rpt w]
+puts $report [format "cell area     %10.1f um2 (flops at their scan twin's size)" $cell_area]
+puts $report [format "macro area    %10.1f um2" $macro_area]
+puts $report [format "core          %10.3f x %.3f um" $core_width $core_height]
+puts $report [format "die           %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "utilization   %10.1f %%" $start_utilization]
+close $report
+
+write_db $build_dir/2_1_floorplan.odb

@@ -1,0 +1,19 @@
+source flow/platform.tcl
+
+read_db $build_dir/2_5_scan.odb
+foreach liberty [corner_liberty SS] {
+  read_liberty $liberty
+}
+read_sdc constraints/laudar_acq_flow.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+# the power mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The target density leaves the cells some spread above the 52% start,
+# and room for the buffers that repair adds.
+global_placement -timing_driven -routability_driven -density 0.62
+
+write_db $build_dir/3_1_global_place.odb
