@@ -42,11 +42,14 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 puts $report [format "standard cells   %d (taps aside)" $cells]
 puts $report [format "cell area        %.1f um2" $cell_area]
 puts $report [format "utilization      %.1f %% (cells and macros over the core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-puts $report [format "worst setup      %.1f ps at SS" [sta::worst_slack_cmd max]]
-puts $report [format "total negative   %.1f ps at SS" [sta::total_negative_slack_cmd max]]
+puts $report [format "worst setup      %.1f ps at SS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "total negative   %.1f ps at SS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/3_place_setup.rpt
 report_design_area
+
+# Port and repair buffers need their supply pins joined.
+global_connect
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

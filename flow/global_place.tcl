@@ -16,4 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # and room for the buffers that repair adds.
 global_placement -timing_driven -routability_driven -density 0.62
 
+# Buffers from the timing-driven placer need their supply pins joined.
+global_connect
+
 write_db $build_dir/3_1_global_place.odb

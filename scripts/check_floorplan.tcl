@@ -74,10 +74,13 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $buffers] == 4 && [llength $banks] == 4}] "four sample buffers and four FFT banks"
 set macros [concat $buffers $banks]
 
+# Boxes that only touch do not overlap. The tolerance absorbs the rounding
+# of database units into microns.
 proc overlap {a b} {
   lassign $a a_left a_bottom a_right a_top
   lassign $b b_left b_bottom b_right b_top
-  return [expr {$a_left < $b_right && $b_left < $a_right && $a_bottom < $b_top && $b_bottom < $a_top}]
+  set tolerance 0.0005
+  return [expr {$a_left < $b_right - $tolerance && $b_left < $a_right - $tolerance && $a_bottom < $b_top - $tolerance && $b_bottom < $a_top - $tolerance}]
 }
 
 # The side that a macro's signal pins face, from its placed clock pin.
@@ -329,9 +332,9 @@ set plain {}
 set unenabled {}
 set flops 0
 foreach cell [all_registers -edge_triggered -cells] {
-  set inst [$block findInst [get_full_name $cell]]
+  set inst [sta::sta_to_db_inst $cell]
   set master_name [[$inst getMaster] getName]
-  if {[string match ICG* $master_name]} continue
+  if {[[$inst getMaster] isBlock] || [string match ICG* $master_name]} continue
   incr flops
   if {![regexp {^SDF[HL]x} $master_name]} {
     lappend plain "[$inst getName] ($master_name)"

@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack
+at SS with the flow's constraints (ideal clocks before the tree). Cells are
+standard cells without taps. The records below the table give the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - P1
+     - working tree after ca5be46, two butterflies
+     - detailed placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 81,787
+     - 12,144
+     - `first synthesis and placement <2026-12-20-first-placement.rst>`_
+   * - P2
+     - 16d2cba, one butterfly
+     - detailed placement
+     - +1.6
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 67,799
+     - 10,085
+     - `first synthesis and placement <2026-12-20-first-placement.rst>`_
+   * - S1
+     - 16d2cba
+     - sign-off function checks (lock, design, bench, goals, coverage, mutants)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `function checks <2026-12-20-function-checks.rst>`_
