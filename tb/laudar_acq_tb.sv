@@ -165,6 +165,12 @@ module laudar_acq_tb;
     longint reset_rise_cycle = -1;
     longint tready_rise_cycle = -1;
     longint last_sample_cycle = -1;
+    bit tready_previous = 1'b0;
+    bit tvalid_previous = 1'b0;
+    bit desc_ready_previous = 1'b0;
+    int reset_starts = 0;
+    bit reset_start_tvalid = 1'b0;         // m_axis_tvalid in the cycle before the last reset
+    bit reset_start_desc_ready = 1'b0;
 
     int status_count [8];
     longint ok_header_cycles [$];
@@ -310,6 +316,167 @@ module laudar_acq_tb;
       shape.value = value;
       return shape;
     endfunction
+
+    // FRAME CORNERS
+    function automatic void frame_positions(logic [17:0] layout, output int position [10]);
+      for (int i = 0; i < 4; i++) begin
+        position[i] = i;
+      end
+      for (int block = 0; block < 3; block++) begin
+        position[4 + 2 * block] = int'(layout[6 * block +: 6]);
+        position[5 + 2 * block] = int'(layout[6 * block +: 6]) + 1;
+      end
+    endfunction
+
+    // The model's FFT stopped after the given number of passes.
+    function automatic void fft_partial(input frame_t frame, input int passes, output int re [256], output int im [256]);
+      int span;
+      int e;
+      int wr;
+      int wi;
+      longint t_re;
+      longint t_im;
+      longint a_re;
+      longint a_im;
+      for (int i = 0; i < 256; i++) begin
+        re[i] = int'($signed(frame[acq_model::bit_reverse8(i)][19:0]));
+        im[i] = int'($signed(frame[acq_model::bit_reverse8(i)][39:20]));
+      end
+      for (int s = 0; s < passes; s++) begin
+        span = 1 << s;
+        for (int j = 0; j < 256; j++) begin
+          if (j[s] == 1'b0) begin
+            e = (j % span) << (7 - s);
+            acq_model::twiddle(e, wr, wi);
+            t_re = longint'(re[j + span]) * wr - longint'(im[j + span]) * wi;
+            t_im = longint'(re[j + span]) * wi + longint'(im[j + span]) * wr;
+            a_re = longint'(re[j]) * 32768;
+            a_im = longint'(im[j]) * 32768;
+            re[j] = acq_model::round_half_even(a_re + t_re);
+            im[j] = acq_model::round_half_even(a_im + t_im);
+            re[j + span] = acq_model::round_half_even(a_re - t_re);
+            im[j + span] = acq_model::round_half_even(a_im - t_im);
+          end
+        end
+      end
+    endfunction
+
+    // Sample whose wipe with the given code is (re, im), for re + im even.
+    function automatic logic [31:0] unwipe(int re, int im, logic [1:0] code);
+      int i;
+      int q;
+      case (code)
+        2'b00: begin
+          i = (re - im) / 2;
+          q = (re + im) / 2;
+        end
+        2'b01: begin
+          i = -(re + im) / 2;
+          q = (re - im) / 2;
+        end
+        2'b10: begin
+          i = (re + im) / 2;
+          q = (im - re) / 2;
+        end
+        default: begin
+          i = (im - re) / 2;
+          q = -(re + im) / 2;
+        end
+      endcase
+      return {16'(q), 16'(i)};
+    endfunction
+
+    // Samples at timing tau whose ten frame points are exactly the given even values. Every other
+    // sample is zero or a weak data symbol, so the UW points alone set the timing.
+    function automatic void synthesize_frame(burst_record rec, int tau, int point_re [10], int point_im [10]);
+      logic [17:0] layout;
+      int position [10];
+      int length;
+      int k;
+      int share_re;
+      int share_im;
+      logic [1:0] code;
+      layout = shadow.layouts[acq_model::desc_layout(rec.desc)];
+      length = acq_model::desc_length(rec.desc);
+      frame_positions(layout, position);
+      for (int n = 0; n < 1024; n++) begin
+        rec.tx[n] = '0;
+      end
+      for (k = 32; k < length - 32; k++) begin
+        if (!acq_model::is_pilot_symbol(k, layout)) begin
+          rec.tx[32 + 2 * k + tau] = {16'(random_range(-200, 200)), 16'(random_range(-200, 200))};
+        end
+      end
+      for (int i = 0; i < 10; i++) begin
+        share_re = 2 * (point_re[i] / 16);
+        share_im = 2 * (point_im[i] / 16);
+        for (int j = 0; j < 8; j++) begin
+          k = 8 * position[i] + j;
+          code = (i < 4) ? acq_model::uw_symbol(shadow.uw, k) : acq_model::pilot_symbol(shadow.pilot, 8 * (i % 2) + j);
+          if (j == 7) begin
+            rec.tx[32 + 2 * k + tau] = unwipe(point_re[i] - 7 * share_re, point_im[i] - 7 * share_im, code);
+          end
+          else begin
+            rec.tx[32 + 2 * k + tau] = unwipe(share_re, share_im, code);
+          end
+        end
+      end
+    endfunction
+
+    // A 512-symbol burst on layout 0 whose peak is bin 128. The last pass forms that bin from
+    // a = x[0] and b = x[128] with W^0, and the real parts of a and b are steered to a_re and b_re.
+    // With a_re - b_re odd the result then lies b_re/65536 of an LSB from a rounding boundary.
+    task automatic boundary_burst(int carrier, int tag, int tau, int a_re, int b_re);
+      burst_record rec;
+      frame_t frame;
+      acq_result_t result;
+      logic [17:0] layout;
+      int position [10];
+      int point_re [10];
+      int point_im [10];
+      int re [256];
+      int im [256];
+      rec = new_record(carrier, tag, 512, 0);
+      layout = shadow.layouts[0];
+      frame_positions(layout, position);
+
+      // UW points in phase, pilot points alternating, so bin 128 collects every pilot point
+      for (int i = 0; i < 10; i++) begin
+        point_re[i] = 0;
+        point_im[i] = (i < 4) ? 400000 : (position[i] % 2 == 0) ? 480000 : -480000;
+      end
+      point_re[0] = 128 * a_re;
+      point_re[1] = 128 * b_re;
+
+      // After pass 6, x[0] sums the even points and x[128] the odd ones, both through W^0 alone, so
+      // point 0 steers a and point 1 steers b.
+      for (int i = 0; i < 256; i++) begin
+        frame[i] = '0;
+      end
+      for (int step = 0; step < 400; step++) begin
+        for (int i = 0; i < 10; i++) begin
+          frame[position[i]] = {20'(point_im[i]), 20'(point_re[i])};
+        end
+        fft_partial(frame, 7, re, im);
+        if (re[0] == a_re && re[128] == b_re) begin
+          break;
+        end
+        point_re[0] += (re[0] < a_re) ? 2 : (re[0] > a_re) ? -2 : 0;
+        point_re[1] += (re[128] < b_re) ? 2 : (re[128] > b_re) ? -2 : 0;
+      end
+
+      // the frame that the samples give must be the one steered
+      synthesize_frame(rec, tau, point_re, point_im);
+      acq_model::measure(rec.tx, rec.desc, shadow, result);
+      acq_model::pilot_frame(rec.tx, tau, shadow, layout, frame);
+      fft_partial(frame, 7, re, im);
+      if (result.status != STATUS_OK || result.tau != tau || result.peak_bin != 128 || re[0] != a_re || re[128] != b_re) begin
+        fail($sformatf("boundary frame (%0d, %0d) at tau %0d not formed: status %0d tau %0d peak bin %0d a %0d b %0d",
+                       a_re, b_re, tau, result.status, result.tau, result.peak_bin, re[0], re[128]));
+      end
+      offer(rec);
+      queue_window(rec, 1'b1, 1'b1);
+    endtask
 
     // BEAT LISTS
     function automatic void window_beats(burst_record rec, bit gate, bit pace, output beat_t list [$]);
@@ -698,6 +865,21 @@ module laudar_acq_tb;
                          vif.s_axis_tready, vif.desc_ready, vif.m_axis_tvalid));
         end
       end
+
+      // first cycle of a compute reset
+      if (reset_active && tready_previous && vif.s_axis_tready === 1'b0) begin
+        reset_starts++;
+        reset_start_tvalid = tvalid_previous;
+        reset_start_desc_ready = desc_ready_previous;
+        if (vif.m_axis_tvalid !== 1'b0 || vif.desc_ready !== 1'b0) begin
+          fail($sformatf("first cycle of reset: m_axis_tvalid %b desc_ready %b with s_axis_tready low",
+                         vif.m_axis_tvalid, vif.desc_ready));
+        end
+      end
+      tready_previous = (vif.s_axis_tready === 1'b1);
+      tvalid_previous = (vif.m_axis_tvalid === 1'b1);
+      desc_ready_previous = (vif.desc_ready === 1'b1);
+
       if (reset_active && reset_rise_cycle >= 0 && cycle > reset_rise_cycle + 60) begin
         fail("s_axis_tready still low 60 cycles after reset");
         reset_active = 1'b0;
@@ -1143,6 +1325,7 @@ module laudar_acq_tb;
       burst_record rec;
       int open_windows;
       int waited;
+      int starts;
       watchdog_cycles = 30000;
       ready_mode = READY_RANDOM;
       ready_percent = 40;
@@ -1174,8 +1357,17 @@ module laudar_acq_tb;
           return;
         end
       end
+
+      // stall the output so that a beat waits when the reset starts
+      ready_mode = READY_LOW;
+      wait_cycles(2);
+      while (vif.m_axis_tvalid !== 1'b1) begin
+        @(posedge vif.clk);
+      end
+      wait_cycles(1);
       $display("compute reset at cycle %0d with packet beat %0d sent and %0d windows open", cycle, rx_index, open_windows);
       first_beat_after_reset = -1;
+      starts = reset_starts;
       vif.rst_n = 1'b0;
       wait_cycles(3);
 
@@ -1192,6 +1384,10 @@ module laudar_acq_tb;
         end
       join
       $display("s_axis_tready back at cycle %0d, first beat accepted at cycle %0d", tready_rise_cycle, first_beat_after_reset);
+      $display("before the reset m_axis_tvalid was %0d and desc_ready %0d", reset_start_tvalid, reset_start_desc_ready);
+      if (reset_starts != starts + 1 || !reset_start_tvalid) begin
+        fail("reset did not start with an output beat waiting");
+      end
       if (first_beat_after_reset != tready_rise_cycle) begin
         fail("no beat accepted in the first cycle after reset");
       end
@@ -1227,6 +1423,27 @@ module laudar_acq_tb;
         simple_burst(40 + n, 9, random_length(200, 512), 3, random_shape(), rec);
       end
       wait_quiet(8000);
+      check_counters();
+
+      // reset with a header waiting and desc_ready high
+      ready_mode = READY_LOW;
+      simple_burst(45, 2, 112, 1, random_shape(), rec);
+      while (vif.m_axis_tvalid !== 1'b1) begin
+        @(posedge vif.clk);
+      end
+      wait_cycles(2);
+      starts = reset_starts;
+      compute_reset(3);
+      $display("before the second reset m_axis_tvalid was %0d and desc_ready %0d", reset_start_tvalid,
+               reset_start_desc_ready);
+      if (reset_starts != starts + 1 || !reset_start_tvalid || !reset_start_desc_ready) begin
+        fail("second reset did not start with an output beat waiting and desc_ready high");
+      end
+      ready_mode = READY_ALWAYS;
+      configure();
+      reg_write(REG_CONTROL, 32'h1, 1'b0);
+      simple_burst(45, 3, 256, 1, random_shape(), rec);
+      wait_quiet(4000);
       check_counters();
     endtask
 
@@ -1328,6 +1545,11 @@ module laudar_acq_tb;
       logic [31:0] value;
       logic [31:0] status;
       burst_record rec;
+      logic [17:0] walk [4] = '{{6'd8, 6'd6, 6'd4}, {6'd47, 6'd45, 6'd43}, {6'd58, 6'd56, 6'd54},
+                                {6'd52, 6'd50, 6'd27}};
+      logic [17:0] spread [8] = '{{6'd47, 6'd45, 6'd43}, {6'd13, 6'd9, 6'd5}, {6'd58, 6'd56, 6'd54},
+                                  {6'd52, 6'd50, 6'd27}, {6'd33, 6'd17, 6'd7}, {6'd8, 6'd6, 6'd4},
+                                  {6'd57, 6'd40, 6'd12}, {6'd55, 6'd21, 6'd7}};
       watchdog_cycles = 30000;
 
       // reset values
@@ -1372,6 +1594,14 @@ module laudar_acq_tb;
       reg_write(REG_LAYOUT0 + 1, acq_model::layout_to_register({6'd8, 6'd6, 6'd4}), 1'b0);
       reg_write(REG_LAYOUT0 + 1, acq_model::layout_to_register({6'd8, 6'd5, 6'd4}), 1'b1);
       reg_check(REG_LAYOUT0 + 1, acq_model::layout_to_register({6'd8, 6'd6, 6'd4}), 1'b0);
+
+      // every bit of p1, p2 and p3 set and cleared in every layout register
+      for (int index = 0; index < 8; index++) begin
+        foreach (walk[n]) begin
+          reg_write(REG_LAYOUT0 + index[7:0], acq_model::layout_to_register(walk[n]), 1'b0);
+          reg_check(REG_LAYOUT0 + index[7:0], acq_model::layout_to_register(walk[n]), 1'b0);
+        end
+      end
 
       // read-only and unmapped addresses
       reg_write(REG_STATUS, 32'h1, 1'b1);
@@ -1441,6 +1671,18 @@ module laudar_acq_tb;
       wait_quiet(6000);
       check_counters();
       reg_check(REG_STATUS, 32'h1, 1'b0);
+
+      // a burst on every layout register
+      reg_write(REG_CONTROL, 32'h0, 1'b0);
+      foreach (spread[i]) begin
+        reg_write(REG_LAYOUT0 + i[7:0], acq_model::layout_to_register(spread[i]), 1'b0);
+      end
+      reg_write(REG_CONTROL, 32'h1, 1'b0);
+      foreach (spread[i]) begin
+        simple_burst(40 + i, 3, 512, i, random_shape(), rec);
+      end
+      wait_quiet(14000);
+      check_counters();
     endtask
 
     task automatic test_framing();
@@ -1672,10 +1914,15 @@ module laudar_acq_tb;
 
     task automatic test_edges();
       burst_record rec;
+      burst_record recs [$];
       shape_t shape;
       int bad_lengths [10] = '{64, 72, 80, 88, 96, 104, 113, 250, 520, 1023};
+      real tones [4] = '{-0.045, 0.0123, 0.031, -0.0071};
+      int misfits [8][2] = '{'{504, 2}, '{200, 5}, '{112, 7}, '{440, 0}, '{280, 4}, '{504, 6}, '{176, 3}, '{240, 0}};
+      int boundaries [8][3] = '{'{-21, 0, -1}, '{6, 2, 3}, '{13, -2, -1}, '{-2, 0, 3}, '{29, 2, 1}, '{-32, -4, -3},
+                                '{32, 4, 5}, '{-7, 6, -5}};    // tau, a_re, b_re
       logic [31:0] patterns [4] = '{32'hffffffff, 32'h00000000, 32'h55555555, 32'haaaaaaaa};
-      watchdog_cycles = 60000;
+      watchdog_cycles = 90000;
 
       // full scale, each pilot and UW half all one symbol, so every frame point saturates
       foreach (patterns[i]) begin
@@ -1730,6 +1977,25 @@ module laudar_acq_tb;
       end
       wait_quiet(12000);
 
+      // legal layouts that do not fit the window, one in every queue entry
+      reg_write(REG_CONTROL, 32'h0, 1'b0);
+      reg_write(REG_LAYOUT0 + 7, acq_model::layout_to_register({6'd9, 6'd6, 6'd4}), 1'b0);
+      reg_write(REG_CONTROL, 32'h1, 1'b0);
+      foreach (misfits[n]) begin
+        rec = new_record(20 + n, 2, misfits[n][0], misfits[n][1]);
+        synthesize(rec, random_shape());
+        offer(rec);
+        recs.push_back(rec);
+      end
+      while (recs[7].state == REC_OFFERED) begin
+        @(posedge vif.clk);
+      end
+      foreach (recs[n]) begin
+        queue_window(recs[n], 1'b1, 1'b1);
+      end
+      simple_burst(28, 0, 120, 7, random_shape(), rec);
+      wait_quiet(4000);
+
       // extreme lags
       shape = random_shape();
       shape.tau = -32;
@@ -1744,6 +2010,27 @@ module laudar_acq_tb;
       shape.tau = -32;
       simple_burst(33, 0, 208, 5, shape, rec);
       wait_quiet(8000);
+
+      // strong tones, full-scale random samples and alternating signs for the butterfly carries
+      foreach (tones[i]) begin
+        shape = random_shape();
+        shape.amplitude = 32000.0;
+        shape.noise = 0;
+        shape.freq = tones[i];
+        simple_burst(34 + i, 0, 512, i % 7, shape, rec);
+      end
+      for (int n = 0; n < 2; n++) begin
+        rec = new_record(38 + n, 0, 512, 3 * n);
+        for (int i = 0; i < 1024; i++) begin
+          rec.tx[i] = random_word();
+        end
+        offer(rec);
+        queue_window(rec, 1'b1, 1'b1);
+      end
+      foreach (boundaries[i]) begin
+        boundary_burst(50 + i, 2, boundaries[i][0], boundaries[i][1], boundaries[i][2]);
+      end
+      wait_quiet(30000);
       check_counters();
     endtask
 

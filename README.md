@@ -31,8 +31,8 @@ routing, GDS and the full sign-off run come next.
 | Header latency with the FFT free | hold + 400 = 1,497 cycles | 1,352 (hold + 255) | bench `test=latency`, S1 |
 | Butterflies per cycle | 1 to 2 (2 planned) | 1 built, 2 also passes every bench run | `scripts/bench_butterflies.sh 2` |
 | Butterfly depth, read to write | at most 9 cycles | 7 | specification |
-| Standard cells | about 50,000 | 69,373 at synthesis, 67,561 placed (+35%) | P2 |
-| Starting utilization | 52% | 51.8% | P2 |
+| Standard cells | about 50,000 | 69,373 at synthesis, 67,799 placed (+36%) | P2 |
+| Starting utilization | 52% | 51.8% at the floorplan, 51.9% placed | P2 |
 | Outline | about 1.6:1 | 227.2 x 142.6 um core (1.59:1) | P2 |
 | Worst setup slack at SS, placed, ideal clock | no worse than -45 ps | +1.6 ps, TNS 0 | P2 |
 | Line and branch coverage | 90% | 99.9% lines, 99.5% branches | S1 |
