@@ -92,8 +92,10 @@ First review
        are named per stage.
      - per-stage slack report (``scripts/stage_slack.tcl``) at the first
        placement and on the final routed database
-     - not yet run. The butterfly synthesized alone gives an estimated
-       spread of 55 ps.
+     - run at the first placement (run P2), open. The spread is 133.6 ps
+       against 60 ps, because flat synthesis maps the short stages for
+       area. The butterfly synthesized alone gave 55 ps. The final routed
+       database is not built yet.
    * - R5
      - At L = 64 the burst is the UW alone. Pilot reads fall outside the
        window into stale data and the data count is -48. Layout (4, 5, 8)

@@ -41,7 +41,45 @@ logic, both at the bar or above it. The survivors were:
    * - the early reset of ``m_axis_tvalid`` stuck at 0
      - the bench did not check that tvalid falls with the readies
 
-The bench gets checks for each of these that can be observed at the ports.
+We then added a bench check for each survivor that can be seen at the ports,
+and confirmed each on a hand-made copy of the RTL with the mutant applied
+(the copy fails, the real RTL passes). The registers run now walks every bit
+of every layout register and runs a burst on each, the edges run puts a
+legal but non-fitting layout in every queue entry and adds bursts whose
+peak lands next to a rounding boundary, and the compute-reset run checks
+that ``m_axis_tvalid`` and ``desc_ready`` are low in the first cycle that
+``s_axis_tready`` is. The same checks at commit a1144a2 (run S2) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - S1
+     - S2
+   * - all modules
+     - 26 of 30
+     - 29 of 30
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+
+Three survivors remain, each judged unreachable at the ports and left as
+listed survivors:
+
+- The FFT bank read-enable constant only leaves bank 3's read enable set
+  during reset. Those reads have no side effect and their data is never
+  used.
+- The frame-slot write decode (drawn on point 0 only) would overwrite slot
+  0's point 0 while the pilot unit writes point 0 of slot 1. The FFT reads
+  point 0 three cycles after its start, and the pilot unit writes it 16 to
+  17 cycles after its own start, so the FFT has always read it first.
+- The FFT pick's age comparison never decides, because at most one burst
+  waits for the FFT: the pilot unit starts only with a free frame slot, and
+  a slot is freed only when the FFT finishes.
+
+``scripts/bench_butterflies.sh 3`` (a width the design does not accept) was
+run once as a bad input: every run stops on the FFT's bank assertions and
+the script reports ``butterflies 3: 0 passed, 10 failed``.
 
 An earlier run at two butterflies (same checks) passed with the same
 survivors, and the bench's first full run caught one fault of the register

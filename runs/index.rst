@@ -54,3 +54,14 @@ the fix.
      - 
      - 
      - `function checks <2026-12-20-function-checks.rst>`_
+   * - S2
+     - a1144a2
+     - sign-off bench, coverage and mutants after the new bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `function checks <2026-12-20-function-checks.rst>`_

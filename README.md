@@ -36,7 +36,7 @@ routing, GDS and the full sign-off run come next.
 | Outline | about 1.6:1 | 227.2 x 142.6 um core (1.59:1) | P2 |
 | Worst setup slack at SS, placed, ideal clock | no worse than -45 ps | +1.6 ps, TNS 0 | P2 |
 | Line and branch coverage | 90% | 99.9% lines, 99.5% branches | S1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S2 |
 | Clock insertion delay, skew | 350 ps, 80 ps | not yet built | - |
 | SLVT share | at most 35% | not yet measured | - |
 | Static IR drop at SS | 2% per rail | not yet run | - |
@@ -44,15 +44,17 @@ routing, GDS and the full sign-off run come next.
 | Setup and hold, every mode and corner | no violation | not yet run | - |
 
 Runs: S1 is `signoff run signoff/laudar_acq.toml --only lock,design,bench,goals,coverage,mutants`
-at commit 16d2cba; P2 is `make place` on a clean checkout of commit 16d2cba.
+at commit 16d2cba, S2 the bench, coverage and mutant checks at commit a1144a2
+(same RTL, stronger bench); P2 is `make place` on a clean checkout of commit
+16d2cba.
 Figures that rest on the SRAM macros are estimates, because their timing view
 is typical-only.
 
 ### Closed
 - Bench: all ten runs pass under sign-off's bench check, and with the other FFT
   width. Both locked goals are computed and met.
-- Coverage and mutant bars met (see S1); the survivors are listed in
-  `runs/` and are being answered with better tests.
+- Coverage and mutant bars met. Three mutants survive, each judged
+  unreachable at the ports (`runs/2026-12-20-function-checks.rst`).
 - Four-state power-up check (`scripts/xcheck_reset.sh`) passes.
 
 ### Open
