@@ -58,6 +58,7 @@ is typical-only.
 - Four-state power-up check (`scripts/xcheck_reset.sh`) passes.
 
 ### Open
+Open items with their figures stand in `signoff/pending`.
 - Cell count 35% above the planned 50,000, because the correlator's 32 taps
   and the FFT butterfly are larger than the plan assumed. One butterfly was
   chosen to come nearest the plan.
@@ -76,7 +77,7 @@ Verilog 13.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's function checks, the flow through placement, the early constraint check and the floorplan check |
+| `bash .ci/run` | the test command: sign-off's function checks with mutants, the four-state reset check, the bench at the other FFT width, the flow through placement, the early constraint check and the floorplan check |
 | `make place` | synthesis, floorplan, pins, macros, power grid, scan flops, placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
