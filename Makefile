@@ -20,22 +20,36 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(BUILD)/objects \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-# Run one OpenROAD stage: its script, its log and its run time.
+# CONTENT STAMPS
+# A stage depends on stamps of its sources rather than on the sources
+# themselves. A stamp is rewritten only when the file's content changes, so a
+# checkout laid anew over a kept build folder reruns only what changed.
+STAMPS := $(BUILD)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+FORCE:
+
+# Run one OpenROAD stage: its script (the first prerequisite's source), its
+# log and its run time.
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@start=$$(date +%s); \
-	$(OPENROAD) -log $(BUILD)/logs/$(notdir $(basename $@)).log $< || exit 1; \
+	$(OPENROAD) -log $(BUILD)/logs/$(notdir $(basename $@)).log $(patsubst $(STAMPS)/%.md5,%,$<) || exit 1; \
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: all synth floorplan place global-place cts route gds signoff ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place cts route gds signoff ci-flow early check-floorplan stage-slack clean
 
 all: place
 
 # SYNTHESIS
 synth: $(BUILD)/1_2_yosys.v
 
-$(BUILD)/1_2_yosys.v: $(RTL) $(CONSTRAINTS) flow/config.mk
+$(BUILD)/1_2_yosys.v: $(call stamp,$(RTL) $(CONSTRAINTS) flow/config.mk)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	@start=$$(date +%s); \
@@ -45,30 +59,30 @@ $(BUILD)/1_2_yosys.v: $(RTL) $(CONSTRAINTS) flow/config.mk
 # FLOORPLAN
 floorplan: $(BUILD)/2_5_scan.odb
 
-$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(BUILD)/1_2_yosys.v flow/platform.tcl
+$(BUILD)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(BUILD)/1_2_yosys.v $(call stamp,flow/platform.tcl)
 	$(stage)
 
-$(BUILD)/2_2_pins.odb: flow/pins.tcl $(BUILD)/2_1_floorplan.odb
+$(BUILD)/2_2_pins.odb: $(call stamp,flow/pins.tcl) $(BUILD)/2_1_floorplan.odb
 	$(stage)
 
-$(BUILD)/2_3_macros.odb: flow/macros.tcl $(BUILD)/2_2_pins.odb
+$(BUILD)/2_3_macros.odb: $(call stamp,flow/macros.tcl) $(BUILD)/2_2_pins.odb
 	$(stage)
 
-$(BUILD)/2_4_pdn.odb: flow/pdn.tcl $(BUILD)/2_3_macros.odb
+$(BUILD)/2_4_pdn.odb: $(call stamp,flow/pdn.tcl) $(BUILD)/2_3_macros.odb
 	$(stage)
 
-$(BUILD)/2_5_scan.odb: flow/scan.tcl $(BUILD)/2_4_pdn.odb
+$(BUILD)/2_5_scan.odb: $(call stamp,flow/scan.tcl) $(BUILD)/2_4_pdn.odb
 	$(stage)
 
 # PLACEMENT
 global-place: $(BUILD)/3_1_global_place.odb
 
-$(BUILD)/3_1_global_place.odb: flow/global_place.tcl $(BUILD)/2_5_scan.odb $(CONSTRAINTS)
+$(BUILD)/3_1_global_place.odb: $(call stamp,flow/global_place.tcl) $(BUILD)/2_5_scan.odb $(call stamp,$(CONSTRAINTS))
 	$(stage)
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: flow/detail_place.tcl $(BUILD)/3_1_global_place.odb
+$(BUILD)/3_place.odb: $(call stamp,flow/detail_place.tcl) $(BUILD)/3_1_global_place.odb
 	$(stage)
 
 # LATER STAGES
