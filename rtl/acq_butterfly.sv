@@ -23,7 +23,7 @@ module acq_butterfly (
   // Low bits of the a * 2^15 operand, the rest of the rounding constant.
   localparam logic [14:0] HALF_LESS_ONE = 15'h7fff;
 
-  // BOOTH HELPERS
+  // BOOTH FUNCTIONS
 
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);  // {neg, two, one}
     logic [2:0] digit;

@@ -32,7 +32,7 @@ module acq_fft #(
   // Sign-extension constant of the 16 Booth rows of Xr^2 + Xi^2.
   localparam logic [31:0] POWER_CONSTANT = 32'(-(64'd21845 << 17));
 
-  // INDEX HELPERS
+  // INDEX FUNCTIONS
 
   function automatic logic [1:0] bank_of(input logic [7:0] index);
     return {index[1] ^ index[3] ^ index[5] ^ index[7], index[0] ^ index[2] ^ index[4] ^ index[6]};
@@ -91,7 +91,7 @@ module acq_fft #(
     return index;
   endfunction
 
-  // POWER HELPERS
+  // POWER FUNCTIONS
 
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);  // {neg, two, one}
     logic [2:0] digit;
