@@ -81,7 +81,10 @@ the flow rather than the layout: rows touching a halo edge were counted as
 inside it (a rounding of database units), macros were counted as plain
 flops, and the port and repair buffers had no supply connection because
 the placement stages did not run ``global_connect``. All three were fixed
-and the check then passed with 74 items.
+and the check then passed with 74 items. Run once on a bad input (the
+database after pin placement, before the macros are placed), the check
+failed as it should: every macro unfixed, outside the core, off the grid,
+overlapping the others and without a halo.
 
 Not run: clock tree, routing, extraction, hold repair and the sign-off
 timing at any corner.

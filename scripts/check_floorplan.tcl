@@ -290,7 +290,8 @@ verdict [expr {[llength $settings] > 0 && [llength $bad_settings] == 0}] "flow r
 
 # POWER
 foreach net_name {VDD VSS} {
-  verdict [expr {![catch {check_power_grid -net $net_name} message]}] "$net_name grid connects every supply pin $message"
+  set broken [catch {check_power_grid -net $net_name} message]
+  verdict [expr {!$broken}] "$net_name grid connects every supply pin[expr {$broken ? " ($message)" : ""}]"
 }
 set floating {}
 foreach inst [$block getInsts] {
@@ -392,7 +393,8 @@ if {!$stitched} {
 }
 
 # PLACEMENT
-verdict [expr {![catch {check_placement} message]}] "placement is legal $message"
+set illegal [catch {check_placement} message]
+verdict [expr {!$illegal}] "placement is legal[expr {$illegal ? " ($message)" : ""}]"
 
 puts "[expr {$failures ? "FLOORPLAN CHECK FAILED" : "FLOORPLAN CHECK PASSED"}] ($failures failed)"
 if {$failures} {
