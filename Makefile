@@ -42,7 +42,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place cts route gds signoff ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds signoff ci-flow early check-floorplan stage-slack clean
 
 all: place
 
@@ -84,6 +84,15 @@ place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_place.odb: $(call stamp,flow/detail_place.tcl) $(BUILD)/3_1_global_place.odb
 	$(stage)
+
+# LAYOUT PICTURE
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef,$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEF_DIR)/fakeram_256x128.lef,$(LEF_DIR)/fakeregfile_128x64.lef
+
+image: $(BUILD)/reports/3_place.png
+
+$(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(call stamp,flow/layout_image.py)
+	klayout -zz -rd def_file=$(BUILD)/3_place.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=406 -r flow/layout_image.py
 
 # LATER STAGES
 cts route gds signoff:

@@ -70,9 +70,10 @@ pdngen
 
 # BUMP SITES
 # The package's bumps stand on a 32.4 um square grid, VDD and VSS in a
-# checkerboard. Each site is offset so that its 16 um pad covers one M9
-# strap of either net, and the grid is fed at three points along each
-# strap of the bump's own net under the pad.
+# checkerboard, centred on the core from south to north. Each column is
+# placed so that its 16 um pads cover one M9 strap of either net, and the
+# grid is fed at three points along each strap of the bump's own net
+# under the pad.
 set bump_pitch 32.4
 set pad 16.0
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -90,8 +91,10 @@ foreach net_name {VDD VSS} {
   }
   set sources($net_name) {}
 }
-for {set row 0} {$core_bottom + $bump_pitch * $row + $pad <= $core_top} {incr row} {
-  set y [expr {$core_bottom + $pad / 2 + $bump_pitch * $row}]
+set bump_rows [expr {int(floor(($core_top - $core_bottom - $pad) / $bump_pitch)) + 1}]
+set lowest_bump [expr {($core_bottom + $core_top) / 2 - ($bump_rows - 1) * $bump_pitch / 2}]
+for {set row 0} {$row < $bump_rows} {incr row} {
+  set y [expr {$lowest_bump + $bump_pitch * $row}]
   for {set column 0} {$core_left + $bump_pitch * $column + $pad <= $core_right} {incr column} {
     set x [expr {$core_left + $pad / 2 + $bump_pitch * $column}]
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]

@@ -65,3 +65,14 @@ the fix.
      - 
      - 
      - `function checks <2026-12-20-function-checks.rst>`_
+   * - C1
+     - a1144a2
+     - ``bash .ci/run`` on a clean checkout with an empty HOME: function checks, flow through detailed placement, early check, floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 4 of 4 steps, in about 37 minutes

@@ -43,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is replaced by its scan twin before placement and the chains are stitched after it; the RTL leaves scan_in unread and ties scan_out low"
+
+# Bump feed points for the current die, as flow/pdn.tcl writes them to
+# build/laudar_acq/reports/power_sources.toml. They move with the die.
+[power]
+sources.VDD = [["M9", 14.310, 19.440], ["M9", 14.310, 24.840], ["M9", 14.310, 30.240], ["M9", 79.110, 19.440], ["M9", 79.110, 24.840], ["M9", 79.110, 30.240], ["M9", 143.910, 19.440], ["M9", 143.910, 24.840], ["M9", 143.910, 30.240], ["M9", 196.560, 19.440], ["M9", 196.560, 24.840], ["M9", 196.560, 30.240], ["M9", 208.710, 19.440], ["M9", 208.710, 24.840], ["M9", 208.710, 30.240], ["M9", 46.710, 51.840], ["M9", 46.710, 57.240], ["M9", 46.710, 62.640], ["M9", 111.510, 51.840], ["M9", 111.510, 57.240], ["M9", 111.510, 62.640], ["M9", 164.160, 51.840], ["M9", 164.160, 57.240], ["M9", 164.160, 62.640], ["M9", 176.310, 51.840], ["M9", 176.310, 57.240], ["M9", 176.310, 62.640], ["M9", 14.310, 84.240], ["M9", 14.310, 89.640], ["M9", 14.310, 95.040], ["M9", 79.110, 84.240], ["M9", 79.110, 89.640], ["M9", 79.110, 95.040], ["M9", 143.910, 84.240], ["M9", 143.910, 89.640], ["M9", 143.910, 95.040], ["M9", 196.560, 84.240], ["M9", 196.560, 89.640], ["M9", 196.560, 95.040], ["M9", 208.710, 84.240], ["M9", 208.710, 89.640], ["M9", 208.710, 95.040], ["M9", 46.710, 116.640], ["M9", 46.710, 122.040], ["M9", 46.710, 127.440], ["M9", 111.510, 116.640], ["M9", 111.510, 122.040], ["M9", 111.510, 127.440], ["M9", 164.160, 116.640], ["M9", 164.160, 122.040], ["M9", 164.160, 127.440], ["M9", 176.310, 116.640], ["M9", 176.310, 122.040], ["M9", 176.310, 127.440]]
+sources.VSS = [["M9", 38.610, 19.440], ["M9", 38.610, 24.840], ["M9", 38.610, 30.240], ["M9", 103.410, 19.440], ["M9", 103.410, 24.840], ["M9", 103.410, 30.240], ["M9", 168.210, 19.440], ["M9", 168.210, 24.840], ["M9", 168.210, 30.240], ["M9", 172.260, 19.440], ["M9", 172.260, 24.840], ["M9", 172.260, 30.240], ["M9", 6.210, 51.840], ["M9", 6.210, 57.240], ["M9", 6.210, 62.640], ["M9", 71.010, 51.840], ["M9", 71.010, 57.240], ["M9", 71.010, 62.640], ["M9", 135.810, 51.840], ["M9", 135.810, 57.240], ["M9", 135.810, 62.640], ["M9", 200.610, 51.840], ["M9", 200.610, 57.240], ["M9", 200.610, 62.640], ["M9", 204.660, 51.840], ["M9", 204.660, 57.240], ["M9", 204.660, 62.640], ["M9", 38.610, 84.240], ["M9", 38.610, 89.640], ["M9", 38.610, 95.040], ["M9", 103.410, 84.240], ["M9", 103.410, 89.640], ["M9", 103.410, 95.040], ["M9", 168.210, 84.240], ["M9", 168.210, 89.640], ["M9", 168.210, 95.040], ["M9", 172.260, 84.240], ["M9", 172.260, 89.640], ["M9", 172.260, 95.040], ["M9", 6.210, 116.640], ["M9", 6.210, 122.040], ["M9", 6.210, 127.440], ["M9", 71.010, 116.640], ["M9", 71.010, 122.040], ["M9", 71.010, 127.440], ["M9", 135.810, 116.640], ["M9", 135.810, 122.040], ["M9", 135.810, 127.440], ["M9", 200.610, 116.640], ["M9", 200.610, 122.040], ["M9", 200.610, 127.440], ["M9", 204.660, 116.640], ["M9", 204.660, 122.040], ["M9", 204.660, 127.440]]
