@@ -76,3 +76,14 @@ the fix.
      - 
      - 
      - passed, 4 of 4 steps, in about 37 minutes
+   * - C2
+     - 2b3a67f
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, with the goals, the four-state reset check and the bench at two butterflies added
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 6 of 6 steps, in about 34 minutes (global placement 953 s of it)
