@@ -42,7 +42,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds signoff ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds signoff own-checks ci-flow early check-floorplan stage-slack clean
 
 all: place
 
@@ -94,10 +94,53 @@ image: $(BUILD)/reports/3_place.png
 $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(call stamp,flow/layout_image.py)
 	klayout -zz -rd def_file=$(BUILD)/3_place.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=406 -r flow/layout_image.py
 
-# LATER STAGES
-cts route gds signoff:
-	@echo "make $@: this stage has no script yet"
-	@exit 1
+# CLONING, SCAN AND CLOCK TREE
+$(BUILD)/4_1_clone.odb: $(call stamp,flow/clone.tcl) $(BUILD)/3_place.odb
+	$(stage)
+
+$(BUILD)/4_2_scan.odb: $(call stamp,flow/scan_chains.tcl) $(BUILD)/4_1_clone.odb
+	$(stage)
+
+cts: $(BUILD)/4_3_cts.odb
+
+$(BUILD)/4_3_cts.odb: $(call stamp,flow/cts.tcl) $(BUILD)/4_2_scan.odb
+	$(stage)
+
+# ROUTING
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD)/4_3_cts.odb
+	$(stage)
+
+$(BUILD)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD)/5_1_grt.odb
+	$(stage)
+
+# FINAL DATABASE, PARASITICS AND GDS
+$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_2_route.odb
+	$(stage)
+
+$(BUILD)/6_final.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_final.odb
+	$(stage)
+
+gds: $(BUILD)/6_final.gds
+
+# The SRAM macros have no layout, so their cells stay empty in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@rm -f $(BUILD)/6_1_merged.gds
+	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(BUILD)/6_1_merged.gds $@
+
+# SIGN-OFF
+# Every result is rebuilt from the checkout first: a clean checkout has
+# no build folder.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+	@status=0; \
+	$(SIGNOFF) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	scripts/own_checks.sh
 
 # CHECKS
 early: $(BUILD)/3_place.odb

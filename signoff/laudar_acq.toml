@@ -1,9 +1,17 @@
 include = "signoff/laudar_acq.limits.toml"
 design = "design.json"
 
+# Gate-level runs, equivalence and extraction of some 75,000 cells take
+# several times the default time-outs.
+patience = 4
+
+# The routed database by default; an earlier stage for a trial run.
+[vars]
+odb = "build/laudar_acq/6_final.odb"
+
 [files]
 synth = "build/laudar_acq/1_2_yosys.v"
-odb = "build/laudar_acq/6_final.odb"
+odb = "$odb"
 gds = "build/laudar_acq/6_final.gds"
 
 [[macro]]

@@ -1,0 +1,17 @@
+source flow/platform.tcl
+
+read_db $build_dir/5_2_route.odb
+foreach liberty [corner_liberty SS] {
+  read_liberty $liberty
+}
+
+# FILL
+# Plain fillers have no metal above the rails, so they can go in after
+# routing. Decap cells are left out for now.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v

@@ -1,0 +1,62 @@
+source flow/platform.tcl
+
+read_db $::env(CHECK_DB)
+foreach liberty [corner_liberty SS] {
+  read_liberty $liberty
+}
+set ::clock_tree_built 1
+read_sdc constraints/laudar_acq_func.sdc
+source $platform_dir/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# INSERTION DELAY AND SKEW AT SS
+# Every clock pin of a flop or SRAM on the compute clock, gated branches
+# included. The targets are 350 ps from the clk pin and 80 ps between
+# the earliest and latest sink.
+set insertion_limit 350.0
+set skew_limit 80.0
+set pins [all_registers -clock clk -edge_triggered -clock_pins]
+if {![llength $pins]} {
+  puts "FAIL  no clock pin on clk"
+  exit 1
+}
+set arrivals {}
+foreach pin $pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    puts "FAIL  [get_full_name $pin] has no clock arrival"
+    exit 1
+  }
+  lappend arrivals [list $arrival [get_full_name $pin]]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0] earliest earliest_pin
+lassign [lindex $arrivals end] latest latest_pin
+set sum 0.0
+foreach entry $arrivals {
+  set sum [expr {$sum + [lindex $entry 0]}]
+}
+set skew [expr {$latest - $earliest}]
+puts [format "sinks     %d" [llength $arrivals]]
+puts [format "earliest  %.1f ps at %s" $earliest $earliest_pin]
+puts [format "mean      %.1f ps" [expr {$sum / [llength $arrivals]}]]
+puts [format "latest    %.1f ps at %s" $latest $latest_pin]
+set failures 0
+if {$latest > $insertion_limit} {
+  puts [format "FAIL  insertion delay %.1f ps, above %.0f ps" $latest $insertion_limit]
+  incr failures
+} else {
+  puts [format "PASS  insertion delay %.1f ps, at most %.0f ps" $latest $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  puts [format "FAIL  skew %.1f ps, above %.0f ps" $skew $skew_limit]
+  incr failures
+} else {
+  puts [format "PASS  skew %.1f ps, at most %.0f ps" $skew $skew_limit]
+}
+exit [expr {$failures ? 1 : 0}]
