@@ -6,7 +6,9 @@ OPENROAD := openroad -exit -no_init -threads 8
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The flow reads its own SDC and the two files that it sources. The mode
+# SDCs serve sign-off alone, so a change there rebuilds nothing.
+FLOW_SDC := constraints/laudar_acq_flow.sdc constraints/laudar_acq_clocks.sdc constraints/laudar_acq_interfaces.sdc
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the
 # platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
@@ -49,7 +51,7 @@ all: place
 # SYNTHESIS
 synth: $(BUILD)/1_2_yosys.v
 
-$(BUILD)/1_2_yosys.v: $(call stamp,$(RTL) $(CONSTRAINTS) flow/config.mk)
+$(BUILD)/1_2_yosys.v: $(call stamp,$(RTL) $(FLOW_SDC) flow/config.mk)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	@start=$$(date +%s); \
@@ -77,7 +79,7 @@ $(BUILD)/2_5_scan.odb: $(call stamp,flow/scan.tcl) $(BUILD)/2_4_pdn.odb
 # PLACEMENT
 global-place: $(BUILD)/3_1_global_place.odb
 
-$(BUILD)/3_1_global_place.odb: $(call stamp,flow/global_place.tcl) $(BUILD)/2_5_scan.odb $(call stamp,$(CONSTRAINTS))
+$(BUILD)/3_1_global_place.odb: $(call stamp,flow/global_place.tcl) $(BUILD)/2_5_scan.odb $(call stamp,$(FLOW_SDC))
 	$(stage)
 
 place: $(BUILD)/3_place.odb

@@ -65,3 +65,14 @@ set_input_delay {*}$reg_clk_outside -max 2000 [get_ports {scan_in[15]}]
 set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$reg_clk_outside -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[15]}]
+
+# CLOCK CROSSINGS
+# Every flop takes its scan input while shifting and no chain crosses
+# between the domains, so the D paths between clk and reg_clk carry no
+# data here. They keep the functional bound of one compute period and lose
+# their hold check, as in functional mode. Capture pulses one clock at a
+# time for the same reason.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

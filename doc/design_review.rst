@@ -313,3 +313,88 @@ Found in verification
      - no run. The bench's master lowers ``reg_req`` with every register
        reset.
      - open
+
+Third review
+============
+
+The clock tree without a separate trunk, the late connection of the SRAM
+clock pins, stitching by location and the cloning stage were reviewed in the
+same way, against the requirements and the changed specification alone. The
+figures come from the clock-tree and global-route databases of the first
+full pass (run F1), at SS and FF with placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - The SRAM clock pins join the nearest leaf of the register tree after
+       the tree is built. FFT banks 0 and 1 both land on one leaf, 17 and
+       33.5 um from its buffer. The bank clock pins arrive at 347 to 403 ps
+       at SS while the flops see 282 to 366 ps, the worst hold before
+       repair is -95.6 ps at an FFT bank write-data pin, and about 990 of
+       the 6,108 hold buffers of the clock-tree stage sit in front of macro
+       pins.
+     - high
+     - Each macro clock pin gets a leaf buffer of its own at the pin,
+       driven from the parent net of the nearest leaf. A trial on the same
+       database put the eight macros at 338 to 355 ps. Not yet in the flow,
+       because the pass was already routing.
+     - ``scripts/check_clock.tcl`` (SRAM pins included)
+     - open
+   * - T2
+     - Without a trunk the compute flops see 282 to 366 ps at SS before
+       routing. The latest flop is 16 ps above the 350 ps target and the
+       84 ps spread is above 80 ps. The tree builder ignores
+       ``-balance_levels`` as obsolete (CTS-0132), so the gated branches are
+       not balanced by it.
+     - high
+     - Restore the trunk of R10 to one tap at the centre of the sinks, with
+       the builder balancing everything below the tap.
+     - ``scripts/check_clock.tcl`` on the clock-tree and routed databases
+     - open
+   * - T3
+     - Shift mode timed ``clk`` and ``reg_clk`` in phase with no exception
+       between them, and the flow cuts hold between the two clocks, so no
+       stage repaired these paths. The SDFH hold arc on ``D`` holds whatever
+       ``scan_en`` is. At FF on the global-route database,
+       ``u_reg_port.hold_wdata[0]`` to ``u_regfile.cap_wdata[0]`` had
+       -133.6 ps of hold slack, and the shift-mode hold TNS was -5,099.7 ps.
+     - high
+     - The shift SDC now bounds the paths between the clocks as the
+       functional SDC does and cuts their hold, because no chain crosses
+       between the domains. Capture pulses one clock at a time
+       (integration notes).
+     - shift-mode hold at FF in the full sign-off run
+     - fixed
+   * - T4
+     - Cloning lowered the output slack of 18 of the 21 cloned registers
+       (``corr_sample_d[1]`` from 24.5 to -0.2 ps). The original keeps the
+       first group of loads but is never moved to it.
+     - medium
+     - Place the original at the centre of its own group, and keep a clone
+       only where the slack after is better than before.
+     - ``reports/4_1_clone.rpt``, ``scripts/clone_table.tcl``
+     - open
+   * - T5
+     - The chains are ordered before the clock tree exists, so neighbours in
+       a chain often hang on different leaf buffers. About 1,980 of the
+       6,108 hold buffers sit on scan links.
+     - low
+     - Reorder each strip after the clock tree, by leaf buffer and then by
+       position.
+     - hold buffer count of the clock-tree stage, ``scripts/scan_shift.sh``
+     - open
+   * - T6
+     - The clone table gives one figure per register, the worst of up to
+       eight copies, not each clone's slack.
+     - low
+     - List every copy with its own slack.
+     - ``scripts/clone_table.tcl``
+     - open

@@ -719,9 +719,18 @@ enable is ORed with its domain's ``rst``, because a synchronous reset must
 see clock edges to reach the flops behind the gate.
 
 The design is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).
-Fifteen chains hold ``clk`` flops and one holds the ``reg_clk`` flops. The
-chains are stitched after placement, and the RTL ties ``scan_out`` low. In
-shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 5 ns.
+Fifteen chains hold ``clk`` flops and chain 15 holds the ``reg_clk`` flops.
+The RTL ties ``scan_out`` low. Every flop is swapped for its scan twin before
+placement (``flow/scan.tcl``), and the chains are stitched by location after
+cloning (``flow/scan_chains.tcl``). The compute flops are cut into 15
+vertical strips of equal count, and each chain climbs the western half of its
+strip and comes down the eastern half, so that it starts and ends near the
+scan pins on the south edge. A chain never ends on the first stage of a
+synchronizer. The ASAP7 scan flop has only a ``QN`` output, so every link
+inverts. The stage writes the chain order to ``reports/scan_chains.tsv``, and
+``scripts/scan_shift.sh`` shifts a pattern through all 16 chains in a
+gate-level simulation. In shift mode ``scan_en`` and ``scan_mode`` are 1 and
+both clocks run at 5 ns.
 
 
 Timing plan
@@ -786,8 +795,23 @@ Clock tree
 ----------
 
 The compute clock enters at the south-west corner. The target insertion delay
-is 350 ps with 80 ps of skew. The FFT and egress are farthest from the entry
-and set the insertion delay.
+is 350 ps with 80 ps of skew at SS. The FFT and egress are farthest from the
+entry and set the insertion delay.
+
+The tree is built by OpenROAD's tree builder (``flow/cts.tcl``) from a root
+buffer at the ``clk`` pin. Its upper levels carry the clock from the corner to
+the centre of the sinks, and it balances everything below, the branches
+behind the four clock gates included. All clock buffers are SLVT
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``), and clock wires are estimated at
+M5's resistance, since the tree routes on M4 to M7. The tree builder would put
+the eight SRAM macros on a tree of their own, clocked well before the flops,
+so their clock pins leave the clock net before the tree is built and are
+then connected to the nearest leaf buffer of their former net. The register
+clock has a tree of its own.
+
+The plan asked for a separate trunk on upper metal to a single tap. The tree
+builder's own top level takes that role, because a hand-placed trunk leaves
+the gated branches unbalanced against the free ones.
 
 Butterfly stages
 ----------------
@@ -847,21 +871,38 @@ per-stage report of the first placement replaces them.
      - 86
      - not timed
 
-The spread over stages 1 to 6 is 55 ps. A flat synthesis of the whole FFT
-spreads the same stages to 193 ps, because abc pads the short paths up to
-the longest path in the run. We therefore keep ``acq_butterfly`` as its own
-synthesis hierarchy. The measured figure is the per-stage report of the
-first placement.
+The spread over stages 1 to 6 is 55 ps alone. In the flat synthesis of the
+whole block the placed stages spread by 133.6 ps (run P2), with 122 to 256 ps
+of slack in every stage. Keeping ``acq_butterfly`` as its own synthesis
+module made it worse (run H1, 253 ps, with 249 to 502 ps of slack), because
+abc then maps every stage for speed. The spread is therefore an open item.
+Balancing it needs logic moved between stages in the RTL.
 
 Cloning
 -------
 
 The twiddle register (``twiddle_st0_word``) feeds every butterfly, the bank
 read-address registers (``bank_rd_addr``) drive the four banks, and the
-correlator's ``corr_sample_s`` and ``corr_sample_d`` feed 32 taps. They are
-cloned from placed timing, and the clone table lists each clone's slack
-before and after. With B = 1 the twiddle register feeds a single butterfly,
-so its fan-out is half that of the plan.
+correlator's ``corr_sample_s`` and ``corr_sample_d`` feed 32 taps. With
+B = 1 the twiddle register feeds a single butterfly, so its fan-out is half
+that of the plan.
+
+Cloning is a stage of its own after detailed placement
+(``flow/clone.tcl``). A candidate register is cloned when the setup slack at
+its output is under 100 ps after placement and repair. Its buffer tree is
+removed, its loads are sorted along the longer side of their bounding box
+and cut into groups of about eight (at most eight groups), and each further
+group gets a copy of the register at the group's centre. The copies share
+``D``, ``CLK`` and ``SE`` with the original and are stitched into the scan
+chains like any other flop. The nets are then buffered and repaired as in
+the placement stage. The stage writes the slack of every candidate before
+and after, and ``scripts/clone_table.tcl`` lists each cloned register and
+the worst of its copies on any later database.
+
+At placement the FFT's twiddle and bank-address registers have 300 to 690 ps
+of slack, so none of them is cloned. Of the 34 sample-broadcast registers,
+the 21 low-order bits are under 100 ps and are cloned into eight copies each.
+The routed figures are in the run records.
 
 
 Floorplan
@@ -904,10 +945,7 @@ Data flows from west to east.
 - The scheduler, the register file and the register-port logic sit under the
   north pins.
 - The compute clock enters at the south-west corner, under the package's
-  clock bump. A trunk on upper metal with a non-default rule carries it to
-  one tap at the centre of the sinks, and the tree builder balances everything
-  below the tap, gated branches included. The clock gates sit near the tap
-  and the clock buffers are SLVT.
+  clock bump. The clock tree is described under the timing plan.
 
 Pins
 ----
@@ -940,7 +978,8 @@ Pins
 Routing and power
 -----------------
 
-Signals route on M1 to M7. M8 and M9 carry power only. The grid is the ASAP7
+Signals route on M2 to M7, and M1 serves only inside the cells and for pin
+access. M8 and M9 carry power only. The grid is the ASAP7
 rail with M5 and M6 straps, under an M8 and M9 mesh that is denser over the
 FFT, estimated to draw about 3 W/mm2 against a block average near 1.9 W/mm2. The
 macros' M4 supply pins are reached by straps over them. We model the supply

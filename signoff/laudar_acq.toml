@@ -30,10 +30,16 @@ sdc = ["constraints/laudar_acq_func.sdc"]
 name = "shift"
 sdc = ["constraints/laudar_acq_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]"]
+reason = "descriptor bits 31:23 carry no field and are ignored, as the interface specification states"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.req_level", "u_regfile.ack_level"]
-reason = "the register port's request and acknowledge levels, each caught by a two-flop synchronizer in the other clock domain"
+gated_by = ["u_reset_sync.rst_stretched", "u_reg_reset_sync.rst_stretched"]
+reason = "the register port's request and acknowledge levels, each caught by a two-flop synchronizer in the other clock domain; each synchronizer is cleared by the synchronous reset of its own domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -45,6 +51,158 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+
+[[retimed]]
+registers = [
+  "ans_header[77]",
+  "ans_header[79]",
+  "ing_wr_buf[0]",
+  "ing_wr_buf[1]",
+  "int_freq[13]",
+  "int_freq[15]",
+  "u_correlator.u_power.im_cc[0]",
+  "u_correlator.u_power.re_cc[0]",
+  "u_egress.packet_setup",
+  "u_egress.segment_first[1][0]",
+  "u_egress.segment_first[1][1]",
+  "u_egress.segment_first[2][0]",
+  "u_egress.segment_first[2][1]",
+  "u_egress.segment_first[3][0]",
+  "u_egress.segment_first[3][1]",
+  "u_egress.segment_last[1][0]",
+  "u_egress.segment_last[1][1]",
+  "u_egress.segment_last[2][0]",
+  "u_egress.segment_last[2][1]",
+  "u_egress.segment_mask[0]",
+  "u_egress.segment_mask[1]",
+  "u_egress.segment_mask[2]",
+  "u_egress.segment_mask[3]",
+  "u_fft.frame_st0_hit[1][0]",
+  "u_fft.frame_st0_hit[1][1]",
+  "u_fft.frame_st0_hit[1][2]",
+  "u_fft.frame_st0_hit[1][3]",
+  "u_fft.frame_st0_hit[1][4]",
+  "u_fft.frame_st0_hit[1][5]",
+  "u_fft.frame_st0_hit[1][6]",
+  "u_fft.frame_st0_hit[1][7]",
+  "u_fft.frame_st0_hit[1][8]",
+  "u_fft.frame_st0_hit[1][9]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][0]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][1]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][2]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[4][0]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[4][1]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[4][2]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[0][35]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[1][35]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[2][35]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[3][35]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[2][0]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[2][1]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[3][0]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[3][1]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[0]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[1]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[2]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[3]",
+  "u_fft.power_st1_rows[0][30]",
+  "u_fft.power_st1_rows[0][94]",
+  "u_fft.power_st1_rows[0][95]",
+  "u_fft.power_st1_rows[1][30]",
+  "u_fft.power_st1_rows[1][94]",
+  "u_fft.power_st1_rows[1][95]",
+  "u_fft.power_st2_carry[0]",
+  "u_fft.power_st2_carry[1]",
+  "u_fft.power_st2_high_c[1][0]",
+  "u_fft.power_st2_high_c[1][10]",
+  "u_fft.power_st2_high_c[1][11]",
+  "u_fft.power_st2_high_c[1][12]",
+  "u_fft.power_st2_high_c[1][13]",
+  "u_fft.power_st2_high_c[1][14]",
+  "u_fft.power_st2_high_c[1][15]",
+  "u_fft.power_st2_high_c[1][1]",
+  "u_fft.power_st2_high_c[1][2]",
+  "u_fft.power_st2_high_c[1][3]",
+  "u_fft.power_st2_high_c[1][4]",
+  "u_fft.power_st2_high_c[1][5]",
+  "u_fft.power_st2_high_c[1][6]",
+  "u_fft.power_st2_high_c[1][7]",
+  "u_fft.power_st2_high_c[1][8]",
+  "u_fft.power_st2_high_c[1][9]",
+  "u_fft.power_st2_high_s[1][0]",
+  "u_fft.power_st2_high_s[1][10]",
+  "u_fft.power_st2_high_s[1][11]",
+  "u_fft.power_st2_high_s[1][12]",
+  "u_fft.power_st2_high_s[1][13]",
+  "u_fft.power_st2_high_s[1][14]",
+  "u_fft.power_st2_high_s[1][15]",
+  "u_fft.power_st2_high_s[1][1]",
+  "u_fft.power_st2_high_s[1][2]",
+  "u_fft.power_st2_high_s[1][3]",
+  "u_fft.power_st2_high_s[1][4]",
+  "u_fft.power_st2_high_s[1][5]",
+  "u_fft.power_st2_high_s[1][6]",
+  "u_fft.power_st2_high_s[1][7]",
+  "u_fft.power_st2_high_s[1][8]",
+  "u_fft.power_st2_high_s[1][9]",
+  "u_fft.power_st2_low[1][10]",
+  "u_fft.power_st2_low[1][11]",
+  "u_fft.power_st2_low[1][12]",
+  "u_fft.power_st2_low[1][13]",
+  "u_fft.power_st2_low[1][14]",
+  "u_fft.power_st2_low[1][15]",
+  "u_fft.power_st2_low[1][6]",
+  "u_fft.power_st2_low[1][7]",
+  "u_fft.power_st2_low[1][8]",
+  "u_fft.power_st2_low[1][9]",
+  "u_fft.power_st3_power[1][10]",
+  "u_fft.power_st3_power[1][11]",
+  "u_fft.power_st3_power[1][12]",
+  "u_fft.power_st3_power[1][13]",
+  "u_fft.power_st3_power[1][14]",
+  "u_fft.power_st3_power[1][15]",
+  "u_fft.power_st3_power[1][16]",
+  "u_fft.power_st3_power[1][17]",
+  "u_fft.power_st3_power[1][18]",
+  "u_fft.power_st3_power[1][19]",
+  "u_fft.power_st3_power[1][20]",
+  "u_fft.power_st3_power[1][21]",
+  "u_fft.power_st3_power[1][22]",
+  "u_fft.power_st3_power[1][23]",
+  "u_fft.power_st3_power[1][24]",
+  "u_fft.power_st3_power[1][25]",
+  "u_fft.power_st3_power[1][26]",
+  "u_fft.power_st3_power[1][27]",
+  "u_fft.power_st3_power[1][28]",
+  "u_fft.power_st3_power[1][29]",
+  "u_fft.power_st3_power[1][30]",
+  "u_fft.power_st3_power[1][31]",
+  "u_fft.power_st3_power[1][6]",
+  "u_fft.power_st3_power[1][7]",
+  "u_fft.power_st3_power[1][8]",
+  "u_fft.power_st3_power[1][9]",
+  "u_ingress.forward_buf[0]",
+  "u_ingress.forward_buf[1]",
+  "u_scheduler.cor_owner[0]",
+  "u_scheduler.entry_freq[109]",
+  "u_scheduler.entry_freq[111]",
+  "u_scheduler.entry_freq[125]",
+  "u_scheduler.entry_freq[127]",
+  "u_scheduler.entry_freq[13]",
+  "u_scheduler.entry_freq[15]",
+  "u_scheduler.entry_freq[29]",
+  "u_scheduler.entry_freq[31]",
+  "u_scheduler.entry_freq[45]",
+  "u_scheduler.entry_freq[47]",
+  "u_scheduler.entry_freq[61]",
+  "u_scheduler.entry_freq[63]",
+  "u_scheduler.entry_freq[77]",
+  "u_scheduler.entry_freq[79]",
+  "u_scheduler.entry_freq[93]",
+  "u_scheduler.entry_freq[95]",
+  "u_scheduler.pil_owner[0]",
+]
+reason = "synthesis merges registers that always hold the value of another register and removes those that hold a constant (duplicated Booth digits, carry-save pairs and power rows in the FFT, repeated owner and buffer fields, constant header and frequency bits), so these have no partner in the netlist and what they feed is compared over random cycles"
 
 [[inserted]]
 hold = { scan_en = 0 }
