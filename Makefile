@@ -4,6 +4,7 @@ export BUILD_DIR := $(BUILD)
 
 OPENROAD := openroad -exit -no_init -threads 8
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 10
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The flow reads its own SDC and the two files that it sources. The mode
@@ -44,7 +45,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds signoff own-checks ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds views signoff own-checks ci-flow early check-floorplan stage-slack clean
 
 all: place
 
@@ -91,7 +92,10 @@ $(BUILD)/3_place.odb: $(call stamp,flow/detail_place.tcl) $(BUILD)/3_1_global_pl
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef,$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEF_DIR)/fakeram_256x128.lef,$(LEF_DIR)/fakeregfile_128x64.lef
 
-image: $(BUILD)/reports/3_place.png
+image: $(BUILD)/reports/3_place.png $(BUILD)/reports/6_final.png
+
+$(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb $(call stamp,flow/layout_image_routed.py)
+	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=406 -r flow/layout_image_routed.py
 
 $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(call stamp,flow/layout_image.py)
 	klayout -zz -rd def_file=$(BUILD)/3_place.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=406 -r flow/layout_image.py
@@ -132,12 +136,23 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
 	cp $(BUILD)/6_1_merged.gds $@
 
+# HAND-OFF VIEWS
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/laudar_acq.lef $(VIEWS)/laudar_acq_SS.lib $(VIEWS)/laudar_acq_FF.lib
+
+$(VIEWS)/laudar_acq.lef: $(call stamp,flow/views.tcl) $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+	$(stage)
+
+$(VIEWS)/laudar_acq_%.lib: $(call stamp,flow/timing_view.tcl) $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/timing_view.tcl
+
 # SIGN-OFF
 # Every result is rebuilt from the checkout first: a clean checkout has
 # no build folder.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef views
 	@status=0; \
-	$(SIGNOFF) || status=$$?; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --record || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -137,7 +137,7 @@ macros is an estimate.
 Power
 =====
 
-Signals route on M1 to M7. The block's supply mesh is on M8 and M9, and the
+Signals route on M2 to M7 (M1 only inside the cells). The block's supply mesh is on M8 and M9, and the
 chip connects to it there. The static IR drop limit of 2% per rail at SS
 holds from the block's M9 mesh downwards, so the chip's grid above must keep
 its own drop within the chip's share.
@@ -161,10 +161,18 @@ Test
 
 Tie ``scan_mode`` and ``scan_en`` to 0 in functional mode.
 
+Every chain link inverts, because the ASAP7 scan flop has only a ``QN``
+output. The chain order, with each flop's position, is written to
+``reports/scan_chains.tsv`` by the scan stage. Capture must pulse ``clk``
+and ``reg_clk`` one at a time, because the shift-mode constraints leave the
+paths between the two domains without a hold check.
+
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from a clean checkout into
+``build/laudar_acq/views``. Each Liberty model is written in a session with
+only its own corner loaded.
 
 .. list-table::
    :header-rows: 1

@@ -9,8 +9,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # DETAILED ROUTING
 detailed_route \
   -output_drc $build_dir/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -or_seed 42 \
   -verbose 1
 

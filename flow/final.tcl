@@ -7,8 +7,9 @@ foreach liberty [corner_liberty SS] {
 
 # FILL
 # Plain fillers have no metal above the rails, so they can go in after
-# routing. Decap cells are left out for now.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# routing. Each row takes the flavor of its neighbours, so all three are
+# offered. Decap cells are left out for now.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -1,0 +1,11 @@
+source flow/platform.tcl
+
+read_db $build_dir/6_final.odb
+set views $build_dir/views
+file mkdir $views
+
+# ABSTRACT AND NETLIST
+write_abstract_lef -bloat_occupied_layers $views/laudar_acq.lef
+write_verilog -remove_cells {FILLER* TAPCELL*} $views/laudar_acq.v
+file copy -force $build_dir/6_final.spef $views/laudar_acq.spef
+file copy -force $build_dir/6_final.gds $views/laudar_acq.gds
