@@ -54,9 +54,10 @@ set start_utilization [expr {100 * $used / $core_area}]
 verdict [expr {abs($start_utilization - 52.0) <= 1.5}] [format "utilization at the start %.1f%% (52%% +/- 1.5)" $start_utilization]
 set used 0.0
 foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
   set used [expr {$used + [area_of [$inst getMaster]]}]
 }
-puts [format "INFO  utilization as placed %.1f%%" [expr {100 * $used / $core_area}]]
+puts [format "INFO  utilization as placed %.1f%% (fill aside)" [expr {100 * $used / $core_area}]]
 
 set width [expr {$core_right - $core_left}]
 set height [expr {$core_top - $core_bottom}]
@@ -252,9 +253,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
         lappend high_signals [$net getName]
+        break
       }
     }
   }
