@@ -16,7 +16,7 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, False)
 view.clear_layers()
 layout = view.active_cellview().layout()
-colours = {"M2": 0xc0c0c0, "M3": 0x80a0d0, "M4": 0x60b060, "M5": 0xd0a040, "M6": 0xc05050, "M7": 0x8050c0}
+colours = {"M2": 0xd8d8d8, "M3": 0xa8c0e0, "M4": 0x50a050, "M5": 0xe0a030, "M6": 0xc03030, "M7": 0x7030c0}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name in colours:
@@ -28,4 +28,4 @@ for index in layout.layer_indexes():
         view.insert_layer(view.end_layers(), layer)
 view.max_hier()
 view.zoom_fit()
-view.save_image_with_options(out, int(width), int(height), 0, 0, 0, pya.DBox(), True)
+view.save_image_with_options(out, int(width), int(height), 0, 0, 0, pya.DBox(), False)
