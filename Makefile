@@ -121,11 +121,15 @@ $(BUILD)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD)/4_3_cts.odb
 $(BUILD)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD)/5_1_grt.odb
 	$(stage)
 
-# FINAL DATABASE, PARASITICS AND GDS
-$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_2_route.odb
+# FILL, ECO AND PARASITICS
+$(BUILD)/5_3_fill.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_2_route.odb
 	$(stage)
 
-$(BUILD)/6_final.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_final.odb
+$(BUILD)/%.spef: $(call stamp,flow/extract.tcl) $(BUILD)/%.odb
+	@mkdir -p $(BUILD)/logs
+	EXTRACT_STAGE=$* $(OPENROAD) -log $(BUILD)/logs/$*_extract.log flow/extract.tcl
+
+$(BUILD)/6_final.odb: $(call stamp,flow/eco.tcl) $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef
 	$(stage)
 
 gds: $(BUILD)/6_final.gds

@@ -813,6 +813,14 @@ The plan asked for a separate trunk on upper metal to a single tap. The tree
 builder's own top level takes that role, because a hand-placed trunk leaves
 the gated branches unbalanced against the free ones.
 
+On the routed database of run F1 the clock reaches the sinks at SS between
+244.6 ps (an egress flop) and 350.6 ps (the read clock of FFT bank 1), with a
+mean of 282.5 ps. The SRAM clock pins are the latest sinks, because they
+share leaf buffers with flops, and those flops see clock slews up to
+111.8 ps at TT. Each SRAM clock pin will get a leaf buffer of its own,
+driven from the parent of the nearest leaf. A trial on the clock-tree
+database put the eight macros at 338 to 355 ps with estimated wires.
+
 Butterfly stages
 ----------------
 
@@ -902,7 +910,9 @@ the worst of its copies on any later database.
 At placement the FFT's twiddle and bank-address registers have 300 to 690 ps
 of slack, so none of them is cloned. Of the 34 sample-broadcast registers,
 the 21 low-order bits are under 100 ps and are cloned into eight copies each.
-The routed figures are in the run records.
+On the routed database of run F1 cloning raised the four registers that had
+under 30 ps and lowered most of the others, because repair stops once a path
+meets. The table is in the record of run F1.
 
 
 Floorplan

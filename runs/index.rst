@@ -3,7 +3,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is the worst setup slack
-at SS with the flow's constraints (ideal clocks before the tree). Cells are
+at SS, with the flow's constraints and ideal clocks for runs that end at
+placement, and sign-off's with extracted parasitics for routed runs. Cells are
 standard cells without taps. The records below the table give the cause and
 the fix.
 
@@ -87,3 +88,25 @@ the fix.
      - 
      - 
      - passed, 6 of 6 steps, in about 34 minutes (global placement 953 s of it)
+   * - H1
+     - 0d7e122 with the butterfly kept as its own synthesis module
+     - detailed placement
+     - +4.4
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 68,229
+     - 10,064
+     - `butterfly as its own synthesis module <2026-12-20-butterfly-hierarchy.rst>`_
+   * - F1
+     - d59060e
+     - GDS and the whole sign-off in both modes at SS, TT and FF
+     - +0.6
+     - 0.0
+     - -10.2 ps at FF, one endpoint
+     - 0 (17.7% used)
+     - 0 router, 0 deck markers outside the stock rules
+     - 75,951
+     - 10,901
+     - `first full pass to GDS <2026-12-20-first-full-pass.rst>`_

@@ -13,76 +13,96 @@ The specification is `doc/specification.rst`, the ports and registers are in
 notes for chip integration in `doc/integration.rst`. `runs/` holds the run
 table and the records of the runs that decided something.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture is the placed database of run P2 (below): sample buffers in two
-back-to-back pairs along the south of the western half, the 2x2 cluster of FFT
-banks on the north edge of the eastern half, standard cells shaded.
+The picture is the routed database of run F1 (below), signal wires by layer
+(M2 grey, M3 blue, M4 green, M5 orange, M6 red, M7 violet): the sample
+buffers in the south-west, crossed by M6, and the FFT banks on the north edge
+of the eastern half. `doc/layout_placed.png` is the placed database of run P2.
 
 ## Status
 
-The design is **not signed off**. The RTL, model, testbench, constraints and
-the flow through detailed placement are in place. Clock tree, scan stitching,
-routing, GDS and the full sign-off run come next.
+The design is **not signed off**. Run F1 took it through every stage to GDS
+and ran the whole sign-off in both modes at SS, TT and FF: 21 checks pass and
+7 fail, each listed with its figure in `signoff/pending`. The outline is
+die 231.552 x 146.880 um, core 227.232 x 142.560 um.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| FFT hold at full load | 1024/B + 98 = 1,122 cycles (B = 1) | 1,097 | bench `test=workload`, S1 |
-| Header latency with the FFT free | hold + 400 = 1,497 cycles | 1,352 (hold + 255) | bench `test=latency`, S1 |
+| Setup at SS, functional mode, 889 ps | no violation | +0.6 ps | F1 |
+| Setup, shift mode at 5 ns | no violation | +665 ps | F1 |
+| Hold at FF, both modes | no violation | -10.2 ps at one endpoint (`scan_in[0]` to chain 0) | F1 |
+| Port budgets, port registers within 44 ps of the mean clock arrival | pass | pass, 37.7 ps at most | F1 |
+| Clock pin slew at TT | at most 60 ps | 111.8 ps at 17 pins beside the SRAM clock pins | F1 |
+| Slew, capacitance, fanout | Liberty's limits | slew 406 ps against 320 on one net (28 pins) | F1 |
+| Compute clock insertion delay at SS | 350 ps | 350.6 ps (FFT bank clock pin), mean 282.5 ps | F1, `scripts/check_clock.tcl` |
+| Compute clock skew at SS | 80 ps | 106.0 ps with the SRAM clock pins, 71.7 ps over the flops | F1 |
+| SLVT share | at most 35% | 9.2% of 75,951 cells | F1, `scripts/check_vt.tcl` |
+| Starting utilization | 52% | 52.3% (54.9% routed, fill aside) | F1 |
+| Static IR drop at SS | 2% per rail | VDD 2.86%, VSS 3.90% at the FFT banks | F1 |
+| Butterfly stage slacks | within 60 ps | 115.9 ps spread (107 to 223 ps) | F1, `scripts/stage_slack.tcl` |
+| Outline | about 1.6:1 | 1.59:1 | F1 |
+| Standard cells | about 50,000 | 69,365 synthesized, 75,951 routed | F1 |
+| DRC, LVS, routing | clean | clean (0 markers outside the stock rules, 0 router markers) | F1 |
+| Equivalence, crossings, structure | pass | pass | F1 |
+| Netlist against RTL | pass | 3,358 of 11,685 registers not matched | F1 |
+| Scan chains | 16, all flops | 16 chains, 11,743 of 11,743 flops, shift simulation passes | F1, `scripts/scan_shift.sh` |
+| FFT hold at full load | 1024/B + 98 = 1,122 cycles (B = 1) | 1,097 | F1 (bench `test=workload`) |
+| Header latency with the FFT free | hold + 400 = 1,497 cycles | 1,352 (hold + 255) | F1 (bench `test=latency`) |
+| Line and branch coverage | 90% | 99.9% lines, 99.5% branches | F1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | F1 |
 | Butterflies per cycle | 1 to 2 (2 planned) | 1 built, 2 also passes every bench run | `scripts/bench_butterflies.sh 2` |
-| Butterfly depth, read to write | at most 9 cycles | 7 | specification |
-| Standard cells | about 50,000 | 69,373 at synthesis, 67,799 placed (+36%) | P2 |
-| Starting utilization | 52% | 51.8% at the floorplan, 51.9% placed | P2 |
-| Outline | about 1.6:1 | 227.2 x 142.6 um core (1.59:1) | P2 |
-| Worst setup slack at SS, placed, ideal clock | no worse than -45 ps | +1.6 ps, TNS 0 | P2 |
-| Line and branch coverage | 90% | 99.9% lines, 99.5% branches | S1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S2 |
-| Clock insertion delay, skew | 350 ps, 80 ps | not yet built | - |
-| SLVT share | at most 35% | not yet measured | - |
-| Static IR drop at SS | 2% per rail | not yet run | - |
-| Butterfly stage slacks | within 60 ps | 133.6 ps spread (placed) | P2, `make stage-slack` |
-| Setup and hold, every mode and corner | no violation | not yet run | - |
+| Power on the workload at SS | none | 80.7 mW | F1 |
 
-Runs: S1 is `signoff run signoff/laudar_acq.toml --only lock,design,bench,goals,coverage,mutants`
-at commit 16d2cba, S2 the bench, coverage and mutant checks at commit a1144a2
-(same RTL, stronger bench); P2 is `make place` on a clean checkout of commit
-16d2cba.
-Figures that rest on the SRAM macros are estimates, because their timing view
-is typical-only.
+Run F1 is the flow at commit d59060e and `signoff run signoff/laudar_acq.toml`
+at the same commit (`runs/2026-12-20-first-full-pass.rst`). Figures that rest
+on the SRAM macros are estimates, because their timing view is typical-only
+and their power is the specification's.
 
 ### Closed
-- Bench: all ten runs pass under sign-off's bench check, and with the other FFT
-  width. Both locked goals are computed and met.
-- Coverage and mutant bars met. Three mutants survive, each judged
-  unreachable at the ports (`runs/2026-12-20-function-checks.rst`).
-- Four-state power-up check (`scripts/xcheck_reset.sh`) passes.
+- Function: bench, coverage, mutants, goals, gate-level runs on both
+  netlists, equivalence of the final netlist with synthesis.
+- Layout: placement, macros, grid, routing, DRC and LVS pass in sign-off.
+- Setup in both modes at every corner, port budgets and port skew.
+- Scan: all flops on 16 chains, stitched by location, the shift simulation
+  passes on the routed database. Four-state reset check passes.
+- Crossings and structure in sign-off.
 
 ### Open
-Open items with their figures stand in `signoff/pending`.
-- Cell count 35% above the planned 50,000, because the correlator's 32 taps
-  and the FFT butterfly are larger than the plan assumed. One butterfly was
-  chosen to come nearest the plan.
-- Clock tree, cloning, scan stitching, routing, GDS, extraction and the whole
-  sign-off run in both modes.
-- The butterfly stage slacks spread by 133.6 ps at placement against 60 ps,
-  because flat synthesis maps the short stages for area.
+Each item stands with its figure in `signoff/pending`.
+- Hold: one input path from `scan_in[0]` misses by 10.2 ps at FF, and one
+  placement buffer net breaks the slew limit. An ECO stage on the routed
+  database (`flow/eco.tcl`) repairs both and is being brought up.
+- Clock tree: the SRAM clock pins share leaf buffers with flops, which puts
+  the latest sink at 350.6 ps and the clock pin slew at 111.8 ps. Each SRAM
+  clock pin needs a leaf buffer of its own (review finding T1), and the
+  trunk of the plan is not built (T2).
+- IR drop at the FFT banks (2.86% and 3.90%): the straps over the banks
+  are too sparse.
+- Netlist against RTL: registers in unpacked arrays are regrouped by
+  synthesis, and the clone copies have no partner.
+- Butterfly stage slacks spread by 115.9 ps. Keeping the butterfly as its own
+  synthesis module made it worse (run H1), so the stages must be re-cut in
+  the RTL.
+- Cell count 52% above the planned 50,000 after routing.
 - The register port performs a kept request twice after a register-port reset
-  (listed as a known weakness in the interface specification).
+  (known weakness in the interface specification).
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool), Yosys,
-OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator 5 and Icarus
-Verilog 13.
+OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator 5 and
+Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
+is a sign-off.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: sign-off's function checks with mutants, the four-state reset check, the bench at the other FFT width, the flow through placement, the early constraint check and the floorplan check |
 | `make place` | synthesis, floorplan, pins, macros, power grid, scan flops, placement |
-| `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make stage-slack` | worst setup slack of each butterfly stage |
-| `scripts/xcheck_reset.sh` | four-state power-up simulation (Icarus) |
+| `make cts`, `make route` | cloning, scan stitching and clock tree; global and detailed routing |
+| `make gds` | fill, ECO, final database and GDS |
+| `make views` | LEF abstract, netlist, SPEF, GDS and Liberty at SS and FF |
+| `make signoff` | everything from synthesis to the views, then the whole sign-off run and the own checks (run F1: 2.6 hours of stages on 8 threads, detailed routing 1.6 of them, and 29 minutes of sign-off; not run in CI) |
+| `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, scan shift and four-state reset on the routed database |
+| `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
 | `scripts/bench_butterflies.sh 2` | the whole bench with two butterflies |
-
-Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml` is a sign-off.
