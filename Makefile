@@ -45,7 +45,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds views signoff own-checks ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views signoff own-checks ci-flow early check-floorplan stage-slack clean
 
 all: place
 
@@ -121,15 +121,19 @@ $(BUILD)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD)/4_3_cts.odb
 $(BUILD)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD)/5_1_grt.odb
 	$(stage)
 
-# FILL, ECO AND PARASITICS
-$(BUILD)/5_3_fill.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_2_route.odb
+# FINAL DATABASE AND PARASITICS
+$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_2_route.odb
 	$(stage)
 
-$(BUILD)/%.spef: $(call stamp,flow/extract.tcl) $(BUILD)/%.odb
-	@mkdir -p $(BUILD)/logs
-	EXTRACT_STAGE=$* $(OPENROAD) -log $(BUILD)/logs/$*_extract.log flow/extract.tcl
+$(BUILD)/6_final.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_final.odb
+	$(stage)
 
-$(BUILD)/6_final.odb: $(call stamp,flow/eco.tcl) $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef
+# ECO
+# Hold and slew repair on the routed, extracted database. Not yet part of
+# the chain to GDS: its first run stopped in detailed routing (DRT-1231).
+eco: $(BUILD)/6_1_eco.odb
+
+$(BUILD)/6_1_eco.odb: $(call stamp,flow/eco.tcl) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(stage)
 
 gds: $(BUILD)/6_final.gds

@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $build_dir/5_3_fill.odb
+read_db $build_dir/6_final.odb
 define_corners SS FF
 foreach corner {SS FF} {
   foreach liberty [corner_liberty $corner] {
@@ -13,7 +13,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_3_fill.spef
+  read_spef -corner $corner $build_dir/6_final.spef
 }
 set block [ord::get_db_block]
 
@@ -31,27 +31,12 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
-# SRAM CLOCK LEAVES
-# The leaf buffers that also drive the SRAM clock pins give their flops
-# clock slews above 60 ps at TT, so they are upsized.
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ne [$leaf_master getName]} {
-      puts "upsizing [$driver getName] ([[$driver getMaster] getName]) for [$inst getName]"
-      $driver swapMaster $leaf_master
-    }
-  }
-}
-
 # REPAIR ON EXTRACTED PARASITICS
-# Slews first, then hold at FF with a margin for the difference between
-# the flow's view and the sign-off extraction, then setup.
+# Slews first, then hold with a small margin, then setup. A 15 ps margin
+# added 1,980 buffers and moved so many cells that the router lost the
+# access to a pin (DRT-1231).
 repair_design
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
@@ -75,8 +60,8 @@ foreach net [dict values $touched] {
   }
 }
 puts "cells changed [expr {[dict size $after] - [dict size $before]}] added, nets rerouted [dict size $touched]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/6_eco_route_drc.rpt -or_seed 42 -verbose 1
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco_congestion.rpt
+detailed_route -output_drc $build_dir/reports/6_1_eco_route_drc.rpt -or_seed 42 -verbose 1
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
@@ -86,10 +71,10 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 
-set report [open $build_dir/reports/6_eco.rpt w]
+set report [open $build_dir/reports/6_1_eco.rpt w]
 puts $report "cells added [expr {[dict size $after] - [dict size $before]}], nets rerouted [dict size $touched]"
 close $report
 
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+write_db $build_dir/6_1_eco.odb
+write_def $build_dir/6_1_eco.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_1_eco.v

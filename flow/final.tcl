@@ -13,4 +13,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 
-write_db $build_dir/5_3_fill.odb
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v

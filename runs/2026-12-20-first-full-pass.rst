@@ -126,7 +126,7 @@ matched. The merged registers of synthesis are listed under ``[[retimed]]``.
 The exception and output-delay failures come from the same line: the
 functional SDC cut ``scan_out`` with a false path but gave it no output
 delay, so the exception matched nothing. The functional SDC now gives the ports the
-default budget ahead of the cut (commit after d59060e). A timing-only
+default budget ahead of the cut (commit af78f2f). A timing-only
 sign-off of the same database with it (``--only exceptions,constrained,
 slack,clocks,electrical,sdc``) passes exceptions, constrained and sdc, and
 leaves slack, clocks and electrical as above.
@@ -260,6 +260,25 @@ scan database before the tree (34 ns of insertion), the clone table on a
 database from an earlier cloning trial (84 copies missing), and the scan
 shift on a database with one broken link and on a chain list with one
 length off by one.
+
+ECO trial
+=========
+
+The ECO stage (``flow/eco.tcl``) read the filled database with its SPEF at
+SS and FF, took the fill out, upsized the seven leaf buffers that drive
+SRAM clock pins, and repaired slew (one net) and hold with a 15 ps margin.
+The hold repair found 1,918 endpoints under the margin and added 1,980
+buffers, so 6,010 nets lost their wires. Detailed routing then stopped 14
+minutes in:
+
+::
+
+   [ERROR DRT-1231] Pin u_scheduler.entry_tau\[42\]$_DFFE_PP_/SE does not have access point
+
+The margin was far more than the one miss needed (10.2 ps at a single
+endpoint), and the moved cells left a pin without access. The stage now
+repairs hold with a 5 ps margin and leaves the clock leaves to the next
+clock tree. It stays out of the chain to GDS until it routes clean.
 
 Not run or not judged
 =====================

@@ -71,8 +71,10 @@ and their power is the specification's.
 ### Open
 Each item stands with its figure in `signoff/pending`.
 - Hold: one input path from `scan_in[0]` misses by 10.2 ps at FF, and one
-  placement buffer net breaks the slew limit. An ECO stage on the routed
-  database (`flow/eco.tcl`) repairs both and is being brought up.
+  placement buffer net breaks the slew limit. The ECO stage (`make eco`,
+  `flow/eco.tcl`) repairs both on the routed database, but its first run
+  stopped in detailed routing with a pin that had lost its access point
+  (DRT-1231), so it is not yet in the chain to GDS.
 - Clock tree: the SRAM clock pins share leaf buffers with flops, which puts
   the latest sink at 350.6 ps and the clock pin slew at 111.8 ps. Each SRAM
   clock pin needs a leaf buffer of its own (review finding T1), and the
@@ -100,7 +102,8 @@ is a sign-off.
 | `bash .ci/run` | the test command: sign-off's function checks with mutants, the four-state reset check, the bench at the other FFT width, the flow through placement, the early constraint check and the floorplan check |
 | `make place` | synthesis, floorplan, pins, macros, power grid, scan flops, placement |
 | `make cts`, `make route` | cloning, scan stitching and clock tree; global and detailed routing |
-| `make gds` | fill, ECO, final database and GDS |
+| `make gds` | fill, final database and GDS |
+| `make eco` | hold and slew repair on the routed database (not yet working, see Open) |
 | `make views` | LEF abstract, netlist, SPEF, GDS and Liberty at SS and FF |
 | `make signoff` | everything from synthesis to the views, then the whole sign-off run and the own checks (run F1: 2.6 hours of stages on 8 threads, detailed routing 1.6 of them, and 29 minutes of sign-off; not run in CI) |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, scan shift and four-state reset on the routed database |
