@@ -24,7 +24,9 @@ of the eastern half. `doc/layout_placed.png` is the placed database of run P2.
 
 The design is **not signed off**. Run F1 took it through every stage to GDS
 and ran the whole sign-off in both modes at SS, TT and FF: 21 checks pass and
-7 fail, each listed with its figure in `signoff/pending`. The outline is
+7 fail. A timing-only re-run on the same database with the corrected
+functional SDC clears two of them (exceptions and constrained). The other
+five stand with their figures in `signoff/pending`. The outline is
 die 231.552 x 146.880 um, core 227.232 x 142.560 um.
 
 | Target (specification) | Limit | Measured | Run |
@@ -45,6 +47,7 @@ die 231.552 x 146.880 um, core 227.232 x 142.560 um.
 | Standard cells | about 50,000 | 69,365 synthesized, 75,951 routed | F1 |
 | DRC, LVS, routing | clean | clean (0 markers outside the stock rules, 0 router markers) | F1 |
 | Equivalence, crossings, structure | pass | pass | F1 |
+| Constraints (sdc, constrained, exceptions) | pass | sdc passes; constrained and exceptions pass after the `scan_out` fix | F1, timing-only re-run at af78f2f |
 | Netlist against RTL | pass | 3,358 of 11,685 registers not matched | F1 |
 | Scan chains | 16, all flops | 16 chains, 11,743 of 11,743 flops, shift simulation passes | F1, `scripts/scan_shift.sh` |
 | FFT hold at full load | 1024/B + 98 = 1,122 cycles (B = 1) | 1,097 | F1 (bench `test=workload`) |
