@@ -54,6 +54,21 @@ foreach name [dict keys $after] {
     }
   }
 }
+# The router stops on a pin whose every access point is covered by the
+# wires kept from the first route (DRT-1231, seen on a scan-enable pin
+# that no repair touched), so the nets of such pins are routed again too.
+pin_access
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      puts "no access point: [$inst getName]/[[$iterm getMTerm] getName]"
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -276,9 +276,13 @@ minutes in:
    [ERROR DRT-1231] Pin u_scheduler.entry_tau\[42\]$_DFFE_PP_/SE does not have access point
 
 The margin was far more than the one miss needed (10.2 ps at a single
-endpoint), and the moved cells left a pin without access. The stage now
-repairs hold with a 5 ps margin and leaves the clock leaves to the next
-clock tree. It stays out of the chain to GDS until it routes clean.
+endpoint). A second run with a 5 ps margin and no leaf upsizing added 12
+hold buffers and one slew buffer and rerouted 289 nets. It reported the
+same pin 60% through the first iteration and was stopped there, so the size
+of the change was not the cause. The kept wires of the first route cover every access point of that
+pin. The stage now also reroutes the nets of pins that ``pin_access`` leaves
+without an access point. That version had not finished when this record was
+written, and the stage stays out of the chain to GDS until it routes clean.
 
 Not run or not judged
 =====================

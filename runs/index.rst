@@ -110,3 +110,25 @@ the fix.
      - 75,951
      - 10,901
      - `first full pass to GDS <2026-12-20-first-full-pass.rst>`_
+   * - F1-T
+     - af78f2f
+     - timing-only sign-off of the F1 database with the corrected functional SDC
+     - +0.6
+     - 0.0
+     - -10.2 ps at FF, one endpoint
+     - 
+     - 
+     - 
+     - 
+     - exceptions and constrained pass, `first full pass to GDS <2026-12-20-first-full-pass.rst>`_
+   * - E1
+     - af78f2f, then ad494d2
+     - ECO on the F1 database: hold margin 15 ps, then 5 ps
+     - 
+     - 
+     - 1,980 hold buffers at 15 ps, 12 at 5 ps
+     - 
+     - DRT-1231 on one scan-enable pin in both runs
+     - 
+     - 
+     - `first full pass to GDS <2026-12-20-first-full-pass.rst>`_
