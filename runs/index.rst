@@ -6,7 +6,9 @@ One row for each run that decided something. Slack is the worst setup slack
 at SS, with the flow's constraints and ideal clocks for runs that end at
 placement, and sign-off's with extracted parasitics for routed runs. Cells are
 standard cells without taps. The records below the table give the cause and
-the fix.
+the fix. ``runs/signoff.csv`` holds the figures that
+``signoff run signoff/laudar_acq.toml --record`` wrote for run F1, which the
+next whole run compares with its own.
 
 .. list-table::
    :header-rows: 1
