@@ -281,8 +281,11 @@ hold buffers and one slew buffer and rerouted 289 nets. It reported the
 same pin 60% through the first iteration and was stopped there, so the size
 of the change was not the cause. The kept wires of the first route cover every access point of that
 pin. The stage now also reroutes the nets of pins that ``pin_access`` leaves
-without an access point. That version had not finished when this record was
-written, and the stage stays out of the chain to GDS until it routes clean.
+without an access point. In its run (5 ps margin) ``pin_access`` reported
+no such pin, and the router passed the point of the earlier error without
+DRT-1231, but it had 8,216 markers 70% through the first iteration, against
+176 in the second run at the same point. We stopped it there for lack of
+time. The stage stays out of the chain to GDS until it routes clean.
 
 Not run or not judged
 =====================

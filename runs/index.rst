@@ -125,12 +125,12 @@ next whole run compares with its own.
      - exceptions and constrained pass, `first full pass to GDS <2026-12-20-first-full-pass.rst>`_
    * - E1
      - af78f2f, then ad494d2
-     - ECO on the F1 database: hold margin 15 ps, then 5 ps
+     - ECO on the F1 database: hold margin 15 ps, then 5 ps, then 5 ps with the nets of pins without access rerouted
      - 
      - 
      - 1,980 hold buffers at 15 ps, 12 at 5 ps
      - 
-     - DRT-1231 on one scan-enable pin in both runs
+     - DRT-1231 on one scan-enable pin in the first two runs; 8,216 markers 70% through the first iteration of the third, stopped
      - 
      - 
      - `first full pass to GDS <2026-12-20-first-full-pass.rst>`_
