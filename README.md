@@ -75,9 +75,9 @@ and their power is the specification's.
 Each item stands with its figure in `signoff/pending`.
 - Hold: one input path from `scan_in[0]` misses by 10.2 ps at FF, and one
   placement buffer net breaks the slew limit. The ECO stage (`make eco`,
-  `flow/eco.tcl`) repairs both on the routed database, but its first run
-  stopped in detailed routing with a pin that had lost its access point
-  (DRT-1231), so it is not yet in the chain to GDS.
+  `flow/eco.tcl`) repairs both on the routed database, but none of its
+  three trials has routed clean yet (DRT-1231 twice, then 8,216 markers
+  when stopped), so it is not in the chain to GDS.
 - Clock tree: the SRAM clock pins share leaf buffers with flops, which puts
   the latest sink at 350.6 ps and the clock pin slew at 111.8 ps. Each SRAM
   clock pin needs a leaf buffer of its own (review finding T1), and the
