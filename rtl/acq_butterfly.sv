@@ -95,8 +95,8 @@ module acq_butterfly (
   logic        bf_st1_valid;
   logic [39:0] bf_st1_a;
   logic [39:0] bf_st1_b;
-  logic [2:0]  bf_st1_digit_wr [8];
-  logic [2:0]  bf_st1_digit_wi [8];
+  logic [7:0][2:0]  bf_st1_digit_wr;
+  logic [7:0][2:0]  bf_st1_digit_wi;
 
   always_ff @(posedge clk) begin
     bf_st1_valid <= valid_in;
@@ -175,8 +175,8 @@ module acq_butterfly (
 
   logic         bf_st2_valid;
   logic [39:0]  bf_st2_a;
-  logic [W-1:0] bf_st2_real [6];
-  logic [W-1:0] bf_st2_imag [6];
+  logic [5:0][W-1:0] bf_st2_real;
+  logic [5:0][W-1:0] bf_st2_imag;
 
   always_ff @(posedge clk) begin
     bf_st2_valid <= bf_st1_valid;
@@ -233,8 +233,8 @@ module acq_butterfly (
   end
 
   logic         bf_st3_valid;
-  logic [W-1:0] bf_st3_pair_s [4];
-  logic [W-1:0] bf_st3_pair_c [4];
+  logic [3:0][W-1:0] bf_st3_pair_s;
+  logic [3:0][W-1:0] bf_st3_pair_c;
 
   always_ff @(posedge clk) begin
     bf_st3_valid <= bf_st2_valid;
@@ -262,10 +262,10 @@ module acq_butterfly (
   end
 
   logic        bf_st4_valid;
-  logic [19:0] bf_st4_high_s [4];
-  logic [19:0] bf_st4_high_c [4];
-  logic        bf_st4_carry [4];
-  logic        bf_st4_tie [4];
+  logic [3:0][19:0] bf_st4_high_s;
+  logic [3:0][19:0] bf_st4_high_c;
+  logic [3:0]       bf_st4_carry;
+  logic [3:0]       bf_st4_tie;
 
   always_ff @(posedge clk) begin
     bf_st4_valid <= bf_st3_valid;
@@ -289,11 +289,11 @@ module acq_butterfly (
   end
 
   logic        bf_st5_valid;
-  logic [13:0] bf_st5_middle [4];
-  logic [5:0]  bf_st5_top_s [4];
-  logic [5:0]  bf_st5_top_c [4];
-  logic        bf_st5_carry [4];
-  logic        bf_st5_tie [4];
+  logic [3:0][13:0] bf_st5_middle;
+  logic [3:0][5:0]  bf_st5_top_s;
+  logic [3:0][5:0]  bf_st5_top_c;
+  logic [3:0]       bf_st5_carry;
+  logic [3:0]       bf_st5_tie;
 
   always_ff @(posedge clk) begin
     bf_st5_valid <= bf_st4_valid;
