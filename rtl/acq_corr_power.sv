@@ -14,7 +14,7 @@ module acq_corr_power (
   localparam int STAGES = 5;
 
   logic [STAGES-1:0] stage_valid;
-  logic [6:0]        stage_tau [STAGES];
+  logic [STAGES-1:0][6:0] stage_tau;
 
   logic [20:0] magnitude_re;
   logic [20:0] magnitude_im;

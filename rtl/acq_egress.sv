@@ -51,11 +51,11 @@ module acq_egress (
 
   logic [7:0]   base_address;
   logic [7:0]   last_address;
-  logic [7:0]   setup_first [4];
-  logic [7:0]   setup_last [4];
+  logic [3:0][7:0] setup_first;
+  logic [3:0][7:0] setup_last;
   logic [3:0]   setup_empty;
-  logic [7:0]   segment_first [4];
-  logic [7:0]   segment_last [4];
+  logic [3:0][7:0] segment_first;
+  logic [3:0][7:0] segment_last;
   logic [3:0]   segment_mask;
   logic [1:0]   segment_next;
 
@@ -84,9 +84,9 @@ module acq_egress (
   logic         half_full;
   logic         beat_write;
 
-  logic [127:0] fifo_data [DEPTH];
-  logic         fifo_last [DEPTH];
-  logic         fifo_user [DEPTH];
+  logic [DEPTH-1:0][127:0] fifo_data;
+  logic [DEPTH-1:0] fifo_last;
+  logic [DEPTH-1:0] fifo_user;
   logic         fifo_write;
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;

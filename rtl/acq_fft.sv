@@ -269,8 +269,8 @@ module acq_fft #(
     end
   end
 
-  logic       bank_rd_en [4];
-  logic [6:0] bank_rd_addr [4];
+  logic [3:0]      bank_rd_en;
+  logic [3:0][6:0] bank_rd_addr;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
@@ -369,8 +369,8 @@ module acq_fft #(
   end
 
   logic [7:0] addr_index [SLOTS];
-  logic [3:0] crossbar_st0_select [SLOTS];
-  logic [9:0] frame_st0_hit [2];
+  logic [SLOTS-1:0][3:0] crossbar_st0_select;
+  logic [1:0][9:0]       frame_st0_hit;
 
   always_comb begin
     for (int p = 0; p < SLOTS; p++) begin
@@ -381,10 +381,11 @@ module acq_fft #(
 
   always_ff @(posedge gclk) begin
     for (int p = 0; p < SLOTS; p++) begin
+      logic [3:0] select;
       for (int q = 0; q < 4; q++) begin
-        crossbar_st0_select[p][q] <= addr_reads && (p == 0 || !control_addr_neighbour)
-                                     && bank_of(addr_index[p]) == 2'(q);
+        select[q] = addr_reads && (p == 0 || !control_addr_neighbour) && bank_of(addr_index[p]) == 2'(q);
       end
+      crossbar_st0_select[p] <= select;
     end
     for (int i = 0; i < 10; i++) begin
       frame_st0_hit[0][i] <= frame_read && !slot_select && frame_index[5:0] == frame_position[i];
@@ -427,9 +428,11 @@ module acq_fft #(
     end
 
     for (int p = 0; p < SLOTS; p++) begin
+      logic [3:0] select;
+      select = crossbar_st0_select[p];
       slot_data[p] = (p == 0) ? frame_point : 40'd0;
       for (int q = 0; q < 4; q++) begin
-        slot_data[p] = slot_data[p] | ({40{crossbar_st0_select[p][q]}} & bank_rdata[q][39:0]);
+        slot_data[p] = slot_data[p] | ({40{select[q]}} & bank_rdata[q][39:0]);
       end
     end
   end
@@ -448,9 +451,9 @@ module acq_fft #(
   end
 
   // The control of a group follows its butterfly stages down to stage 4.
-  logic       control_st_last [1:4];
-  logic [2:0] control_st_pass [1:4];
-  logic [7:0] control_st_base [1:4];
+  logic [4:1]      control_st_last;
+  logic [4:1][2:0] control_st_pass;
+  logic [4:1][7:0] control_st_base;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -493,24 +496,26 @@ module acq_fft #(
 
   // STAGE 5: WRITE CROSSBAR SELECTS AND ADDRESSES
 
-  logic [SLOTS-1:0] crossbar_st5_select [4];
-  logic [6:0]       control_st5_waddr [4];
-  logic             control_st5_scan;
-  logic             control_st5_last;
-  logic [2:0]       control_st5_pass;
+  logic [3:0][SLOTS-1:0] crossbar_st5_select;
+  logic [3:0][6:0]       control_st5_waddr;
+  logic                  control_st5_scan;
+  logic                  control_st5_last;
+  logic [2:0]            control_st5_pass;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      logic [6:0] address;
+      logic [SLOTS-1:0] select;
+      logic [6:0]       address;
       address = '0;
       for (int p = 0; p < SLOTS; p++) begin
         logic [7:0] index;
         index = slot_index(control_st_pass[4], control_st_base[4], p);
-        crossbar_st5_select[q][p] <= bank_of(index) == 2'(q);
+        select[p] = bank_of(index) == 2'(q);
         if (bank_of(index) == 2'(q)) begin
           address = address | {control_st_pass[4][0], index[7:2]};
         end
       end
+      crossbar_st5_select[q] <= select;
       control_st5_waddr[q] <= address;
     end
     if (rst) begin
@@ -524,21 +529,23 @@ module acq_fft #(
 
   // STAGE 6: ROUNDED RESULTS THROUGH THE WRITE CROSSBAR
 
-  logic [39:0] bf_st6_wdata [4];
-  logic [6:0]  bf_st6_waddr [4];
-  logic        bf_st6_wen [4];
-  logic        bf_st6_scan;
-  logic        bf_st6_last;
+  logic [3:0][39:0] bf_st6_wdata;
+  logic [3:0][6:0]  bf_st6_waddr;
+  logic [3:0]       bf_st6_wen;
+  logic             bf_st6_scan;
+  logic             bf_st6_last;
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < 4; q++) begin
-      logic [39:0] data;
-      logic        enable;
+      logic [SLOTS-1:0] select;
+      logic [39:0]      data;
+      logic             enable;
+      select = crossbar_st5_select[q];
       data = '0;
       enable = 1'b0;
       for (int p = 0; p < SLOTS; p++) begin
-        data = data | ({40{crossbar_st5_select[q][p]}} & bf_result[p]);
-        enable = enable | (crossbar_st5_select[q][p] & bf_valid[p/2]);
+        data = data | ({40{select[p]}} & bf_result[p]);
+        enable = enable | (select[p] & bf_valid[p/2]);
       end
       bf_st6_wdata[q] <= (q == 0 && neighbour_capture) ? slot_data[0] : data;
       bf_st6_wen[q] <= enable;
@@ -572,32 +579,37 @@ module acq_fft #(
     always_comb begin
       for (int c = 0; c < SLOTS; c++) begin
         candidate_data[c] = bf_st6_wdata[c];
-        candidate_index[c] = index_of(2'(c), bf_st6_waddr[c][5:0]);
+        candidate_index[c] = index_of(2'(c), 6'(bf_st6_waddr[c]));
         candidate_valid[c] = bf_st6_wen[c] & bf_st6_scan;
       end
     end
   end else begin : g_candidate_slot
     // One butterfly writes two of the four banks, so each candidate picks its bank.
-    logic [3:0] bf_st6_candidate_select [SLOTS];
+    logic [SLOTS-1:0][3:0] bf_st6_candidate_select;
 
     always_ff @(posedge gclk) begin
       for (int c = 0; c < SLOTS; c++) begin
+        logic [3:0] select;
         for (int q = 0; q < 4; q++) begin
-          bf_st6_candidate_select[c][q] <= neighbour_capture ? (c == 0 && q == 0) : crossbar_st5_select[q][c];
+          logic [SLOTS-1:0] bank_select;
+          bank_select = crossbar_st5_select[q];
+          select[q] = neighbour_capture ? (c == 0 && q == 0) : bank_select[c];
         end
+        bf_st6_candidate_select[c] <= select;
       end
     end
 
     always_comb begin
       for (int c = 0; c < SLOTS; c++) begin
+        logic [3:0] select;
+        select = bf_st6_candidate_select[c];
         candidate_data[c] = '0;
         candidate_index[c] = '0;
         candidate_valid[c] = 1'b0;
         for (int q = 0; q < 4; q++) begin
-          candidate_data[c] = candidate_data[c] | ({40{bf_st6_candidate_select[c][q]}} & bf_st6_wdata[q]);
-          candidate_index[c] = candidate_index[c]
-                               | ({8{bf_st6_candidate_select[c][q]}} & index_of(2'(q), bf_st6_waddr[q][5:0]));
-          candidate_valid[c] = candidate_valid[c] | (bf_st6_candidate_select[c][q] & bf_st6_wen[q] & bf_st6_scan);
+          candidate_data[c] = candidate_data[c] | ({40{select[q]}} & bf_st6_wdata[q]);
+          candidate_index[c] = candidate_index[c] | ({8{select[q]}} & index_of(2'(q), 6'(bf_st6_waddr[q])));
+          candidate_valid[c] = candidate_valid[c] | (select[q] & bf_st6_wen[q] & bf_st6_scan);
         end
       end
     end
@@ -652,18 +664,16 @@ module acq_fft #(
     end
   end
 
-  logic [31:0] power_st1_rows [SLOTS][3];
-  logic [7:0]  power_st1_index [SLOTS];
-  logic        power_st1_valid [SLOTS];
-  logic        power_st1_last;
-  logic        power_st1_neighbour;
-  logic        power_st1_neighbour_high;
+  logic [SLOTS-1:0][2:0][31:0] power_st1_rows;
+  logic [SLOTS-1:0][7:0]       power_st1_index;
+  logic [SLOTS-1:0]            power_st1_valid;
+  logic                        power_st1_last;
+  logic                        power_st1_neighbour;
+  logic                        power_st1_neighbour_high;
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < SLOTS; c++) begin
-      for (int r = 0; r < 3; r++) begin
-        power_st1_rows[c][r] <= power_level5[c][r];
-      end
+      power_st1_rows[c] <= {power_level5[c][2], power_level5[c][1], power_level5[c][0]};
       power_st1_index[c] <= candidate_index[c];
       power_st1_valid[c] <= candidate_valid[c];
     end
@@ -679,22 +689,23 @@ module acq_fft #(
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
-      {power_level6[c][1], power_level6[c][0]} =
-        compress(power_st1_rows[c][0], power_st1_rows[c][1], power_st1_rows[c][2]);
+      logic [2:0][31:0] rows;
+      rows = power_st1_rows[c];
+      {power_level6[c][1], power_level6[c][0]} = compress(rows[0], rows[1], rows[2]);
       power_low_total[c] = prefix_sum({1'b0, power_level6[c][0][15:0], 1'b0},
                                       {1'b0, power_level6[c][1][15:0], 1'b0});
     end
   end
 
-  logic [15:0] power_st2_low [SLOTS];
-  logic        power_st2_carry [SLOTS];
-  logic [15:0] power_st2_high_s [SLOTS];
-  logic [15:0] power_st2_high_c [SLOTS];
-  logic [7:0]  power_st2_index [SLOTS];
-  logic        power_st2_valid [SLOTS];
-  logic        power_st2_last;
-  logic        power_st2_neighbour;
-  logic        power_st2_neighbour_high;
+  logic [SLOTS-1:0][15:0] power_st2_low;
+  logic [SLOTS-1:0]       power_st2_carry;
+  logic [SLOTS-1:0][15:0] power_st2_high_s;
+  logic [SLOTS-1:0][15:0] power_st2_high_c;
+  logic [SLOTS-1:0][7:0]  power_st2_index;
+  logic [SLOTS-1:0]       power_st2_valid;
+  logic                   power_st2_last;
+  logic                   power_st2_neighbour;
+  logic                   power_st2_neighbour_high;
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < SLOTS; c++) begin
@@ -721,12 +732,12 @@ module acq_fft #(
     end
   end
 
-  logic [31:0] power_st3_power [SLOTS];
-  logic [7:0]  power_st3_index [SLOTS];
-  logic        power_st3_valid [SLOTS];
-  logic        power_st3_last;
-  logic        power_st3_neighbour;
-  logic        power_st3_neighbour_high;
+  logic [SLOTS-1:0][31:0] power_st3_power;
+  logic [SLOTS-1:0][7:0]  power_st3_index;
+  logic [SLOTS-1:0]       power_st3_valid;
+  logic                   power_st3_last;
+  logic                   power_st3_neighbour;
+  logic                   power_st3_neighbour_high;
 
   always_ff @(posedge gclk) begin
     for (int c = 0; c < SLOTS; c++) begin
@@ -743,9 +754,9 @@ module acq_fft #(
 
   // Keys are {valid, power, ~bin}, so the larger key is the larger power
   // and, between equal powers, the lower bin.
-  logic [40:0] power_key [SLOTS];
-  logic [40:0] peak_st1_key [BUTTERFLIES];
-  logic        peak_st1_last;
+  logic [40:0]                  power_key [SLOTS];
+  logic [BUTTERFLIES-1:0][40:0] peak_st1_key;
+  logic                         peak_st1_last;
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
@@ -850,9 +861,11 @@ module acq_fft #(
 
     if (!rst && bf_valid[0]) begin
       for (int q = 0; q < 4; q++) begin
+        logic [SLOTS-1:0] select;
+        select = crossbar_st5_select[q];
         for (int p = 0; p < SLOTS; p++) begin
           for (int other = 0; other < SLOTS; other++) begin
-            assert (other <= p || !(crossbar_st5_select[q][p] && crossbar_st5_select[q][other]));
+            assert (other <= p || !(select[p] && select[other]));
           end
         end
       end

@@ -63,30 +63,30 @@ registers = [
   "u_correlator.u_power.im_cc[0]",
   "u_correlator.u_power.re_cc[0]",
   "u_egress.packet_setup",
-  "u_egress.segment_first[1][0]",
-  "u_egress.segment_first[1][1]",
-  "u_egress.segment_first[2][0]",
-  "u_egress.segment_first[2][1]",
-  "u_egress.segment_first[3][0]",
-  "u_egress.segment_first[3][1]",
-  "u_egress.segment_last[1][0]",
-  "u_egress.segment_last[1][1]",
-  "u_egress.segment_last[2][0]",
-  "u_egress.segment_last[2][1]",
+  "u_egress.segment_first[16]",
+  "u_egress.segment_first[17]",
+  "u_egress.segment_first[24]",
+  "u_egress.segment_first[25]",
+  "u_egress.segment_first[8]",
+  "u_egress.segment_first[9]",
+  "u_egress.segment_last[16]",
+  "u_egress.segment_last[17]",
+  "u_egress.segment_last[8]",
+  "u_egress.segment_last[9]",
   "u_egress.segment_mask[0]",
   "u_egress.segment_mask[1]",
   "u_egress.segment_mask[2]",
   "u_egress.segment_mask[3]",
-  "u_fft.frame_st0_hit[1][0]",
-  "u_fft.frame_st0_hit[1][1]",
-  "u_fft.frame_st0_hit[1][2]",
-  "u_fft.frame_st0_hit[1][3]",
-  "u_fft.frame_st0_hit[1][4]",
-  "u_fft.frame_st0_hit[1][5]",
-  "u_fft.frame_st0_hit[1][6]",
-  "u_fft.frame_st0_hit[1][7]",
-  "u_fft.frame_st0_hit[1][8]",
-  "u_fft.frame_st0_hit[1][9]",
+  "u_fft.frame_st0_hit[10]",
+  "u_fft.frame_st0_hit[11]",
+  "u_fft.frame_st0_hit[12]",
+  "u_fft.frame_st0_hit[13]",
+  "u_fft.frame_st0_hit[14]",
+  "u_fft.frame_st0_hit[15]",
+  "u_fft.frame_st0_hit[16]",
+  "u_fft.frame_st0_hit[17]",
+  "u_fft.frame_st0_hit[18]",
+  "u_fft.frame_st0_hit[19]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][0]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][1]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][2]",
@@ -105,82 +105,82 @@ registers = [
   "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[1]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[2]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[3]",
-  "u_fft.power_st1_rows[0][30]",
-  "u_fft.power_st1_rows[0][94]",
-  "u_fft.power_st1_rows[0][95]",
-  "u_fft.power_st1_rows[1][30]",
-  "u_fft.power_st1_rows[1][94]",
-  "u_fft.power_st1_rows[1][95]",
+  "u_fft.power_st1_rows[126]",
+  "u_fft.power_st1_rows[127]",
+  "u_fft.power_st1_rows[190]",
+  "u_fft.power_st1_rows[30]",
+  "u_fft.power_st1_rows[31]",
+  "u_fft.power_st1_rows[94]",
   "u_fft.power_st2_carry[0]",
   "u_fft.power_st2_carry[1]",
-  "u_fft.power_st2_high_c[1][0]",
-  "u_fft.power_st2_high_c[1][10]",
-  "u_fft.power_st2_high_c[1][11]",
-  "u_fft.power_st2_high_c[1][12]",
-  "u_fft.power_st2_high_c[1][13]",
-  "u_fft.power_st2_high_c[1][14]",
-  "u_fft.power_st2_high_c[1][15]",
-  "u_fft.power_st2_high_c[1][1]",
-  "u_fft.power_st2_high_c[1][2]",
-  "u_fft.power_st2_high_c[1][3]",
-  "u_fft.power_st2_high_c[1][4]",
-  "u_fft.power_st2_high_c[1][5]",
-  "u_fft.power_st2_high_c[1][6]",
-  "u_fft.power_st2_high_c[1][7]",
-  "u_fft.power_st2_high_c[1][8]",
-  "u_fft.power_st2_high_c[1][9]",
-  "u_fft.power_st2_high_s[1][0]",
-  "u_fft.power_st2_high_s[1][10]",
-  "u_fft.power_st2_high_s[1][11]",
-  "u_fft.power_st2_high_s[1][12]",
-  "u_fft.power_st2_high_s[1][13]",
-  "u_fft.power_st2_high_s[1][14]",
-  "u_fft.power_st2_high_s[1][15]",
-  "u_fft.power_st2_high_s[1][1]",
-  "u_fft.power_st2_high_s[1][2]",
-  "u_fft.power_st2_high_s[1][3]",
-  "u_fft.power_st2_high_s[1][4]",
-  "u_fft.power_st2_high_s[1][5]",
-  "u_fft.power_st2_high_s[1][6]",
-  "u_fft.power_st2_high_s[1][7]",
-  "u_fft.power_st2_high_s[1][8]",
-  "u_fft.power_st2_high_s[1][9]",
-  "u_fft.power_st2_low[1][10]",
-  "u_fft.power_st2_low[1][11]",
-  "u_fft.power_st2_low[1][12]",
-  "u_fft.power_st2_low[1][13]",
-  "u_fft.power_st2_low[1][14]",
-  "u_fft.power_st2_low[1][15]",
-  "u_fft.power_st2_low[1][6]",
-  "u_fft.power_st2_low[1][7]",
-  "u_fft.power_st2_low[1][8]",
-  "u_fft.power_st2_low[1][9]",
-  "u_fft.power_st3_power[1][10]",
-  "u_fft.power_st3_power[1][11]",
-  "u_fft.power_st3_power[1][12]",
-  "u_fft.power_st3_power[1][13]",
-  "u_fft.power_st3_power[1][14]",
-  "u_fft.power_st3_power[1][15]",
-  "u_fft.power_st3_power[1][16]",
-  "u_fft.power_st3_power[1][17]",
-  "u_fft.power_st3_power[1][18]",
-  "u_fft.power_st3_power[1][19]",
-  "u_fft.power_st3_power[1][20]",
-  "u_fft.power_st3_power[1][21]",
-  "u_fft.power_st3_power[1][22]",
-  "u_fft.power_st3_power[1][23]",
-  "u_fft.power_st3_power[1][24]",
-  "u_fft.power_st3_power[1][25]",
-  "u_fft.power_st3_power[1][26]",
-  "u_fft.power_st3_power[1][27]",
-  "u_fft.power_st3_power[1][28]",
-  "u_fft.power_st3_power[1][29]",
-  "u_fft.power_st3_power[1][30]",
-  "u_fft.power_st3_power[1][31]",
-  "u_fft.power_st3_power[1][6]",
-  "u_fft.power_st3_power[1][7]",
-  "u_fft.power_st3_power[1][8]",
-  "u_fft.power_st3_power[1][9]",
+  "u_fft.power_st2_high_c[16]",
+  "u_fft.power_st2_high_c[17]",
+  "u_fft.power_st2_high_c[18]",
+  "u_fft.power_st2_high_c[19]",
+  "u_fft.power_st2_high_c[20]",
+  "u_fft.power_st2_high_c[21]",
+  "u_fft.power_st2_high_c[22]",
+  "u_fft.power_st2_high_c[23]",
+  "u_fft.power_st2_high_c[24]",
+  "u_fft.power_st2_high_c[25]",
+  "u_fft.power_st2_high_c[26]",
+  "u_fft.power_st2_high_c[27]",
+  "u_fft.power_st2_high_c[28]",
+  "u_fft.power_st2_high_c[29]",
+  "u_fft.power_st2_high_c[30]",
+  "u_fft.power_st2_high_c[31]",
+  "u_fft.power_st2_high_s[16]",
+  "u_fft.power_st2_high_s[17]",
+  "u_fft.power_st2_high_s[18]",
+  "u_fft.power_st2_high_s[19]",
+  "u_fft.power_st2_high_s[20]",
+  "u_fft.power_st2_high_s[21]",
+  "u_fft.power_st2_high_s[22]",
+  "u_fft.power_st2_high_s[23]",
+  "u_fft.power_st2_high_s[24]",
+  "u_fft.power_st2_high_s[25]",
+  "u_fft.power_st2_high_s[26]",
+  "u_fft.power_st2_high_s[27]",
+  "u_fft.power_st2_high_s[28]",
+  "u_fft.power_st2_high_s[29]",
+  "u_fft.power_st2_high_s[30]",
+  "u_fft.power_st2_high_s[31]",
+  "u_fft.power_st2_low[22]",
+  "u_fft.power_st2_low[23]",
+  "u_fft.power_st2_low[24]",
+  "u_fft.power_st2_low[25]",
+  "u_fft.power_st2_low[26]",
+  "u_fft.power_st2_low[27]",
+  "u_fft.power_st2_low[28]",
+  "u_fft.power_st2_low[29]",
+  "u_fft.power_st2_low[30]",
+  "u_fft.power_st2_low[31]",
+  "u_fft.power_st3_power[38]",
+  "u_fft.power_st3_power[39]",
+  "u_fft.power_st3_power[40]",
+  "u_fft.power_st3_power[41]",
+  "u_fft.power_st3_power[42]",
+  "u_fft.power_st3_power[43]",
+  "u_fft.power_st3_power[44]",
+  "u_fft.power_st3_power[45]",
+  "u_fft.power_st3_power[46]",
+  "u_fft.power_st3_power[47]",
+  "u_fft.power_st3_power[48]",
+  "u_fft.power_st3_power[49]",
+  "u_fft.power_st3_power[50]",
+  "u_fft.power_st3_power[51]",
+  "u_fft.power_st3_power[52]",
+  "u_fft.power_st3_power[53]",
+  "u_fft.power_st3_power[54]",
+  "u_fft.power_st3_power[55]",
+  "u_fft.power_st3_power[56]",
+  "u_fft.power_st3_power[57]",
+  "u_fft.power_st3_power[58]",
+  "u_fft.power_st3_power[59]",
+  "u_fft.power_st3_power[60]",
+  "u_fft.power_st3_power[61]",
+  "u_fft.power_st3_power[62]",
+  "u_fft.power_st3_power[63]",
   "u_ingress.forward_buf[0]",
   "u_ingress.forward_buf[1]",
   "u_scheduler.cor_owner[0]",
