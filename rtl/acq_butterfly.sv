@@ -116,6 +116,8 @@ module acq_butterfly (
   logic [W-1:0] real_neg_second;
   logic [W-1:0] imag_neg_first;
   logic [W-1:0] imag_neg_second;
+  logic [2:0]   digit_wr_word;
+  logic [2:0]   digit_wi_word;
 
   always_comb begin
     real_neg_first = '0;
@@ -123,17 +125,20 @@ module acq_butterfly (
     imag_neg_first = '0;
     imag_neg_second = '0;
     for (int k = 0; k < 8; k++) begin
+      digit_wr_word = bf_st1_digit_wr[k];
+      digit_wi_word = bf_st1_digit_wi[k];
+
       // tr = br wr - bi wi
-      real_rows[k] = booth_row(bf_st1_digit_wr[k], bf_st1_b[19:0], 2*k);
-      real_rows[8+k] = booth_row(bf_st1_digit_wi[k] ^ 3'b100, bf_st1_b[39:20], 2*k);
-      real_neg_first[2*k] = bf_st1_digit_wr[k][2];
-      real_neg_second[2*k] = !bf_st1_digit_wi[k][2];
+      real_rows[k] = booth_row(digit_wr_word, bf_st1_b[19:0], 2*k);
+      real_rows[8+k] = booth_row(digit_wi_word ^ 3'b100, bf_st1_b[39:20], 2*k);
+      real_neg_first[2*k] = digit_wr_word[2];
+      real_neg_second[2*k] = !digit_wi_word[2];
 
       // ti = br wi + bi wr
-      imag_rows[k] = booth_row(bf_st1_digit_wi[k], bf_st1_b[19:0], 2*k);
-      imag_rows[8+k] = booth_row(bf_st1_digit_wr[k], bf_st1_b[39:20], 2*k);
-      imag_neg_first[2*k] = bf_st1_digit_wi[k][2];
-      imag_neg_second[2*k] = bf_st1_digit_wr[k][2];
+      imag_rows[k] = booth_row(digit_wi_word, bf_st1_b[19:0], 2*k);
+      imag_rows[8+k] = booth_row(digit_wr_word, bf_st1_b[39:20], 2*k);
+      imag_neg_first[2*k] = digit_wi_word[2];
+      imag_neg_second[2*k] = digit_wr_word[2];
     end
     real_rows[16] = real_neg_first;
     real_rows[17] = real_neg_second;
@@ -252,12 +257,19 @@ module acq_butterfly (
   // needs no carry propagation.
   logic [20:0] low_total [4];
   logic [15:0] low_zero [4];
+  logic [19:0] high_s [4];
+  logic [19:0] high_c [4];
+  logic [W-1:0] pair_s_word;
+  logic [W-1:0] pair_c_word;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      low_total[n] = prefix_sum({4'h0, bf_st3_pair_s[n][15:0], 1'b1}, {4'h0, bf_st3_pair_c[n][15:0], 1'b1});
-      low_zero[n] = ~(bf_st3_pair_s[n][15:0] ^ bf_st3_pair_c[n][15:0]
-                      ^ {bf_st3_pair_s[n][14:0] | bf_st3_pair_c[n][14:0], 1'b1});
+      pair_s_word = bf_st3_pair_s[n];
+      pair_c_word = bf_st3_pair_c[n];
+      low_total[n] = prefix_sum({4'h0, pair_s_word[15:0], 1'b1}, {4'h0, pair_c_word[15:0], 1'b1});
+      low_zero[n] = ~(pair_s_word[15:0] ^ pair_c_word[15:0] ^ {pair_s_word[14:0] | pair_c_word[14:0], 1'b1});
+      high_s[n] = pair_s_word[35:16];
+      high_c[n] = pair_c_word[35:16];
     end
   end
 
@@ -270,8 +282,8 @@ module acq_butterfly (
   always_ff @(posedge clk) begin
     bf_st4_valid <= bf_st3_valid;
     for (int n = 0; n < 4; n++) begin
-      bf_st4_high_s[n] <= bf_st3_pair_s[n][35:16];
-      bf_st4_high_c[n] <= bf_st3_pair_c[n][35:16];
+      bf_st4_high_s[n] <= high_s[n];
+      bf_st4_high_c[n] <= high_c[n];
       bf_st4_carry[n] <= low_total[n][17];
       bf_st4_tie[n] <= &low_zero[n];
     end
@@ -280,11 +292,19 @@ module acq_butterfly (
   // STAGE 5: BITS 29 TO 16
 
   logic [20:0] middle_total [4];
+  logic [5:0]  top_s [4];
+  logic [5:0]  top_c [4];
+  logic [19:0] high_s_word;
+  logic [19:0] high_c_word;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      middle_total[n] = prefix_sum({6'h00, bf_st4_high_s[n][13:0], bf_st4_carry[n]},
-                                   {6'h00, bf_st4_high_c[n][13:0], bf_st4_carry[n]});
+      high_s_word = bf_st4_high_s[n];
+      high_c_word = bf_st4_high_c[n];
+      middle_total[n] = prefix_sum({6'h00, high_s_word[13:0], bf_st4_carry[n]},
+                                   {6'h00, high_c_word[13:0], bf_st4_carry[n]});
+      top_s[n] = high_s_word[19:14];
+      top_c[n] = high_c_word[19:14];
     end
   end
 
@@ -300,8 +320,8 @@ module acq_butterfly (
     for (int n = 0; n < 4; n++) begin
       bf_st5_middle[n] <= middle_total[n][14:1];
       bf_st5_carry[n] <= middle_total[n][15];
-      bf_st5_top_s[n] <= bf_st4_high_s[n][19:14];
-      bf_st5_top_c[n] <= bf_st4_high_c[n][19:14];
+      bf_st5_top_s[n] <= top_s[n];
+      bf_st5_top_c[n] <= top_c[n];
       bf_st5_tie[n] <= bf_st4_tie[n];
     end
   end
@@ -312,12 +332,14 @@ module acq_butterfly (
   // bit 0 to round half to even instead.
   logic [20:0] top_total [4];
   logic [19:0] rounded [4];
+  logic [13:0] middle_word;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
+      middle_word = bf_st5_middle[n];
       top_total[n] = prefix_sum({14'h0000, bf_st5_top_s[n], bf_st5_carry[n]},
                                 {14'h0000, bf_st5_top_c[n], bf_st5_carry[n]});
-      rounded[n] = {top_total[n][6:1], bf_st5_middle[n][13:1], bf_st5_middle[n][0] & !bf_st5_tie[n]};
+      rounded[n] = {top_total[n][6:1], middle_word[13:1], middle_word[0] & !bf_st5_tie[n]};
     end
   end
 

@@ -87,20 +87,20 @@ registers = [
   "u_fft.frame_st0_hit[17]",
   "u_fft.frame_st0_hit[18]",
   "u_fft.frame_st0_hit[19]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][0]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][1]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[4][2]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[4][0]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[4][1]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[4][2]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[0][35]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[1][35]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[2][35]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[3][35]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[2][0]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[2][1]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[3][0]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[3][1]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[12]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[13]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[14]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[12]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[13]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[14]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[35]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[71]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[107]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[143]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[72]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[73]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[108]",
+  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[109]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[0]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[1]",
   "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[2]",
