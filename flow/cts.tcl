@@ -46,12 +46,13 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# Each macro clock pin takes the output of the nearest buffer that drives
-# flops of its former net.
+# Each macro clock pin gets a leaf buffer of its own, a copy of the
+# nearest leaf buffer that drives flops of its former net, fed from that
+# buffer's input. Hung directly on the leaf, the macro pin slowed the
+# edges at the flops beside it beyond the clock slew limit (run F1).
 proc root_net_of {net} {
   for {set step 0} {$step < 64} {incr step} {
     set driver [$net getFirstOutput]
@@ -81,29 +82,46 @@ foreach net [$block getNets] {
   }
   if {$drives_flops} {
     lassign [$driver getAvgXY] ok x y
-    dict lappend leaves [[root_net_of $net] getName] [list $x $y $net]
+    dict lappend leaves [[root_net_of $net] getName] [list $x $y [$driver getInst]]
   }
 }
 
+set macro_index 0
 foreach entry $macro_clocks {
   lassign $entry iterm root
   if {![dict exists $leaves $root]} {
     error "no leaf buffer of $root for [[$iterm getInst] getName]"
   }
-  set box [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] ok pin_x pin_y
   set best ""
   set best_distance 1e18
   foreach leaf [dict get $leaves $root] {
-    lassign $leaf x y net
+    lassign $leaf x y leaf_buffer
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $leaf_buffer
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set parent [[$best findITerm A] getNet]
+  set name "clkbuf_macro_$macro_index"
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Left of the pin, clear of the macro's halo; legalized below.
+  set macro_box [[$iterm getInst] getBBox]
+  set buffer_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 2.0]}]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s, fed from %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$parent getName] [ord::dbu_to_microns $best_distance]]
+  incr macro_index
 }
 
 # TIMING REPAIR
