@@ -21,8 +21,11 @@ pin_access
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Slew is repaired with a 20% margin, because extraction after detailed
+# routing put one 53-load net 27% over the limit that this estimate had
+# met (run F1).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
