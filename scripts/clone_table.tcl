@@ -66,14 +66,15 @@ proc output_slack {name} {
 }
 
 # SLACK BEFORE AND NOW
-# Setup slack at SS through each register output, the worst of the
-# original and its copies.
+# Setup slack at SS through each register output before cloning, and now
+# through the original and through each of its copies.
 set failures 0
-puts [format "%-48s %7s %12s %12s %12s" register copies "before (ps)" "now (ps)" "worst copy"]
+set improved 0
+puts [format "%-48s %-9s %12s %12s" register copy "before (ps)" "now (ps)"]
 foreach original [lsort -dictionary [dict keys $copies]] {
   set names [linsert [dict get $copies $original] 0 $original]
+  lassign [dict get $before $original] count slack_before
   set worst ""
-  set worst_name ""
   foreach name $names {
     set slack [output_slack $name]
     if {$slack eq ""} {
@@ -81,21 +82,22 @@ foreach original [lsort -dictionary [dict keys $copies]] {
       incr failures
       continue
     }
+    set label original
+    regexp {_clone(\d+)$} $name -> number
+    if {$name ne $original} {
+      set label "clone $number"
+    }
+    puts [format "%-48s %-9s %12.1f %12.1f" $original $label $slack_before $slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
-      set worst_name $name
     }
   }
-  if {$worst eq ""} continue
-  lassign [dict get $before $original] count slack_before
-  regsub {.*_clone} $worst_name {clone } worst_label
-  if {$worst_name eq $original} {
-    set worst_label original
+  if {$worst ne "" && $worst > $slack_before} {
+    incr improved
   }
-  puts [format "%-48s %7d %12.1f %12.1f %12s" $original [llength $names] $slack_before $worst $worst_label]
 }
 if {$failures} {
   puts "FAIL  $failures copies missing"
   exit 1
 }
-puts "PASS  [dict size $copies] cloned registers listed"
+puts "PASS  [dict size $copies] cloned registers listed, copy by copy; the worst copy is better than before at $improved"
