@@ -132,6 +132,17 @@ foreach entry $selected {
     $clone setPlacementStatus PLACED
     lappend clones $name [$clone getName]
   }
+
+  # The original keeps the first group and moves to its centre.
+  set group [lrange $ordered 0 [expr {$size - 1}]]
+  set x 0
+  set y 0
+  foreach item $group {
+    lassign [[lindex $item 1] getAvgXY] ok load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $inst setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
   dict set table $name [list [llength $sinks] $copies $before {}]
 }
 global_connect
