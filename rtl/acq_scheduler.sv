@@ -155,6 +155,9 @@ module acq_scheduler (
   logic [3:0]       buffer_release;
 
   logic             cor_active;
+  // Synthesis would recode the two owners as one-hot state registers,
+  // which the netlist-against-RTL check cannot pair, so they stay binary.
+  (* fsm_encoding = "none" *)
   logic [2:0]       cor_owner;
   logic [7:0]       cor_owner_hot;
   logic             cor_below;
@@ -162,6 +165,7 @@ module acq_scheduler (
   logic             cor_grant;
 
   logic             pil_active;
+  (* fsm_encoding = "none" *)
   logic [2:0]       pil_owner;
   logic [7:0]       pil_owner_hot;
   logic [1:0]       slot_busy;

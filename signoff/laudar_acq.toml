@@ -52,158 +52,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
 
-[[retimed]]
-registers = [
-  "ans_header[77]",
-  "ans_header[79]",
-  "ing_wr_buf[0]",
-  "ing_wr_buf[1]",
-  "int_freq[13]",
-  "int_freq[15]",
-  "u_correlator.u_power.im_cc[0]",
-  "u_correlator.u_power.re_cc[0]",
-  "u_egress.packet_setup",
-  "u_egress.segment_first[16]",
-  "u_egress.segment_first[17]",
-  "u_egress.segment_first[24]",
-  "u_egress.segment_first[25]",
-  "u_egress.segment_first[8]",
-  "u_egress.segment_first[9]",
-  "u_egress.segment_last[16]",
-  "u_egress.segment_last[17]",
-  "u_egress.segment_last[8]",
-  "u_egress.segment_last[9]",
-  "u_egress.segment_mask[0]",
-  "u_egress.segment_mask[1]",
-  "u_egress.segment_mask[2]",
-  "u_egress.segment_mask[3]",
-  "u_fft.frame_st0_hit[10]",
-  "u_fft.frame_st0_hit[11]",
-  "u_fft.frame_st0_hit[12]",
-  "u_fft.frame_st0_hit[13]",
-  "u_fft.frame_st0_hit[14]",
-  "u_fft.frame_st0_hit[15]",
-  "u_fft.frame_st0_hit[16]",
-  "u_fft.frame_st0_hit[17]",
-  "u_fft.frame_st0_hit[18]",
-  "u_fft.frame_st0_hit[19]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[12]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[13]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wi[14]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[12]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[13]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st1_digit_wr[14]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[35]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[71]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[107]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_c[143]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[72]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[73]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[108]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st3_pair_s[109]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[0]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[1]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[2]",
-  "u_fft.g_butterfly[0].u_butterfly.bf_st4_tie[3]",
-  "u_fft.power_st1_rows[126]",
-  "u_fft.power_st1_rows[127]",
-  "u_fft.power_st1_rows[190]",
-  "u_fft.power_st1_rows[30]",
-  "u_fft.power_st1_rows[31]",
-  "u_fft.power_st1_rows[94]",
-  "u_fft.power_st2_carry[0]",
-  "u_fft.power_st2_carry[1]",
-  "u_fft.power_st2_high_c[16]",
-  "u_fft.power_st2_high_c[17]",
-  "u_fft.power_st2_high_c[18]",
-  "u_fft.power_st2_high_c[19]",
-  "u_fft.power_st2_high_c[20]",
-  "u_fft.power_st2_high_c[21]",
-  "u_fft.power_st2_high_c[22]",
-  "u_fft.power_st2_high_c[23]",
-  "u_fft.power_st2_high_c[24]",
-  "u_fft.power_st2_high_c[25]",
-  "u_fft.power_st2_high_c[26]",
-  "u_fft.power_st2_high_c[27]",
-  "u_fft.power_st2_high_c[28]",
-  "u_fft.power_st2_high_c[29]",
-  "u_fft.power_st2_high_c[30]",
-  "u_fft.power_st2_high_c[31]",
-  "u_fft.power_st2_high_s[16]",
-  "u_fft.power_st2_high_s[17]",
-  "u_fft.power_st2_high_s[18]",
-  "u_fft.power_st2_high_s[19]",
-  "u_fft.power_st2_high_s[20]",
-  "u_fft.power_st2_high_s[21]",
-  "u_fft.power_st2_high_s[22]",
-  "u_fft.power_st2_high_s[23]",
-  "u_fft.power_st2_high_s[24]",
-  "u_fft.power_st2_high_s[25]",
-  "u_fft.power_st2_high_s[26]",
-  "u_fft.power_st2_high_s[27]",
-  "u_fft.power_st2_high_s[28]",
-  "u_fft.power_st2_high_s[29]",
-  "u_fft.power_st2_high_s[30]",
-  "u_fft.power_st2_high_s[31]",
-  "u_fft.power_st2_low[22]",
-  "u_fft.power_st2_low[23]",
-  "u_fft.power_st2_low[24]",
-  "u_fft.power_st2_low[25]",
-  "u_fft.power_st2_low[26]",
-  "u_fft.power_st2_low[27]",
-  "u_fft.power_st2_low[28]",
-  "u_fft.power_st2_low[29]",
-  "u_fft.power_st2_low[30]",
-  "u_fft.power_st2_low[31]",
-  "u_fft.power_st3_power[38]",
-  "u_fft.power_st3_power[39]",
-  "u_fft.power_st3_power[40]",
-  "u_fft.power_st3_power[41]",
-  "u_fft.power_st3_power[42]",
-  "u_fft.power_st3_power[43]",
-  "u_fft.power_st3_power[44]",
-  "u_fft.power_st3_power[45]",
-  "u_fft.power_st3_power[46]",
-  "u_fft.power_st3_power[47]",
-  "u_fft.power_st3_power[48]",
-  "u_fft.power_st3_power[49]",
-  "u_fft.power_st3_power[50]",
-  "u_fft.power_st3_power[51]",
-  "u_fft.power_st3_power[52]",
-  "u_fft.power_st3_power[53]",
-  "u_fft.power_st3_power[54]",
-  "u_fft.power_st3_power[55]",
-  "u_fft.power_st3_power[56]",
-  "u_fft.power_st3_power[57]",
-  "u_fft.power_st3_power[58]",
-  "u_fft.power_st3_power[59]",
-  "u_fft.power_st3_power[60]",
-  "u_fft.power_st3_power[61]",
-  "u_fft.power_st3_power[62]",
-  "u_fft.power_st3_power[63]",
-  "u_ingress.forward_buf[0]",
-  "u_ingress.forward_buf[1]",
-  "u_scheduler.cor_owner[0]",
-  "u_scheduler.entry_freq[109]",
-  "u_scheduler.entry_freq[111]",
-  "u_scheduler.entry_freq[125]",
-  "u_scheduler.entry_freq[127]",
-  "u_scheduler.entry_freq[13]",
-  "u_scheduler.entry_freq[15]",
-  "u_scheduler.entry_freq[29]",
-  "u_scheduler.entry_freq[31]",
-  "u_scheduler.entry_freq[45]",
-  "u_scheduler.entry_freq[47]",
-  "u_scheduler.entry_freq[61]",
-  "u_scheduler.entry_freq[63]",
-  "u_scheduler.entry_freq[77]",
-  "u_scheduler.entry_freq[79]",
-  "u_scheduler.entry_freq[93]",
-  "u_scheduler.entry_freq[95]",
-  "u_scheduler.pil_owner[0]",
-]
-reason = "synthesis merges registers that always hold the value of another register and removes those that hold a constant (duplicated Booth digits, carry-save pairs and power rows in the FFT, repeated owner and buffer fields, constant header and frequency bits), so these have no partner in the netlist and what they feed is compared over random cycles"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
