@@ -13,43 +13,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, the platform's M5 and M6 straps, M7 straps, and an
-# M8 and M9 mesh that carries power only. The mesh is the block's pins.
+# Rails on M1 and M2, M5 and M6 straps every 2.7 um, M7 straps, and an M8
+# and M9 mesh that carries power only. The mesh is the block's pins.
+# Drop analysis of the first placement put the worst drop in the rails
+# and lower straps under the dense FFT cells once the macros were tied in
+# (run I1), so M5 and M6 run at twice the platform's density.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.5 -pitch 16.2 -offset 4.05
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.5 -pitch 16.2 -offset 4.05
 
-# The FFT draws about 3 W/mm2 against 1.9 for the block, so the mesh gets
-# a second set of M8 and M9 straps, halfway between the first, over the
-# rows and columns of the FFT cluster.
-set mesh_pitch 16.2
-set core [$block getCoreArea]
-set cluster_left 1e9
-set cluster_bottom 1e9
-set cluster_right 0
-set cluster_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    set cluster_left [expr {min($cluster_left, [ord::dbu_to_microns [$box xMin]])}]
-    set cluster_bottom [expr {min($cluster_bottom, [ord::dbu_to_microns [$box yMin]])}]
-    set cluster_right [expr {max($cluster_right, [ord::dbu_to_microns [$box xMax]])}]
-    set cluster_top [expr {max($cluster_top, [ord::dbu_to_microns [$box yMax]])}]
-  }
-}
-set first_column [expr {floor(($cluster_left - [ord::dbu_to_microns [$core xMin]]) / $mesh_pitch)}]
-set columns [expr {int(ceil(($cluster_right - $cluster_left) / $mesh_pitch)) + 1}]
-set first_row [expr {floor(($cluster_bottom - [ord::dbu_to_microns [$core yMin]]) / $mesh_pitch)}]
-set rows [expr {int(ceil(($cluster_top - $cluster_bottom) / $mesh_pitch)) + 1}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.5 -pitch $mesh_pitch \
-  -offset [expr {4.05 + $mesh_pitch / 4 + $first_column * $mesh_pitch}] -number_of_straps $columns
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.5 -pitch $mesh_pitch \
-  -offset [expr {4.05 + $mesh_pitch / 4 + $first_row * $mesh_pitch}] -number_of_straps $rows
+# M8 and M9 straps stay under 1.805 um, above which a via needs two cuts.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 
 # Vias between the M6 and M7 straps and between the M8 and M9 straps are
 # spread out, because the default arrays break the cut spacing rules.
@@ -61,20 +39,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
-# The SRAM supply pins run across each macro on M4, and the core's M5
-# straps pass over them.
+# The SRAM supply pins run across each macro on M4. With only the core's
+# straps above them, the FFT banks' own current dropped most of the 2%
+# between their pins and M6, so each macro gets M5 straps every 1.08 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
 # BUMP SITES
 # The package's bumps stand on a 32.4 um square grid, VDD and VSS in a
 # checkerboard, centred on the core from south to north. Each column is
-# placed so that its 16 um pads cover one M9 strap of either net, and the
+# placed so that its 16 um pads cover M9 straps of both nets, and the
 # grid is fed at three points along each strap of the bump's own net
 # under the pad.
 set bump_pitch 32.4
+set core [$block getCoreArea]
 set pad 16.0
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]

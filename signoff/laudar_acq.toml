@@ -61,5 +61,5 @@ reason = "every flop is replaced by its scan twin before placement and the chain
 # Bump feed points for the current die, as flow/pdn.tcl writes them to
 # build/laudar_acq/reports/power_sources.toml. They move with the die.
 [power]
-sources.VDD = [["M9", 14.310, 19.440], ["M9", 14.310, 24.840], ["M9", 14.310, 30.240], ["M9", 79.110, 19.440], ["M9", 79.110, 24.840], ["M9", 79.110, 30.240], ["M9", 143.910, 19.440], ["M9", 143.910, 24.840], ["M9", 143.910, 30.240], ["M9", 196.560, 19.440], ["M9", 196.560, 24.840], ["M9", 196.560, 30.240], ["M9", 208.710, 19.440], ["M9", 208.710, 24.840], ["M9", 208.710, 30.240], ["M9", 46.710, 51.840], ["M9", 46.710, 57.240], ["M9", 46.710, 62.640], ["M9", 111.510, 51.840], ["M9", 111.510, 57.240], ["M9", 111.510, 62.640], ["M9", 164.160, 51.840], ["M9", 164.160, 57.240], ["M9", 164.160, 62.640], ["M9", 176.310, 51.840], ["M9", 176.310, 57.240], ["M9", 176.310, 62.640], ["M9", 14.310, 84.240], ["M9", 14.310, 89.640], ["M9", 14.310, 95.040], ["M9", 79.110, 84.240], ["M9", 79.110, 89.640], ["M9", 79.110, 95.040], ["M9", 143.910, 84.240], ["M9", 143.910, 89.640], ["M9", 143.910, 95.040], ["M9", 196.560, 84.240], ["M9", 196.560, 89.640], ["M9", 196.560, 95.040], ["M9", 208.710, 84.240], ["M9", 208.710, 89.640], ["M9", 208.710, 95.040], ["M9", 46.710, 116.640], ["M9", 46.710, 122.040], ["M9", 46.710, 127.440], ["M9", 111.510, 116.640], ["M9", 111.510, 122.040], ["M9", 111.510, 127.440], ["M9", 164.160, 116.640], ["M9", 164.160, 122.040], ["M9", 164.160, 127.440], ["M9", 176.310, 116.640], ["M9", 176.310, 122.040], ["M9", 176.310, 127.440]]
-sources.VSS = [["M9", 38.610, 19.440], ["M9", 38.610, 24.840], ["M9", 38.610, 30.240], ["M9", 103.410, 19.440], ["M9", 103.410, 24.840], ["M9", 103.410, 30.240], ["M9", 168.210, 19.440], ["M9", 168.210, 24.840], ["M9", 168.210, 30.240], ["M9", 172.260, 19.440], ["M9", 172.260, 24.840], ["M9", 172.260, 30.240], ["M9", 6.210, 51.840], ["M9", 6.210, 57.240], ["M9", 6.210, 62.640], ["M9", 71.010, 51.840], ["M9", 71.010, 57.240], ["M9", 71.010, 62.640], ["M9", 135.810, 51.840], ["M9", 135.810, 57.240], ["M9", 135.810, 62.640], ["M9", 200.610, 51.840], ["M9", 200.610, 57.240], ["M9", 200.610, 62.640], ["M9", 204.660, 51.840], ["M9", 204.660, 57.240], ["M9", 204.660, 62.640], ["M9", 38.610, 84.240], ["M9", 38.610, 89.640], ["M9", 38.610, 95.040], ["M9", 103.410, 84.240], ["M9", 103.410, 89.640], ["M9", 103.410, 95.040], ["M9", 168.210, 84.240], ["M9", 168.210, 89.640], ["M9", 168.210, 95.040], ["M9", 172.260, 84.240], ["M9", 172.260, 89.640], ["M9", 172.260, 95.040], ["M9", 6.210, 116.640], ["M9", 6.210, 122.040], ["M9", 6.210, 127.440], ["M9", 71.010, 116.640], ["M9", 71.010, 122.040], ["M9", 71.010, 127.440], ["M9", 135.810, 116.640], ["M9", 135.810, 122.040], ["M9", 135.810, 127.440], ["M9", 200.610, 116.640], ["M9", 200.610, 122.040], ["M9", 200.610, 127.440], ["M9", 204.660, 116.640], ["M9", 204.660, 122.040], ["M9", 204.660, 127.440]]
+sources.VDD = [["M9", 6.660, 19.440], ["M9", 6.660, 24.840], ["M9", 6.660, 30.240], ["M9", 12.660, 19.440], ["M9", 12.660, 24.840], ["M9", 12.660, 30.240], ["M9", 72.660, 19.440], ["M9", 72.660, 24.840], ["M9", 72.660, 30.240], ["M9", 78.660, 19.440], ["M9", 78.660, 24.840], ["M9", 78.660, 30.240], ["M9", 132.660, 19.440], ["M9", 132.660, 24.840], ["M9", 132.660, 30.240], ["M9", 138.660, 19.440], ["M9", 138.660, 24.840], ["M9", 138.660, 30.240], ["M9", 144.660, 19.440], ["M9", 144.660, 24.840], ["M9", 144.660, 30.240], ["M9", 198.660, 19.440], ["M9", 198.660, 24.840], ["M9", 198.660, 30.240], ["M9", 204.660, 19.440], ["M9", 204.660, 24.840], ["M9", 204.660, 30.240], ["M9", 210.660, 19.440], ["M9", 210.660, 24.840], ["M9", 210.660, 30.240], ["M9", 36.660, 51.840], ["M9", 36.660, 57.240], ["M9", 36.660, 62.640], ["M9", 42.660, 51.840], ["M9", 42.660, 57.240], ["M9", 42.660, 62.640], ["M9", 48.660, 51.840], ["M9", 48.660, 57.240], ["M9", 48.660, 62.640], ["M9", 102.660, 51.840], ["M9", 102.660, 57.240], ["M9", 102.660, 62.640], ["M9", 108.660, 51.840], ["M9", 108.660, 57.240], ["M9", 108.660, 62.640], ["M9", 114.660, 51.840], ["M9", 114.660, 57.240], ["M9", 114.660, 62.640], ["M9", 168.660, 51.840], ["M9", 168.660, 57.240], ["M9", 168.660, 62.640], ["M9", 174.660, 51.840], ["M9", 174.660, 57.240], ["M9", 174.660, 62.640], ["M9", 6.660, 84.240], ["M9", 6.660, 89.640], ["M9", 6.660, 95.040], ["M9", 12.660, 84.240], ["M9", 12.660, 89.640], ["M9", 12.660, 95.040], ["M9", 72.660, 84.240], ["M9", 72.660, 89.640], ["M9", 72.660, 95.040], ["M9", 78.660, 84.240], ["M9", 78.660, 89.640], ["M9", 78.660, 95.040], ["M9", 132.660, 84.240], ["M9", 132.660, 89.640], ["M9", 132.660, 95.040], ["M9", 138.660, 84.240], ["M9", 138.660, 89.640], ["M9", 138.660, 95.040], ["M9", 144.660, 84.240], ["M9", 144.660, 89.640], ["M9", 144.660, 95.040], ["M9", 198.660, 84.240], ["M9", 198.660, 89.640], ["M9", 198.660, 95.040], ["M9", 204.660, 84.240], ["M9", 204.660, 89.640], ["M9", 204.660, 95.040], ["M9", 210.660, 84.240], ["M9", 210.660, 89.640], ["M9", 210.660, 95.040], ["M9", 36.660, 116.640], ["M9", 36.660, 122.040], ["M9", 36.660, 127.440], ["M9", 42.660, 116.640], ["M9", 42.660, 122.040], ["M9", 42.660, 127.440], ["M9", 48.660, 116.640], ["M9", 48.660, 122.040], ["M9", 48.660, 127.440], ["M9", 102.660, 116.640], ["M9", 102.660, 122.040], ["M9", 102.660, 127.440], ["M9", 108.660, 116.640], ["M9", 108.660, 122.040], ["M9", 108.660, 127.440], ["M9", 114.660, 116.640], ["M9", 114.660, 122.040], ["M9", 114.660, 127.440], ["M9", 168.660, 116.640], ["M9", 168.660, 122.040], ["M9", 168.660, 127.440], ["M9", 174.660, 116.640], ["M9", 174.660, 122.040], ["M9", 174.660, 127.440]]
+sources.VSS = [["M9", 39.660, 19.440], ["M9", 39.660, 24.840], ["M9", 39.660, 30.240], ["M9", 45.660, 19.440], ["M9", 45.660, 24.840], ["M9", 45.660, 30.240], ["M9", 99.660, 19.440], ["M9", 99.660, 24.840], ["M9", 99.660, 30.240], ["M9", 105.660, 19.440], ["M9", 105.660, 24.840], ["M9", 105.660, 30.240], ["M9", 111.660, 19.440], ["M9", 111.660, 24.840], ["M9", 111.660, 30.240], ["M9", 165.660, 19.440], ["M9", 165.660, 24.840], ["M9", 165.660, 30.240], ["M9", 171.660, 19.440], ["M9", 171.660, 24.840], ["M9", 171.660, 30.240], ["M9", 177.660, 19.440], ["M9", 177.660, 24.840], ["M9", 177.660, 30.240], ["M9", 3.660, 51.840], ["M9", 3.660, 57.240], ["M9", 3.660, 62.640], ["M9", 9.660, 51.840], ["M9", 9.660, 57.240], ["M9", 9.660, 62.640], ["M9", 15.660, 51.840], ["M9", 15.660, 57.240], ["M9", 15.660, 62.640], ["M9", 69.660, 51.840], ["M9", 69.660, 57.240], ["M9", 69.660, 62.640], ["M9", 75.660, 51.840], ["M9", 75.660, 57.240], ["M9", 75.660, 62.640], ["M9", 81.660, 51.840], ["M9", 81.660, 57.240], ["M9", 81.660, 62.640], ["M9", 135.660, 51.840], ["M9", 135.660, 57.240], ["M9", 135.660, 62.640], ["M9", 141.660, 51.840], ["M9", 141.660, 57.240], ["M9", 141.660, 62.640], ["M9", 147.660, 51.840], ["M9", 147.660, 57.240], ["M9", 147.660, 62.640], ["M9", 201.660, 51.840], ["M9", 201.660, 57.240], ["M9", 201.660, 62.640], ["M9", 207.660, 51.840], ["M9", 207.660, 57.240], ["M9", 207.660, 62.640], ["M9", 39.660, 84.240], ["M9", 39.660, 89.640], ["M9", 39.660, 95.040], ["M9", 45.660, 84.240], ["M9", 45.660, 89.640], ["M9", 45.660, 95.040], ["M9", 99.660, 84.240], ["M9", 99.660, 89.640], ["M9", 99.660, 95.040], ["M9", 105.660, 84.240], ["M9", 105.660, 89.640], ["M9", 105.660, 95.040], ["M9", 111.660, 84.240], ["M9", 111.660, 89.640], ["M9", 111.660, 95.040], ["M9", 165.660, 84.240], ["M9", 165.660, 89.640], ["M9", 165.660, 95.040], ["M9", 171.660, 84.240], ["M9", 171.660, 89.640], ["M9", 171.660, 95.040], ["M9", 177.660, 84.240], ["M9", 177.660, 89.640], ["M9", 177.660, 95.040], ["M9", 3.660, 116.640], ["M9", 3.660, 122.040], ["M9", 3.660, 127.440], ["M9", 9.660, 116.640], ["M9", 9.660, 122.040], ["M9", 9.660, 127.440], ["M9", 15.660, 116.640], ["M9", 15.660, 122.040], ["M9", 15.660, 127.440], ["M9", 69.660, 116.640], ["M9", 69.660, 122.040], ["M9", 69.660, 127.440], ["M9", 75.660, 116.640], ["M9", 75.660, 122.040], ["M9", 75.660, 127.440], ["M9", 81.660, 116.640], ["M9", 81.660, 122.040], ["M9", 81.660, 127.440], ["M9", 135.660, 116.640], ["M9", 135.660, 122.040], ["M9", 135.660, 127.440], ["M9", 141.660, 116.640], ["M9", 141.660, 122.040], ["M9", 141.660, 127.440], ["M9", 147.660, 116.640], ["M9", 147.660, 122.040], ["M9", 147.660, 127.440], ["M9", 201.660, 116.640], ["M9", 201.660, 122.040], ["M9", 201.660, 127.440], ["M9", 207.660, 116.640], ["M9", 207.660, 122.040], ["M9", 207.660, 127.440]]
