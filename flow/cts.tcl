@@ -49,10 +49,11 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# Each macro clock pin gets a leaf buffer of its own, a copy of the
-# nearest leaf buffer that drives flops of its former net, fed from that
-# buffer's input. Hung directly on the leaf, the macro pin slowed the
-# edges at the flops beside it beyond the clock slew limit (run F1).
+# Each macro clock pin gets a leaf buffer of its own at the pin, fed from
+# the input of the nearest leaf buffer that drives flops of its former
+# net. Hung directly on the leaf, the macro pin slowed the
+# edges at the flops beside it beyond the clock slew limit (run F1). The
+# macro pin takes 25 fF, so its buffer is the strongest of the tree.
 proc root_net_of {net} {
   for {set step 0} {$step < 64} {incr step} {
     set driver [$net getFirstOutput]
@@ -105,7 +106,7 @@ foreach entry $macro_clocks {
   }
   set parent [[$best findITerm A] getNet]
   set name "clkbuf_macro_$macro_index"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
