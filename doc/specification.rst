@@ -805,21 +805,23 @@ behind the four clock gates included. All clock buffers are SLVT
 (``BUFx4``, ``BUFx8`` and ``BUFx12f``), and clock wires are estimated at
 M5's resistance, since the tree routes on M4 to M7. The tree builder would put
 the eight SRAM macros on a tree of their own, clocked well before the flops,
-so their clock pins leave the clock net before the tree is built and are
-then connected to the nearest leaf buffer of their former net. The register
+so their clock pins leave the clock net before the tree is built. Each then
+gets a leaf buffer of its own (``BUFx12f``, since the pin takes 25 fF) next
+to the pin, fed from the input of the nearest leaf buffer that drives flops
+of its former net. The macro pin thus sits one buffer below the same parent
+as its neighbouring flops and adds no load to their leaf. The register
 clock has a tree of its own.
 
 The plan asked for a separate trunk on upper metal to a single tap. The tree
 builder's own top level takes that role, because a hand-placed trunk leaves
 the gated branches unbalanced against the free ones.
 
-On the routed database of run F1 the clock reaches the sinks at SS between
+On the routed database of run F1 the clock reached the sinks at SS between
 244.6 ps (an egress flop) and 350.6 ps (the read clock of FFT bank 1), with a
-mean of 282.5 ps. The SRAM clock pins are the latest sinks, because they
-share leaf buffers with flops, and those flops see clock slews up to
-111.8 ps at TT. Each SRAM clock pin will get a leaf buffer of its own,
-driven from the parent of the nearest leaf. A trial on the clock-tree
-database put the eight macros at 338 to 355 ps with estimated wires.
+mean of 282.5 ps. The SRAM clock pins were the latest sinks, because they
+shared leaf buffers with flops, and those flops saw clock slews up to
+111.8 ps at TT. That is why each SRAM clock pin now has a leaf buffer of its
+own.
 
 Butterfly stages
 ----------------
@@ -900,12 +902,13 @@ Cloning is a stage of its own after detailed placement
 its output is under 100 ps after placement and repair. Its buffer tree is
 removed, its loads are sorted along the longer side of their bounding box
 and cut into groups of about eight (at most eight groups), and each further
-group gets a copy of the register at the group's centre. The copies share
+group gets a copy of the register at the group's centre. The original keeps
+the first group and moves to its centre. The copies share
 ``D``, ``CLK`` and ``SE`` with the original and are stitched into the scan
 chains like any other flop. The nets are then buffered and repaired as in
 the placement stage. The stage writes the slack of every candidate before
-and after, and ``scripts/clone_table.tcl`` lists each cloned register and
-the worst of its copies on any later database.
+and after, and ``scripts/clone_table.tcl`` lists each copy of every cloned
+register with its own slack on any later database.
 
 At placement the FFT's twiddle and bank-address registers have 300 to 690 ps
 of slack, so none of them is cloned. Of the 34 sample-broadcast registers,
@@ -989,12 +992,23 @@ Routing and power
 -----------------
 
 Signals route on M2 to M7, and M1 serves only inside the cells and for pin
-access. M8 and M9 carry power only. The grid is the ASAP7
-rail with M5 and M6 straps, under an M8 and M9 mesh that is denser over the
-FFT, estimated to draw about 3 W/mm2 against a block average near 1.9 W/mm2. The
-macros' M4 supply pins are reached by straps over them. We model the supply
-as sources on the M9 mesh at the bump sites on a 50 um pitch, until the
-chip's bump map is fixed.
+access. M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6
+straps every 2.7 um, M7 straps every 10.8 um, and an M8 and M9 mesh of
+1.8 um straps every 6 um, which is the block's supply pins. Each macro gets
+M5 straps every 1.08 um over its M4 supply pins, tied to M6. We model the
+supply as sources on the M9 mesh at the bump sites, 16 um pads on a 32.4 um
+checkerboard of VDD and VSS, until the chip's bump map is fixed.
+
+The FFT draws about 3 W/mm2 against a block average near 1.9 W/mm2. Run F1
+had the platform's M5 and M6 density (5.4 um) and a doubled M8 and M9 mesh
+over the FFT only, and dropped 18 mV on VDD and 24.6 mV on VSS at the FFT
+banks. OpenROAD's drop analysis of the next placement (run I1) found the
+worst nodes at the banks' own supply pins, and once those were tied in by
+the macro straps, in the rails and lower straps under the dense FFT cells.
+Doubling M5 and M6 took the analysed worst drop on VDD from 14.9 mV to
+4.9 mV, while the finer M8 and M9 mesh alone gained 0.6 mV. Sign-off
+analyses more power than that run (its workload at SS), so its figures are
+higher.
 
 Static IR drop must stay within 2% per rail at SS, which is 12.6 mV at
 0.63 V, with 3 mW per sample buffer and 1.5 mW per FFT bank (18 mW of macro
