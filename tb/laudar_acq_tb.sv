@@ -1861,6 +1861,34 @@ module laudar_acq_tb;
       end
       wait_quiet(20000);
 
+      // pilot unit and FFT by age
+      // Burst 0 holds the FFT and burst 3 the other frame slot. The gaps let
+      // burst 2 pass the correlator well before burst 1, and both then wait
+      // for the pilot unit, which must take the older burst 1 first.
+      recs = {};
+      for (int n = 0; n < 4; n++) begin
+        rec = new_record(40 + n, 5, (n == 0) ? 512 : 112, 1);
+        synthesize(rec, random_shape());
+        offer(rec);
+        recs.push_back(rec);
+      end
+      queue_window(recs[0], 1'b1, 1'b1);
+      for (int n = 3; n > 0; n--) begin
+        queue_window(recs[n], 1'b1, 1'b1);
+        queue_idle(100);
+      end
+      wait_quiet(8000);
+      foreach (recs[n]) begin
+        if (recs[n].state != REC_DONE || recs[n].result.status != STATUS_OK) begin
+          fail($sformatf("age order burst %0d in state %0d with status %0d", n, recs[n].state, recs[n].result.status));
+        end
+      end
+      if (!(recs[0].header_cycle < recs[3].header_cycle && recs[3].header_cycle < recs[1].header_cycle &&
+            recs[1].header_cycle < recs[2].header_cycle)) begin
+        fail($sformatf("headers of bursts 0 to 3 at cycles %0d %0d %0d %0d, expected in the order 0, 3, 1, 2",
+                       recs[0].header_cycle, recs[1].header_cycle, recs[2].header_cycle, recs[3].header_cycle));
+      end
+
       // desc_ready low while disabled
       reg_write(REG_CONTROL, 32'h0, 1'b0);
       rec = new_record(3, 9, 256, 1);
