@@ -626,8 +626,9 @@ Requests that meet
      - Its window is dropped up to TLAST and every beat is counted.
    * - A window that finds no free buffer
      - OVERFLOW header, window discarded.
-   * - Two bursts ready for the correlator, pilot unit or FFT
-     - The older descriptor is served first.
+   * - Two bursts ready for the correlator or the pilot unit
+     - The older descriptor is served first. The FFT then follows the pilot
+       unit's order, since at most one burst ever waits for it.
    * - Two answers pending at once
      - As in section Output packets.
    * - Egress stalled
