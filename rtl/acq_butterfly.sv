@@ -51,8 +51,9 @@ module acq_butterfly (
     return {carry, sum};
   endfunction
 
-  // Kogge-Stone carries, written out so that synthesis keeps a
-  // logarithmic carry depth in stages 4 to 6.
+  // Kogge-Stone carries. The add is cut by bit count (4 bits in stage 3, 14
+  // in stage 4, 12 in stage 5 and 6 in stage 6), because flat synthesis turns
+  // these carries into ripple chains wherever a stage has slack.
   function automatic logic [20:0] prefix_sum(input logic [20:0] x, input logic [20:0] y);
     logic [20:0] carry_generate;
     logic [20:0] carry_propagate;
@@ -237,45 +238,63 @@ module acq_butterfly (
     end
   end
 
+  // STAGE 3: CARRY INTO BIT 4 AND LOW TIE
+
+  // The tie (sum bits 15:0 all zero) needs no carry propagation, since the
+  // sum bits i are all zero exactly when s_i ^ c_i equals the carry into bit i
+  // assuming zeros below, s_(i-1) | c_(i-1). Bits 6:0 leave the tree early
+  // and are checked here, the rest in stage 4.
+  logic [6:0]  low_zero [4];
+  logic [20:0] start_total [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      low_zero[n] = ~(pair_s[n][6:0] ^ pair_c[n][6:0] ^ {pair_s[n][5:0] | pair_c[n][5:0], 1'b1});
+      start_total[n] = prefix_sum({16'h0000, pair_s[n][3:0], 1'b1}, {16'h0000, pair_c[n][3:0], 1'b1});
+    end
+  end
+
   logic         bf_st3_valid;
-  logic [3:0][W-1:0] bf_st3_pair_s;
-  logic [3:0][W-1:0] bf_st3_pair_c;
+  logic [3:0][W-5:0] bf_st3_pair_s;  // bits 35:4
+  logic [3:0][W-5:0] bf_st3_pair_c;
+  logic [3:0]        bf_st3_carry;
+  logic [3:0]        bf_st3_tie;
 
   always_ff @(posedge clk) begin
     bf_st3_valid <= bf_st2_valid;
     for (int n = 0; n < 4; n++) begin
-      bf_st3_pair_s[n] <= pair_s[n];
-      bf_st3_pair_c[n] <= pair_c[n];
+      bf_st3_pair_s[n] <= pair_s[n][35:4];
+      bf_st3_pair_c[n] <= pair_c[n][35:4];
+      bf_st3_carry[n] <= start_total[n][5];
+      bf_st3_tie[n] <= &low_zero[n];
     end
   end
 
-  // STAGE 4: BITS 15 TO 0 OF THE CARRY-PROPAGATE ADD
+  // STAGE 4: BITS 17 TO 4 OF THE CARRY-PROPAGATE ADD
 
-  // Only the carry into bit 16 and the tie (bits 15:0 all zero) leave the
-  // low half. The sum bits i are all zero exactly when s_i ^ c_i equals the
-  // carry into bit i assuming zeros below, s_(i-1) | c_(i-1), so the tie
-  // needs no carry propagation.
   logic [20:0] low_total [4];
-  logic [15:0] low_zero [4];
-  logic [19:0] high_s [4];
-  logic [19:0] high_c [4];
-  logic [W-1:0] pair_s_word;
-  logic [W-1:0] pair_c_word;
+  logic [15:7] high_zero [4];
+  logic [17:0] high_s [4];
+  logic [17:0] high_c [4];
+  logic [W-5:0] pair_s_word;
+  logic [W-5:0] pair_c_word;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       pair_s_word = bf_st3_pair_s[n];
       pair_c_word = bf_st3_pair_c[n];
-      low_total[n] = prefix_sum({4'h0, pair_s_word[15:0], 1'b1}, {4'h0, pair_c_word[15:0], 1'b1});
-      low_zero[n] = ~(pair_s_word[15:0] ^ pair_c_word[15:0] ^ {pair_s_word[14:0] | pair_c_word[14:0], 1'b1});
-      high_s[n] = pair_s_word[35:16];
-      high_c[n] = pair_c_word[35:16];
+      low_total[n] = prefix_sum({6'h00, pair_s_word[13:0], bf_st3_carry[n]},
+                                {6'h00, pair_c_word[13:0], bf_st3_carry[n]});
+      high_zero[n] = ~(pair_s_word[11:3] ^ pair_c_word[11:3] ^ (pair_s_word[10:2] | pair_c_word[10:2]));
+      high_s[n] = pair_s_word[31:14];
+      high_c[n] = pair_c_word[31:14];
     end
   end
 
   logic        bf_st4_valid;
-  logic [3:0][19:0] bf_st4_high_s;
-  logic [3:0][19:0] bf_st4_high_c;
+  logic [3:0][17:0] bf_st4_high_s;  // bits 35:18
+  logic [3:0][17:0] bf_st4_high_c;
+  logic [3:0][1:0]  bf_st4_low;     // bits 17:16
   logic [3:0]       bf_st4_carry;
   logic [3:0]       bf_st4_tie;
 
@@ -284,27 +303,28 @@ module acq_butterfly (
     for (int n = 0; n < 4; n++) begin
       bf_st4_high_s[n] <= high_s[n];
       bf_st4_high_c[n] <= high_c[n];
-      bf_st4_carry[n] <= low_total[n][17];
-      bf_st4_tie[n] <= &low_zero[n];
+      bf_st4_low[n] <= low_total[n][14:13];
+      bf_st4_carry[n] <= low_total[n][15];
+      bf_st4_tie[n] <= bf_st3_tie[n] & (&high_zero[n]);
     end
   end
 
-  // STAGE 5: BITS 29 TO 16
+  // STAGE 5: BITS 29 TO 18
 
   logic [20:0] middle_total [4];
   logic [5:0]  top_s [4];
   logic [5:0]  top_c [4];
-  logic [19:0] high_s_word;
-  logic [19:0] high_c_word;
+  logic [17:0] high_s_word;
+  logic [17:0] high_c_word;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       high_s_word = bf_st4_high_s[n];
       high_c_word = bf_st4_high_c[n];
-      middle_total[n] = prefix_sum({6'h00, high_s_word[13:0], bf_st4_carry[n]},
-                                   {6'h00, high_c_word[13:0], bf_st4_carry[n]});
-      top_s[n] = high_s_word[19:14];
-      top_c[n] = high_c_word[19:14];
+      middle_total[n] = prefix_sum({8'h00, high_s_word[11:0], bf_st4_carry[n]},
+                                   {8'h00, high_c_word[11:0], bf_st4_carry[n]});
+      top_s[n] = high_s_word[17:12];
+      top_c[n] = high_c_word[17:12];
     end
   end
 
@@ -318,8 +338,8 @@ module acq_butterfly (
   always_ff @(posedge clk) begin
     bf_st5_valid <= bf_st4_valid;
     for (int n = 0; n < 4; n++) begin
-      bf_st5_middle[n] <= middle_total[n][14:1];
-      bf_st5_carry[n] <= middle_total[n][15];
+      bf_st5_middle[n] <= {middle_total[n][12:1], bf_st4_low[n]};
+      bf_st5_carry[n] <= middle_total[n][13];
       bf_st5_top_s[n] <= top_s[n];
       bf_st5_top_c[n] <= top_c[n];
       bf_st5_tie[n] <= bf_st4_tie[n];
