@@ -861,14 +861,16 @@ per-stage report of the first placement replaces them.
      - 483
    * - 3
      - carry-save levels 4 to 6, the a x 2^15 rows for A and B
+       (carry into bit 4 and the tie of bits 6:0 since run B1)
      - 390
      - 485
    * - 4
      - carry into bit 16, tie detection without carry propagation
+       (bits 17:4 with carry-in and the tie of bits 15:7 since run B1)
      - 345
      - 538
    * - 5
-     - bits 29:16 with carry-in
+     - bits 29:16 with carry-in (bits 29:18 since run B1)
      - 391
      - 491
    * - 6
@@ -885,8 +887,18 @@ The spread over stages 1 to 6 is 55 ps alone. In the flat synthesis of the
 whole block the placed stages spread by 133.6 ps (run P2), with 122 to 256 ps
 of slack in every stage. Keeping ``acq_butterfly`` as its own synthesis
 module made it worse (run H1, 253 ps, with 249 to 502 ps of slack), because
-abc then maps every stage for speed. The spread is therefore an open item.
-Balancing it needs logic moved between stages in the RTL.
+abc then maps every stage for speed.
+
+In the flat synthesis abc turns the written-out prefix carries into ripple
+chains of majority cells, so an adder stage's delay follows the number of
+bits it ripples rather than its prefix depth. Stages 3 to 5 are therefore
+cut by bit count (run B1): stage 3 also forms the carry into bit 4 and the
+tie of bits 6:0, stage 4 adds bits 17:4 and stage 5 bits 29:18. On a
+placement of the same flow the spread fell from 129.9 ps to 73.7 ps, with
+stages 3 to 6 within 44.5 ps of each other. Stages 1 and 2 kept their logic,
+but their slack moved by +51 ps and -24 ps between the two placements, so the
+remaining spread is placement noise around unchanged paths. The change has
+not yet been routed.
 
 Cloning
 -------
