@@ -343,11 +343,11 @@ full pass (run F1), at SS and FF with placement-estimated wires.
        pins.
      - high
      - Each macro clock pin gets a leaf buffer of its own at the pin,
-       driven from the parent net of the nearest leaf. A trial on the same
-       database put the eight macros at 338 to 355 ps. Not yet in the flow,
-       because the pass was already routing.
-     - ``scripts/check_clock.tcl`` (SRAM pins included)
-     - open
+       driven from the parent net of the nearest leaf (commits 46d80b7 and
+       78742fc).
+     - ``scripts/check_clock.tcl`` (SRAM pins included), sign-off
+       ``clocks`` in run F3
+     - fixed
    * - T2
      - Without a trunk the compute flops see 282 to 366 ps at SS before
        routing. The latest flop is 16 ps above the 350 ps target and the
@@ -378,10 +378,11 @@ full pass (run F1), at SS and FF with placement-estimated wires.
        (``corr_sample_d[1]`` from 24.5 to -0.2 ps). The original keeps the
        first group of loads but is never moved to it.
      - medium
-     - Place the original at the centre of its own group, and keep a clone
-       only where the slack after is better than before.
+     - Place the original at the centre of its own group (commit 9e2a1d0),
+       and keep a clone only where the slack after is better than before
+       (not done).
      - ``reports/4_1_clone.rpt``, ``scripts/clone_table.tcl``
-     - open
+     - partly fixed
    * - T5
      - The chains are ordered before the clock tree exists, so neighbours in
        a chain often hang on different leaf buffers. About 1,980 of the
@@ -395,6 +396,70 @@ full pass (run F1), at SS and FF with placement-estimated wires.
      - The clone table gives one figure per register, the worst of up to
        eight copies, not each clone's slack.
      - low
-     - List every copy with its own slack.
+     - List every copy with its own slack (commit 7b272a0).
      - ``scripts/clone_table.tcl``
+     - fixed
+
+Fourth review
+=============
+
+The SRAM clock leaf buffers, the denser power grid and the move of the
+cloned register's original were reviewed against the requirements and the
+changed specification alone (commit ef6b9f0). The figures come from the
+clock-tree database of run F2 with the new buffers swapped in, and from the
+new grid built in scratch over it, with placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - U1
+     - The latest flops at SS arrive at 356.1 ps (``u_ingress.pin_data`` on
+       the leaves of ``clknet_6_5__leaf_clk_regs``, beside sample buffer
+       0), and 376 flops are above 350 ps. Each SRAM leaf buffer's input and
+       its wire load the parent net: bank 1's pins are 31.8 um from the
+       nearest leaf, the parent driver's slew rises from 29.4 to 34.9 ps,
+       and 19 sibling leaves arrive 3.4 to 7.5 ps later.
+     - medium
+     - Feed the SRAM buffers of one parent through a single buffer, and
+       balance the tree again after they are added. Not yet done.
+     - ``scripts/check_clock.tcl`` on the routed database of run F3
      - open
+   * - U2
+     - The SRAM leaf buffers were placed 2.0 um left of the macro or 1.0 um
+       right of it. A ``BUFx12f`` is 0.972 um wide, so every one of the 12
+       started inside the 1.08 um halo (``clkbuf_macro_7`` spans 179.008 to
+       179.980 um, the halo begins at 179.928 um), and detailed placement
+       had to move them.
+     - low
+     - They now start at the halo's edge, less their width on the left
+       (after run F3).
+     - ``detailed_placement`` and ``check_placement`` in the clock-tree
+       stage
+     - fixed
+   * - U3
+     - The specification credited the doubled M5 and M6 with the whole
+       drop from 14.9 to 4.9 mV, where the macro straps gave most of it,
+       and ``flow/pdn.tcl`` gave the two-cut rule as the reason for 1.8 um
+       M8 and M9 straps, where every via there has over 160 cuts and M8's
+       2 um maximum width is the limit.
+     - low
+     - Both reworded.
+     - run I1 record
+     - fixed
+
+The reviewer found no fault in the new grid's track supply (no overflow in
+a global route on the new grid, routing resources down by 10% on M5 and 3%
+on M6), in pin access (every standard-cell pin has an access point), in the
+via rules, or in the bump feed points, which equal those of the sign-off
+configuration. Static drop on VSS was not analysed for the chosen grid. An
+estimate from run I1's ratios gives about 10 mV against 12.6 mV, which run
+F3 measures. Moving the original of a cloned register raised its output slack
+(``corr_sample_d[0]`` from 21.6 to 74.5 ps) and lowered its input slack by
+8 to 30 ps, with at least 71.6 ps left.

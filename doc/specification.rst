@@ -809,7 +809,8 @@ so their clock pins leave the clock net before the tree is built. Each then
 gets a leaf buffer of its own (``BUFx12f``, since the pin takes 25 fF) next
 to the pin, fed from the input of the nearest leaf buffer that drives flops
 of its former net. The macro pin thus sits one buffer below the same parent
-as its neighbouring flops and adds no load to their leaf. The register
+as its neighbouring flops and adds no load to their leaf, though its
+input and wire load the parent net. The register
 clock has a tree of its own.
 
 The plan asked for a separate trunk on upper metal to a single tap. The tree
@@ -1017,8 +1018,9 @@ over the FFT only, and dropped 18 mV on VDD and 24.6 mV on VSS at the FFT
 banks. OpenROAD's drop analysis of the next placement (run I1) found the
 worst nodes at the banks' own supply pins, and once those were tied in by
 the macro straps, in the rails and lower straps under the dense FFT cells.
-Doubling M5 and M6 took the analysed worst drop on VDD from 14.9 mV to
-4.9 mV, while the finer M8 and M9 mesh alone gained 0.6 mV. Sign-off
+The macro straps took the analysed worst drop on VDD from 14.9 mV to
+8.4 mV, the finer M8 and M9 mesh to 7.8 mV, and M5 and M6 at 2.7 um to
+4.9 mV. Sign-off
 analyses more power than that run (its workload at SS), so its figures are
 higher.
 

@@ -113,17 +113,22 @@ foreach entry $macro_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # Left of the pin, clear of the macro's halo; legalized below.
+  # Beside the pin's edge, just outside the macro's 1.08 um halo;
+  # legalized below.
   set macro_box [[$iterm getInst] getBBox]
-  set buffer_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 2.0]}]
+  set halo [ord::microns_to_dbu 1.08]
+  set buffer_x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
   if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+    set buffer_x [expr {[$macro_box xMax] + $halo}]
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "%s/%s on %s, fed from %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$parent getName] [ord::dbu_to_microns $best_distance]]
   incr macro_index
 }
+
+# SCAN ORDER
+source flow/scan_reorder.tcl
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again with
@@ -132,6 +137,7 @@ set ::clock_tree_built 1
 read_sdc constraints/laudar_acq_flow.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
