@@ -109,7 +109,7 @@ $(BUILD)/4_2_scan.odb: $(call stamp,flow/scan_chains.tcl) $(BUILD)/4_1_clone.odb
 
 cts: $(BUILD)/4_3_cts.odb
 
-$(BUILD)/4_3_cts.odb: $(call stamp,flow/cts.tcl) $(BUILD)/4_2_scan.odb
+$(BUILD)/4_3_cts.odb: $(call stamp,flow/cts.tcl) $(call stamp,flow/scan_reorder.tcl) $(BUILD)/4_2_scan.odb
 	$(stage)
 
 # ROUTING
