@@ -388,10 +388,12 @@ full pass (run F1), at SS and FF with placement-estimated wires.
        a chain often hang on different leaf buffers. About 1,980 of the
        6,108 hold buffers sit on scan links.
      - low
-     - Reorder each strip after the clock tree, by leaf buffer and then by
-       position.
+     - Each chain is ordered by leaf buffer after the tree is built
+       (commit 7c32b65). On the clock-tree stage of run F3 the links
+       between leaves fell from 6,701 to 1,731 and the hold buffers from
+       5,445 to 4,237 (run O1).
      - hold buffer count of the clock-tree stage, ``scripts/scan_shift.sh``
-     - open
+     - fixed, not yet routed
    * - T6
      - The clone table gives one figure per register, the worst of up to
        eight copies, not each clone's slack.
