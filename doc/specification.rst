@@ -726,8 +726,11 @@ cloning (``flow/scan_chains.tcl``). The compute flops are cut into 15
 vertical strips of equal count, and each chain climbs the western half of its
 strip and comes down the eastern half, so that it starts and ends near the
 scan pins on the south edge. A chain never ends on the first stage of a
-synchronizer. The ASAP7 scan flop has only a ``QN`` output, so every link
-inverts. The stage writes the chain order to ``reports/scan_chains.tsv``, and
+synchronizer. Once the clock tree is built, each chain keeps its flops but
+is ordered by leaf buffer, so that neighbours in a chain share a leaf and
+need no hold buffer between them (``flow/scan_reorder.tcl``). The ASAP7
+scan flop has only a ``QN`` output, so every link inverts. The stitching
+and clock-tree stages write the chain order to ``reports/scan_chains.tsv``, and
 ``scripts/scan_shift.sh`` shifts a pattern through all 16 chains in a
 gate-level simulation. In shift mode ``scan_en`` and ``scan_mode`` are 1 and
 both clocks run at 5 ns.
