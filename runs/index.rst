@@ -134,3 +134,70 @@ next whole run compares with its own.
      - 
      - 
      - `first full pass to GDS <2026-12-20-first-full-pass.rst>`_
+   * - F2
+     - ecc3985
+     - detailed routing, stopped in its second iteration to free the cores
+       for run F3
+     - +0.4 at global route
+     - 0.0
+     - +9.8 ps at global route (10 ps margin)
+     - 0 (17.3% used)
+     - 22,445 router markers after the first iteration
+     - 75,435
+     - 
+     - records of runs I1 and L1 (its placement and synthesis)
+   * - I1
+     - ecc3985, grid variants built on the F2 placement
+     - static drop analysis in OpenROAD
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `drop analysis of grid variants <2026-12-20-drop-analysis.rst>`_
+   * - L1
+     - ecc3985
+     - sign-off ``rtl`` on the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 118 of 11,694 registers not matched, `netlist against the RTL <2026-12-20-netlist-against-rtl.rst>`_
+   * - L2
+     - 79a013f
+     - sign-off ``rtl`` on the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,319 at synthesis
+     - 
+     - proved, one point on random cycles, `netlist against the RTL <2026-12-20-netlist-against-rtl.rst>`_
+   * - B1
+     - aa0fbd5 (butterfly cut by bit count)
+     - detailed placement, stage slack
+     - +2.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 67,683
+     - 10,060
+     - stage spread 73.7 ps, `butterfly cut by bit count <2026-12-20-butterfly-recut.rst>`_
+   * - O1
+     - 7c32b65 on the scan database of run F3
+     - clock-tree stage
+     - +2.3
+     - 0.0
+     - +8.0 ps (10 ps margin), 4,237 hold buffers
+     - 
+     - 
+     - 
+     - 
+     - `scan chains ordered by leaf buffer <2026-12-20-scan-order.rst>`_
