@@ -1,6 +1,6 @@
-=================================
+==================================
 Run B1: butterfly cut by bit count
-=================================
+==================================
 
 The butterfly's stage slacks spread by 115.9 ps on the routed database of
 run F1, against 60 ps. Stage 3 (carry-save levels 4 to 6 and the a x 2^15

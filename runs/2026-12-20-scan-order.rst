@@ -1,6 +1,6 @@
-=======================================
+==========================================
 Run O1: scan chains ordered by leaf buffer
-=======================================
+==========================================
 
 About a third of the hold buffers of run F1's clock-tree stage sat on scan
 links (review finding T5), because the chains are stitched before the tree
