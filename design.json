@@ -68,7 +68,8 @@
       "+test=overload",
       "+test=backpressure",
       "+test=edges",
-      "+test=thresholds"
+      "+test=thresholds",
+      "+test=butterfly"
     ]
   },
   "spec": "doc/specification.rst",

@@ -306,6 +306,25 @@ package acq_model_pkg;
       return int'(quotient);
     endfunction
 
+    // Butterfly on one pair of points, A = RHE(a 2^15 + W b) and B = RHE(a 2^15 - W b). Results
+    // are exact, so a caller that holds them in 20 bits keeps them modulo 2^20 as the RTL does.
+    static function void butterfly(input int a_re, input int a_im, input int b_re, input int b_im,
+                                   input int wr, input int wi, output int sum_re, output int sum_im,
+                                   output int difference_re, output int difference_im);
+      longint t_re;
+      longint t_im;
+      longint a_re_scaled;
+      longint a_im_scaled;
+      t_re = longint'(b_re) * wr - longint'(b_im) * wi;
+      t_im = longint'(b_re) * wi + longint'(b_im) * wr;
+      a_re_scaled = longint'(a_re) * 32768;
+      a_im_scaled = longint'(a_im) * 32768;
+      sum_re = round_half_even(a_re_scaled + t_re);
+      sum_im = round_half_even(a_im_scaled + t_im);
+      difference_re = round_half_even(a_re_scaled - t_re);
+      difference_im = round_half_even(a_im_scaled - t_im);
+    endfunction
+
     static function int bit_reverse8(int index);
       int reversed;
       reversed = 0;
@@ -322,12 +341,6 @@ package acq_model_pkg;
       int e;
       int wr;
       int wi;
-      int b_re;
-      int b_im;
-      longint t_re;
-      longint t_im;
-      longint a_re;
-      longint a_im;
       for (int i = 0; i < 256; i++) begin
         re[i] = int'($signed(frame[bit_reverse8(i)][19:0]));
         im[i] = int'($signed(frame[bit_reverse8(i)][39:20]));
@@ -338,16 +351,8 @@ package acq_model_pkg;
           if (j[s] == 1'b0) begin
             e = (j % span) << (7 - s);
             twiddle(e, wr, wi);
-            b_re = re[j + span];
-            b_im = im[j + span];
-            t_re = longint'(b_re) * wr - longint'(b_im) * wi;
-            t_im = longint'(b_re) * wi + longint'(b_im) * wr;
-            a_re = longint'(re[j]) * 32768;
-            a_im = longint'(im[j]) * 32768;
-            re[j] = round_half_even(a_re + t_re);
-            im[j] = round_half_even(a_im + t_im);
-            re[j + span] = round_half_even(a_re - t_re);
-            im[j + span] = round_half_even(a_im - t_im);
+            butterfly(re[j], im[j], re[j + span], im[j + span], wr, wi,
+                      re[j], im[j], re[j + span], im[j + span]);
           end
         end
       end

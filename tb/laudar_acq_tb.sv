@@ -25,6 +25,14 @@ interface acq_bench_if;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic reg_err;
+  logic bf_valid_in;
+  logic [39:0] bf_a;
+  logic [39:0] bf_b;
+  logic [31:0] bf_twiddle;
+  logic bf_rotate;
+  logic bf_valid_out;
+  logic [39:0] bf_sum;
+  logic [39:0] bf_difference;
 endinterface
 
 module laudar_acq_tb;
@@ -42,6 +50,7 @@ module laudar_acq_tb;
   localparam real REG_HALF_PERIOD = 2.0;
   localparam real REG_PHASE = 1.37;
   localparam int MAX_FAILURES = 8;
+  localparam int BUTTERFLY_DEPTH_LIMIT = 9;  // cycles from bank read to bank write
 
   // RECORD STATES
   localparam int REC_NEW = 0;
@@ -100,6 +109,17 @@ module laudar_acq_tb;
       end
     endfunction
   endclass
+
+  typedef struct {
+    bit valid;
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [31:0] twiddle;
+    bit rotate;
+    logic [39:0] sum;
+    logic [39:0] difference;
+    longint issued;
+  } butterfly_op_t;
 
   typedef struct {
     logic [127:0] data;
@@ -182,6 +202,12 @@ module laudar_acq_tb;
     bit reg_acked = 1'b0;
     bit reg_req_previous = 1'b0;
     int reg_acks = 0;
+
+    bit butterfly_active = 1'b0;            // the unit has no reset, so it is judged only in its own run
+    butterfly_op_t butterfly_stimulus [$];
+    butterfly_op_t butterfly_ops [$];
+    int butterfly_latency = -1;
+    int butterfly_checked = 0;
 
     function new(virtual acq_bench_if bus);
       vif = bus;
@@ -1246,6 +1272,383 @@ module laudar_acq_tb;
       queue_window(rec, 1'b1, 1'b1);
     endtask
 
+    // BUTTERFLY UNIT
+    function automatic int random_sample();
+      return random_range(-(1 << 19), (1 << 19) - 1);
+    endfunction
+
+    function automatic int random_coefficient();
+      return random_range(-32768, 32767);
+    endfunction
+
+    function automatic int clamp_sample(longint value);
+      if (value > (1 << 19) - 1) begin
+        return (1 << 19) - 1;
+      end
+      if (value < -(1 << 19)) begin
+        return -(1 << 19);
+      end
+      return int'(value);
+    endfunction
+
+    // Inverse of an odd number modulo 2^15, by Newton steps.
+    function automatic longint inverse15(longint value);
+      longint inverse;
+      value &= 64'h7fff;
+      inverse = value;
+      repeat (4) begin
+        inverse = (inverse * (2 - value * inverse)) & 64'h7fff;
+      end
+      return inverse;
+    endfunction
+
+    // The first component of a pair that has the given low 15 bits, high bits at random.
+    function automatic int with_low15(longint low);
+      return clamp_sample(longint'(random_range(-16, 15)) * 32768 + (low & 64'h7fff));
+    endfunction
+
+    task automatic butterfly_check();
+      butterfly_op_t op;
+      if (vif.bf_valid_out === 1'b1) begin
+        if (butterfly_ops.size() == 0) begin
+          fail("butterfly valid_out without valid_in");
+          return;
+        end
+        op = butterfly_ops.pop_front();
+        if (butterfly_latency < 0) begin
+          butterfly_latency = int'(cycle - op.issued);
+          $display("butterfly latency %0d cycles", butterfly_latency);
+        end
+        else if (cycle - op.issued != longint'(butterfly_latency)) begin
+          fail($sformatf("butterfly result after %0d cycles, not %0d", cycle - op.issued, butterfly_latency));
+        end
+        if (vif.bf_sum !== op.sum || vif.bf_difference !== op.difference) begin
+          fail($sformatf("butterfly a %h b %h twiddle %h rotate %0d: A %h B %h, expected %h %h", op.a, op.b,
+                         op.twiddle, op.rotate, vif.bf_sum, vif.bf_difference, op.sum, op.difference));
+        end
+        butterfly_checked++;
+      end
+      else if (vif.bf_valid_out !== 1'b0) begin
+        fail("butterfly valid_out unknown");
+      end
+      if (butterfly_ops.size() > 0 && cycle - butterfly_ops[0].issued >= longint'(BUTTERFLY_DEPTH_LIMIT)) begin
+        fail($sformatf("no butterfly result %0d cycles after valid_in", cycle - butterfly_ops[0].issued));
+        void'(butterfly_ops.pop_front());
+      end
+    endtask
+
+    // Called at every falling edge: check what leaves the unit, then take the next operation for
+    // the bench module to drive.
+    task automatic butterfly_fall(output butterfly_op_t drive);
+      if (butterfly_active) begin
+        butterfly_check();
+      end
+      drive = '{default: 0};
+      if (butterfly_stimulus.size() > 0) begin
+        drive = butterfly_stimulus.pop_front();
+        drive.issued = cycle;
+        if (drive.valid) begin
+          butterfly_ops.push_back(drive);
+        end
+      end
+    endtask
+
+    task automatic butterfly_queue(bit valid, int a_re, int a_im, int b_re, int b_im, int wr, int wi, bit rotate);
+      butterfly_op_t op;
+      int sum_re;
+      int sum_im;
+      int difference_re;
+      int difference_im;
+      op.valid = valid;
+      op.a = {20'(a_im), 20'(a_re)};
+      op.b = {20'(b_im), 20'(b_re)};
+      op.twiddle = {16'(wi), 16'(wr)};
+      op.rotate = rotate;
+      op.issued = -1;
+
+      // -j W = wi - j wr, with wr = -32768 giving +32768
+      if (rotate) begin
+        acq_model::butterfly(a_re, a_im, b_re, b_im, wi, -wr, sum_re, sum_im, difference_re, difference_im);
+      end
+      else begin
+        acq_model::butterfly(a_re, a_im, b_re, b_im, wr, wi, sum_re, sum_im, difference_re, difference_im);
+      end
+      op.sum = {20'(sum_im), 20'(sum_re)};
+      op.difference = {20'(difference_im), 20'(difference_re)};
+      butterfly_stimulus.push_back(op);
+      while (butterfly_stimulus.size() > 64) begin
+        @(posedge vif.clk);
+      end
+    endtask
+
+    task automatic butterfly_drain();
+      while (butterfly_stimulus.size() > 0) begin
+        @(posedge vif.clk);
+      end
+      wait_cycles(BUTTERFLY_DEPTH_LIMIT + 1);
+    endtask
+
+    // Operands whose W b lies within a few LSB of a multiple of 2^15, in both components or in
+    // one. With a of the right parity, a * 2^15 +/- W b + 2^15 then lies within a few LSB of a
+    // multiple of 2^16, and a carry from bit 4 decides bit 16. One operation in eight takes the
+    // other parity.
+    task automatic butterfly_near_tie(bit both, int spread);
+      int wr;
+      int wi;
+      int wr_used;
+      int wi_used;
+      bit rotate;
+      longint target_re;
+      longint target_im;
+      longint inverse;
+      longint t_re;
+      longint t_im;
+      int a_re;
+      int a_im;
+      int b_re;
+      int b_im;
+      rotate = random_range(0, 1);
+      target_re = random_range(-spread, spread);
+      target_im = random_range(-spread, spread);
+      if (both) begin
+        do begin
+          wr = random_coefficient();
+          wi = random_coefficient();
+        end while (((wr ^ wi) & 1) == 0);
+        wr_used = rotate ? wi : wr;
+        wi_used = rotate ? -wr : wi;
+
+        // [tr ti] = [wr -wi; wi wr] [br bi], and the determinant wr^2 + wi^2 is odd
+        inverse = inverse15(longint'(wr_used) * wr_used + longint'(wi_used) * wi_used);
+        b_re = with_low15(inverse * (longint'(wr_used) * target_re + longint'(wi_used) * target_im));
+        b_im = with_low15(inverse * (longint'(wr_used) * target_im - longint'(wi_used) * target_re));
+      end
+      else begin
+        do begin
+          wr = random_coefficient();
+          wi = random_coefficient();
+        end while (((rotate ? wi : wr) & 1) == 0);
+        wr_used = rotate ? wi : wr;
+        wi_used = rotate ? -wr : wi;
+        inverse = inverse15(wr_used);
+
+        // one component only, tr = br wr - bi wi or ti = br wi + bi wr
+        if (random_range(0, 1)) begin
+          b_im = random_sample();
+          b_re = with_low15(inverse * (target_re + longint'(b_im) * wi_used));
+        end
+        else begin
+          b_re = random_sample();
+          b_im = with_low15(inverse * (target_im - longint'(b_re) * wi_used));
+        end
+      end
+      t_re = longint'(b_re) * wr_used - longint'(b_im) * wi_used;
+      t_im = longint'(b_re) * wi_used + longint'(b_im) * wr_used;
+      a_re = random_sample();
+      a_im = random_sample();
+      if (random_range(0, 7) != 0) begin
+        a_re[0] = !(((t_re - target_re) >>> 15) & 1);
+        a_im[0] = !(((t_im - target_im) >>> 15) & 1);
+      end
+      butterfly_queue(1'b1, a_re, a_im, b_re, b_im, wr, wi, rotate);
+    endtask
+
+    // Whether a * 2^15 +/- t + 2^15 lies 1 to 15 above a multiple of 2^16, where a carry of 16
+    // lost in the final add lowers the result by one LSB.
+    function automatic bit just_above(longint sum);
+      int low;
+      low = int'((sum + 32768) & 64'hffff);
+      return low > 0 && low < 16;
+    endfunction
+
+    // Whether the last FFT pass of a frame meets such a sum in the butterfly that gives the peak
+    // bin or a neighbour, whose powers the header carries. An error in an earlier pass is halved by
+    // every pass after it.
+    function automatic bit last_pass_just_above(frame_t frame, int peak);
+      int re [256];
+      int im [256];
+      int span;
+      int e;
+      int wr;
+      int wi;
+      int bin;
+      int j;
+      longint t_re;
+      longint t_im;
+      for (int i = 0; i < 256; i++) begin
+        re[i] = int'($signed(frame[acq_model::bit_reverse8(i)][19:0]));
+        im[i] = int'($signed(frame[acq_model::bit_reverse8(i)][39:20]));
+      end
+      for (int pass = 0; pass < 7; pass++) begin
+        span = 1 << pass;
+        for (int i = 0; i < 256; i++) begin
+          if (i[pass] == 1'b0) begin
+            e = (i % span) << (7 - pass);
+            acq_model::twiddle(e, wr, wi);
+            acq_model::butterfly(re[i], im[i], re[i + span], im[i + span], wr, wi,
+                                 re[i], im[i], re[i + span], im[i + span]);
+          end
+        end
+      end
+      for (int offset = -1; offset <= 1; offset++) begin
+        bin = (peak + offset + 256) % 256;
+        j = bin % 128;
+        acq_model::twiddle(j, wr, wi);
+        t_re = longint'(re[j + 128]) * wr - longint'(im[j + 128]) * wi;
+        t_im = longint'(re[j + 128]) * wi + longint'(im[j + 128]) * wr;
+        if (bin >= 128) begin
+          t_re = -t_re;
+          t_im = -t_im;
+        end
+        if (just_above(longint'(re[j]) * 32768 + t_re) || just_above(longint'(im[j]) * 32768 + t_im)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Bursts are drawn until enough of them meet such a sum in the last pass, and only those are
+    // sent. Ordinary bursts meet one about once in 400. With no frequency offset and little noise,
+    // one component of the DC bin's b operand is only a few LSB, so about one burst in five does.
+    // Every other burst is turned a quarter turn, which moves that small component from Q to I.
+    task automatic butterfly_bursts(int count);
+      burst_record found [$];
+      burst_record rec;
+      acq_result_t result;
+      frame_t frame;
+      shape_t shape;
+      logic [31:0] stamp;
+      int length;
+      int drawn;
+      drawn = 0;
+      while (found.size() < count && drawn < 1000) begin
+        drawn++;
+        length = random_length(320, 512);
+        do begin
+          stamp = random_word();
+        end while (by_stamp.exists(stamp));
+        rec = new(all_records.size(), acq_model::make_descriptor(found.size(), 0, length, fitting_layout(length),
+                                                                 stamp, 9'(random_word())));
+        shape = random_shape();
+        shape.freq = 0.0;
+        shape.noise = random_range(20, 400);
+        synthesize(rec, shape);
+        if (drawn % 2 == 0) begin
+          foreach (rec.tx[n]) begin
+            rec.tx[n] = {rec.tx[n][15:0], -rec.tx[n][31:16]};
+          end
+        end
+        acq_model::measure(rec.tx, rec.desc, shadow, result);
+        if (result.status != STATUS_OK) begin
+          continue;
+        end
+        acq_model::pilot_frame(rec.tx, result.tau, shadow, shadow.layouts[acq_model::desc_layout(rec.desc)], frame);
+        if (last_pass_just_above(frame, result.peak_bin)) begin
+          all_records.push_back(rec);
+          by_stamp[stamp] = rec;
+          found.push_back(rec);
+        end
+      end
+      $display("butterfly: %0d bursts with a sum just above a rounding step in the last pass, of %0d drawn",
+               found.size(), drawn);
+      if (found.size() < count) begin
+        fail($sformatf("%0d bursts found for the last pass, %0d wanted", found.size(), count));
+      end
+      foreach (found[i]) begin
+        offer(found[i]);
+        queue_window(found[i], 1'b1, 1'b1);
+        wait_quiet(4000);
+      end
+    endtask
+
+    task automatic test_butterfly();
+      int data [6] = '{-(1 << 19), -(1 << 19) + 1, -1, 0, 1, (1 << 19) - 1};
+      int coefficients [6] = '{-32768, -32767, -1, 0, 1, 32767};
+      int wr;
+      int wi;
+      int a_re;
+      int a_im;
+      int b_re;
+      int b_im;
+      bit rotate;
+      longint t_re;
+      longint t_im;
+      watchdog_cycles = 200000;
+      butterfly_active = 1'b1;
+
+      // latency of a lone operation, then pipelined
+      butterfly_queue(1'b1, 3, -5, 7, 11, 23170, -23170, 1'b0);
+      butterfly_drain();
+      if (butterfly_latency < 0) begin
+        fail("butterfly gave no valid_out");
+      end
+
+      // extreme operands
+      for (int b = 0; b < 36; b++) begin
+        for (int w = 0; w < 36; w++) begin
+          for (int r = 0; r < 2; r++) begin
+            for (int k = 0; k < 4; k++) begin
+              butterfly_queue(1'b1, data[(b + k) % 6], data[(w + 3 * k + r) % 6], data[b % 6], data[b / 6],
+                              coefficients[w % 6], coefficients[w / 6], r);
+            end
+          end
+        end
+      end
+
+      // ties at exactly half and runs next to them
+      for (int n = 0; n < 8000; n++) begin
+        butterfly_near_tie(1'b1, 0);
+      end
+      for (int n = 0; n < 32000; n++) begin
+        butterfly_near_tie(1'b1, 24);
+      end
+      for (int n = 0; n < 10000; n++) begin
+        butterfly_near_tie(1'b0, 24);
+      end
+
+      // W b close to -a * 2^15 or a * 2^15, so that a sum is close to zero
+      for (int n = 0; n < 10000; n++) begin
+        rotate = random_range(0, 1);
+        wr = random_coefficient();
+        wi = random_coefficient();
+        b_re = random_sample();
+        b_im = random_sample();
+        t_re = rotate ? longint'(b_re) * wi + longint'(b_im) * wr : longint'(b_re) * wr - longint'(b_im) * wi;
+        t_im = rotate ? longint'(b_im) * wi - longint'(b_re) * wr : longint'(b_re) * wi + longint'(b_im) * wr;
+        if (n % 2 == 0) begin
+          t_re = -t_re;
+          t_im = -t_im;
+        end
+        a_re = clamp_sample((t_re >>> 15) + random_range(-1, 1));
+        a_im = clamp_sample((t_im >>> 15) + random_range(-1, 1));
+        butterfly_queue(1'b1, a_re, a_im, b_re, b_im, wr, wi, rotate);
+      end
+
+      // table twiddles as the FFT applies them, with idle cycles in between
+      for (int e = 0; e < 128; e++) begin
+        acq_model::twiddle(e % 64, wr, wi);
+        for (int n = 0; n < 40; n++) begin
+          butterfly_queue(random_range(0, 9) != 0, random_sample(), random_sample(), random_sample(), random_sample(),
+                          wr, wi, e >= 64);
+        end
+      end
+
+      // random operands
+      for (int n = 0; n < 20000; n++) begin
+        butterfly_queue(1'b1, random_sample(), random_sample(), random_sample(), random_sample(),
+                        random_coefficient(), random_coefficient(), random_range(0, 1));
+      end
+
+      butterfly_drain();
+      if (butterfly_ops.size() != 0) begin
+        fail($sformatf("%0d butterfly operations without a result", butterfly_ops.size()));
+      end
+      $display("butterfly: %0d operations checked", butterfly_checked);
+
+      // the same in the design's own FFT
+      butterfly_bursts(24);
+    endtask
+
     // TESTS
     task automatic test_workload();
       burst_record pair [$];
@@ -2148,6 +2551,7 @@ module laudar_acq_tb;
         "backpressure": test_backpressure();
         "edges": test_edges();
         "thresholds": test_thresholds();
+        "butterfly": test_butterfly();
         default: fail("unknown test");
       endcase
       wait_quiet(20000);
@@ -2197,6 +2601,19 @@ module laudar_acq_tb;
     .scan_out(scan_out)
   );
 
+  // BUTTERFLY UNIT
+  acq_butterfly unit_butterfly (
+    .clk(bus.clk),
+    .valid_in(bus.bf_valid_in),
+    .a(bus.bf_a),
+    .b(bus.bf_b),
+    .twiddle(bus.bf_twiddle),
+    .rotate(bus.bf_rotate),
+    .valid_out(bus.bf_valid_out),
+    .A(bus.bf_sum),
+    .B(bus.bf_difference)
+  );
+
   // CLOCKS
   real period_ns = 0.889;
   acq_bench bench = null;
@@ -2231,9 +2648,18 @@ module laudar_acq_tb;
     end
   end
 
+  // The unit's inputs are driven here and not through the virtual interface, because a write
+  // through it does not wake the unit's combinational Booth encoding in Verilator.
   always @(negedge bus.clk) begin
+    butterfly_op_t drive;
     if (bench != null) begin
       bench.clock_fall();
+      bench.butterfly_fall(drive);
+      bus.bf_valid_in = drive.valid;
+      bus.bf_a = drive.a;
+      bus.bf_b = drive.b;
+      bus.bf_twiddle = drive.twiddle;
+      bus.bf_rotate = drive.rotate;
     end
   end
 
@@ -2257,6 +2683,11 @@ module laudar_acq_tb;
     bus.reg_we = 1'b0;
     bus.reg_addr = '0;
     bus.reg_wdata = '0;
+    bus.bf_valid_in = 1'b0;
+    bus.bf_a = '0;
+    bus.bf_b = '0;
+    bus.bf_twiddle = '0;
+    bus.bf_rotate = 1'b0;
     bench = new(bus);
     bench.run();
   end
