@@ -85,3 +85,32 @@ An earlier run at two butterflies (same checks) passed with the same
 survivors, and the bench's first full run caught one fault of the register
 port (a read after a one-cycle ``reg_rst_n`` pulse completed with an
 abandoned write's acknowledge), fixed in commit b32b8ce.
+
+Run S3
+======
+
+With every registered array packed and the owners kept binary (commit
+79a013f), ``signoff run ... --only lock,design,bench,goals,mutants,coverage``
+passed: 30 of 30 mutants caught over all modules and 18 of 20 in control
+logic. The two control survivors are the frame-slot decode and the FFT pick
+by age above. A bench check in the overload run now holds the pilot unit
+and the FFT to age order at the ports (commit d7b1dcd). It fails on a copy
+whose pilot unit picks the youngest burst, but neither survivor can fail
+it, for the reasons given above.
+
+After the butterfly was cut by bit count (run B1), one new survivor
+inverted a carry-generate term of its low add. That fault shows only after
+a long run of propagating bits. The mutation check compiles the bench's own
+units from the unmutated sources, so a unit test alone cannot catch it. The
+new ``test=butterfly`` run therefore drives the butterfly on its own against
+the model's butterfly and also sends 24 bursts whose last FFT pass lands 1
+to 15 LSB above a rounding step (commit 7113c1a). With it, the check
+catches that mutant. The run was also seen to fail with the whole butterfly
+mutated (A's Q one LSB off), and it passes with one and two butterflies.
+The same fault on the two difference paths (outputs B) is caught by the unit
+test but not by the bursts, so a later draw there could still survive.
+
+A weakness seen on the way: with Verilator's ``+verilator+rand+reset+2``
+every run stops at time 0 on the assertion at ``rtl/acq_fft.sv`` line 879,
+before reset acts. Sign-off's runs use other starting values and do not
+show it.
