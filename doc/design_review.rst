@@ -430,7 +430,13 @@ new grid built in scratch over it, with placement-estimated wires.
        and 19 sibling leaves arrive 3.4 to 7.5 ps later.
      - medium
      - Feed the SRAM buffers of one parent through a single buffer, and
-       balance the tree again after they are added. Not yet done.
+       balance the tree again after they are added. A trial that placed
+       each SRAM buffer beside its leaf buffer instead left the latest
+       arrival unchanged (378.7 ps on the clock-tree database of run G1).
+       There the latest flop's leaf hangs on a level-6 buffer of the
+       builder's H-tree that stands 105 um from its 13 leaves, which costs
+       91 ps in one stage, so the tree's branch points are the larger cause.
+       Open.
      - ``scripts/check_clock.tcl`` on the routed database of run F3
      - open
    * - U2
