@@ -81,3 +81,30 @@ Not done: routing and sign-off with the change. In run F1 stages 1 and 6
 lost about 100 ps from placement to routing, against 15 to 33 ps for the
 others, so the balance may not hold after routing. Run F3 does not contain
 this change.
+
+At global route (run G1)
+========================
+
+Run G1 took commit edd9bd2 (the new cut, the scan order of run O1 and the
+SRAM buffers outside the halo) from a clean checkout to global routing on 4
+threads, ``make OPENROAD="openroad -exit -no_init -threads 4"
+build/laudar_acq/5_1_grt.odb``. Its placement gave the same stage table as
+run B1. On the global-route database, with propagated clocks and
+placement-estimated wires:
+
+::
+
+   stage   endpoints   worst setup (ps)
+   1             246              207.0
+   2             862              168.9
+   3             402              209.8
+   4             250              157.2
+   5             118              209.9
+   6             396              197.4
+   spread 52.8 ps over 6 stages, within 60 ps
+
+The endpoint counts include the scan inputs, which the chains now use. The
+whole design had +0.07 ps of setup slack at SS and +9.8 ps of hold at FF
+(the flow's 10 ps margin), no overflow (18.4% of the routing resource) and
+3,716 hold buffers from the clock-tree stage. Detailed routing, extraction
+and sign-off of this commit are not run.

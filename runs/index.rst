@@ -201,3 +201,14 @@ next whole run compares with its own.
      - 
      - 
      - `scan chains ordered by leaf buffer <2026-12-20-scan-order.rst>`_
+   * - G1
+     - edd9bd2 (butterfly cut by bit count, scan order by leaf), 4 threads
+     - global route
+     - +0.07 at global route
+     - 0.0
+     - +9.8 ps at global route (10 ps margin), 3,716 + 311 hold buffers
+     - 0 (18.4% used)
+     - not run
+     - 
+     - 
+     - stage spread 52.8 ps, `butterfly cut by bit count <2026-12-20-butterfly-recut.rst>`_
