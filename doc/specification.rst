@@ -901,8 +901,10 @@ tie of bits 6:0, stage 4 adds bits 17:4 and stage 5 bits 29:18. On a
 placement of the same flow the spread fell from 129.9 ps to 73.7 ps, with
 stages 3 to 6 within 44.5 ps of each other. Stages 1 and 2 kept their logic,
 but their slack moved by +51 ps and -24 ps between the two placements, so the
-remaining spread is placement noise around unchanged paths. The change has
-not yet been routed.
+remaining spread is placement noise around unchanged paths. On the
+global-route database of the same commit (run G1) the stages lie within
+52.8 ps (157.2 to 209.9 ps of slack). The change has not yet been routed in
+detail.
 
 Cloning
 -------
