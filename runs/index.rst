@@ -7,7 +7,7 @@ at SS, with the flow's constraints and ideal clocks for runs that end at
 placement, and sign-off's with extracted parasitics for routed runs. Cells are
 standard cells without taps. The records below the table give the cause and
 the fix. ``runs/signoff.csv`` holds the figures that
-``signoff run signoff/laudar_acq.toml --record`` wrote for run F1, which the
+``signoff run signoff/laudar_acq.toml --record`` wrote for run F3, which the
 next whole run compares with its own.
 
 .. list-table::
@@ -212,3 +212,14 @@ next whole run compares with its own.
      - 
      - 
      - stage spread 52.8 ps, `butterfly cut by bit count <2026-12-20-butterfly-recut.rst>`_
+   * - F3
+     - 78742fc, ``make signoff`` from a clean checkout
+     - GDS, views and the whole sign-off in both modes at SS, TT and FF
+     - -8.7
+     - -22.6
+     - +4.9 ps at FF
+     - 0 (18.2% used at global route)
+     - 0 router, 0 deck markers outside the stock rules
+     - 74,768
+     - 10,799
+     - `make signoff from a clean checkout <2026-12-20-clean-checkout-pass.rst>`_
