@@ -15,8 +15,9 @@ verification found later. Runs are named by their testbench plusarg
 Every bench run passes with both FFT widths, one width under the sign-off
 bench check and the other under ``scripts/bench_butterflies.sh``.
 ``scripts/xcheck_reset.sh`` passes, and so do the sign-off coverage and
-mutant checks, which meet their bars with seven surviving mutants noted. The
-placement, clock-tree, IR-drop and shift-mode rows wait for the full flow.
+mutant checks, which meet their bars with two surviving mutants, both shown
+to change nothing at the ports (run S3). The placement, clock-tree, IR-drop
+and shift-mode rows were settled by the full runs F1 and F3.
 
 First review
 ============
@@ -356,9 +357,12 @@ full pass (run F1), at SS and FF with placement-estimated wires.
        not balanced by it.
      - high
      - Restore the trunk of R10 to one tap at the centre of the sinks, with
-       the builder balancing everything below the tap.
+       the builder balancing everything below the tap. Not built: with the
+       SRAM pins on leaf buffers of their own, the routed database of run
+       F3 meets both targets without it (343.2 ps, 71.3 ps of skew), with
+       6.8 ps to spare (see U1).
      - ``scripts/check_clock.tcl`` on the clock-tree and routed databases
-     - open
+     - met without the trunk in run F3
    * - T3
      - Shift mode timed ``clk`` and ``reg_clk`` in phase with no exception
        between them, and the flow cuts hold between the two clocks, so no
