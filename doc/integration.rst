@@ -163,7 +163,8 @@ Tie ``scan_mode`` and ``scan_en`` to 0 in functional mode.
 
 Every chain link inverts, because the ASAP7 scan flop has only a ``QN``
 output. The chain order, with each flop's position, is written to
-``reports/scan_chains.tsv`` by the scan stage. Capture must pulse ``clk``
+``reports/scan_chains.tsv`` by the scan stage, and written again by the
+clock-tree stage once it orders each chain by leaf buffer. Capture must pulse ``clk``
 and ``reg_clk`` one at a time, because the shift-mode constraints leave the
 paths between the two domains without a hold check.
 
@@ -172,7 +173,10 @@ Hand-off views
 
 ``make views`` builds every view from a clean checkout into
 ``build/laudar_acq/views``. Each Liberty model is written in a session with
-only its own corner loaded.
+only its own corner loaded. Run F3 built them from a clean checkout of
+commit 78742fc. The supply pins are the M8 and M9 mesh of 1.8 um straps
+every 6 um, and the chip's bumps must land on them (the block's drop of
+1.53% at most assumes 16 um pads on a 32.4 um checkerboard).
 
 .. list-table::
    :header-rows: 1

@@ -825,7 +825,9 @@ On the routed database of run F1 the clock reached the sinks at SS between
 mean of 282.5 ps. The SRAM clock pins were the latest sinks, because they
 shared leaf buffers with flops, and those flops saw clock slews up to
 111.8 ps at TT. That is why each SRAM clock pin now has a leaf buffer of its
-own.
+own. On the routed database of run F3 the latest sink arrives at 343.2 ps
+and the sinks spread by 71.3 ps at SS, SRAM pins included, and the clock
+pin slew is 44.8 ps at TT.
 
 Butterfly stages
 ----------------
