@@ -154,6 +154,11 @@ table lists every copy.
      - pass
      - no control output unknown after reset
 
+The clone table now lists each copy (review finding T6). Run once on F3's
+placed database, from before cloning, it failed as it must
+(``FAIL  154 copies missing``). The other own checks are unchanged since
+run F1, where each was seen to fail on a bad input.
+
 F3 has the butterfly of run F1. The cut by bit count (run B1) came after F3
 started, and run G1 measured it at 52.8 ps of spread on the global-route
 database.
