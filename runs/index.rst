@@ -223,3 +223,14 @@ next whole run compares with its own.
      - 74,768
      - 10,799
      - `make signoff from a clean checkout <2026-12-20-clean-checkout-pass.rst>`_
+   * - C3
+     - 9b0e810
+     - ``bash .ci/run`` on a clean checkout with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 6 of 6 steps, in about 35 minutes (global placement 1,003 s of it)
