@@ -314,6 +314,16 @@ Found in verification
      - no run. The bench's master lowers ``reg_req`` with every register
        reset.
      - open
+   * - V3
+     - Verilator starts every flop at a random value
+       (``+verilator+rand+reset+2``). The FFT's bank-scheme assertions
+       are guarded only by ``!rst``, which is itself random before the
+       first reset, and fire at time 0.
+     - low
+     - The assertions are enabled by a simulation-only flop that the first
+       reset sets, and are off while ``rst`` is asserted.
+     - bench runs under Verilator with ``+verilator+rand+reset+2``
+     - run, passes
 
 Third review
 ============

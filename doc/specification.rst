@@ -1112,6 +1112,22 @@ follows.
        completed could be performed again.
 
 
+Record of changes since RTL freeze at commit f2698de
+====================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - The bank-scheme assertions of the FFT are enabled by a flop that the
+       first reset sets, and stay off while ``rst`` is asserted. The flop
+       has no other load, so synthesis drops it with the assertions.
+     - Under random initial values they fired at time 0, before any reset
+       (design review, row V3).
+
+
 References
 ==========
 

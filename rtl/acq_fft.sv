@@ -817,6 +817,7 @@ module acq_fft #(
   logic [3:0] check_written_pass;
   logic [8:0] check_written_count;
   logic [2:0] check_write_points;
+  logic       check_enable = 1'b0;  // set by the first reset
 
   always_ff @(posedge clk) begin
     check_read_pass <= issue_neighbour ? 4'd8 : {1'b0, issue_pass};
@@ -847,11 +848,19 @@ module acq_fft #(
     end
   end
 
+  // The checks stay off until reset has been seen, and off while it is
+  // asserted, because the flops hold arbitrary values before the first reset.
+  always @(posedge clk) begin
+    if (rst) begin
+      check_enable <= 1'b1;
+    end
+  end
+
   // Every cycle's points lie in different banks, on the read and on the
   // write side. No bank read of pass s + 1 (the neighbours count as pass 8)
   // is captured before, or at the same edge as, the last write of pass s.
   always @(posedge clk) begin
-    if (!rst && issue_valid && !issue_neighbour) begin
+    if (check_enable && !rst && issue_valid && !issue_neighbour) begin
       for (int p = 0; p < SLOTS; p++) begin
         for (int other = 0; other < SLOTS; other++) begin
           assert (other <= p || bank_of(issue_index[p]) != bank_of(issue_index[other]));
@@ -859,7 +868,7 @@ module acq_fft #(
       end
     end
 
-    if (!rst && bf_valid[0]) begin
+    if (check_enable && !rst && bf_valid[0]) begin
       for (int q = 0; q < 4; q++) begin
         logic [SLOTS-1:0] select;
         select = crossbar_st5_select[q];
@@ -871,11 +880,11 @@ module acq_fft #(
       end
     end
 
-    if (!rst && !start_accept && check_write_points != 3'd0 && {1'b0, check_write_pass} != check_written_pass) begin
+    if (check_enable && !rst && !start_accept && check_write_points != 3'd0 && {1'b0, check_write_pass} != check_written_pass) begin
       assert (check_written_pass == 4'd15 || check_written_count == 9'd256);
     end
 
-    if (!rst && (bank_rd_en[0] || bank_rd_en[1] || bank_rd_en[2] || bank_rd_en[3])) begin
+    if (check_enable && !rst && (bank_rd_en[0] || bank_rd_en[1] || bank_rd_en[2] || bank_rd_en[3])) begin
       assert (check_written_pass == check_read_pass
               || (check_written_pass == check_read_pass - 4'd1 && check_written_count == 9'd256));
     end
