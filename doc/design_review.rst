@@ -307,13 +307,14 @@ Found in verification
        request is taken again and a write is performed twice. The single
        ``reg_ack`` reports only the second performance, so if the lock rose
        in between it would report a refusal although the first took effect.
-     - medium
-     - None yet. Listed as a known weakness in the interface
-       specification, with the rule that a master lowers ``reg_req`` while
-       ``reg_rst_n`` is asserted.
-     - no run. The bench's master lowers ``reg_req`` with every register
-       reset.
-     - open
+     - high
+     - After a register reset the port takes no request until it has seen
+       ``reg_req`` low since the last request it took, so a held request
+       is performed once and gets no second ``reg_ack``.
+     - ``test=reset_register`` (``reg_req`` held through the swept
+       ``reg_rst_n`` pulses, locked and unlocked, then an access in the
+       first cycle after the reset)
+     - run, passes
    * - V3
      - Verilator starts every flop at a random value
        (``+verilator+rand+reset+2``). The FFT's bank-scheme assertions

@@ -59,10 +59,9 @@ and belongs to step 2. Repeat any transfer that a register reset left without
 an acknowledge. Reads have no side effects and writes set fixed values, so a
 repeat is safe.
 
-The register master must lower ``reg_req`` while ``reg_rst_n`` is asserted,
-which is easiest when one reset serves both. A request held high through a
-register reset is taken again and can be performed twice (see the
-interface specification, section Known weaknesses). A master that gives
+A request that is held high through a register reset is not taken again,
+and gets no acknowledge until the master lowers ``reg_req`` and starts a new
+transfer (interface specification, section Resets). A master that gives
 up a transfer by lowering ``reg_req`` early gets no acknowledge for it, and
 its next request waits until the block has finished the abandoned one.
 

@@ -586,10 +586,15 @@ After either reset
 ------------------
 
 The port takes a request only once both handshake levels read low, its own
-request level and the synchronized acknowledge. A master that lowers
-``reg_req`` during a register reset starts afresh afterwards. A request held
-high through a register reset is taken again, as described under Known
-weaknesses.
+request level and the synchronized acknowledge. It also takes a request only
+if ``reg_req`` has been low at some ``reg_clk`` edge since the last request
+it took, and this record is kept through a register reset. A master that
+lowers ``reg_req`` during a register reset starts afresh afterwards, and a
+request raised in the first cycle after the reset is taken. A request that
+the port had taken and that is held high through a register reset is not
+taken again and gets no ``reg_ack``. It has been performed exactly once, or
+not at all if the compute side had not yet seen it, and the master must
+lower ``reg_req`` before its next transfer.
 
 
 Requests that meet
@@ -672,17 +677,3 @@ the cycle in which the window's last beat is accepted to the first cycle in
 which its header is valid on ``m_axis``, with no other burst in the engine.
 At 1.125 GHz and B = 1 the bound gives at least 1.0 million acquisitions a
 second.
-
-
-Known weaknesses
-================
-
-A master that keeps ``reg_req`` high through a register reset has its
-request taken again after the reset. A write can then be performed twice
-with the same data, and the master gets exactly one ``reg_ack``, which
-carries the result of the last performance only. Every write sets a fixed
-value, so the register ends as after one performance. The acknowledge is not
-tied to the first performance, however, so if the lock rose between the two,
-``reg_err`` would be 1 although the write took effect. A master should lower
-``reg_req`` whenever ``reg_rst_n`` is asserted. The design has no fix for
-this yet.

@@ -1126,6 +1126,12 @@ Record of changes since RTL freeze at commit f2698de
        has no other load, so synthesis drops it with the assertions.
      - Under random initial values they fired at time 0, before any reset
        (design review, row V3).
+   * - After a register reset the register port takes no request until it
+       has seen ``reg_req`` low since the last request it took. One
+       ``reg_clk`` flop holds this record through the reset.
+     - A request held high through a register reset was taken again, so a
+       write was performed twice, and its ``reg_err`` could report a refusal
+       for a write that had taken effect (design review, row V2).
 
 
 References

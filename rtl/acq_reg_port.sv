@@ -23,6 +23,7 @@ module acq_reg_port (
   logic take_request;
   logic complete;
   logic abandoned;                // master dropped reg_req before its acknowledge
+  logic request_dropped;          // reg_req seen low since the last request taken
 
   // REQUEST PIN
   always_ff @(posedge reg_clk) begin
@@ -40,7 +41,7 @@ module acq_reg_port (
   // A request is taken only once the compute side has dropped the previous
   // acknowledge. After a register reset this relies on the reset outlasting
   // the few compute cycles that ack_level needs to fall.
-  assign take_request = !reg_rst & request_in & !req_level & !reg_ack & !ack_sync;
+  assign take_request = !reg_rst & request_in & request_dropped & !req_level & !reg_ack & !ack_sync;
   assign complete = req_level & ack_sync;
 
   // HOLDING REGISTERS
@@ -52,6 +53,19 @@ module acq_reg_port (
       hold_we <= reg_we;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;
+    end
+  end
+
+  // REQUEST RELEASE
+  // A register reset clears reg_ack, so a master that holds reg_req through
+  // it would have its request taken and performed a second time. This flop
+  // keeps its value through the reset and lets the port take a request only
+  // once reg_req has been low since the last one.
+  always_ff @(posedge reg_clk) begin
+    if (!request_in) begin
+      request_dropped <= 1'b1;
+    end else if (take_request) begin
+      request_dropped <= 1'b0;
     end
   end
 

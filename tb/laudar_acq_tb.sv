@@ -1017,6 +1017,10 @@ module laudar_acq_tb;
           end
           reg_acks++;
         end
+      end
+      // The synchronized reset clears reg_ack up to four edges after the pin
+      // was last seen low, which can be after a short pulse has ended.
+      if (reg_high_cycles > 4) begin
         if (vif.reg_ack !== 1'b1 && reg_acked && vif.reg_req && reg_req_previous) begin
           fail("reg_ack dropped while reg_req is high");
         end
@@ -1860,6 +1864,14 @@ module laudar_acq_tb;
       burst_record rec;
       real delay;
       real width;
+      bit locked;
+      bit reset_seen;
+      bit ack_previous;
+      int since_release;
+      int acks_before;
+      int acks_after;
+      bit error_before;
+      bit error_after;
       watchdog_cycles = 40000;
 
       // register reset against reads, with bursts running
@@ -1906,6 +1918,99 @@ module laudar_acq_tb;
         end
         reg_check(REG_UW_LOW, shadow.uw[31:0], 1'b0);
         reg_check(REG_PILOT, shadow.pilot, 1'b0);
+      end
+
+      // register reset with reg_req held high through it
+      // Every pulse starts after the port has taken the write and the compute
+      // side has seen it, so the write is performed exactly once. An
+      // acknowledge that rises once the reset is over answers a second
+      // performance.
+      for (int phase = 0; phase < 14; phase++) begin
+        locked = (phase % 4 >= 2);
+        reg_write(REG_CONTROL, {31'd0, locked}, 1'b0);
+        old_value = shadow.peak_threshold;
+        new_value = random_word();
+        if (new_value == old_value) begin
+          new_value = ~new_value;
+        end
+        delay = 0.65 + 2.9 * real'(phase);
+        width = (phase % 2 == 0) ? 4.3 : 12.3;
+        reset_seen = 1'b0;
+        ack_previous = 1'b0;
+        since_release = -1;
+        acks_before = 0;
+        acks_after = 0;
+        error_before = 1'b0;
+        error_after = 1'b0;
+        reg_start(1'b1, REG_PEAK_THRESHOLD, new_value);
+        fork
+          begin
+            #(delay);
+            vif.reg_rst_n = 1'b0;
+            reset_seen = 1'b1;
+            #(width);
+            vif.reg_rst_n = 1'b1;
+          end
+          begin
+            repeat (60) begin
+              @(negedge vif.reg_clk);
+              if (reset_seen && vif.reg_rst_n && since_release < 0) begin
+                since_release = 0;
+              end
+              else if (since_release >= 0) begin
+                since_release++;
+              end
+              if (vif.reg_ack === 1'b1 && !ack_previous) begin
+                if (since_release >= 4) begin
+                  acks_after++;
+                  error_after = vif.reg_err;
+                end
+                else begin
+                  acks_before++;
+                  error_before = vif.reg_err;
+                end
+              end
+              ack_previous = (vif.reg_ack === 1'b1);
+            end
+          end
+        join
+        vif.reg_req = 1'b0;
+        while (vif.reg_ack !== 1'b0) begin
+          @(negedge vif.reg_clk);
+        end
+        reg_read(REG_PEAK_THRESHOLD, data);
+        if (acks_after > 0) begin
+          fail($sformatf("write of %h held through a %0.1f ns reg_rst_n pulse %0.1f ns in: reg_ack rose again after the reset (reg_err %0d), so the write was performed twice",
+                         new_value, width, delay, error_after));
+        end
+        if (data !== (locked ? old_value : new_value)) begin
+          fail($sformatf("write of %h held through a %0.1f ns reg_rst_n pulse %0.1f ns in, lock %0d: read %h, old value %h",
+                         new_value, width, delay, locked, data, old_value));
+        end
+        if (acks_before > 0 && error_before != locked) begin
+          fail($sformatf("write of %h held through a %0.1f ns reg_rst_n pulse %0.1f ns in, lock %0d: reg_err %0d",
+                         new_value, width, delay, locked, error_before));
+        end
+        shadow.peak_threshold = data;
+      end
+      reg_write(REG_CONTROL, 32'h0, 1'b0);
+
+      // access in the first cycle after a register reset
+      // The stretched reset ends at the tenth reg_clk edge that sees the pin
+      // high, and the master raises reg_req at the falling edge after it.
+      for (int phase = 0; phase < 2; phase++) begin
+        width = (phase == 0) ? 4.3 : 12.3;
+        @(negedge vif.reg_clk);
+        #(0.65);
+        vif.reg_rst_n = 1'b0;
+        #(width);
+        vif.reg_rst_n = 1'b1;
+        repeat (10) begin
+          @(posedge vif.reg_clk);
+        end
+        new_value = random_word();
+        reg_write(REG_PEAK_THRESHOLD, new_value, 1'b0);
+        reg_check(REG_PEAK_THRESHOLD, new_value, 1'b0);
       end
 
       // compute reset against a refused locked write

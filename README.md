@@ -98,8 +98,6 @@ Each item stands with its figure in `signoff/pending`.
   350 ps by 6.8 ps only.
 - Cloning keeps every clone: at two of 22 registers the worst copy beats the
   slack before cloning (review finding T4).
-- The register port performs a kept request twice after a register-port
-  reset (known weakness in the interface specification).
 
 ## Building and testing
 
