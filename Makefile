@@ -121,20 +121,30 @@ $(BUILD)/5_1_grt.odb: $(call stamp,flow/global_route.tcl) $(BUILD)/4_3_cts.odb
 $(BUILD)/5_2_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD)/5_1_grt.odb
 	$(stage)
 
+# ECO
+# Slew, setup and hold are repaired once more on extracted parasitics of
+# the routed database, and only the touched nets are routed again. The
+# final database, GDS, SPEF and views come from its result.
+eco: $(BUILD)/5_4_eco.odb
+
+$(BUILD)/5_3_route.spef: $(call stamp,flow/extract.tcl) $(BUILD)/5_2_route.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	EXTRACT_FROM=5_2_route EXTRACT_TO=5_3_route $(OPENROAD) -log $(BUILD)/logs/5_3_extract.log flow/extract.tcl || exit 1; \
+	echo "5_3_route.spef $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+
+$(BUILD)/5_4_eco.odb: $(call stamp,flow/eco.tcl) $(BUILD)/5_2_route.odb $(BUILD)/5_3_route.spef
+	$(stage)
+
 # FINAL DATABASE AND PARASITICS
-$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_2_route.odb
+$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_4_eco.odb
 	$(stage)
 
 $(BUILD)/6_final.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_final.odb
-	$(stage)
-
-# ECO
-# Hold and slew repair on the routed, extracted database. Not yet part of
-# the chain to GDS: its first run stopped in detailed routing (DRT-1231).
-eco: $(BUILD)/6_1_eco.odb
-
-$(BUILD)/6_1_eco.odb: $(call stamp,flow/eco.tcl) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
-	$(stage)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	EXTRACT_FROM=6_final EXTRACT_TO=6_final $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl || exit 1; \
+	echo "6_final.spef $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 
 gds: $(BUILD)/6_final.gds
 

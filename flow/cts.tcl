@@ -38,14 +38,17 @@ if {[llength $macro_clocks] != 12} {
 }
 
 # CLOCK TREE
-# SLVT buffers throughout. The root buffer sits at the clock pin in the
-# south-west corner, and the top level of the tree carries the clock to
-# the centre of the sinks, from where the builder balances all branches,
-# those behind the clock gates included.
+# SLVT buffers throughout. The builder balances all branches, those
+# behind the clock gates included. Its H-tree branch points are not moved
+# off the macros: moved, they collected near the centre, and level-6
+# buffers there drove leaves up to 126 um away on the far side of the
+# sample buffers, which set the latest arrivals. The legalizer takes
+# the few that land on a macro to its edge instead.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -no_obstruction_aware \
   -repair_clock_nets \
   -dont_use_dummy_load
 
@@ -141,7 +144,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/5_2_route.odb
 define_corners SS FF
 foreach corner {SS FF} {
   foreach liberty [corner_liberty $corner] {
@@ -10,43 +10,87 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc constraints/laudar_acq_flow.sdc
 source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-3
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-3
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/5_3_route.spef
 }
 set block [ord::get_db_block]
+set report [open $build_dir/reports/5_4_eco.rpt w]
 
-# STARTING POINT
-# Every cell's master and place, so that the nets of changed cells lose
-# their wires before the router runs again.
+proc timing_summary {label} {
+  global report
+  sta::redirect_string_begin
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  set lines [sta::redirect_string_end]
+  foreach line [split [string trim $lines] "\n"] {
+    puts "$label $line"
+    puts $report "$label $line"
+  }
+}
+
+# Master, place and connections of every cell, to find what the repair
+# changed.
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
   }
   return $states
 }
-remove_fillers
+
+timing_summary before
 set before [cell_states]
-global_route -start_incremental
 
 # REPAIR ON EXTRACTED PARASITICS
-# Slews first, then hold with a small margin, then setup. A 15 ps margin
-# added 1,980 buffers and moved so many cells that the router lost the
-# access to a pin (DRT-1231).
+# Small margins: the flow's extraction and sign-off's differ by a few
+# picoseconds, and every new cell costs a reroute of its neighbours.
+global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+
+# Only new and changed cells may move while they are legalized.
+set after_repair [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $after_repair $name] 0 2]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# REROUTING
-# Nets of every new, resized or moved cell are routed again.
+# CHANGES
 set after [cell_states]
+set added {}
+set changed {}
+set removed {}
 set touched {}
 foreach name [dict keys $after] {
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {![dict exists $before $name]} {
+    lappend added $name
+  } elseif {[dict get $before $name] ne [dict get $after $name]} {
+    lappend changed $name
+  } else {
+    continue
+  }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -54,42 +98,78 @@ foreach name [dict keys $after] {
     }
   }
 }
-# The router stops on a pin whose every access point is covered by the
-# wires kept from the first route (DRT-1231, seen on a scan-enable pin
-# that no repair touched), so the nets of such pins are routed again too.
-pin_access
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {![llength [$iterm getPrefAccessPoints]]} {
-      puts "no access point: [$inst getName]/[[$iterm getMTerm] getName]"
-      dict set touched [$net getName] $net
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    lappend removed $name
+    foreach net_name [lindex [dict get $before $name] 3] {
+      set net [$block findNet $net_name]
+      if {$net_name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net_name $net
+      }
     }
   }
 }
+puts $report "cells added [llength $added], changed [llength $changed], removed [llength $removed], nets rerouted [dict size $touched]"
+foreach name $added {
+  puts $report "added    $name [lindex [dict get $after $name] 0]"
+}
+foreach name $changed {
+  lassign [dict get $before $name] master_before location_before
+  lassign [dict get $after $name] master_after location_after
+  puts $report "changed  $name $master_before -> $master_after, [expr {$location_before eq $location_after ? "in place" : "moved"}]"
+}
+foreach name $removed {
+  puts $report "removed  $name [lindex [dict get $before $name] 0]"
+}
+
+# REROUTING
+# Only the touched nets lose their wires. Should the router still find a
+# pin without access (DRT-1231, seen on nets that no repair touched),
+# that pin's net is routed again too and the router runs once more.
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "cells changed [expr {[dict size $after] - [dict size $before]}] added, nets rerouted [dict size $touched]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/6_1_eco_route_drc.rpt -or_seed 42 -verbose 1
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_4_eco_congestion.rpt
+if {[dict size $touched]} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/5_4_eco_drc.rpt -or_seed 42 -verbose 1} message]} {
+      break
+    }
+    puts $report "router attempt $attempt stopped: $message"
+    set retry 0
+    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([A-Za-z0-9_]+)} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set retry 1
+    }
+    if {!$retry || $attempt >= 3} {
+      close $report
+      error "detailed routing of the ECO failed: $message"
+    }
+  }
+}
 if {![design_is_routed]} {
+  close $report
   error "the design has unrouted nets"
 }
+check_antennas -report_file $build_dir/reports/5_4_eco_antennas.rpt
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
-set report [open $build_dir/reports/6_1_eco.rpt w]
-puts $report "cells added [expr {[dict size $after] - [dict size $before]}], nets rerouted [dict size $touched]"
+# TIMING AFTER
+# The rerouted nets are extracted again with the rest, in this session.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_4_eco.spef
+}
+timing_summary after
 close $report
 
-write_db $build_dir/6_1_eco.odb
-write_def $build_dir/6_1_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_1_eco.v
+write_db $build_dir/5_4_eco.odb

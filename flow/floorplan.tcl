@@ -31,18 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# The core is a 1.6:1 rectangle at 52% utilization. Its sides are whole
-# multiples of 0.432 um across and 2.16 um up, so that rows, sites and the
-# M4 and M5 tracks meet at every macro corner placed on that grid.
-set utilization 0.52
-set aspect 1.6
-set grid_x 0.432
-set grid_y 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_target * $aspect) / $grid_x) * $grid_x}]
-set core_height [expr {round($core_target / $core_width / $grid_y) * $grid_y}]
-
-# The margin leaves room for the pins and the core ring of end caps.
+# The outline is frozen at the figures that the specification derives
+# (a 1.6:1 core at 52% starting utilization, sides on the 0.432 um and
+# 2.16 um grid), so that a netlist change can't move the die, the bump
+# feed points or the pin pitch. The margin leaves room for the pins and
+# the core ring of end caps.
+set core_width 227.232
+set core_height 142.560
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -16,7 +16,15 @@ set_dont_use $dont_use_cells
 # Signals stay on M2 to M7 and the clock on M4 to M7. M8 and M9 carry
 # the power mesh alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# LAYER ADJUSTMENTS
+# Run F3 left 17,000 of its 23,500 first-iteration markers on M2 and most
+# of the rest on M3, while M5 to M7 carried little. Less M2 and M3 here
+# moved a third of the M2 demand upwards, with no overflow and less wire.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
 pin_access
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -congestion_iterations 50 -verbose
 
@@ -30,9 +38,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 
+# Extraction after detailed routing took up to 24 ps from paths that
+# this estimate had met (run F3), so setup is repaired with a margin. The
+# ECO stage repairs hold on extracted parasitics, so 5 ps serve here.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
