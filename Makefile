@@ -92,7 +92,10 @@ $(BUILD)/3_place.odb: $(call stamp,flow/detail_place.tcl) $(BUILD)/3_1_global_pl
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef,$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEF_DIR)/fakeram_256x128.lef,$(LEF_DIR)/fakeregfile_128x64.lef
 
-image: $(BUILD)/reports/3_place.png $(BUILD)/reports/6_final.png
+image: $(BUILD)/reports/3_place.png $(BUILD)/reports/6_final.png $(BUILD)/reports/6_final_units.png
+
+$(BUILD)/reports/6_final_units.png: $(BUILD)/6_final.odb $(call stamp,flow/layout_image_units.py)
+	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=800 -r flow/layout_image_units.py
 
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb $(call stamp,flow/layout_image_routed.py)
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=406 -r flow/layout_image_routed.py
