@@ -8,18 +8,29 @@ blocks (a zero-padded 256-point FFT and a parabolic interpolation), then sends
 a header and the burst's data symbols. The block is hardened flat in ASAP7 at
 1.125 GHz (889 ps), with four 256x128 sample buffers and four 128x64 FFT banks.
 
+![Standard cells by unit, run F3](doc/layout_units.png)
+
+The picture is the routed database of run F3, drawn by
+`flow/layout_image_units.py` as `make image` runs it. Every standard cell is
+coloured by the top-level unit that it belongs to, and the eight SRAM macros
+are outlined: the four 256x128 sample buffers in the south-west and the four
+128x64 FFT banks in the north-east. Samples enter on the west edge and egress
+leaves on the east edge. Only registers, clock gates and macros keep their
+unit's instance name after synthesis (15.7% of the 74,768 cells). Each
+unnamed gate is given the unit that most of its netlist neighbours belong to,
+working outward from the registers, and nets of more than 16 cells give no
+vote. Clock tree buffers and the reset synchronizers are dark grey. The
+buffers added by the flow (hold, repair, port and scan input buffers) and 16
+gates that found no vote are light grey, and fill and tap cells are left out.
+The two greys cover 14.5% of the cells but only 6.3% of the coloured blocks,
+because each block of 0.6 um takes the colour with the most cell area in it.
+The routed wiring of the same run is in `doc/layout_routed.png`, and
+`doc/layout_placed.png` is the placed database of run P2.
+
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
 notes for chip integration in `doc/integration.rst`. `runs/` holds the run
 table and the records of the runs that decided something.
-
-![Routed layout](doc/layout_routed.png)
-
-The picture is the routed database of run F3 (below), drawn by
-`flow/layout_image_routed.py` as `make image` runs it: signal wires by layer (M2 grey, M3 blue, M4
-green, M5 orange, M6 red, M7 violet), the sample buffers in the south-west
-and the FFT banks on the north edge of the eastern half.
-`doc/layout_placed.png` is the placed database of run P2.
 
 ## Status
 
