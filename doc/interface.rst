@@ -497,8 +497,8 @@ Access rules:
 - Every write returns ``reg_rdata`` = 0.
 
 Lock, busy and counter values are taken in the ``clk`` cycle in which the
-compute side performs the access. With enable at 0 no descriptor can be
-accepted, so busy cannot rise between the lock check and the write.
+compute side performs the access. Section Requests that meet gives the
+outcome when one of them changes around that cycle.
 
 
 Register port
@@ -559,8 +559,9 @@ Compute reset alone
 - It clears every burst in flight, the descriptor queue, the register file
   (CONTROL.enable = 0 included) and the counters.
 - ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid`` are low in every
-  cycle of it, the first included, and no register transfer is performed or
-  acknowledged while it lasts.
+  cycle of it, the first included, and no register transfer is performed
+  while it lasts. The ``reg_ack`` of a transfer performed just before it can
+  still rise in its first three ``reg_clk`` cycles.
 - ``s_axis_tready`` is high again in the first cycle after it, and a beat
   offered in that cycle is accepted.
 - A packet cut by the reset is not finished. The next packet starts with a
@@ -578,9 +579,11 @@ Register reset alone
 - It clears only the port's side of the handshake. The register file,
   bursts, streams and counters carry on.
 - While it lasts ``reg_ack`` is low and no request is taken.
-- A transfer already seen by the compute side completes there, and its write
-  takes effect. A transfer not yet seen is lost. Either way the port gives no
-  acknowledge for it from before the reset.
+- A transfer that the port had taken completes on the compute side, and its
+  write takes effect, unless the compute domain is in reset too. A request
+  not yet taken is lost if the master lowers ``reg_req`` during the reset,
+  and is taken after it if ``reg_req`` stays high. The port gives no
+  acknowledge for a transfer taken before the reset.
 
 After either reset
 ------------------
@@ -593,59 +596,311 @@ lowers ``reg_req`` during a register reset starts afresh afterwards, and a
 request raised in the first cycle after the reset is taken. A request that
 the port had taken and that is held high through a register reset is not
 taken again and gets no ``reg_ack``. It has been performed exactly once, or
-not at all if the compute side had not yet seen it, and the master must
-lower ``reg_req`` before its next transfer.
+not at all if the compute domain was in reset as well, and the master must
+lower ``reg_req`` before its next transfer. This rule was added after RTL
+freeze (section Changes since RTL freeze).
+
+The record has no reset. At power-up ``reg_req`` must therefore be low at
+one ``reg_clk`` edge at least while the register reset lasts, or a request
+held high from power-up is taken or not depending on the flop's initial
+state.
 
 
 Requests that meet
 ==================
 
+Requests meet when two sides address one register, queue entry, buffer,
+frame slot, bank or unit in the same cycle, or within the crossing time of
+the register port. The table gives the outcome of each such case that we
+found in the RTL, with the module and signal that decide it. Cycles are
+``clk`` cycles unless stated, and a beat, descriptor or header is accepted in
+the cycle in which its valid and ready are both high.
+
+The last column names the run of ``tb/laudar_acq_tb.sv`` (``test=NAME``)
+that exercises the case and checks its outcome. All eleven runs passed on
+the RTL of commit 1695de4 with ``signoff run --only bench``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 14 20 46 20
 
-   * - Case
+   * - Resource
+     - Requests that meet
      - Outcome
-   * - A write and a read of one register
-     - The port serializes transfers in the master's order. A read after a
+     - Bench run
+   * - Any register
+     - two accesses of the master
+     - The port has at most one transfer outstanding, because it takes a
+       request only while ``req_level``, ``reg_ack`` and the synchronized
+       acknowledge are low (``acq_reg_port``, ``take_request``). Accesses
+       are performed one at a time in the master's order. A read after a
        write returns the written value, or the old one if the write was
        refused.
-   * - A counter increment in the cycle a read is performed
-     - The read returns the value before the increment.
-   * - A register write while enabled or busy
-     - Refused with ``reg_err`` for a locked register, performed for
-       CONTROL.
-   * - CONTROL.enable cleared in the cycle a descriptor transfers
-     - The descriptor is kept and answered.
-   * - A second descriptor for one carrier
-     - Each binds to the window with its own tag, whatever the order of
-       acceptance. With equal tags the older binds first and the younger
-       waits for the next window with that tag.
-   * - A descriptor that transfers in the same cycle as its window's first
-       beat, or later
-     - It misses the window, which is dropped and counted. The descriptor
-       waits for a later window with its tag or is passed over.
-   * - A first beat that meets several outcomes
-     - They apply in the order of section Window binding.
-   * - A beat of a carrier with no waiting descriptor
-     - Its window is dropped up to TLAST and every beat is counted.
-   * - A window that finds no free buffer
-     - OVERFLOW header, window discarded.
-   * - Two bursts ready for the correlator or the pilot unit
-     - The older descriptor is served first. The FFT then follows the pilot
-       unit's order, since at most one burst ever waits for it.
-   * - Two answers pending at once
-     - As in section Output packets.
-   * - Egress stalled
-     - Answers wait in their queue entries. With eight entries in use
-       ``desc_ready`` stays low and later windows find no descriptor.
-   * - A beat, descriptor or output beat in the first cycle of a compute
-       reset
-     - Not transferred, because ready or valid is already low.
-   * - A master that lowers ``reg_req`` before ``reg_ack``
-     - The transfer is abandoned, as in section Register port.
-   * - A register transfer that meets a reset
-     - As in section Resets.
+     - ``test=registers``
+   * - Any register
+     - a master write and a hardware update
+     - Cannot meet. Hardware writes no register that the master can write,
+       and STATUS and the counters, which hardware updates, refuse every
+       write with ``reg_err`` = 1. No register has write-1-to-clear bits.
+     - ``test=registers`` (writes to STATUS and the counters refused)
+   * - DROPPED_BEATS, ERROR_HEADERS, BURST_HEADERS
+     - a read and an increment in one cycle
+     - The read returns the value before the increment, because
+       ``rdata_hold`` is loaded in the ``access_valid`` cycle and the counter
+       changes at the end of it (``acq_regfile``). Each counter has one
+       source and counts at most once a cycle, and a compute reset wins over
+       an increment. An event accepted in cycle a is counted at the end of
+       cycle a + 3, so a read performed from cycle a + 4 includes it.
+     - Counts are checked at rest in nine runs (``check_counters``). The
+       cycle of an increment is not covered by a test.
+   * - STATUS
+     - a read and a change of busy, queue or buffer count
+     - The read returns the registered copies (``acq_scheduler``, ``busy``,
+       ``queue_used``, ``buffers_used``) of the ``access_valid`` cycle, which
+       follow the queue with the delays given in section Registers.
+     - ``test=registers``, ``test=overload`` (at rest)
+   * - Locked registers
+     - a write and a change of the lock
+     - The lock (``locked``, enable or busy) is sampled in the
+       ``access_valid`` cycle, and the write lands one cycle later through
+       the registered strobes (``write_uw_low`` and the others). The lock
+       cannot rise in between. A descriptor can still be accepted in the
+       cycle after enable falls, but its busy is up two cycles later, and
+       the next access is performed at least six cycles after enable
+       changes. If busy falls in between, the write is still refused.
+     - ``test=registers`` (locked while enabled, and while busy with enable
+       at 0). The cycle of the change is not covered by a test.
+   * - UW, PILOT, thresholds, layouts
+     - a write and a burst in flight
+     - The write is refused, because busy covers a descriptor in the pin
+       register, every queue entry in use and a packet in egress. No burst
+       sees a change. The units read the UW, pilot pattern and layout at
+       their start, and the scheduler reads the layout at acceptance and at
+       the answer and the thresholds at ``cor_done`` and ``fft_done``, all
+       while the burst holds its entry. A write taken while idle applies to
+       every descriptor accepted after the CONTROL write that enables the
+       engine, since the port performs the two in order.
+     - ``test=registers``, ``test=thresholds`` (thresholds changed between
+       bursts)
+   * - CONTROL.enable
+     - a write of 0 and a descriptor transfer
+     - ``desc_ready`` follows enable one cycle late (``acq_desc_queue``), so
+       a descriptor can transfer in the first cycle in which enable reads 0.
+       It is kept and answered, because the pin register
+       (``desc_pending``) does not look at enable.
+     - ``test=overload`` (``desc_ready`` low while disabled). The first
+       cycle after the write is not covered by a test.
+   * - Register port
+     - a request held high through a register reset
+     - If the port had taken the request, ``request_dropped`` is 0 and
+       keeps that value through the reset, so the request is not taken
+       again and gets no ``reg_ack``. It has been performed once, because
+       ``req_level`` was high for at least one ``reg_clk`` cycle (4.5
+       ``clk`` cycles), which the compute synchronizer catches while the
+       compute domain is out of reset. A request not yet taken is taken
+       after the reset and acknowledged. This rule was added after RTL
+       freeze.
+     - ``test=reset_register`` (a held write, 14 phases, locked and
+       unlocked)
+   * - Register port
+     - a transfer and a register reset, with ``reg_req`` lowered
+     - The reset clears ``req_level``, ``reg_ack`` and ``abandoned``. A
+       request taken before it is performed without an acknowledge (with the
+       compute domain out of reset), and one not yet taken is lost. A request raised in the first cycle after the
+       reset is taken.
+     - ``test=reset_register`` (reads and writes, 14 phases each, then an
+       access in the first cycle after the reset)
+   * - Register port
+     - a transfer and a compute reset
+     - If the port synchronizes ``ack_level`` before the reset clears it,
+       the transfer completes with its own result, and ``reg_ack`` can rise
+       in the first three ``reg_clk`` cycles of the reset. Otherwise
+       ``req_level`` stays high, and the compute side performs the transfer
+       again after the reset, which clears ``request_sync`` and
+       ``request_seen`` (``acq_regfile``). The stretch of 24 cycles outlasts
+       the port's path from the acknowledge to the fall of ``req_level``, so
+       a completed transfer is not performed again.
+     - ``test=reset_register`` (12 phases against a refused write),
+       ``test=reset_compute`` (a read waiting across the reset)
+   * - Register port
+     - a request after an abandoned one
+     - As in section Register port (``abandoned``). The next request is
+       taken only once the compute side has dropped the abandoned
+       transfer's acknowledge.
+     - Not covered by a test without a register reset.
+   * - Queue entries
+     - a descriptor offered with eight entries in use
+     - ``desc_ready`` is already low, because its flop counts the entry
+       that a transfer in the cycle before may take (``two_free``,
+       ``one_free``). The descriptor waits at the pins. With egress stalled
+       the answers hold their entries, so later windows find no descriptor.
+     - ``test=overload`` (``desc_ready`` low with the queue full and with
+       eight answers waiting)
+   * - Queue entries
+     - a descriptor transfer and an entry freed in the same cycle
+     - The freed entry counts from the next cycle (``entry_free`` is the
+       entry's state), so ``desc_ready`` can rise two cycles after
+       ``ans_take``. A transfer in that cycle was already allowed by
+       ``desc_ready`` and takes the lowest free entry one cycle later, which
+       can be the one just freed. No descriptor is lost.
+     - Not covered by a test at that cycle.
+   * - Waiting entries
+     - a descriptor and the first beat of its window
+     - The entry is waiting from two cycles after the transfer, and the
+       beat is matched one cycle after its acceptance (``acq_ingress``,
+       ``bind_match``). A descriptor accepted in cycle h - 1 or earlier
+       binds the window whose first beat is accepted in cycle h. One
+       accepted in cycle h or later misses it, as in section Window
+       binding.
+     - Every run sends first beats as early as one cycle after their
+       descriptor (``DESC_ADVANCE``) and expects the bind. A miss is covered
+       only with a descriptor 10 cycles late (``test=framing``).
+   * - Waiting entries
+     - several descriptors of one carrier, or several outcomes, at one first
+       beat
+     - In the order of section Window binding, whatever the order of
+       acceptance. With equal tags the oldest binds (``entry_older``), and
+       the others wait for the next window with that tag.
+     - ``test=framing``, ``test=workload``. Equal tags are not covered by a
+       test.
+   * - Waiting entries, buffers
+     - first beats of two carriers in consecutive cycles
+     - The second decision sees the first, although the scheduler's state
+       lags by one cycle. Ingress masks the entries and the buffer named in
+       its event stage (``waiting_now``, ``free_now``) and forwards the mode
+       of a carrier whose beats follow back to back (``look_follows``). No
+       entry is bound twice and no buffer is taken twice.
+     - ``test=workload``, ``test=overload`` (interleaved windows, every beat
+       checked)
+   * - Buffer ownership
+     - a first beat and a buffer release
+     - A release pulse in cycle r (``acq_scheduler``, ``buffer_release``)
+       frees the buffer for a first beat accepted from cycle r - 1. The
+       buffer of a status-0 packet serves a first beat accepted from the
+       cycle after the packet's last beat is accepted, and the buffer of a
+       short window one accepted from two cycles after its TLAST beat. An
+       earlier first beat finds the buffer taken and is answered with
+       status 3 if no other buffer is free. A buffer is never taken and
+       released in one cycle.
+     - Buffers are reused in ``test=overload`` and ``test=thresholds``, but
+       the bench accepts status 3 or an acquisition for a window that starts
+       within 8 cycles of a release (``FREE_MARGIN``). The cycle is not
+       covered by a test.
+   * - Sample buffer port
+     - an ingress write and a read by the correlator, pilot unit or egress
+     - They never meet in one buffer. ``acq_buffer_port`` has no arbiter and
+       relies on the ownership rule of the specification (section Units).
+       The correlator's first read reaches the buffer three cycles after the
+       last write, egress reads only an answered burst, and a buffer is
+       released only after its last read. Two requests to one buffer would
+       merge their addresses, and the write would win.
+     - Indirect. Every run compares each data beat and header with the
+       model, so a collision would show as a mismatch.
+   * - Buffer read multiplexers
+     - reads by two units in one cycle
+     - Both proceed, because each reader has its own request and select
+       pipeline (``cor_select_q1`` and the others) and the two address
+       different buffers.
+     - ``test=workload``
+   * - Correlator, pilot unit, FFT
+     - two bursts ready for one unit
+     - The scheduler grants a unit only while it is idle (``cor_active``,
+       ``pil_active``, ``fft_active``), to the oldest waiting burst. The FFT
+       ignores a start while busy (``start_accept``), and the scheduler
+       never issues one. The FFT follows the pilot unit's order, since at
+       most one burst ever waits for it.
+     - ``test=overload`` (pilot unit and FFT by age)
+   * - Frame slots
+     - a pilot unit write and an FFT read
+     - The pilot unit writes only a free slot (``slot_busy``,
+       ``free_slot``), and the FFT reads only its own slot, in pass 0. A
+       slot is freed at ``fft_done`` and taken at ``pil_grant``, and the two
+       never name one slot in the same cycle. The FFT starts at least two
+       cycles after ``pil_done``, which follows the last point write by one
+       cycle.
+     - ``test=workload`` (both slots in use at full load, results
+       bit-exact)
+   * - FFT banks
+     - reads and writes of the passes, and the neighbour reads
+     - In every cycle the accesses lie in different banks on each port, and
+       no read of pass s + 1 (the neighbours count as pass 8) is captured
+       before the last write of pass s. A read and a write of one word never
+       meet at an edge, so the macro's behaviour in that case is not relied
+       on.
+     - The assertions in ``acq_fft``, live in every run after the first
+       reset, ``test=butterfly`` and ``test=workload`` among them
+   * - FFT results
+     - the interpolator and the next FFT burst
+     - The interpolator samples the peak and both neighbours one cycle
+       after ``fft_done`` (``int_start``). The next burst starts the FFT
+       two cycles after ``fft_done`` at the earliest, and only that start
+       clears the peak (``peak_key``).
+     - ``test=workload`` (FFT bursts back to back, headers bit-exact)
+   * - Answer selection
+     - an answer that becomes pending as egress takes another
+     - The scheduler picks the oldest pending answer in every cycle and
+       registers it (``ans_pick``, ``ans_entry``). Egress takes the
+       registered one, so an older answer that became pending in that cycle
+       is passed.
+     - ``test=overload`` checks the order of one case. The race is not
+       covered by a test.
+   * - Sample stream
+     - a beat and a compute reset
+     - ``s_axis_tready`` is low from the first cycle of the reset
+       (``rst_early``). Beats accepted before it are cleared with their
+       windows. A beat in the first cycle after the reset is accepted and
+       starts a window.
+     - ``test=reset_compute``, ``test=framing`` (reset mid-window)
+   * - Descriptor link
+     - a descriptor and a compute reset
+     - ``desc_ready`` is low from the first cycle of the reset. A
+       descriptor accepted before it is cleared, the pin register
+       (``desc_pending``) included, and gets no answer.
+     - ``test=reset_compute`` (reset with ``desc_ready`` high)
+   * - Output stream
+     - a waiting beat and a compute reset
+     - ``m_axis_tvalid`` falls in the first cycle of the reset. A beat
+       accepted in the last cycle before it has been transferred. The packet
+       is not finished, and the next one starts with a header.
+     - ``test=reset_compute`` (reset with a beat waiting)
+
+Outcomes that depend on timing
+------------------------------
+
+In these cases the outcome depends on the phase of the two clocks or on the
+cycle in which the requests meet, and the RTL has no further rule.
+
+- A register transfer that meets a compute reset completes before it or is
+  performed again after it. The master sees one ``reg_ack`` either way,
+  possibly during the reset. This is harmless because reads have no side
+  effect and every write sets a fixed value.
+- A register transfer that meets a register reset, with ``reg_req``
+  lowered, is performed or lost depending on whether the port had taken it.
+  It gets no ``reg_ack``, so the master repeats it, which is safe for the
+  same reason.
+- The ``clk`` cycle in which a transfer is performed depends on the
+  synchronizers. A write near the fall of busy can therefore be refused or
+  taken, and ``reg_err`` says which. A counter read near an increment may or
+  may not include it.
+- A first beat accepted near a buffer release is answered with status 3 or
+  takes the buffer, by the cycle rule in the table. Both answers are correct
+  for the controller, which must expect status 3 whenever four bursts are
+  held.
+- An older answer that becomes pending as egress takes another is sent after
+  it. Nothing depends on the order, and a testbench must match headers by
+  carrier, tag and time stamp.
+- After a register reset the port's acknowledge synchronizer reads 0 from
+  the reset itself, not from ``ack_level`` (``acq_reg_port``, ``ack_sync``).
+  The port relies on the compute side dropping ``ack_level`` within about
+  four ``clk`` cycles of the fall of ``req_level``, well inside the
+  8 ``reg_clk`` cycles (32 ns) of the stretched reset. This holds only while
+  ``clk`` runs, as section Resets requires, and is not covered by a test
+  with ``clk`` stopped.
+- ``request_dropped`` has no reset. A master that holds ``reg_req`` high
+  through the power-up reset gets its request taken or not depending on
+  that flop's initial state. This is a limitation of the RTL, and the
+  power-up rule of section After either reset avoids it. No test covers it,
+  because every run holds ``reg_req`` low during the power-up reset.
 
 
 Latency and throughput
@@ -677,3 +932,28 @@ the cycle in which the window's last beat is accepted to the first cycle in
 which its header is valid on ``m_axis``, with no other burst in the engine.
 At 1.125 GHz and B = 1 the bound gives at least 1.0 million acquisitions a
 second.
+
+
+Changes since RTL freeze
+========================
+
+The RTL was frozen at commit f2698de. One change since then is seen at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - After a register reset the port takes no request until ``reg_req``
+       has been low at a ``reg_clk`` edge since the last request it took
+       (``acq_reg_port``, ``request_dropped``, which keeps its value through
+       the reset). A request held high through the reset is performed once
+       and gets no ``reg_ack``, and the master lowers ``reg_req`` before its
+       next transfer (section Resets). ``test=reset_register`` holds a write
+       through 14 swept reset pulses and fails on a second acknowledge.
+     - A held request was taken again after the reset, because the reset
+       clears ``reg_ack``. A write was then performed twice, and its
+       ``reg_err`` could report a refusal for a write that had taken effect
+       (design review, row V2).
