@@ -253,7 +253,7 @@ The organization and its arguments are given below.
 
 We build the block with B = 1, the top's default. The first synthesis (ORFS
 at SS, same settings) gave 83,868 cells with two butterflies and 69,008 with
-one. One butterfly comes nearer the planned 50,000 cells, and its hold of
+one. One butterfly comes nearer the first plan's 50,000 cells, and its hold of
 1,097 cycles stays within 1024/B + 98 = 1,122. Both widths pass every bench
 run, and ``scripts/bench_butterflies.sh`` runs the bench with the other
 width.
@@ -938,6 +938,397 @@ under 30 ps and lowered most of the others, because repair stops once a path
 meets. The table is in the record of run F1.
 
 
+Cell budget
+===========
+
+The requirements ask for about 50,000 standard cells as placed. The first
+plan carried that figure and 7,500 um2 of cells as totals for the block,
+with two butterflies and without a split by unit. Run F3 synthesized
+69,311 cells, placed 67,232 and routed 74,768. This section takes those
+figures apart by unit and by kind of cell and replaces the estimate.
+
+Units at synthesis
+------------------
+
+The flow synthesizes flat, so only flops, clock gates and macros keep their
+RTL path in the netlist. ``scripts/unit_cells_flat.tcl`` gives every other
+cell to the unit whose flops, clock gates or macros its fan-out reaches.
+A cell whose fan-out reaches several units, or only output ports, is
+counted apart. The table below is its output on the synthesized database of
+run F3, so the units add up to the flow's own count. A row that begins with
+"of which" is part of the unit above it. The bank wrapper cells are the
+inverters ahead of the FFT macro pins.
+
+``scripts/unit_cells.sh`` synthesizes the same RTL with the flow's own
+synthesis target and settings, but keeps every module
+(``SYNTH_HIERARCHICAL=1`` with no minimum size), and counts the cells under
+each instance of the top with ``scripts/unit_cells.tcl``. The last column is
+its output for run F3's RTL (commit 78742fc). Kept as modules, the design
+has 81,072 cells, 11,761 (17%) more than the flat netlist. Two effects make
+up most of the difference:
+
+- Every flop that synthesis may use has only a QN output. A kept module
+  needs an inverter for each register bit that leaves it, while the flat
+  netlist folds the inversion into the logic that reads the bit. The frame
+  register needs 842 inverters for its 836 flops when kept and 3 when flat.
+  Over the design the counts are 11,132 and 7,275.
+- abc maps each kept module alone for delay. A tap takes 748 cells when kept
+  and 494 in the flat netlist.
+
+Flops differ by 64 between the two, mostly because the kept correlator
+keeps the chain register of tap 0 (44 flops), which nothing reads, and the
+kept scheduler keeps 18 more. The budget uses the flat figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 9 9 9 10 11
+
+   * - Unit
+     - Cells
+     - Share
+     - Flops
+     - Inverters
+     - Buffers
+     - XOR, XNOR, MAJ
+     - Kept as modules
+   * - Ingress (``u_ingress``)
+     - 3,108
+     - 4.5%
+     - 782
+     - 440
+     - 307
+     - 133
+     - 3,456
+   * - Sample buffer port (``u_buffer_port``)
+     - 5,467
+     - 7.9%
+     - 948
+     - 1,098
+     - 373
+     - 0
+     - 5,715
+   * - Correlator (``u_correlator``)
+     - 21,121
+     - 30.5%
+     - 3,469
+     - 2,455
+     - 1,239
+     - 4,130
+     - 29,007
+   * - of which 32 taps (``g_tap[*].u_tap``)
+     - 15,813
+     - 22.8%
+     - 2,772
+     - 2,000
+     - 560
+     - 2,927
+     - 23,936
+   * - of which power (``u_power``)
+     - 3,632
+     - 5.2%
+     - 382
+     - 253
+     - 217
+     - 1,091
+     - 3,731
+   * - Pilot unit (``u_pilot``)
+     - 2,276
+     - 3.3%
+     - 367
+     - 256
+     - 144
+     - 174
+     - 2,445
+   * - Frame register (``u_frame``)
+     - 2,837
+     - 4.1%
+     - 836
+     - 3
+     - 291
+     - 0
+     - 3,657
+   * - FFT (``u_fft``)
+     - 17,377
+     - 25.1%
+     - 2,143
+     - 1,637
+     - 1,376
+     - 4,835
+     - 17,728
+   * - of which butterfly (``g_butterfly[0].u_butterfly``)
+     - 7,473
+     - 10.8%
+     - 1,119
+     - 721
+     - 458
+     - 3,007
+     - 7,685
+   * - of which bank wrappers (``g_bank[*].u_bank``)
+     - 210
+     - 0.3%
+     - 0
+     - 209
+     - 0
+     - 0
+     - 4
+   * - Interpolator (``u_interp``)
+     - 1,791
+     - 2.6%
+     - 165
+     - 166
+     - 75
+     - 461
+     - 2,238
+   * - Egress (``u_egress``)
+     - 5,135
+     - 7.4%
+     - 975
+     - 568
+     - 389
+     - 134
+     - 5,189
+   * - Scheduler (``u_scheduler``)
+     - 6,697
+     - 9.7%
+     - 1,307
+     - 269
+     - 557
+     - 70
+     - 8,028
+   * - of which descriptor queue (``u_desc_queue``)
+     - 2,036
+     - 2.9%
+     - 561
+     - 24
+     - 195
+     - 10
+     - 2,709
+   * - Register file (``u_regfile``)
+     - 2,714
+     - 3.9%
+     - 496
+     - 128
+     - 514
+     - 16
+     - 3,183
+   * - Register port (``u_reg_port``)
+     - 294
+     - 0.4%
+     - 80
+     - 36
+     - 18
+     - 0
+     - 353
+   * - Reset synchronizers (two)
+     - 35
+     - 0.1%
+     - 14
+     - 4
+     - 0
+     - 1
+     - 56
+   * - Logic that feeds several units
+     - 443
+     - 0.6%
+     - 0
+     - 215
+     - 190
+     - 0
+     - 
+   * - Logic that feeds only output ports
+     - 16
+     - 0.0%
+     - 0
+     - 0
+     - 16
+     - 0
+     - 17
+   * - Total
+     - 69,311
+     - 100.0%
+     - 11,582
+     - 7,275
+     - 5,489
+     - 9,954
+     - 81,072
+
+The plan gave no estimate by unit, so no unit can be held against one. What
+sets the size of each unit, from the RTL and the counts above:
+
+- Correlator taps. Each of the 32 taps holds two 22-bit registers for each
+  component, because the chain advances once a sample and the taps are a
+  symbol apart. That is 88 flops a tap and 2,772 in all. Each tap also adds
+  or subtracts two operands of 22 bits in one cycle, chosen from S and D by
+  its code, which takes about 200 cells per component.
+- Correlator power. Both 21-bit magnitudes are squared from six 7-bit digit
+  products each and summed over five stages. The pipeline holds 382 flops.
+- Butterfly. Two 20 x 16 products per component are formed as Booth rows
+  and added with the a x 2^15 term in carry-save form, cut into six stages
+  by delay. The stage registers hold the carry-save vectors (1,119 flops,
+  390 of them at the end of stage 2), and 3,007 cells are XOR, XNOR or
+  majority gates.
+- Rest of the FFT (9,691 cells, 1,024 flops). The power of the last pass is
+  formed from Booth rows over three stages (about 400 flops), the peak
+  search compares 41-bit keys in three stages (123 flops), and each bank has
+  a write register (4 x 47 flops) behind the write crossbar. The read
+  crossbar, the twiddle ROM (433 cells when kept), the address generation
+  and the sequencer make up the rest.
+- Sample buffer port. Four 128-bit write-data registers (512 flops), three
+  128-bit read-data registers (384 flops) and three 4-to-1 read multiplexers
+  of 128 bits.
+- Scheduler and descriptor queue. Each of the 8 entries keeps its results
+  until egress takes the answer (peak, frequency and timing, 424 flops),
+  and its time stamp, length, carrier and tag (416 flops in the queue).
+  The age matrix has 56 flags, and every grant and the answer choose the
+  oldest of 8 entries.
+- Egress. The beat FIFO of four 128-bit entries (512 flops), the output
+  register (128) and the pair and half-beat registers (128).
+- Frame register. Two slots of ten 40-bit points with their layout (836
+  flops). No flop of the library has an enable, so every bit is held by a
+  multiplexer under a decode of slot and index. The unit has no arithmetic
+  and 3 inverters, so its remaining 1,700 gates are that hold and decode
+  logic.
+- Ingress. Three 128-bit stages from the pin to the write request (384
+  flops) and the carrier table of 64 carriers with 4 bits each (256).
+- Register file. The registers themselves (401 flops), the capture and
+  read-data registers and the read multiplexer.
+- Pilot unit and interpolator. Two 21-bit accumulators and the code shift
+  registers, and a restoring division with a 34-bit remainder.
+
+Across the block, the 11,582 flops are 17% of the cells. Of the 7,275
+inverters, 5,052 sit directly behind a flop's QN output. Synthesis also
+adds 5,489 buffers, which placement takes out again. Two butterflies, as
+planned first, add about 14,900 cells (83,868 against 69,008 in the first
+synthesis).
+
+Registers that the function does not need
+------------------------------------------
+
+The RTL holds some registers that the function could do without. They are
+recorded here and the RTL is unchanged.
+
+- The sample buffer port gives each buffer its own 128-bit write-data
+  register, yet ingress writes one buffer a cycle and a macro reads its
+  write data only in its write cycle. One shared register would serve all
+  four and save 384 flops with their hold multiplexers. It would drive 512
+  macro pins along the 67 um buffer row.
+- The correlator copies the UW at its start (``coef``), and the pilot unit
+  copies the UW and the pilot pattern (``uw_codes``, ``pilot_codes``), 160
+  flops in all. These registers are locked while any burst is in work, so
+  the copies never differ from the register file. The pilot unit's copies
+  also shift the codes out, and a code multiplexer would take their place.
+- Tap m sums 32 - m terms, which need 17 + ceil(log2(32 - m)) bits. Taps 16
+  to 31 carry 1 to 5 bits more than that, 124 flops that always hold copies
+  of the sign. The requirements set the tap at a 22-bit add/subtract, so
+  the width stays.
+
+Together they are about 670 flops, and with their multiplexers and adder
+bits an estimated 1,500 cells, about 2% of the synthesis.
+
+Cells after synthesis
+---------------------
+
+``scripts/cell_classes.tcl`` sorts the cells of a database by name and
+master into the classes below. The figures are its output on run F3's
+synthesized, placed and routed databases. Taps, end caps and fill are not
+counted (4,881 taps and end caps from placement on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Synthesis
+     - Placement
+     - Routed
+     - Routed area (um2)
+   * - Logic from synthesis
+     - 52,236
+     - 52,236
+     - 52,236
+     - 5,408.8
+   * - Buffers from synthesis
+     - 5,489
+     - 16
+     - 16
+     - 1.2
+   * - Flops (scan twins from the scan stage on)
+     - 11,582
+     - 11,582
+     - 11,582
+     - 4,221.8
+   * - Clock gates
+     - 4
+     - 4
+     - 4
+     - 1.0
+   * - Register clones
+     - 
+     - 
+     - 154
+     - 56.5
+   * - Port buffers
+     - 
+     - 408
+     - 408
+     - 29.8
+   * - Repair buffers
+     - 
+     - 2,986
+     - 2,904
+     - 354.8
+   * - Hold buffers at the input ports
+     - 
+     - 
+     - 995
+     - 72.5
+   * - Hold buffers inside
+     - 
+     - 
+     - 3,038
+     - 221.5
+   * - Scan-in, repair and hold buffers on the scan links
+     - 
+     - 
+     - 1,891
+     - 140.3
+   * - Clock tree buffers
+     - 
+     - 
+     - 1,540
+     - 291.2
+   * - Standard cells
+     - 69,311
+     - 67,232
+     - 74,768
+     - 10,799.3
+
+Scan adds no flops, since every flop becomes its scan twin, but it grows
+the flop area from 3,377 to 4,222 um2. The scan links
+carry 16 scan-in buffers, 16 repair buffers and 1,859 hold buffers.
+
+Planned size
+------------
+
+We derive the size from run F3 stage by stage:
+
+- Synthesis gives 69,311 cells, divided among the units as above.
+- The timing-driven global placement removes 5,473 of the 5,489 buffers of
+  synthesis and inserts 2,986 of its own, and the placement stage adds 408
+  port buffers. The block is placed at 67,232 cells and 10,022 um2.
+- Cloning adds 154 flops, the clock tree 1,540 buffers, hold repair 5,892
+  buffers and scan stitching 16 scan-in buffers, while later repair leaves
+  66 fewer repair buffers. The block is routed at 74,768 cells and
+  10,799 um2.
+
+The planned size is therefore about 67,000 standard cells as placed and
+75,000 routed, with 10,800 um2 of cells, against the 50,000 of the
+requirements. Ordering the scan chains by leaf buffer (run O1) removes
+about 1,200 hold buffers, which run F3 does not include. The current RTL,
+with the butterfly cut by bit count, synthesizes to 69,225 cells with a
+butterfly of 7,395 (run U1).
+
+
 Floorplan
 =========
 
@@ -948,8 +1339,10 @@ The first estimate is 7,500 um2 of standard cells, scan flops included. The
 macros take 4 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 5,618 + 1,124 = 6,742 um2.
 At the starting utilization of 52%, cells and macros over the core, the core is
 (7,500 + 6,742) / 0.52 = 27,400 um2. At an aspect ratio of 1.6:1 that is
-about 209 x 131 um. The first synthesis replaces the cell estimate and fixes
-the outline.
+about 209 x 131 um. The first synthesis replaced the cell estimate (see
+Cell budget). The floorplan stage sizes the core from the synthesized
+netlist with every flop at its scan twin's size, which was 10,032 um2 in
+run F3 and gave a core of 227.2 x 142.6 um.
 
 Placement
 ---------

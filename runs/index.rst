@@ -234,3 +234,14 @@ next whole run compares with its own.
      - 
      - 
      - passed, 6 of 6 steps, in about 35 minutes (global placement 1,003 s of it)
+   * - U1
+     - f2698de, and 78742fc (the RTL of run F3)
+     - synthesis with the flow's settings, flat and with every module kept (``scripts/unit_cells.sh``), on one thread
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,225 flat and 80,818 kept at f2698de, 81,072 kept at 78742fc
+     - 
+     - cells by unit and by class in the specification (section Cell budget)
