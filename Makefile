@@ -136,8 +136,17 @@ $(BUILD)/5_3_route.spef: $(call stamp,flow/extract.tcl) $(BUILD)/5_2_route.odb
 	EXTRACT_FROM=5_2_route EXTRACT_TO=5_3_route $(OPENROAD) -log $(BUILD)/logs/5_3_extract.log flow/extract.tcl || exit 1; \
 	echo "5_3_route.spef $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 
-$(BUILD)/5_4_eco.odb: $(call stamp,flow/eco.tcl) $(BUILD)/5_2_route.odb $(BUILD)/5_3_route.spef
+$(BUILD)/5_4_eco.odb: $(call stamp,flow/eco.tcl flow/eco_route.tcl) $(BUILD)/5_2_route.odb $(BUILD)/5_3_route.spef
 	$(stage)
+	@for attempt in 1 2 3 4; do \
+	  start=$$(date +%s); \
+	  ECO_ATTEMPT=$$attempt ECO_LOG=$(BUILD)/logs/5_4_eco_route_$$attempt.log \
+	    $(OPENROAD) -log $(BUILD)/logs/5_4_eco_route_$$attempt.log flow/eco_route.tcl; \
+	  status=$$?; \
+	  echo "5_4_eco_route_$$attempt $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	echo "the ECO router stopped four times"; exit 1
 
 # FINAL DATABASE AND PARASITICS
 $(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_4_eco.odb

@@ -123,53 +123,14 @@ foreach name $removed {
 }
 
 # REROUTING
-# Only the touched nets lose their wires. Should the router still find a
-# pin without access (DRT-1231, seen on nets that no repair touched),
-# that pin's net is routed again too and the router runs once more.
+# Only the touched nets lose their wires. The router runs in a session of
+# its own (flow/eco_route.tcl), so that it can be started again.
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_4_eco_congestion.rpt
-if {[dict size $touched]} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/5_4_eco_drc.rpt -or_seed 42 -verbose 1} message]} {
-      break
-    }
-    puts $report "router attempt $attempt stopped: $message"
-    set retry 0
-    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([A-Za-z0-9_]+)} $message] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set retry 1
-    }
-    if {!$retry || $attempt >= 3} {
-      close $report
-      error "detailed routing of the ECO failed: $message"
-    }
-  }
-}
-if {![design_is_routed]} {
-  close $report
-  error "the design has unrouted nets"
-}
-check_antennas -report_file $build_dir/reports/5_4_eco_antennas.rpt
-
-# TIMING AFTER
-# The rerouted nets are extracted again with the rest, in this session.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_4_eco.spef
-}
-timing_summary after
 close $report
 
-write_db $build_dir/5_4_eco.odb
+write_db $build_dir/5_4_eco_repaired.odb
