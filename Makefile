@@ -156,14 +156,27 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 
 # HAND-OFF VIEWS
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/laudar_acq.lef $(VIEWS)/laudar_acq_SS.lib $(VIEWS)/laudar_acq_FF.lib
+FUNC_SDC := constraints/laudar_acq_func.sdc constraints/laudar_acq_clocks.sdc constraints/laudar_acq_interfaces.sdc
 
-$(VIEWS)/laudar_acq.lef: $(call stamp,flow/views.tcl) $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+views: $(VIEWS)/laudar_acq.lef $(VIEWS)/laudar_acq_SS.lib $(VIEWS)/laudar_acq_FF.lib $(VIEWS)/laudar_acq_func.sdc $(VIEWS)/laudar_acq_shift.sdc
+
+# LEF, netlist, GDS and SPEF at SS and FF
+$(VIEWS)/laudar_acq.lef: $(call stamp,flow/views.tcl flow/platform.tcl) $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	$(stage)
 
-$(VIEWS)/laudar_acq_%.lib: $(call stamp,flow/timing_view.tcl) $(BUILD)/6_final.spef
-	@mkdir -p $(BUILD)/logs
-	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/timing_view.tcl
+# Liberty, one corner a session
+$(VIEWS)/laudar_acq_%.lib: $(call stamp,flow/timing_view.tcl flow/platform.tcl constraints/laudar_acq_views.sdc $(FUNC_SDC)) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/timing_view.tcl || exit 1; \
+	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+
+# SDC of each mode
+$(VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.tcl constraints/laudar_acq_shift.sdc $(FUNC_SDC)) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/mode_view.tcl || exit 1; \
+	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 
 # SIGN-OFF
 # Every result is rebuilt from the checkout first: a clean checkout has

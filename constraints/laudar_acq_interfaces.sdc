@@ -10,7 +10,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views set ::ideal_input_drive and get no driving cell, since
+# write_timing_model would count the driver into every arc and the chip
+# adds its own. The flow and sign-off never set it.
+if {![info exists ::ideal_input_drive] || !$::ideal_input_drive} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

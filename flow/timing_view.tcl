@@ -8,13 +8,8 @@ foreach liberty [corner_liberty $corner] {
   read_liberty $liberty
 }
 set ::clock_tree_built 1
-read_sdc constraints/laudar_acq_func.sdc
+read_sdc constraints/laudar_acq_views.sdc
 read_spef $build_dir/6_final.spef
-
-# The input driver would be counted into every arc of the model, so the
-# ports are driven ideally here.
-set_input_transition 0 [all_inputs]
 
 file mkdir $build_dir/views
 write_timing_model -library_name laudar_acq_$corner -cell_name laudar_acq $build_dir/views/laudar_acq_$corner.lib
-write_sdc -no_timestamp $build_dir/views/laudar_acq_func.sdc
