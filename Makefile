@@ -45,7 +45,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views signoff own-checks ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks ci-flow early check-floorplan stage-slack clean
 
 all: place
 
@@ -177,6 +177,17 @@ $(VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.tcl con
 	@start=$$(date +%s); \
 	VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/mode_view.tcl || exit 1; \
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+
+# VIEW REPORTS
+# The Liberty models against flat timing of the routed block, and the
+# abstract's size, pins and obstructions, for the integration notes.
+view-reports: $(BUILD)/reports/model_vs_flat.rst $(BUILD)/reports/lef_summary.rst
+
+$(BUILD)/reports/model_vs_flat.rst: $(call stamp,scripts/model_vs_flat.tcl scripts/port_slack.tcl flow/platform.tcl $(FUNC_SDC)) $(VIEWS)/laudar_acq_SS.lib $(VIEWS)/laudar_acq_FF.lib $(VIEWS)/laudar_acq.lef
+	tclsh scripts/model_vs_flat.tcl $(BUILD) > $@.tmp && mv $@.tmp $@
+
+$(BUILD)/reports/lef_summary.rst: $(call stamp,scripts/lef_summary.tcl flow/platform.tcl) $(VIEWS)/laudar_acq.lef
+	LEF_FILE=$(VIEWS)/laudar_acq.lef LEF_SUMMARY=$@ $(OPENROAD) scripts/lef_summary.tcl
 
 # SIGN-OFF
 # Every result is rebuilt from the checkout first: a clean checkout has

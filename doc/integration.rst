@@ -129,15 +129,16 @@ Macros
      - 8.36 x 33.6
      - FFT banks
 
-Both come from the ASAP7 platform and have typical-only timing. The block's
-SS and FF timing models carry them with a 10% derate, so timing through the
-macros is an estimate.
+Both come from the ASAP7 platform and have typical-only timing, which
+sign-off derates by 10%, so timing through the macros is an estimate. Every
+port is registered at the pin, so no path of the block's timing models
+passes through a macro.
 
 Power
 =====
 
 Signals route on M2 to M7 (M1 only inside the cells). The block's supply mesh is on M8 and M9, and the
-chip connects to it there. The static IR drop limit of 2% per rail at SS
+chip connects to its M9 straps. The static IR drop limit of 2% per rail at SS
 holds from the block's M9 mesh downwards, so the chip's grid above must keep
 its own drop within the chip's share.
 
@@ -170,28 +171,366 @@ paths between the two domains without a hold check.
 Hand-off views
 ==============
 
-``make views`` builds every view from a clean checkout into
-``build/laudar_acq/views``. Each Liberty model is written in a session with
-only its own corner loaded. Run F3 built them from a clean checkout of
-commit 78742fc. The supply pins are the M8 and M9 mesh of 1.8 um straps
-every 6 um, and the chip's bumps must land on them (the block's drop of
-1.53% at most assumes 16 um pads on a 32.4 um checkerboard).
+``make views`` builds every view from the final database into
+``build/laudar_acq/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 34 54
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``laudar_acq.gds``
      - layout of the routed block, macros referenced
    * - LEF
-     - abstract with pins, obstructions and the M8 and M9 supply
+     - ``laudar_acq.lef``
+     - abstract with the signal pins, the M9 supply pins and obstructions
    * - Liberty
-     - block timing models at SS and FF
+     - ``laudar_acq_SS.lib``, ``laudar_acq_FF.lib``
+     - timing models of the functional mode, one corner a session
    * - Netlist
+     - ``laudar_acq.v``
      - Verilog of the routed block, scan chains stitched
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``laudar_acq_SS.spef``, ``laudar_acq_FF.spef``
+     - parasitics of the routed block, the same extraction in both files
    * - SDC
-     - constraints of the functional and shift modes
+     - ``laudar_acq_func.sdc``, ``laudar_acq_shift.sdc``
+     - constraints of each mode as sign-off reads them
+
+The ASAP7 platform has one set of extraction rules, that is one RC corner,
+so the SS and FF files hold the same extraction. They carry both names so
+that a chip flow can read one file a corner.
+
+The SDC files are written by ``write_sdc`` from the mode constraints, with
+the driving cell and loads of the boundary. Their port delays count from a
+named reference register whose clock arrival is nearest the mean, chosen at
+SS on the extracted tree, so they need no helper script at the chip.
+
+Each Liberty model is written in a session that holds only its own corner,
+from the functional constraints without a driving cell at the inputs
+(``constraints/laudar_acq_views.sdc``). ``write_timing_model`` counts an
+input's driving cell into every arc, and the chip adds its own driver. Run
+F3's views were written with it: the clock-to-output arc of ``desc_ready``
+at the smallest load read 425.0 ps at SS, against 401.3 ps without the
+driver.
+
+The figures below are from run F3's routed database. ``make view-reports``
+writes them again to ``build/laudar_acq/reports`` (``lef_summary.rst`` and
+``model_vs_flat.rst``) once the views are built.
+
+Abstract
+--------
+
+The abstract measures 231.552 x 146.880 um. Its supply pins are the M9
+straps of 1.8 um every 6 um, and the M8 straps below them are not pins. The
+chip's bumps must land on the M9 straps (the block's drop of 1.53% at most
+assumes 16 um pads on a 32.4 um checkerboard). M1 to M9 and the
+threshold-voltage layers are obstructed over the whole outline, so no chip
+wire crosses the block. Note that the M9 obstruction covers the supply pins
+too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Side
+     - Signal pins
+     - Layers
+   * - west
+     - 143
+     - M4
+   * - east
+     - 132
+     - M4
+   * - south
+     - 34
+     - M5
+   * - north
+     - 144
+     - M5
+   * - total
+     - 453
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Supply pin
+     - Layers
+     - Shapes
+   * - VSS
+     - M9
+     - 38
+   * - VDD
+     - M9
+     - 38
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Obstruction layers
+     - Extent
+   * - LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9, RVTN, RVTP, SLVTN, SLVTP
+     - whole outline
+
+Timing models against flat timing
+---------------------------------
+
+``scripts/model_vs_flat.tcl`` times each port group twice at each corner.
+Flat timing reads the routed database, the corner's Liberty, the SPEF and
+``constraints/laudar_acq_func.sdc``, as sign-off does. The model is then
+read as the only library of the block, inside a wrapper with the same
+ports, under the constraints that the flat session wrote out. The flat
+port delays count from a reference register, which the model lacks, so
+each is moved by that register's clock arrival (the tables below). The 5%
+derates stay, as a chip's constraints would apply them to the model too.
+A positive difference means that the model reads better than the block.
+The script stops with an error when a group has no path or a session's
+table cannot be read.
+
+.. list-table:: Worst slack at SS (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Ports
+     - Setup, model
+     - Setup, flat
+     - Difference
+     - Hold, model
+     - Hold, flat
+     - Difference
+   * - ``s_axis_*`` in
+     - 245.8
+     - 217.6
+     - +28.2
+     - 81.7
+     - 63.2
+     - +18.6
+   * - ``s_axis_*`` out
+     - 325.8
+     - 322.5
+     - +3.3
+     - 163.4
+     - 150.2
+     - +13.2
+   * - ``m_axis_*`` in
+     - 57.5
+     - 27.9
+     - +29.5
+     - 136.0
+     - 115.9
+     - +20.1
+   * - ``m_axis_*`` out
+     - 173.2
+     - 169.9
+     - +3.3
+     - 101.6
+     - 89.1
+     - +12.6
+   * - ``desc_*`` in
+     - 185.1
+     - 162.6
+     - +22.5
+     - 74.7
+     - 56.9
+     - +17.7
+   * - ``desc_*`` out
+     - 222.8
+     - 219.4
+     - +3.4
+     - 139.8
+     - 124.0
+     - +15.8
+   * - ``reg_*`` in
+     - 1857.6
+     - 1849.5
+     - +8.1
+     - 40.8
+     - 35.0
+     - +5.8
+   * - ``reg_*`` out
+     - 1783.9
+     - 1779.5
+     - +4.4
+     - 98.6
+     - 92.9
+     - +5.7
+   * - ``scan_in*`` in
+     - 263.1
+     - 239.0
+     - +24.2
+     - 59.2
+     - 41.3
+     - +17.9
+   * - ``rst_n`` in
+     - 1036.3
+     - 777.1
+     - +259.2
+     - none
+     - none
+     -
+   * - ``reg_rst_n`` in
+     - 871.2
+     - 821.7
+     - +49.6
+     - none
+     - none
+     -
+
+.. list-table:: Reference registers of the port delays at SS
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Clock
+     - Clock pin
+     - Late (ps)
+     - Early (ps)
+   * - ``clk``
+     - ``u_buffer_port.g_buffer[3].request_wdata[66]$_DFFE_PP_/CLK``
+     - 295.1
+     - 256.7
+   * - ``reg_clk``
+     - ``u_reg_port.hold_wdata[21]$_DFFE_PP_/CLK``
+     - 61.0
+     - 50.9
+
+.. list-table:: Worst slack at FF (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Ports
+     - Setup, model
+     - Setup, flat
+     - Difference
+     - Hold, model
+     - Hold, flat
+     - Difference
+   * - ``s_axis_*`` in
+     - 397.2
+     - 378.2
+     - +19.0
+     - 21.9
+     - 12.3
+     - +9.7
+   * - ``s_axis_*`` out
+     - 412.5
+     - 413.1
+     - -0.6
+     - 85.2
+     - 75.9
+     - +9.3
+   * - ``m_axis_*`` in
+     - 190.4
+     - 167.9
+     - +22.4
+     - 89.6
+     - 77.3
+     - +12.3
+   * - ``m_axis_*`` out
+     - 312.1
+     - 312.7
+     - -0.6
+     - 50.6
+     - 41.5
+     - +9.1
+   * - ``desc_*`` in
+     - 282.7
+     - 267.6
+     - +15.0
+     - 20.0
+     - 11.0
+     - +9.0
+   * - ``desc_*`` out
+     - 302.0
+     - 302.7
+     - -0.6
+     - 72.2
+     - 61.3
+     - +10.9
+   * - ``reg_*`` in
+     - 1915.9
+     - 1911.0
+     - +4.9
+     - 13.5
+     - 10.8
+     - +2.7
+   * - ``reg_*`` out
+     - 1883.8
+     - 1882.2
+     - +1.6
+     - 46.5
+     - 43.4
+     - +3.1
+   * - ``scan_in*`` in
+     - 381.6
+     - 364.5
+     - +17.2
+     - 29.1
+     - 18.9
+     - +10.2
+   * - ``rst_n`` in
+     - 999.5
+     - 818.9
+     - +180.6
+     - none
+     - none
+     -
+   * - ``reg_rst_n`` in
+     - 889.8
+     - 855.4
+     - +34.4
+     - none
+     - none
+     -
+
+.. list-table:: Reference registers of the port delays at FF
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Clock
+     - Clock pin
+     - Late (ps)
+     - Early (ps)
+   * - ``clk``
+     - ``u_correlator.g_tap[21].u_tap.sum_im[2]$_DFF_P_/CLK``
+     - 200.7
+     - 173.1
+   * - ``reg_clk``
+     - ``u_reg_port.hold_wdata[21]$_DFFE_PP_/CLK``
+     - 39.6
+     - 33.7
+
+The differences have four causes.
+
+- Setup and hold at the inputs (18 to 30 ps at SS, 9 to 22 ps at FF). The
+  tool writes each setup and hold constraint from nominal delays and leaves
+  out the derates. For ``desc_data[33]`` at SS the model's setup constraint
+  is -79.5 ps. Flat timing of the same path without derates leaves exactly
+  79.5 ps between the early clock on one side and the late data plus the
+  setup time on the other, and 59.2 ps with them. A constraint merges the
+  clock and data paths inside the block, so no derate at the chip can put
+  the margin back. The register port loses less (6 to 8 ps at SS), because
+  its clock tree is short.
+- Hold at the outputs (6 to 16 ps at SS, 3 to 11 ps at FF). The model has
+  one clock-to-output table for each output, from the late path, and the
+  timer takes it for the early path too. Setup at the outputs agrees within
+  4.4 ps, because the chip's late derate applies to these arcs like any
+  cell delay (``desc_ready`` from the clock pin: 411.8 ps in the model,
+  432.7 ps on the block's late path, which is 1.05 times 412.1).
+- The resets (259 ps for ``rst_n`` and 50 ps for ``reg_rst_n`` at SS). Their
+  bound to the first synchronizer stage ignores clock latency, but the
+  model's setup arc holds the latency of the synchronizer's clock, which
+  no constraint outside can remove (``rst_n``: -164.8 ps at SS).
+- The clock pin's driving cell sees one 14 fF load in the model and the
+  extracted clock net in the block. At SS its delay is 21.9 ps late and
+  19.8 ps early in the model, against 29.9 and 26.0 ps in the block.
+
+The chip must therefore time the block flat, from the netlist and SPEF, for
+its sign-off. Where the models serve for planning, the chip keeps 30 ps of
+setup and 21 ps of hold at the block's inputs and 16 ps of hold at its
+outputs in hand, and bounds the resets to the synchronizers flat.

@@ -113,7 +113,8 @@ is a sign-off.
 | `make cts`, `make route` | cloning, scan stitching and clock tree (with the chains ordered by leaf buffer); global and detailed routing |
 | `make gds` | fill, final database and GDS |
 | `make eco` | hold and slew repair on the routed database (not in the chain to GDS, see Open) |
-| `make views` | LEF abstract, netlist, SPEF, GDS and Liberty at SS and FF |
+| `make views` | LEF abstract, netlist, GDS, SPEF and Liberty at SS and FF, SDC of both modes |
+| `make view-reports` | the abstract's size, pins and obstructions, and the Liberty models against flat timing, for the integration notes |
 | `make signoff` | everything from synthesis to the views, then the whole sign-off run and the own checks (run F3: 3.6 hours of stages on 8 threads, detailed routing 2.2 of them, and 25 minutes of sign-off; not run in CI) |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, scan shift and four-state reset on the routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
