@@ -104,8 +104,11 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(call stamp,flow/layout_imag
 	klayout -zz -rd def_file=$(BUILD)/3_place.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=406 -r flow/layout_image.py
 
 # CLONING, SCAN AND CLOCK TREE
-$(BUILD)/4_1_clone.odb: $(call stamp,flow/clone.tcl) $(BUILD)/3_place.odb
+$(BUILD)/4_1_clone.odb: $(call stamp,flow/clone.tcl flow/clone_undo.tcl) $(BUILD)/3_place.odb
 	$(stage)
+	@start=$$(date +%s); \
+	$(OPENROAD) -log $(BUILD)/logs/4_1_clone_undo.log flow/clone_undo.tcl || { rm -f $@; exit 1; }; \
+	echo "4_1_clone_undo $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 
 $(BUILD)/4_2_scan.odb: $(call stamp,flow/scan_chains.tcl) $(BUILD)/4_1_clone.odb
 	$(stage)

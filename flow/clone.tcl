@@ -92,6 +92,7 @@ foreach inst $candidates {
 # copies share D, CLK and SE with the original, and the scan stage
 # stitches them like any other flop.
 set clones {}
+set home {}
 foreach entry $selected {
   lassign $entry inst buffers sinks copies before
   set name [$inst getName]
@@ -104,6 +105,7 @@ foreach entry $selected {
     remove_buffers {*}$buffer_cells
   }
   set sinks [lindex [fanout_tree [[$inst findITerm QN] getNet]] 1]
+  dict set home $name [$inst getLocation]
   set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
@@ -180,6 +182,19 @@ close $report
 set report [open $build_dir/reports/clones.txt w]
 foreach {original clone} $clones {
   puts $report "$original $clone"
+}
+close $report
+
+# A register whose worst copy is no better than the register was before
+# cloning gains nothing. flow/clone_undo.tcl takes its copies out again in
+# a new session, with the place where the register stood before.
+set report [open $build_dir/reports/clone_undo.txt w]
+foreach entry $selected {
+  set name [[lindex $entry 0] getName]
+  lassign [dict get $table $name] loads copies before after
+  if {$after <= $before} {
+    puts $report "$name [dict get $home $name]"
+  }
 }
 close $report
 puts "cloned [llength $selected] of [llength $candidates] candidate registers into [expr {[llength $clones] / 2}] copies"

@@ -32,14 +32,18 @@ foreach file {4_1_clone.rpt clones.txt} {
   }
 }
 set before {}
+set removed_copies {}
 set handle [open $reports/4_1_clone.rpt]
 gets $handle
 while {[gets $handle line] >= 0} {
-  if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> name loads copies slack after]} {
+  if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)(\s+copies removed, worst copy (\S+) ps)?$} $line -> name loads copies slack after removed worst_copy]} {
     puts "FAIL  unreadable line in 4_1_clone.rpt: $line"
     exit 1
   }
-  dict set before $name [list $copies $slack]
+  dict set before $name [list $copies $slack $after]
+  if {$removed ne ""} {
+    dict set removed_copies $name [list $slack $worst_copy]
+  }
 }
 close $handle
 set copies {}
@@ -94,7 +98,14 @@ foreach original [lsort -dictionary [dict keys $copies]] {
   }
   if {$worst ne "" && $worst > $slack_before} {
     incr improved
+  } elseif {$worst ne ""} {
+    lassign [dict get $before $original] count slack_before slack_placed
+    puts [format "INFO  %s keeps its copies: at the cloning stage its worst copy had %.1f ps against %.1f ps before" $original $slack_placed $slack_before]
   }
+}
+dict for {name figures} $removed_copies {
+  lassign $figures slack_before worst_copy
+  puts [format "INFO  %s has no copies: its worst copy had %.1f ps against %.1f ps before, so the cloning stage removed them" $name $worst_copy $slack_before]
 }
 if {$failures} {
   puts "FAIL  $failures copies missing"
