@@ -8,7 +8,7 @@ reason they stay. The cloning stage now writes such registers, with the place
 each had before, to ``reports/clone_undo.txt``. ``flow/clone_undo.tcl`` then
 runs in a session of its own: it moves the loads back to the original,
 deletes the copies and the buffers behind them, puts the register back,
-and repairs and legalizes again (commit after 51bec26).
+and repairs and legalizes again.
 
 A first version did this inside the cloning session. ``repair_design``
 then stopped with signal 11 in ``sta::dbNetwork::net``, because the session's
