@@ -53,10 +53,13 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # Each macro clock pin gets a leaf buffer of its own at the pin, fed from
-# the input of the nearest leaf buffer that drives flops of its former
-# net. Hung directly on the leaf, the macro pin slowed the
-# edges at the flops beside it beyond the clock slew limit (run F1). The
-# macro pin takes 25 fF, so its buffer is the strongest of the tree.
+# the input of the branch buffer above the nearest leaf buffer that drives
+# flops of its former net. Hung directly on the leaf, the macro pin slowed
+# the edges at the flops beside it beyond the clock slew limit (run F1). Fed
+# one level above the leaves, the macro is clocked a buffer earlier than
+# the flops that write it, which its 50 ps input hold wants: the tree
+# stage then needed 1,840 hold buffers instead of 3,126 (run H2). The macro
+# pin takes 25 fF, so its buffer is the strongest of the tree.
 proc root_net_of {net} {
   for {set step 0} {$step < 64} {incr step} {
     set driver [$net getFirstOutput]
@@ -108,6 +111,8 @@ foreach entry $macro_clocks {
     }
   }
   set parent [[$best findITerm A] getNet]
+  set branch [[$parent getFirstOutput] getInst]
+  set parent [[$branch findITerm A] getNet]
   set name "clkbuf_macro_$macro_index"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
   set net [odb::dbNet_create $block "${name}_net"]
