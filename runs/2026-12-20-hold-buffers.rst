@@ -37,8 +37,10 @@ the edge of the flops that write it.
 
 Fix (run H2): each SRAM clock buffer is fed from the input of the branch
 buffer above that leaf, so the SRAM is clocked one buffer earlier than the
-flops around it. This costs setup only on paths into the SRAM, which have
-hundreds of picoseconds to spare, and gives the same to the read paths.
+flops around it. This costs setup only on paths into the SRAM and gives the
+same to the read paths. On the estimate of the tree stage the worst setup
+slack into an SRAM input went from 531.8 to 535.3 ps and through an SRAM
+output from 208.9 to 224.5 ps (FFT bank 0 read data in both).
 
 Run H2 repeated the clock-tree stage of run G1's scan database with both
 versions of ``flow/cts.tcl`` on 2 threads each, in scratch folders:
