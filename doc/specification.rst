@@ -802,29 +802,40 @@ is 350 ps with 80 ps of skew at SS. The FFT and egress are farthest from the
 entry and set the insertion delay.
 
 The tree is built by OpenROAD's tree builder (``flow/cts.tcl``) from a root
-buffer at the ``clk`` pin. Its upper levels carry the clock from the corner to
-the centre of the sinks, and it balances everything below, the branches
-behind the four clock gates included. All clock buffers are SLVT
+buffer near the centre of the sinks, and it balances everything below, the
+branches behind the four clock gates included. All clock buffers are SLVT
 (``BUFx4``, ``BUFx8`` and ``BUFx12f``), and clock wires are estimated at
-M5's resistance, since the tree routes on M4 to M7. The tree builder would put
-the eight SRAM macros on a tree of their own, clocked well before the flops,
-so their clock pins leave the clock net before the tree is built. Each then
-gets a leaf buffer of its own (``BUFx12f``, since the pin takes 25 fF) next
-to the pin, fed from the input of the nearest leaf buffer that drives flops
-of its former net. The macro pin thus sits one buffer below the same parent
-as its neighbouring flops and adds no load to their leaf, though its
-input and wire load the parent net. The register
-clock has a tree of its own.
+M5's resistance, since the tree routes on M4 to M7. The builder's branch
+points stay where its H-tree puts them, over the macros too
+(``-no_obstruction_aware``). Moved off the sample buffers, they had gathered
+near the centre, and level-6 buffers there drove leaves up to 126 um away
+on the far side of the buffers, which set the latest arrivals (review U1,
+run U1). The legalizer moves the few that land on a macro to its edge.
+
+The tree builder would put the eight SRAM macros on a tree of their own,
+clocked well before the flops, so their clock pins leave the clock net
+before the tree is built. Each then gets a buffer of its own (``BUFx12f``,
+since the pin takes 25 fF) next to the pin. Up to run F4 it was fed from the
+input of the nearest leaf buffer that drives flops of its former net, so the
+SRAM was clocked with the flops that write it. Its inputs need 50 ps of hold,
+and half of run F3's hold buffers served them. Since run H2 the SRAM's
+buffer is fed one level higher, from the input of that leaf's branch buffer,
+so the SRAM is clocked one buffer earlier than its neighbours. On the tree
+stage of one scan database that cut the hold buffers from 3,126 to 1,840 and
+the skew from 56.1 to 47.5 ps. The register clock has a tree of its own.
 
 The plan asked for a separate trunk on upper metal to a single tap. The tree
-builder's own top level takes that role, because a hand-placed trunk leaves
-the gated branches unbalanced against the free ones.
+builder's own top level takes that role. With its list of clock nets, the
+builder leaves a hand-placed trunk alone but does not balance the gated
+branches against the free ones, and without the list it buffers the trunk
+again. On run G1's scan database the latest sink had about 150 ps of delay
+before the first clock gate and 170 ps below it, so a trunk could shorten
+only the first part. Moving the buffer on the port's net to the pin made the
+next wire long and the latest sink 11 ps later (run U1).
 
-On the routed database of run F1 the clock reached the sinks at SS between
-244.6 ps (an egress flop) and 350.6 ps (the read clock of FFT bank 1), with a
-mean of 282.5 ps. The SRAM clock pins were the latest sinks, because they
-shared leaf buffers with flops, and those flops saw clock slews up to
-111.8 ps at TT. That is why each SRAM clock pin now has a leaf buffer of its
+On the routed database of run F1 the SRAM clock pins were the latest sinks,
+because they shared leaf buffers with flops, and those flops saw clock slews
+up to 111.8 ps at TT. That is why each SRAM clock pin has a buffer of its
 own. On the routed database of run F3 the latest sink arrives at 343.2 ps
 and the sinks spread by 71.3 ps at SS, SRAM pins included, and the clock
 pin slew is 44.8 ps at TT.
@@ -927,8 +938,14 @@ the first group and moves to its centre. The copies share
 ``D``, ``CLK`` and ``SE`` with the original and are stitched into the scan
 chains like any other flop. The nets are then buffered and repaired as in
 the placement stage. The stage writes the slack of every candidate before
-and after, and ``scripts/clone_table.tcl`` lists each copy of every cloned
-register with its own slack on any later database.
+and after. A register whose worst copy is then no better than the register
+was before cloning loses its copies again (review T4): in a new session,
+``flow/clone_undo.tcl`` returns the loads to the original, removes the copies
+and their buffers, puts the register back where it stood and repairs again.
+``scripts/clone_table.tcl`` lists each copy of every cloned register with its
+own slack on any later database, and names each register whose copies were
+removed. On run G1's placement 8 of the 21 cloned registers lost their 56
+copies in this way (run T4).
 
 At placement the FFT's twiddle and bank-address registers have 300 to 690 ps
 of slack, so none of them is cloned. Of the 34 sample-broadcast registers,
@@ -1340,9 +1357,13 @@ macros take 4 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 5,618 + 1,124 = 6,742 um2.
 At the starting utilization of 52%, cells and macros over the core, the core is
 (7,500 + 6,742) / 0.52 = 27,400 um2. At an aspect ratio of 1.6:1 that is
 about 209 x 131 um. The first synthesis replaced the cell estimate (see
-Cell budget). The floorplan stage sizes the core from the synthesized
-netlist with every flop at its scan twin's size, which was 10,032 um2 in
-run F3 and gave a core of 227.2 x 142.6 um.
+Cell budget). Run F3's synthesized netlist, with every flop at its scan
+twin's size, took 10,032 um2, which at 52% and 1.6:1, on the grid of 0.432 um
+across and 2.16 um up, gave a core of 227.232 x 142.560 um and a die of
+231.552 x 146.880 um (34,010.4 um2). Since RTL freeze the floorplan stage
+states these figures rather than deriving them, so that a netlist change
+can't move the die, the bump feed points or the pin pitch. The floorplan
+check still measures the starting utilization against 52%.
 
 Placement
 ---------
@@ -1405,7 +1426,11 @@ Routing and power
 -----------------
 
 Signals route on M2 to M7, and M1 serves only inside the cells and for pin
-access. M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6
+access. M8 and M9 carry power only. Global routing keeps 55% of M2, 40% of
+M3, 20% of M4 and 10% of M5 to M7 in reserve. Run F3 had 25% on every layer
+and left 17,800 of the detailed router's 23,500 first-iteration markers on
+M2, while M5 to M7 carried little. The new split moves about a third of the
+M2 demand upwards with less wire in all (run F4). The grid has M1 and M2 rails, M5 and M6
 straps every 2.7 um, M7 straps every 10.8 um, and an M8 and M9 mesh of
 1.8 um straps every 6 um, which is the block's supply pins. Each macro gets
 M5 straps every 1.08 um over its M4 supply pins, tied to M6. We model the
