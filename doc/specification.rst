@@ -752,6 +752,43 @@ An LVT flop at SS takes about 75 ps from clock to output at a light load and
 about 20 ps of setup. From 889 ps this leaves 889 - 27 - 75 - 20 = 767 ps,
 and 5% OCV on that path leaves about 730 ps of logic and wire a stage.
 
+Repair margins
+--------------
+
+Each stage repairs against the estimate it has, with a margin for what the
+next stage will see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin at FF
+     - Why
+   * - Placement and cloning
+     - none
+     - none
+     - ideal clocks, no hold
+   * - Clock tree
+     - none
+     - 5 ps
+     - the ECO stage repairs hold on extracted parasitics
+   * - Global route
+     - 10 ps
+     - 5 ps
+     - extraction took up to 24 ps from paths through the far loads of wide
+       nets that this estimate had met (run S4)
+   * - ECO on the routed database
+     - 3 ps
+     - 3 ps
+     - the flow's extraction and sign-off's differ by a few picoseconds
+
+Up to run F3 the tree and global-route stages repaired hold with 10 ps, and
+no stage repaired after detailed routing. The ECO stage (``flow/eco.tcl``
+and ``flow/eco_route.tcl``) reads the extracted routed database at SS and
+FF, repairs slew, setup and hold, legalizes only the cells it changed, and
+routes the nets of those cells again. Its report lists every change.
+
 Port budgets
 ------------
 
