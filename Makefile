@@ -2,9 +2,19 @@ DESIGN := laudar_acq
 BUILD := build/$(DESIGN)
 export BUILD_DIR := $(BUILD)
 
-OPENROAD := openroad -exit -no_init -threads 8
+THREADS ?= 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 10
+EARLY_OUT ?= build/signoff/$(DESIGN).early
+
+# CI places with PLACE_EFFORT=ci, which leaves the timing-driven mode out of
+# global placement (see flow/global_place.tcl). Every other build keeps full.
+PLACE_EFFORT ?= full
+ifeq ($(filter full ci,$(PLACE_EFFORT)),)
+$(error PLACE_EFFORT must be full or ci, not '$(PLACE_EFFORT)')
+endif
+export PLACE_EFFORT
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The flow reads its own SDC and the two files that it sources. The mode
@@ -36,6 +46,12 @@ $(STAMPS)/%.md5: FORCE
 
 FORCE:
 
+# The placement effort has a stamp of its own, so that a change of effort
+# places again.
+$(STAMPS)/place_effort.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(PLACE_EFFORT) | cmp -s - $@ || echo $(PLACE_EFFORT) > $@
+
 # Run one OpenROAD stage: its script (the first prerequisite's source), its
 # log and its run time.
 define stage
@@ -45,7 +61,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views signoff own-checks ci-flow early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views signoff own-checks early check-floorplan stage-slack clean
 
 all: place
 
@@ -80,7 +96,7 @@ $(BUILD)/2_5_scan.odb: $(call stamp,flow/scan.tcl) $(BUILD)/2_4_pdn.odb
 # PLACEMENT
 global-place: $(BUILD)/3_1_global_place.odb
 
-$(BUILD)/3_1_global_place.odb: $(call stamp,flow/global_place.tcl) $(BUILD)/2_5_scan.odb $(call stamp,$(FLOW_SDC))
+$(BUILD)/3_1_global_place.odb: $(call stamp,flow/global_place.tcl) $(BUILD)/2_5_scan.odb $(call stamp,$(FLOW_SDC)) $(STAMPS)/place_effort.txt
 	$(stage)
 
 place: $(BUILD)/3_place.odb
@@ -169,17 +185,13 @@ own-checks: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
 # CHECKS
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) --early $<
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(EARLY_OUT) --early $<
 
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 stage-slack: $(BUILD)/3_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/stage_slack.tcl
-
-ci-flow: $(BUILD)/3_place.odb
-	$(SIGNOFF) --early $<
-	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -19,7 +19,7 @@ grep -q "FFT_BUTTERFLIES = $width;" "$out/src/laudar_acq_tb.sv" || { echo "BUTTE
 
 # BUILD
 rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("/laudar_acq.sv")))')
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${THREADS:-4}" \
   --top-module laudar_acq_tb --Mdir "$out/obj" -o bench \
   $rtl "$out/src/laudar_acq.sv" sim/*.sv tests/xcheck/icg_model.v \
   model/acq_model_pkg.sv "$out/src/laudar_acq_tb.sv" > "$out/build.log" 2>&1 \
