@@ -84,3 +84,7 @@ max = 98
 figure = "header_latency_over_hold"
 value = "bench_header_latency_cycles - bench_fft_hold_cycles"
 max = 400
+
+[[goal]]
+figure = "die_area_um2"
+max = 34010.4
