@@ -234,3 +234,25 @@ next whole run compares with its own.
      - 
      - 
      - passed, 6 of 6 steps, in about 35 minutes (global placement 1,003 s of it)
+   * - C4
+     - fe0a684, light global placement, two lanes, coverage
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failed in lock (the locked limits hold a new die-area goal), 4 of 6 steps passed in 1,140 s, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
+   * - C5
+     - cdfbec5
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 996 s on 4 threads beside an 8-thread layout run, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_

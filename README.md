@@ -110,7 +110,7 @@ is a sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's function checks with mutants, the four-state reset check, the bench at the other FFT width, the flow through placement, the early constraint check and the floorplan check |
+| `bash .ci/run` | the test command and CI's job (see below) |
 | `make place` | synthesis, floorplan, pins, macros, power grid, scan flops, placement |
 | `make cts`, `make route` | cloning, scan stitching and clock tree (with the chains ordered by leaf buffer); global and detailed routing |
 | `make gds` | fill, final database and GDS |
@@ -120,3 +120,39 @@ is a sign-off.
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, scan shift and four-state reset on the routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
 | `scripts/bench_butterflies.sh 2` | the whole bench with two butterflies |
+
+OpenROAD runs each stage on 8 threads unless `THREADS` is given
+(`make place THREADS=4`).
+
+### CI
+
+`bash .ci/run` is the test command. It installs make and Python if they are
+missing, needs no HOME, and builds everything that it checks from the
+checkout. Its steps run in two lanes side by side, each on half of
+`CI_THREADS` (default 4):
+
+- sign-off's function checks (`--only lock,design,bench,coverage,mutants`),
+  then the four-state reset check (`scripts/xcheck_reset.sh`) and the bench
+  with two butterflies (`scripts/bench_butterflies.sh 2`);
+- the flow through detailed placement, in `build/ci/laudar_acq`.
+
+When both lanes have ended, three steps share the threads: `signoff run
+--early` on the placed database, the floorplan check (`make check-floorplan`),
+and the goals with the bench and the placement check on that database,
+which gives the die area. The early check fails on an unconstrained
+endpoint or a constraint that matches nothing, and the floorplan check on
+an illegal macro or an unconnected supply pin. Each step writes its log to
+`build/ci/logs`, and CI fails when any step fails or does not run. Run C5
+took 996 s on 4 threads, beside a layout run on 8
+(`runs/2026-12-20-ci-time.rst`).
+
+CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
+of global placement: the net weights from slack, and the resizer passes
+inside the placer that remove the synthesis buffers and repair slew,
+capacitance and long wires. Detailed placement repairs the design and setup
+as in the full flow. Its result is legal and meets the floorplan checks,
+but its slack and cell count are not the full flow's, so no figure of a CI
+run goes into the run table. In run C5 global placement took 88 s and
+detailed placement 343 s, against 1,003 s and 96 s for the full flow on 4
+threads (both in that record). Every other build uses `PLACE_EFFORT=full`, whose placed database
+is the same, byte for byte, as before the setting existed.
