@@ -1380,7 +1380,7 @@ The planned size is therefore about 67,000 standard cells as placed and
 requirements. Ordering the scan chains by leaf buffer (run O1) removes
 about 1,200 hold buffers, which run F3 does not include. The current RTL,
 with the butterfly cut by bit count, synthesizes to 69,225 cells with a
-butterfly of 7,395 (run U1).
+butterfly of 7,395 (run N1).
 
 
 Floorplan

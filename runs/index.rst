@@ -234,7 +234,7 @@ next whole run compares with its own.
      - 
      - 
      - passed, 6 of 6 steps, in about 35 minutes (global placement 1,003 s of it)
-   * - U1
+   * - N1
      - f2698de, and 78742fc (the RTL of run F3)
      - synthesis with the flow's settings, flat and with every module kept (``scripts/unit_cells.sh``), on one thread
      - 
@@ -245,3 +245,25 @@ next whole run compares with its own.
      - 69,225 flat and 80,818 kept at f2698de, 81,072 kept at 78742fc
      - 
      - cells by unit and by class in the specification (section Cell budget)
+   * - C4
+     - fe0a684, light global placement, two lanes, coverage
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failed in lock (the locked limits hold a new die-area goal), 4 of 6 steps passed in 1,140 s, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
+   * - C5
+     - cdfbec5
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 996 s on 4 threads beside an 8-thread layout run, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
