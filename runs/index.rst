@@ -267,3 +267,14 @@ next whole run compares with its own.
      - 
      - 
      - passed, 7 of 7 steps, in 996 s on 4 threads beside an 8-thread layout run, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
+   * - C6
+     - afcd88b
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 1,032 s on 4 threads beside run F4's detailed routing; coverage 3 of 3, mutants 2 of 2, utilization at the start 52.3%
