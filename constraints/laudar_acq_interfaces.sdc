@@ -5,9 +5,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they carry a 10% derate
-# on each side in place of the 5% that the characterized cells get.
+# on each side in place of the 5% that the characterized cells get, on
+# their delays and on their setup and hold checks (55 ps each).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # BOUNDARY
 # The timing views set ::ideal_input_drive and get no driving cell, since

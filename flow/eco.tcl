@@ -19,6 +19,7 @@ foreach corner {SS FF} {
 }
 set block [ord::get_db_block]
 set report [open $build_dir/reports/5_4_eco.rpt w]
+file delete -force $build_dir/reports/5_4_eco_blocked.txt
 
 proc timing_summary {label} {
   global report
@@ -83,10 +84,27 @@ set added {}
 set changed {}
 set removed {}
 set touched {}
+# A threshold swap in place keeps the footprint and the pin shapes, so
+# its nets keep their wires.
+proc same_footprint {old_master new_master} {
+  set db [ord::get_db]
+  set old [$db findMaster $old_master]
+  set new [$db findMaster $new_master]
+  return [expr {[$old getWidth] == [$new getWidth]
+                && [regsub {_ASAP7_75t_\w+$} $old_master ""] eq [regsub {_ASAP7_75t_\w+$} $new_master ""]}]
+}
+set swapped {}
 foreach name [dict keys $after] {
   if {![dict exists $before $name]} {
     lappend added $name
   } elseif {[dict get $before $name] ne [dict get $after $name]} {
+    lassign [dict get $before $name] master_before location_before orient_before pins_before
+    lassign [dict get $after $name] master_after location_after orient_after pins_after
+    if {$location_before eq $location_after && $orient_before eq $orient_after && $pins_before eq $pins_after
+        && [same_footprint $master_before $master_after]} {
+      lappend swapped $name
+      continue
+    }
     lappend changed $name
   } else {
     continue
@@ -109,7 +127,7 @@ foreach name [dict keys $before] {
     }
   }
 }
-puts $report "cells added [llength $added], changed [llength $changed], removed [llength $removed], nets rerouted [dict size $touched]"
+puts $report "cells added [llength $added], changed [llength $changed], swapped in place [llength $swapped], removed [llength $removed], nets rerouted [dict size $touched]"
 foreach name $added {
   puts $report "added    $name [lindex [dict get $after $name] 0]"
 }
@@ -117,6 +135,9 @@ foreach name $changed {
   lassign [dict get $before $name] master_before location_before
   lassign [dict get $after $name] master_after location_after
   puts $report "changed  $name $master_before -> $master_after, [expr {$location_before eq $location_after ? "in place" : "moved"}]"
+}
+foreach name $swapped {
+  puts $report "swapped  $name [lindex [dict get $before $name] 0] -> [lindex [dict get $after $name] 0], wires kept"
 }
 foreach name $removed {
   puts $report "removed  $name [lindex [dict get $before $name] 0]"

@@ -24,30 +24,45 @@ foreach net [$block getNets] {
 }
 puts $report "router attempt $::env(ECO_ATTEMPT): $unrouted nets without wires"
 if {$unrouted} {
-  if {[catch {detailed_route -output_drc $build_dir/reports/5_4_eco_drc.rpt -or_seed 42 -verbose 1} message]} {
-    set log [open $::env(ECO_LOG)]
-    set text [read $log]
-    close $log
-    set nets {}
-    foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
+  # The router's messages are caught in the session, since the log file
+  # is written in blocks and lags behind.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/reports/5_4_eco_drc.rpt -or_seed 42 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    set blocked_file $build_dir/reports/5_4_eco_blocked.txt
+    set blocked {}
+    if {[file exists $blocked_file]} {
+      set handle [open $blocked_file]
+      set blocked [split [string trim [read $handle]] "\n"]
+      close $handle
+    }
+    set removed 0
+    foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} "$text\n$message"] {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
         puts $report "router stopped on $inst_name/$pin_name, which is not found"
-        close $report
-        error "detailed routing of the ECO failed: $message"
+        continue
       }
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      puts $report "router stopped on $inst_name/$pin_name without access point, its net is routed again"
-    }
-    if {![dict size $nets]} {
-      close $report
-      error "detailed routing of the ECO failed: $message"
-    }
-    foreach net [dict values $nets] {
+      if {"$inst_name/$pin_name" in $blocked} {
+        puts $report "router stopped again on $inst_name/$pin_name"
+        continue
+      }
+      lappend blocked "$inst_name/$pin_name"
+      set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr removed
       }
+      puts $report "router stopped on $inst_name/$pin_name without access point, net [$net getName] is routed again"
     }
+    if {!$removed} {
+      close $report
+      error "detailed routing of the ECO failed and no wire is left to take off: $message"
+    }
+    set handle [open $blocked_file w]
+    puts $handle [join $blocked "\n"]
+    close $handle
     close $report
     write_db $build_dir/5_4_eco_repaired.odb
     exit 3

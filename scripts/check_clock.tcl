@@ -20,10 +20,26 @@ if {[info exists ::env(CHECK_SPEF)]} {
 # the earliest and latest sink.
 set insertion_limit 350.0
 set skew_limit 80.0
+# The FFT banks' write clocks have checks but no clock-to-output arc, so
+# all_registers leaves them out. Every macro clock pin is added by name.
 set pins [all_registers -clock clk -edge_triggered -clock_pins]
 if {![llength $pins]} {
   puts "FAIL  no clock pin on clk"
   exit 1
+}
+set macro_pins [get_pins -quiet -of_objects [get_cells -hierarchical *u_macro] -filter "name==clk || name==rclk || name==wclk"]
+if {[llength $macro_pins] != 12} {
+  puts "FAIL  [llength $macro_pins] SRAM clock pins found, 12 expected"
+  exit 1
+}
+set names {}
+foreach pin $pins {
+  dict set names [get_full_name $pin] 1
+}
+foreach pin $macro_pins {
+  if {![dict exists $names [get_full_name $pin]]} {
+    lappend pins $pin
+  }
 }
 set arrivals {}
 foreach pin $pins {
