@@ -486,3 +486,150 @@ estimate from run I1's ratios gives about 10 mV against 12.6 mV, which run
 F3 measures. Moving the original of a cloned register raised its output slack
 (``corr_sample_d[0]`` from 21.6 to 74.5 ps) and lowered its input slack by
 8 to 30 ps, with at least 71.6 ps left.
+
+Fifth review
+============
+
+The changes of the closure work were reviewed against the requirements and
+the changed specification alone (commit 35e87f0 and the run records of U1,
+H2, T4, E2 and S4): the tree's branch points left on the macros, the SRAM
+clock buffers fed one level up, the cloning stage's removal of copies
+without gain, the ECO stage and its router restart, the repair margins, the
+fixed outline and the register port's rule after a reset. The figures come
+from the clock-tree database of run H2, the cloning database of run T4 and
+short sessions on them, with placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - ``flow/eco_route.tcl`` read its own log file for the pin of a
+       DRT-1231 stop, but the file is written in 4 kB blocks: with a
+       DRT-1231 raised under ``-log``, the file held 0 bytes of it when
+       read, so the first stop would end the stage as in trials E1 and E2.
+     - high
+     - The router's messages are caught in the session
+       (``utl::teeStringBegin``) and searched there.
+     - a session that raises the error inside the capture; run F4's ECO
+       took no restart
+     - fixed, restart path not yet run
+   * - W2
+     - A restart only took the wires off the stopped pin's net. Were that
+       net already without wires, the next attempt stopped on the same pin,
+       and four attempts of about 26 minutes each ran before the stage
+       failed.
+     - medium
+     - The stage fails at once when a pin repeats or no wire is left to
+       take off.
+     - ``reports/5_4_eco_blocked.txt``
+     - fixed, not yet run
+   * - W3
+     - The ECO took the wires off every net of a cell whose master changed.
+       In E2, 14 threshold swaps in place rerouted 62 nets, four clock leaf
+       nets of the butterfly and three scan-enable nets of 34 to 37 pins
+       among them, although L and SL masters have the same pin shapes.
+     - medium
+     - A swap in place with the same footprint keeps its wires, and the
+       report lists it as such.
+     - the ECO stage on run F3's routed database: 16 nets rerouted,
+       14 swaps kept
+     - fixed
+   * - W4
+     - The specification gives the SRAM macros a 10% derate on their 50 ps
+       setup and hold (55 ps), but the SDC derated only their delays.
+       With the derate on the checks, hold into all eight SRAMs at FF on
+       H2's tree database reads -1.9 to -0.1 ps instead of +3.1 to
+       +5.0 ps.
+     - medium
+     - ``set_timing_derate -cell_check`` of 1.10 early and late on both
+       macros in both mode SDCs; the flow repairs against it from the next
+       run.
+     - sign-off's hold at FF; a report at an FFT bank's ``wen_in`` shows
+       ``55.00 library hold time``
+     - fixed, not yet routed
+   * - W5
+     - ``scripts/check_clock.tcl`` said it included the SRAM clock pins,
+       but ``all_registers -clock_pins`` leaves out the four FFT banks'
+       ``wclk``, which have checks but no clock-to-output arc. They arrive
+       at 320.7 to 329.9 ps, inside the range, so the figures did not
+       change.
+     - low
+     - Every macro clock pin is added by name, and the check fails unless
+       it finds 12.
+     - the check, seen to fail with 8
+     - fixed
+   * - W6
+     - Fed one level up, the SRAM clock buffer of each FFT bank hangs on a
+       level-5 wire of 49 to 61 um, which raises the slew at the level-6
+       inputs of that net from 15.6 to 41.1 ps and makes the sinks under
+       ``clkbuf_6_47`` 5.7 ps later. At FF bank 0 is clocked 3 to 4 ps
+       before its neighbouring flops, not a whole buffer.
+     - low
+     - To be measured on a routed run with H2, with the feed distance
+       logged and capped, or a buffer at the feed point.
+     - ``scripts/check_clock.tcl`` on H2's routed database
+     - open
+   * - W7
+     - After removal three registers were worse than their copies had been
+       (``corr_sample_s[6]``: worst copy 19.0 ps, 1.1 ps after removal),
+       because removal does not give back the slack before cloning.
+     - low
+     - Remove copies only where the register comes out at least as good as
+       its worst copy, or keep them and say why in the table.
+     - the clone table with the slack after removal beside the worst copy
+     - open
+   * - W8
+     - The "after" column of ``4_1_clone.rpt`` for the registers that keep
+       their copies is measured before the removal session repairs again,
+       and the clone table gives the registers without copies only their
+       cloning-stage figures.
+     - low
+     - Measure all again at the end of ``flow/clone_undo.tcl`` and list
+       every register without copies with its slack on the final database.
+     - ``scripts/clone_table.tcl``
+     - open
+   * - W9
+     - ``request_dropped`` in the register port has no reset. With
+       ``reg_req`` high from power-up through the register reset, whether
+       the request is taken depends on the flop's first value.
+     - low
+     - The register reset clears the flop, so that after any register reset
+       a request is taken only once ``reg_req`` has been seen low.
+     - ``test=reset_register``
+     - see the record of changes since RTL freeze
+   * - W10
+     - The specification cited run F4 for the layer reserve before F4 had a
+       record or a row, gave 17,800 M2 markers where the flow script gave
+       17,000, and the run table had no rows for U1, H2, T4, S4 and E2.
+     - low
+     - Rows and a record for F4; both figures now read from run F3's log
+       (15,787 of 23,519 on M2).
+     - ``runs/index.rst``
+     - fixed
+   * - W11
+     - The specification said the 21 cloned registers got eight copies each
+       (seven copies and the original), and the E2 record said the path
+       without a change was run, where only its routing half was.
+     - low
+     - Both reworded. The other half (legalizing with every cell locked)
+       passes in 6 s.
+     - this review
+     - fixed
+
+The reviewer found no fault in the register port's handling of a request
+taken and held through one or two resets, abandoned and raised again,
+dropped and raised inside a reset, raised in the first cycle after it, or
+held through a compute reset. Setup into the SRAMs (535 to 606 ps), out of
+them (224.5 to 423.3 ps), hold out of them at FF, the SRAM clock pin slews
+(22.6 to 24.9 ps), the clock-tree stage's checks on its inputs, the undone
+registers' positions and nets, the scan stitching after the undo, the exit
+code of the restart, the ECO's timing read on a new extraction, the fixed
+outline (1.594:1, 34,010.4 um2, 52.3% at the start) and the repair margins
+table all agree with the scripts.

@@ -986,7 +986,8 @@ copies in this way (run T4).
 
 At placement the FFT's twiddle and bank-address registers have 300 to 690 ps
 of slack, so none of them is cloned. Of the 34 sample-broadcast registers,
-the 21 low-order bits are under 100 ps and are cloned into eight copies each.
+the 21 low-order bits are under 100 ps and each get seven copies beside the
+original.
 On the routed database of run F1 cloning raised the four registers that had
 under 30 ps and lowered most of the others, because repair stops once a path
 meets. The table is in the record of run F1.
@@ -1465,7 +1466,7 @@ Routing and power
 Signals route on M2 to M7, and M1 serves only inside the cells and for pin
 access. M8 and M9 carry power only. Global routing keeps 55% of M2, 40% of
 M3, 20% of M4 and 10% of M5 to M7 in reserve. Run F3 had 25% on every layer
-and left 17,800 of the detailed router's 23,500 first-iteration markers on
+and left 15,787 of the detailed router's 23,519 first-iteration markers on
 M2, while M5 to M7 carried little. The new split moves about a third of the
 M2 demand upwards with less wire in all (run F4). The grid has M1 and M2 rails, M5 and M6
 straps every 2.7 um, M7 straps every 10.8 um, and an M8 and M9 mesh of

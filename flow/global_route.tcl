@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # LAYER ADJUSTMENTS
-# Run F3 left 17,000 of its 23,500 first-iteration markers on M2 and most
+# Run F3 left 15,787 of its 23,519 first-iteration markers on M2 and most
 # of the rest on M3, while M5 to M7 carried little. Less M2 and M3 here
 # moved a third of the M2 demand upwards, with no overflow and less wire.
 set_global_routing_layer_adjustment M2 0.55

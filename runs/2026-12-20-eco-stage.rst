@@ -58,10 +58,21 @@ failure of trial E1 (run F1's database) once more.
 Fix (commit 51bec26): the router runs in a session of its own. On DRT-1231 it
 reads the pins from its own log, takes the wires off their nets, writes the
 database and exits with code 3, and make starts it again, four times at
-most. The path without a change (no net without wires, so no routing) was
-run on F3's routed database and ends with exit 0 and the timing unchanged.
+most. The routing half without a change (no net without wires, so no
+routing) was run on a copy of F3's routed database and ends with exit 0 and
+the timing unchanged. The repair half was not run in that version.
 The path with DRT-1231 was not run here: the router needs about 25 GB and
 could not run beside run F4's.
 
 Not run: a reroute that ends clean. The stage cost is at least the pin access
 and one full router iteration, about 25 to 45 minutes on 8 threads.
+
+Run E3 ran the repair half of the stage after the fifth review (commit
+4ede24e) on the same database and extraction, on 2 threads. A threshold swap
+in place now keeps its nets' wires (review W3):
+
+::
+
+   cells added 2, changed 4, swapped in place 14, removed 0, nets rerouted 16
+
+against 62 nets in E2. Its routing half was not run, for the same reason.
