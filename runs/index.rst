@@ -269,7 +269,7 @@ next whole run compares with its own.
      - passed, 7 of 7 steps, in 996 s on 4 threads beside an 8-thread layout run, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
-     - clock tree alone on run G1s scan database, 4 threads
+     - clock tree alone on run G1's scan database, 4 threads
      - 
      - 
      - 
@@ -279,8 +279,8 @@ next whole run compares with its own.
      - 
      - latest sink 379.2 to 356.6 ps, buffers with a load beyond 50 um 19 to 2, `clock branch points left on the macros <2026-12-20-clock-branch-points.rst>`_
    * - S4
-     - F3s databases
-     - setup at global route against the flows extraction, 300 worst endpoints, 2 threads
+     - F3's databases
+     - setup at global route against the flow's extraction, 300 worst endpoints, 2 threads
      - 
      - 
      - 
@@ -291,7 +291,7 @@ next whole run compares with its own.
      - extracted minus estimate +22.1 ps on average, -24.6 ps at worst (far loads of wide nets); fan-out limit of 24 rejected, `setup at global route against extraction <2026-12-20-setup-gap.rst>`_
    * - E2
      - 1695de4
-     - ECO stage on F3s routed database, 4 threads
+     - ECO stage on F3's routed database, 4 threads
      - -8.7 before, +4.2 estimated after
      - 
      - -7.4 before, +4.1 after
@@ -302,7 +302,7 @@ next whole run compares with its own.
      - 16 cells resized, 2 hold buffers; router stopped on DRT-1231, `the ECO stage <2026-12-20-eco-stage.rst>`_
    * - E3
      - 4ede24e
-     - ECO repair half on F3s routed database, 2 threads
+     - ECO repair half on F3's routed database, 2 threads
      - 
      - 
      - 
@@ -313,7 +313,7 @@ next whole run compares with its own.
      - 16 nets rerouted instead of 62, 14 swaps kept, `the ECO stage <2026-12-20-eco-stage.rst>`_
    * - T4
      - dc56bfd
-     - cloning stage with the removal of copies on G1s placement, 2 threads
+     - cloning stage with the removal of copies on G1's placement, 2 threads
      - 
      - 
      - 
@@ -324,7 +324,7 @@ next whole run compares with its own.
      - 8 of 21 registers lose their 56 copies, `copies without gain taken out <2026-12-20-clone-undo.rst>`_
    * - H2
      - 2a4038f and the version before
-     - clock-tree stage on G1s scan database, SRAM clock one level up, 2 threads
+     - clock-tree stage on G1's scan database, SRAM clock one level up, 2 threads
      - +7.0 (+5.4 before)
      - 
      - +3.0 (+2.2 before)
