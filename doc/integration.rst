@@ -41,10 +41,10 @@ Each domain has its own active-low reset pin (``rst_n`` for ``clk``,
 ``reg_rst_n`` for ``reg_clk``). Either may be asserted alone and at any
 phase. The block synchronizes each pin and keeps its reset asserted for
 24 ``clk`` cycles or 8 ``reg_clk`` cycles after the synchronized pin rises. Hold a pin low for at least two
-cycles of its clock. At power-up assert both, and hold ``reg_req`` low at
-one ``reg_clk`` edge at least during the register reset, because the port's
-record of a dropped request has no reset (interface specification, section
-Resets).
+cycles of its clock. At power-up assert both. After a register reset,
+power-up included, the port takes no request until it has seen ``reg_req``
+low, so a request raised or held high during the reset must be lowered and
+raised again (interface specification, section Resets).
 
 After a compute reset the controller must:
 
@@ -62,9 +62,10 @@ three ``reg_clk`` cycles, was cleared by it and belongs to step 2. Repeat any
 transfer that a register reset left without an acknowledge. Reads have no
 side effects and writes set fixed values, so a repeat is safe.
 
-A request that is held high through a register reset is not taken again,
-and gets no acknowledge until the master lowers ``reg_req`` and starts a new
-transfer (interface specification, section Resets). A master that gives
+A request that is held high through a register reset, or raised during
+it, is not taken, and gets no acknowledge until the master lowers
+``reg_req`` and starts a new transfer (interface specification, section
+Resets). A master that gives
 up a transfer by lowering ``reg_req`` early gets no acknowledge for it, and
 its next request waits until the block has finished the abandoned one.
 

@@ -581,29 +581,40 @@ Register reset alone
 - While it lasts ``reg_ack`` is low and no request is taken.
 - A transfer that the port had taken completes on the compute side, and its
   write takes effect, unless the compute domain is in reset too. A request
-  not yet taken is lost if the master lowers ``reg_req`` during the reset,
-  and is taken after it if ``reg_req`` stays high. The port gives no
-  acknowledge for a transfer taken before the reset.
+  not yet taken is lost, whether the master lowers ``reg_req`` during the
+  reset or holds it high. The port gives no acknowledge for a transfer taken
+  before the reset.
 
 After either reset
 ------------------
 
 The port takes a request only once both handshake levels read low, its own
 request level and the synchronized acknowledge. It also takes a request only
-if ``reg_req`` has been low at some ``reg_clk`` edge since the last request
-it took, and this record is kept through a register reset. A master that
-lowers ``reg_req`` during a register reset starts afresh afterwards, and a
-request raised in the first cycle after the reset is taken. A request that
-the port had taken and that is held high through a register reset is not
-taken again and gets no ``reg_ack``. It has been performed exactly once, or
-not at all if the compute domain was in reset as well, and the master must
-lower ``reg_req`` before its next transfer. This rule was added after RTL
-freeze (section Changes since RTL freeze).
+if it has sampled ``reg_req`` low at a ``reg_clk`` edge since the last
+request it took. A register reset clears this record (``request_dropped``)
+at every edge at which it samples ``reg_req`` high, and a low sample sets it
+again, in reset or not. After a register reset, the first one at power-up
+included, the port therefore takes no request until it has seen ``reg_req``
+low:
 
-The record has no reset. At power-up ``reg_req`` must therefore be low at
-one ``reg_clk`` edge at least while the register reset lasts, or a request
-held high from power-up is taken or not depending on the flop's initial
-state.
+- A request held high through the reset is not taken again, or at all, and
+  gets no ``reg_ack`` until the master has lowered ``reg_req``. If the port
+  had taken it before the reset, it has been performed exactly once, or not
+  at all if the compute domain was in reset as well. Otherwise it has not
+  been performed.
+- A request raised during the reset is taken only after ``reg_req`` has gone
+  low and high again.
+- A request held high from power-up through the first register reset is not
+  performed until ``reg_req`` has been low.
+- A master that lowers ``reg_req`` during the reset starts afresh, and a
+  request raised in the first cycle after the reset is taken. So is a
+  request raised in the last cycle of the reset, because the port first
+  samples it at the edge that ends the reset.
+
+The register reset ends at the tenth ``reg_clk`` edge that samples
+``reg_rst_n`` high. A master that raises ``reg_req`` before then must lower
+it and raise it again. These rules were set after RTL freeze (section
+Changes since RTL freeze).
 
 
 Requests that meet
@@ -691,17 +702,19 @@ the RTL of commit 1695de4 with ``signoff run --only bench``.
      - ``test=overload`` (``desc_ready`` low while disabled). The first
        cycle after the write is not covered by a test.
    * - Register port
-     - a request held high through a register reset
-     - If the port had taken the request, ``request_dropped`` is 0 and
-       keeps that value through the reset, so the request is not taken
-       again and gets no ``reg_ack``. It has been performed once, because
-       ``req_level`` was high for at least one ``reg_clk`` cycle (4.5
-       ``clk`` cycles), which the compute synchronizer catches while the
-       compute domain is out of reset. A request not yet taken is taken
-       after the reset and acknowledged. This rule was added after RTL
-       freeze.
+     - a request held high through a register reset, or raised during it
+     - The reset clears ``request_dropped`` while ``reg_req`` is high, so
+       the request is not taken and gets no ``reg_ack`` until ``reg_req``
+       has been low. A request taken before the reset has been performed
+       once, because ``req_level`` was high for at least one ``reg_clk``
+       cycle (4.5 ``clk`` cycles), which the compute synchronizer catches
+       while the compute domain is out of reset. A request not yet taken,
+       or raised during the reset, is not performed. The same holds for a
+       request held high from power-up. This rule was set after RTL freeze.
      - ``test=reset_register`` (a held write, 14 phases, locked and
-       unlocked)
+       unlocked; a write raised at 14 times from the fall of ``reg_rst_n``
+       through the reset; a write held behind an abandoned one, 8 phases;
+       a write held from power-up)
    * - Register port
      - a transfer and a register reset, with ``reg_req`` lowered
      - The reset clears ``req_level``, ``reg_ack`` and ``abandoned``. A
@@ -896,11 +909,6 @@ cycle in which the requests meet, and the RTL has no further rule.
   8 ``reg_clk`` cycles (32 ns) of the stretched reset. This holds only while
   ``clk`` runs, as section Resets requires, and is not covered by a test
   with ``clk`` stopped.
-- ``request_dropped`` has no reset. A master that holds ``reg_req`` high
-  through the power-up reset gets its request taken or not depending on
-  that flop's initial state. This is a limitation of the RTL, and the
-  power-up rule of section After either reset avoids it. No test covers it,
-  because every run holds ``reg_req`` low during the power-up reset.
 
 
 Latency and throughput
@@ -937,8 +945,8 @@ second.
 Changes since RTL freeze
 ========================
 
-The RTL was frozen at commit f2698de. One change since then is seen at the
-ports.
+The RTL was frozen at commit f2698de. Two changes since then are seen at
+the ports.
 
 .. list-table::
    :header-rows: 1
@@ -957,3 +965,16 @@ ports.
        clears ``reg_ack``. A write was then performed twice, and its
        ``reg_err`` could report a refusal for a write that had taken effect
        (design review, row V2).
+   * - The register reset clears ``request_dropped`` while ``reg_req`` is
+       high (``acq_reg_port``). After any register reset, power-up
+       included, the port takes no request until it has seen ``reg_req``
+       low. A request raised during the reset is taken only after
+       ``reg_req`` has gone low and high again (section Resets).
+       ``test=reset_register`` holds a write from power-up through the
+       first reset and raises writes at 14 times during a reset, and fails
+       on a ``reg_ack`` that rises before ``reg_req`` has been low.
+     - The flop had no reset. A request held high from power-up through the
+       first register reset was taken or not depending on its initial
+       value, and a four-state simulation left ``reg_ack`` unknown. A
+       request raised during a reset was taken after it (design review,
+       row W9).

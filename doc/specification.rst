@@ -325,6 +325,11 @@ the port swallows its acknowledge and takes the next request only after that ack
 and gone. Otherwise a request raised meanwhile would be answered with the
 abandoned transfer's result.
 
+The port also takes a request only if it has sampled ``reg_req`` low since
+the last request it took (``request_dropped``). The register reset clears
+this flop while ``reg_req`` is high, so after any register reset, power-up
+included, a request is taken only once ``reg_req`` has been low.
+
 
 Arithmetic
 ==========
@@ -1587,6 +1592,15 @@ Record of changes since RTL freeze at commit f2698de
      - A request held high through a register reset was taken again, so a
        write was performed twice, and its ``reg_err`` could report a refusal
        for a write that had taken effect (design review, row V2).
+   * - The register reset clears ``request_dropped`` whenever it samples
+       ``reg_req`` high. After any register reset, power-up included, the
+       port takes no request until it has seen ``reg_req`` low, and a
+       request raised during the reset waits for ``reg_req`` to fall and
+       rise again.
+     - The flop had no reset. A request held high from power-up through the
+       first register reset was taken or not depending on the flop's initial
+       value, and a four-state simulation would leave ``reg_ack`` unknown
+       (design review, row W9).
 
 
 References

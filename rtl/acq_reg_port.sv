@@ -58,13 +58,15 @@ module acq_reg_port (
 
   // REQUEST RELEASE
   // A register reset clears reg_ack, so a master that holds reg_req through
-  // it would have its request taken and performed a second time. This flop
-  // keeps its value through the reset and lets the port take a request only
-  // once reg_req has been low since the last one.
+  // it would have its request taken and performed a second time. The reset
+  // therefore clears this flop while reg_req is high, and the port takes a
+  // request only once reg_req has been low since the last one taken and
+  // since the reset. A low reg_req wins so that a master that lowers it
+  // during the reset can raise it in the first cycle after.
   always_ff @(posedge reg_clk) begin
     if (!request_in) begin
       request_dropped <= 1'b1;
-    end else if (take_request) begin
+    end else if (reg_rst || take_request) begin
       request_dropped <= 1'b0;
     end
   end

@@ -49,6 +49,7 @@ module laudar_acq_tb;
   localparam int FREE_MARGIN = 8;          // cycles after a packet by which its buffer must be free
   localparam real REG_HALF_PERIOD = 2.0;
   localparam real REG_PHASE = 1.37;
+  localparam logic [31:0] POWER_UP_WORD = 32'h3c5a0f96;
   localparam int MAX_FAILURES = 8;
   localparam int BUTTERFLY_DEPTH_LIMIT = 9;  // cycles from bank read to bank write
 
@@ -1211,6 +1212,13 @@ module laudar_acq_tb;
       wait_cycles(FREE_MARGIN + 2);
     endtask
 
+    // The stretched register reset ends at the tenth reg_clk edge that sees reg_rst_n high.
+    task automatic wait_register_reset();
+      while (reg_high_cycles < 10) begin
+        @(posedge vif.reg_clk);
+      end
+    endtask
+
     task automatic compute_reset(int low_cycles);
       @(posedge vif.clk);
       vif.rst_n = 1'b0;
@@ -1253,9 +1261,16 @@ module laudar_acq_tb;
       return 8 * random_range((low + 7) / 8, high / 8);
     endfunction
 
-    task automatic start_up();
+    task automatic start_up(bit request_held);
+      int acks;
       vif.rst_n = 1'b0;
       vif.reg_rst_n = 1'b0;
+      if (request_held) begin
+        vif.reg_we = 1'b1;
+        vif.reg_addr = REG_PEAK_THRESHOLD;
+        vif.reg_wdata = POWER_UP_WORD;
+        vif.reg_req = 1'b1;
+      end
       wait_cycles(12);
       vif.rst_n = 1'b1;
       #(5.0);
@@ -1263,6 +1278,29 @@ module laudar_acq_tb;
       while (reset_active) begin
         @(posedge vif.clk);
       end
+      wait_register_reset();
+
+      // write held from power-up
+      // Whatever state request_dropped powers up in, the write must wait
+      // until reg_req has been low.
+      if (request_held) begin
+        acks = 0;
+        repeat (40) begin
+          @(negedge vif.reg_clk);
+          if (vif.reg_ack !== 1'b0) begin
+            acks++;
+          end
+        end
+        if (acks > 0) begin
+          fail($sformatf("write of %h held high from power-up through the first register reset: reg_ack high for %0d of 40 reg_clk cycles after the reset, before reg_req had been low",
+                         POWER_UP_WORD, acks));
+        end
+        vif.reg_req = 1'b0;
+        reg_check(REG_PEAK_THRESHOLD, 32'h0, 1'b0);
+        reg_write(REG_PEAK_THRESHOLD, POWER_UP_WORD, 1'b0);
+        reg_check(REG_PEAK_THRESHOLD, POWER_UP_WORD, 1'b0);
+      end
+
       configure();
       reg_write(REG_CONTROL, 32'h1, 1'b0);
     endtask
@@ -1872,6 +1910,11 @@ module laudar_acq_tb;
       int acks_after;
       bit error_before;
       bit error_after;
+      logic [31:0] first_value;
+      int edges;
+      int first_high;
+      int first_sampled;
+      int acks;
       watchdog_cycles = 40000;
 
       // register reset against reads, with bursts running
@@ -1887,6 +1930,7 @@ module laudar_acq_tb;
         vif.reg_req = 1'b0;
         #(width);
         vif.reg_rst_n = 1'b1;
+        wait_register_reset();
         for (int i = 0; i < 6; i++) begin
           reg_check(addresses[(phase + i) % 6], shadow_value(addresses[(phase + i) % 6]), 1'b0);
         end
@@ -1906,6 +1950,7 @@ module laudar_acq_tb;
         vif.reg_req = 1'b0;
         #(width);
         vif.reg_rst_n = 1'b1;
+        wait_register_reset();
         reg_read(REG_CORR_THRESHOLD, data);
         if (data === new_value) begin
           shadow.corr_threshold = new_value;
@@ -1995,6 +2040,133 @@ module laudar_acq_tb;
       end
       reg_write(REG_CONTROL, 32'h0, 1'b0);
 
+      // request raised in a register reset and held
+      // Edges count from the fall of the pin. The port is in reset from the
+      // third edge to the tenth that sees the pin high. A write first sampled
+      // before that is performed once, and one first sampled within it is
+      // not taken while reg_req stays high. Neither gets a reg_ack.
+      for (int phase = 0; phase < 14; phase++) begin
+        old_value = shadow.peak_threshold;
+        new_value = random_word();
+        if (new_value == old_value) begin
+          new_value = ~new_value;
+        end
+        delay = 0.5 + 2.7 * real'(phase);
+        width = (phase % 2 == 0) ? 4.3 : 12.3;
+        edges = 0;
+        first_high = -1;
+        first_sampled = -1;
+        acks = 0;
+        @(negedge vif.reg_clk);
+        #(0.65);
+        vif.reg_rst_n = 1'b0;
+        fork
+          begin
+            #(width);
+            vif.reg_rst_n = 1'b1;
+          end
+          begin
+            #(delay);
+            vif.reg_we = 1'b1;
+            vif.reg_addr = REG_PEAK_THRESHOLD;
+            vif.reg_wdata = new_value;
+            vif.reg_req = 1'b1;
+          end
+          begin
+            repeat (60) begin
+              @(posedge vif.reg_clk);
+              edges++;
+              if (vif.reg_rst_n && first_high < 0) begin
+                first_high = edges;
+              end
+              if (vif.reg_req && first_sampled < 0) begin
+                first_sampled = edges;
+              end
+              if (vif.reg_ack !== 1'b0) begin
+                acks++;
+              end
+            end
+          end
+        join
+        vif.reg_req = 1'b0;
+        while (vif.reg_ack !== 1'b0) begin
+          @(negedge vif.reg_clk);
+        end
+        reg_read(REG_PEAK_THRESHOLD, data);
+        if (first_sampled >= first_high + 9) begin
+          fail($sformatf("write raised %0.1f ns after reg_rst_n fell is first sampled at edge %0d, after the reset", delay, first_sampled));
+        end
+        if (acks > 0) begin
+          fail($sformatf("write of %h raised %0.1f ns into a %0.1f ns reg_rst_n pulse and held, first sampled at reg_clk edge %0d (reset from edge 3 to %0d): reg_ack rose before reg_req had been low",
+                         new_value, delay, width, first_sampled, first_high + 9));
+        end
+        if (data !== ((first_sampled < 3) ? new_value : old_value)) begin
+          fail($sformatf("write of %h raised %0.1f ns into a %0.1f ns reg_rst_n pulse and held, first sampled at reg_clk edge %0d: read %h, old value %h",
+                         new_value, delay, width, first_sampled, data, old_value));
+        end
+        shadow.peak_threshold = data;
+        if (first_sampled >= 3) begin
+          reg_write(REG_PEAK_THRESHOLD, new_value, 1'b0);
+          reg_check(REG_PEAK_THRESHOLD, new_value, 1'b0);
+        end
+      end
+
+      // request held behind an abandoned write through a register reset
+      // The port takes the second write only once the abandoned one has
+      // crossed back, so the reset finds it taken or still waiting. It is
+      // performed at most once and gets no reg_ack.
+      for (int phase = 0; phase < 8; phase++) begin
+        old_value = shadow.peak_threshold;
+        new_value = random_word();
+        if (new_value == old_value) begin
+          new_value = ~new_value;
+        end
+        first_value = random_word();
+        delay = 0.65 + 2.3 * real'(phase);
+        acks = 0;
+        reg_start(1'b1, REG_CORR_THRESHOLD, first_value);
+        repeat (2) begin
+          @(negedge vif.reg_clk);
+        end
+        vif.reg_req = 1'b0;
+        @(negedge vif.reg_clk);
+        vif.reg_addr = REG_PEAK_THRESHOLD;
+        vif.reg_wdata = new_value;
+        vif.reg_req = 1'b1;
+        fork
+          begin
+            #(delay);
+            vif.reg_rst_n = 1'b0;
+            #(4.3);
+            vif.reg_rst_n = 1'b1;
+          end
+          begin
+            repeat (60) begin
+              @(negedge vif.reg_clk);
+              if (vif.reg_ack !== 1'b0) begin
+                acks++;
+              end
+            end
+          end
+        join
+        vif.reg_req = 1'b0;
+        while (vif.reg_ack !== 1'b0) begin
+          @(negedge vif.reg_clk);
+        end
+        if (acks > 0) begin
+          fail($sformatf("write of %h held behind an abandoned write through a reg_rst_n pulse %0.1f ns in: reg_ack rose before reg_req had been low",
+                         new_value, delay));
+        end
+        reg_check(REG_CORR_THRESHOLD, first_value, 1'b0);
+        shadow.corr_threshold = first_value;
+        reg_read(REG_PEAK_THRESHOLD, data);
+        if (data !== old_value && data !== new_value) begin
+          fail($sformatf("write of %h held behind an abandoned write through a reg_rst_n pulse %0.1f ns in: read %h, old value %h",
+                         new_value, delay, data, old_value));
+        end
+        shadow.peak_threshold = data;
+      end
+
       // access in the first cycle after a register reset
       // The stretched reset ends at the tenth reg_clk edge that sees the pin
       // high, and the master raises reg_req at the falling edge after it.
@@ -2069,6 +2241,7 @@ module laudar_acq_tb;
       while (reset_active) begin
         @(posedge vif.clk);
       end
+      wait_register_reset();
       for (int address = 0; address < 19; address++) begin
         if (address != 7) begin
           reg_check(address[7:0], 32'h0, 1'b0);
@@ -2644,7 +2817,7 @@ module laudar_acq_tb;
       if (random_state == 0) begin
         random_state = 1;
       end
-      start_up();
+      start_up(test_name == "reset_register");
       case (test_name)
         "workload": test_workload();
         "latency": test_latency();
