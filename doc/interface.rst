@@ -629,7 +629,7 @@ the cycle in which its valid and ready are both high.
 
 The last column names the run of ``tb/laudar_acq_tb.sv`` (``test=NAME``)
 that exercises the case and checks its outcome. All eleven runs passed on
-the RTL of commit 1695de4 with ``signoff run --only bench``.
+the RTL of commit e48947a with ``signoff run --only design,bench``.
 
 .. list-table::
    :header-rows: 1
