@@ -300,7 +300,8 @@ Found in verification
        for it and takes the next request only after its acknowledge has
        come and gone.
      - ``test=reset_register`` (one-cycle and three-cycle ``reg_rst_n``
-       pulses swept against reads and writes)
+       pulses swept against reads and writes; since the fix of W9 the
+       accesses after each pulse wait for the register reset to end)
      - run, passes
    * - V2
      - A master keeps ``reg_req`` high through a register reset. The
@@ -602,8 +603,10 @@ short sessions on them, with placement-estimated wires.
      - low
      - The register reset clears the flop, so that after any register reset
        a request is taken only once ``reg_req`` has been seen low.
-     - ``test=reset_register``
-     - see the record of changes since RTL freeze
+     - ``test=reset_register`` (a write held from power-up through the
+       first reset, and writes raised at 14 phases into a reset; both seen
+       to fail on the RTL before the fix)
+     - fixed (commit e48947a)
    * - W10
      - The specification cited run F4 for the layer reserve before F4 had a
        record or a row, gave 17,800 M2 markers where the flow script gave
