@@ -344,3 +344,14 @@ next whole run compares with its own.
      - 
      - 
      - passed, 7 of 7 steps, in 1,032 s on 4 threads beside run F4's detailed routing; coverage 3 of 3, mutants 2 of 2, utilization at the start 52.3%
+   * - C7
+     - 59216d1 (the register reset rule of W9)
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 912 s on 4 threads beside run F4's ECO routing
