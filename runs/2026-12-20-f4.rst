@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run F4: make signoff with the ECO stage in the chain
-==================================================
+====================================================
 
 Run F4 built the design with ``make signoff`` from a clean checkout of
 commit 1695de4 into an empty build folder, on 8 threads. It was the first
@@ -63,12 +63,15 @@ Stages
    * - Extraction of the routed database
      - 58 s
      - 
-   * - ECO
-     - ECO_TIME
-     - ECO_RESULT
-   * - Fill, GDS, extraction, views
-     - FINAL_TIME
-     - FINAL_RESULT
+   * - ECO repair
+     - 221 s
+     - 2 threshold swaps and 27 hold buffers, 91 nets to route again
+   * - ECO routing, first attempt
+     - about 53 min
+     - stopped with DRT-1231 in the third iteration (52 markers left)
+   * - Fill, GDS, extraction, views (without the ECO)
+     - about 2 min
+     - 72,897 cells without fill, 54.2% utilization
 
 The clock-tree, detailed-route and ECO stages ran beside CI runs and trials
 on other threads, so their times are longer than on an idle machine.
@@ -96,9 +99,106 @@ M2 carried 12,248 of them (15,787 in F3), M3 4,596. Global routing used
 ECO
 ===
 
-ECO_SECTION
+On F4's own extraction of the routed database the ECO stage found:
+
+::
+
+   before worst slack max -7.74
+   before tns max -50.73
+   before worst slack min -8.51
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   cells added 27, changed 29, removed 0, nets rerouted 91
+
+The repair took setup at SS to +8.5 ps and hold at FF to +3.1 ps on the
+estimate. The router then spent 7 minutes on pin access and three
+iterations on the whole design (143, 52 and 52 markers), and stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_frame.slot1_points\[318\]$_DFFE_PP_/SI does not have access point
+   Error: eco_route.tcl, 55 detailed routing of the ECO failed: DRT-1231
+
+The pin's net is a scan link that the ECO had not touched, and the restart
+of 51bec26 read its own log file for the pin, which the file did not yet
+hold (review W1). With the fix of commit 4ede24e, which catches the
+router's messages in the session, a second attempt was started by hand on
+the same repaired database, with that net's wires taken off beforehand.
+It was killed by the kernel's out-of-memory killer 19 minutes in
+(``Out of memory: Killed process ... (openroad.bin) ... anon-rss:28319272kB``),
+because the sign-off below ran beside it; the router alone takes 28 GB. A
+third attempt was started after the sign-off had ended.
+
+Because no ECO had routed, the sign-off ran on a copy of F4's checkout and
+build folder in which ``5_4_eco.odb`` is a copy of the routed database
+``5_2_route.odb``; make then built the final database, GDS, SPEF and views
+from it. This is F4 without the ECO stage.
 
 Sign-off
 ========
 
-SIGNOFF_SECTION
+::
+
+   SIGNOFF OPEN laudar_acq (not signed off): 26 passed; open: slack; not
+   applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS fail -0.007736 ns, u_scheduler.u_desc_queue.pin_fields[20]$_DFF_P_/QN
+     to u_scheduler.u_desc_queue.entry_valid[4]$_DFFE_PP_/D; 8 of 24230 endpoints miss,
+     by 0.05073 ns in all
+   hold/func/FF fail -0.00013 ns, u_buffer_port.g_buffer[1].request_wdata[100]$_DFFE_PP_/QN
+     to u_buffer_port.g_buffer[1].u_ram.u_macro/wd_in[100]; 1 of 24226 endpoints miss
+
+The setup misses are the scheduler's descriptor-queue paths again, although
+global routing had left +10.0 ps against its 10 ps margin, so extraction
+took about 18 ps from them (run S4 shows why). The hold miss at one SRAM
+write-data input is within the flow's estimate error at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3
+     - F4
+   * - Setup at SS (ps)
+     - -8.7, 5 endpoints
+     - -7.7, 8 endpoints
+   * - Hold at FF (ps)
+     - +4.9
+     - -0.13, 1 endpoint
+   * - Clock insertion delay at SS (own check, ps)
+     - 343.2
+     - 316.0
+   * - Clock skew at SS (own check, ps)
+     - 71.3
+     - 52.0
+   * - Clock pin slew at TT (ps)
+     - 44.8
+     - 23.0
+   * - Butterfly stage spread (ps)
+     - 112.3
+     - 23.1
+   * - Hold buffers (``scripts/hold_buffers.tcl``)
+     - 5,892
+     - 3,359
+   * - Standard cells routed
+     - 74,768
+     - 72,897
+   * - IR drop VDD, VSS
+     - 1.33%, 1.53%
+     - 1.33%, 1.56%
+   * - Power on the workload at SS (mW)
+     - 80.6
+     - 80.3
+   * - Detailed routing (stage)
+     - 7,880 s
+     - 6,557 s
+
+The own checks (``scripts/own_checks.sh``, F4's versions) pass 7 of 7:
+floorplan and chains, SLVT share (9.1%), clock tree, butterfly stages
+(170.7 to 193.9 ps), clone table (23 cloned registers, the worst copy better
+than before at 8), the scan shift through all 16 chains and the four-state
+reset check. F4's clock check did not yet count the four FFT-bank write
+clocks (review W5).
+
+Not run: the ECO stage to the end, the views of the integration notes, and
+the release run.

@@ -267,6 +267,17 @@ next whole run compares with its own.
      - 
      - 
      - passed, 7 of 7 steps, in 996 s on 4 threads beside an 8-thread layout run, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
+   * - F4
+     - 1695de4 to detailed route; ECO scripts of 51bec26
+     - ``make signoff`` from a clean checkout, 8 threads; ECO routing stopped (DRT-1231), sign-off on the routed database without the ECO
+     - -7.7
+     - -50.7
+     - -0.13 ps at FF, one SRAM input
+     - 0
+     - 0
+     - 72,897
+     - 10,677.5
+     - SIGNOFF OPEN (26 passed, open: slack); own checks 7 of 7; insertion 316.0 ps, skew 52.0 ps, butterfly stages 23.1 ps, `make signoff with the ECO stage in the chain <2026-12-20-f4.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads
