@@ -395,8 +395,11 @@ full pass (run F1), at SS and FF with placement-estimated wires.
        first group of loads but is never moved to it.
      - medium
      - Place the original at the centre of its own group (commit 9e2a1d0),
-       and keep a clone only where the slack after is better than before
-       (not done).
+       and keep a clone only where the slack after is better than before:
+       since commit 8f6c978 ``flow/clone_undo.tcl`` removes the other
+       copies (run T4, 8 of 21 registers), not yet in a routed run. In run
+       F4, without it, 15 of 23 cloned registers had a worst copy no better
+       than before. Findings W7 and W8 of the fifth review remain.
      - ``reports/4_1_clone.rpt``, ``scripts/clone_table.tcl``
      - partly fixed
    * - T5
@@ -452,9 +455,13 @@ new grid built in scratch over it, with placement-estimated wires.
        There the latest flop's leaf hangs on a level-6 buffer of the
        builder's H-tree that stands 105 um from its 13 leaves, which costs
        91 ps in one stage, so the tree's branch points are the larger cause.
-       Open.
-     - ``scripts/check_clock.tcl`` on the routed database of run F3
-     - open
+       The builder had moved the branch points off the sample buffers, and
+       its subtrees gathered near the centre; left on the macros
+       (``-no_obstruction_aware``, run U1) the tree's latest sink fell from
+       379.2 to 356.6 ps on the same estimate.
+     - ``scripts/check_clock.tcl`` on the routed database of run F4:
+       316.0 ps, skew 52.0 ps
+     - fixed
    * - U2
      - The SRAM leaf buffers were placed 2.0 um left of the macro or 1.0 um
        right of it. A ``BUFx12f`` is 0.972 um wide, so every one of the 12

@@ -880,7 +880,10 @@ because they shared leaf buffers with flops, and those flops saw clock slews
 up to 111.8 ps at TT. That is why each SRAM clock pin has a buffer of its
 own. On the routed database of run F3 the latest sink arrives at 343.2 ps
 and the sinks spread by 71.3 ps at SS, SRAM pins included, and the clock
-pin slew is 44.8 ps at TT.
+pin slew is 44.8 ps at TT. With the branch points left on the macros, run
+F4 reads 316.0 ps, 52.0 ps and 23.0 ps, which leaves 34 ps of the 350 ps
+and 28 ps of the 80 ps (the FFT banks' four write clocks not yet counted,
+review W5).
 
 Butterfly stages
 ----------------
@@ -958,8 +961,8 @@ stages 3 to 6 within 44.5 ps of each other. Stages 1 and 2 kept their logic,
 but their slack moved by +51 ps and -24 ps between the two placements, so the
 remaining spread is placement noise around unchanged paths. On the
 global-route database of the same commit (run G1) the stages lie within
-52.8 ps (157.2 to 209.9 ps of slack). The change has not yet been routed in
-detail.
+52.8 ps (157.2 to 209.9 ps of slack). On the routed database of run F4,
+without the ECO stage, they lie within 23.1 ps (170.7 to 193.9 ps).
 
 Cloning
 -------

@@ -72,4 +72,37 @@ estimate at SS, SRAM clock pins included. The chain hops are the next class:
 the chains are ordered by leaf buffer after the tree since run O1, which
 removed about 1,200 of them.
 
-Not run: H2 in a routed run. Run F4 started before it.
+Run F4 (chains ordered by leaf buffer, 5 ps hold margins at the tree and
+global route, SRAM clocks still beside the leaf) routed with 3,359 hold
+buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - F3
+     - F4
+   * - SRAM inputs only
+     - 1,270
+     - 1,167
+   * - SRAM inputs and flops
+     - 1,227
+     - 991
+   * - Scan chain hops only
+     - 1,859
+     - 309
+   * - Scan chain hops with flops or SRAM inputs
+     - 391
+     - 55
+   * - Flop data inputs only
+     - 1,139
+     - 835
+   * - Other (beyond 12 cells)
+     - 6
+     - 2
+   * - Total
+     - 5,892
+     - 3,359
+
+The chain order removed most chain hops, and the SRAM classes are now the
+largest (2,204). Not run: H2 in a routed run. Run F4 started before it.
