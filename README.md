@@ -43,9 +43,9 @@ ECO (`runs/2026-12-20-f4.rst`), in both modes at SS, TT and FF:
     SIGNOFF OPEN laudar_acq (not signed off): 26 passed; open: slack
 
 Setup at SS misses by 7.7 ps at 8 endpoints and hold at FF by 0.13 ps at one
-SRAM input, both listed in `signoff/pending`. The ECO stage repairs exactly
-these (on F4's own extraction: setup -7.7 to +8.5 ps with two threshold
-swaps, hold -8.5 to +3.1 ps with 27 buffers), but its router has not yet
+SRAM input, both listed in `signoff/pending`. On F4's own extraction the
+ECO stage's repair took setup from -7.7 to +8.5 ps with two threshold swaps
+and hold from -8.5 to +3.1 ps with 27 buffers, but its router has not yet
 finished on this design. The project's own checks pass, 7 of 7. The outline
 is frozen at die 231.552 x 146.880 um, core 227.232 x 142.560 um.
 
