@@ -525,8 +525,9 @@ short sessions on them, with placement-estimated wires.
      - high
      - The router's messages are caught in the session
        (``utl::teeStringBegin``) and searched there.
-     - a session that raises the error inside the capture; run F4's ECO
-       took no restart
+     - a session that raises the error inside the capture; run F4's third
+       ECO attempt (with the stopped pin's net taken off by hand) routed
+       clean without a restart
      - fixed, restart path not yet run
    * - W2
      - A restart only took the wires off the stopped pin's net. Were that

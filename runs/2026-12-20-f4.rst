@@ -127,7 +127,20 @@ the same repaired database, with that net's wires taken off beforehand.
 It was killed by the kernel's out-of-memory killer 19 minutes in
 (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:28319272kB``),
 because the sign-off below ran beside it; the router alone takes 28 GB. A
-third attempt was started after the sign-off had ended.
+third attempt, started by hand after the sign-off had ended, routed clean in
+3,606 s (143, 52, 52, 2, 2 and 0 markers), and on its new extraction the
+flow read:
+
+::
+
+   after worst slack max 16.35
+   after tns max 0.00
+   after worst slack min 2.50
+   after tns min 0.00
+
+So on F4 the ECO routed with no violation and left setup at SS and hold at
+FF met on the flow's extraction. That database did not go through fill,
+GDS and sign-off in this run, for lack of time.
 
 Because no ECO had routed, the sign-off ran on a copy of F4's checkout and
 build folder in which ``5_4_eco.odb`` is a copy of the routed database
@@ -200,5 +213,5 @@ than before at 8), the scan shift through all 16 chains and the four-state
 reset check. F4's clock check did not yet count the four FFT-bank write
 clocks (review W5).
 
-Not run: the ECO stage to the end, the views of the integration notes, and
-the release run.
+Not run: fill, GDS and sign-off on the ECO's database, the views of the
+integration notes, and the release run.

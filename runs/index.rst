@@ -269,7 +269,7 @@ next whole run compares with its own.
      - passed, 7 of 7 steps, in 996 s on 4 threads beside an 8-thread layout run, `CI in about 17 minutes <2026-12-20-ci-time.rst>`_
    * - F4
      - 1695de4 to detailed route; ECO scripts of 51bec26
-     - ``make signoff`` from a clean checkout, 8 threads; ECO routing stopped (DRT-1231), sign-off on the routed database without the ECO
+     - ``make signoff`` from a clean checkout, 8 threads; ECO routing stopped (DRT-1231), sign-off on the routed database without the ECO; a third ECO attempt by hand routed clean (+16.4 ps setup, +2.5 ps hold on the flow's extraction), not signed off
      - -7.7
      - -50.7
      - -0.13 ps at FF, one SRAM input

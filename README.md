@@ -45,8 +45,10 @@ ECO (`runs/2026-12-20-f4.rst`), in both modes at SS, TT and FF:
 Setup at SS misses by 7.7 ps at 8 endpoints and hold at FF by 0.13 ps at one
 SRAM input, both listed in `signoff/pending`. On F4's own extraction the
 ECO stage's repair took setup from -7.7 to +8.5 ps with two threshold swaps
-and hold from -8.5 to +3.1 ps with 27 buffers, but its router has not yet
-finished on this design. The project's own checks pass, 7 of 7. The outline
+and hold from -8.5 to +3.1 ps with 27 buffers. A third attempt of its router,
+started by hand with the restart fixed, routed clean and read +16.4 ps setup
+and +2.5 ps hold on a new extraction, but that database has not yet been
+signed off. The project's own checks pass, 7 of 7. The outline
 is frozen at die 231.552 x 146.880 um, core 227.232 x 142.560 um.
 
 | Target (specification) | Limit | Measured in run F4 |
@@ -114,7 +116,8 @@ after cloning (run T4), and the register port's reset rule (W9). `bash
   third iteration, on a scan input it never touched, and its restart could
   not read the pin (review W1, since fixed). A second attempt with the fix
   was stopped by the kernel's out-of-memory killer while the sign-off ran
-  beside it. No ECO has yet routed clean on this design.
+  beside it, and a third routed clean (0 markers, +16.4 ps setup, +2.5 ps
+  hold on the flow's extraction). Its database was not signed off.
 - Detailed routing takes 1.8 hours, and M2 still holds 12,248 of the first
   iteration's 19,053 markers.
 - Hold buffers: 3,359 in F4 (5,892 in F3); 2,200 of them still serve SRAM
