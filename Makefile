@@ -6,6 +6,8 @@ THREADS ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 10
+# 'make signoff RELEASE=1' applies the release bars: any open item fails.
+SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
 EARLY_OUT ?= build/signoff/$(DESIGN).early
 
 # CI places with PLACE_EFFORT=ci, which leaves the timing-driven mode out of
@@ -225,7 +227,7 @@ $(BUILD)/reports/lef_summary.rst: $(call stamp,scripts/lef_summary.tcl flow/plat
 # no build folder.
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef views
 	@status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --record || status=$$?; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
