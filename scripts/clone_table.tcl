@@ -103,12 +103,30 @@ foreach original [lsort -dictionary [dict keys $copies]] {
     puts [format "INFO  %s keeps its copies: at the cloning stage its worst copy had %.1f ps against %.1f ps before" $original $slack_placed $slack_before]
   }
 }
+
+# REGISTERS WITHOUT COPIES
+# Removal does not give back the slack before cloning, since the loads keep
+# the places they took, so the final slack stands beside the worst copy.
+set worse_after_removal 0
 dict for {name figures} $removed_copies {
   lassign $figures slack_before worst_copy
-  puts [format "INFO  %s has no copies: its worst copy had %.1f ps against %.1f ps before, so the cloning stage removed them" $name $worst_copy $slack_before]
+  set slack [output_slack $name]
+  if {$slack eq ""} {
+    puts "FAIL  $name is not in the database"
+    incr failures
+    continue
+  }
+  puts [format "%-48s %-9s %12.1f %12.1f" $name "no copy" $slack_before $slack]
+  if {$slack < $worst_copy} {
+    incr worse_after_removal
+    puts [format "INFO  %s has no copies: %.1f ps now against %.1f ps at its worst copy and %.1f ps before cloning" $name $slack $worst_copy $slack_before]
+  } else {
+    puts [format "INFO  %s has no copies: %.1f ps now, at least its worst copy's %.1f ps" $name $slack $worst_copy]
+  }
 }
+puts "INFO  [dict size $removed_copies] registers without copies, $worse_after_removal of them now below their worst copy"
 if {$failures} {
-  puts "FAIL  $failures copies missing"
+  puts "FAIL  $failures registers or copies missing"
   exit 1
 }
 puts "PASS  [dict size $copies] cloned registers listed, copy by copy; the worst copy is better than before at $improved"
