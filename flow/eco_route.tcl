@@ -72,7 +72,12 @@ if {![design_is_routed]} {
   close $report
   error "the design has unrouted nets"
 }
+
 check_antennas -report_file $build_dir/reports/5_4_eco_antennas.rpt
+
+# Extraction reorders every wire and drops the router's patches, so the
+# database is written ahead of it. It takes the stage's name only at the end.
+write_db $build_dir/5_4_eco_routed.odb
 
 # TIMING AFTER
 # The rerouted nets are extracted again with the rest.
@@ -98,5 +103,4 @@ foreach line [split [string trim $lines] "\n"] {
   puts $report "after $line"
 }
 close $report
-
-write_db $build_dir/5_4_eco.odb
+file rename -force $build_dir/5_4_eco_routed.odb $build_dir/5_4_eco.odb
