@@ -215,3 +215,61 @@ clocks (review W5).
 
 Not run: fill, GDS and sign-off on the ECO's database, the views of the
 integration notes, and the release run.
+
+Sign-off of the ECO's database (F4E)
+====================================
+
+In the next session the third attempt's database went through fill, GDS,
+extraction and the views in a copy of F4's checkout and build folder
+(``make`` with ``5_4_eco.odb`` held as built, 8 threads), and sign-off ran on
+it with an empty pending list, on 6 cores and into its own folder:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 19 wires, vias or pins of the database are missing from the GDS:
+           on M2 at 60.996 4.437 um, on M2 at 56.994 39.303 um, ... and 14 more
+   FAIL  drc          2 of 8 items passed
+           fail rule/V1.M2.EN.2: 21202 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 1193 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  routing      5 of 20 items passed
+           fail rules/Min_Area/M2: 21572 in .../routing/violations.txt ...
+           note: no wire has a patch: extract_parasitics drops them, so write the
+           database and the DEF before it
+   SIGNOFF FAIL laudar_acq (not signed off): 24 passed; failed: routing, drc,
+   lvs, record
+
+Timing is met on the ECO's database: setup at SS +16.3 ps and hold at FF
++2.5 ps, both as the flow had read them. The routing, DRC and LVS failures
+share one cause. ``flow/eco_route.tcl`` extracted the rerouted design and
+wrote ``5_4_eco.odb`` afterwards, and extraction rewrites every wire. On
+F4's final database without the ECO, one session read the wire opcodes
+before and after ``extract_parasitics``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Before extraction
+     - After extraction
+   * - Paths
+     - 1,457,160
+     - 73,830
+   * - Junctions and shorts
+     - 0
+     - 117,024
+   * - Patches (``RECT``)
+     - 128,822
+     - 0
+
+Every router patch is lost, which leaves the min-area and via-enclosure
+markers, and the reordered paths end in 28 short stubs with no extension
+at their far end. Sign-off reads such a stub from the database with its
+extension at the other end than the DEF gives it, and reported 19 of them
+missing from the GDS. A trial
+that rewrote the 28 stubs as paths of their own (copy F4W) passed
+``signoff run --only lvs``, but that only treated the symptom. Commit
+ee51bec writes the database before the extraction instead, so the router's
+wires go to the final database as routed.
+

@@ -278,6 +278,17 @@ next whole run compares with its own.
      - 72,897
      - 10,677.5
      - SIGNOFF OPEN (26 passed, open: slack); own checks 7 of 7; insertion 316.0 ps, skew 52.0 ps, butterfly stages 23.1 ps, `make signoff with the ECO stage in the chain <2026-12-20-f4.rst>`_
+   * - F4E
+     - F4's build; ECO database of F4's third attempt
+     - fill, GDS, views and sign-off on the ECO's database, 8 threads, sign-off on 6 cores
+     - +16.3
+     - 0
+     - +2.5 ps at FF
+     - 0
+     - 21,572 M2 min-area markers at sign-off
+     - 72,897 and 27 ECO hold buffers
+     - 10,679
+     - SIGNOFF FAIL (24 passed; failed: routing, drc, lvs, record): the ECO stage wrote its database after extraction, which drops every router patch; fixed in ee51bec, `make signoff with the ECO stage in the chain <2026-12-20-f4.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads
