@@ -62,6 +62,36 @@ puts [format "sinks     %d" [llength $arrivals]]
 puts [format "earliest  %.1f ps at %s" $earliest $earliest_pin]
 puts [format "mean      %.1f ps" [expr {$sum / [llength $arrivals]}]]
 puts [format "latest    %.1f ps at %s" $latest $latest_pin]
+
+# SRAM CLOCK FEEDS
+# Each SRAM clock buffer hangs on a branch net one level up. Its distance
+# from the branch buffer and the slew on that net are listed, since a long
+# feed slows the flops on the same net.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach pin $macro_pins {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    puts "FAIL  [get_full_name $pin] has no driver"
+    exit 1
+  }
+  set buffer [get_cells -of_objects $driver]
+  set feed_pin [lindex [get_pins -quiet -of_objects $buffer -filter "direction==input"] 0]
+  set feed [[$block findInst [get_full_name $buffer]] findITerm [get_property $feed_pin name]]
+  set source [lindex [get_pins -quiet -of_objects [get_nets -of_objects $feed_pin] -filter "direction==output"] 0]
+  set source_cell [get_cells -of_objects $source]
+  set branch [[$block findInst [get_full_name $source_cell]] findITerm [get_property $source name]]
+  lassign [lrange [$feed getAvgXY] 1 2] x y
+  lassign [lrange [$branch getAvgXY] 1 2] from_x from_y
+  set length [expr {double(abs($x - $from_x) + abs($y - $from_y)) / $units}]
+  set slew 0.0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $feed_pin] -filter "direction==input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  puts [format "INFO  %s %.1f ps, buffer %s %.1f um from %s, slew on that net %.1f ps" \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] [get_full_name $buffer] $length [get_full_name $source_cell] $slew]
+}
+
 set failures 0
 if {$latest > $insertion_limit} {
   puts [format "FAIL  insertion delay %.1f ps, above %.0f ps" $latest $insertion_limit]
