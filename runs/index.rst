@@ -377,3 +377,14 @@ next whole run compares with its own.
      - 
      - 
      - passed, 7 of 7 steps, in 912 s on 4 threads beside run F4's ECO routing
+   * - C8
+     - cd359c1 (ECO database written before extraction)
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 876 s on 4 threads beside run F5's detailed routing
