@@ -792,7 +792,10 @@ Up to run F3 the tree and global-route stages repaired hold with 10 ps, and
 no stage repaired after detailed routing. The ECO stage (``flow/eco.tcl``
 and ``flow/eco_route.tcl``) reads the extracted routed database at SS and
 FF, repairs slew, setup and hold, legalizes only the cells it changed, and
-routes the nets of those cells again. Its report lists every change.
+routes the nets of those cells again. Its report lists every change. The
+routed database is written before the stage extracts it again for its
+report, because extraction reorders the wires and drops the router's
+patches (run F4E).
 
 Port budgets
 ------------

@@ -289,6 +289,17 @@ next whole run compares with its own.
      - 72,897 and 27 ECO hold buffers
      - 10,679
      - SIGNOFF FAIL (24 passed; failed: routing, drc, lvs, record): the ECO stage wrote its database after extraction, which drops every router patch; fixed in ee51bec, `make signoff with the ECO stage in the chain <2026-12-20-f4.rst>`_
+   * - F5
+     - 6cb863b to global route, 6118aff from the ECO stage on (same flow files throughout)
+     - ``make signoff THREADS=8 RELEASE=1`` from a clean checkout; stopped in sign-off when the machine was shut down and replaced
+     - +13.1 (flow's extraction after the ECO stage)
+     -
+     - +1.75 ps (flow's extraction after the ECO stage)
+     - 0
+     - 0 router violations after ECO routing
+     - 
+     - 
+     - no verdict: the build folder went with the machine, `make signoff RELEASE=1 <2026-12-20-f5.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads
