@@ -399,3 +399,14 @@ next whole run compares with its own.
      - 
      - 
      - passed, 7 of 7 steps, in 876 s on 4 threads beside run F5's detailed routing
+   * - C9
+     - 480e136 (flow files of 6118aff)
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 644 s on 4 threads beside run F6's synthesis and placement
