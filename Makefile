@@ -6,8 +6,12 @@ THREADS ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 10
-# 'make signoff RELEASE=1' applies the release bars: any open item fails.
-SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+# 'make signoff' writes the figures of the run to runs/signoff.csv (the
+# record), which is committed. 'make signoff RELEASE=1' applies the release
+# bars instead, under which any open item fails and the figures are compared
+# with the committed record: the tool refuses to write the record in a
+# release run (run F6).
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 EARLY_OUT ?= build/signoff/$(DESIGN).early
 
 # CI places with PLACE_EFFORT=ci, which leaves the timing-driven mode out of
@@ -169,8 +173,21 @@ $(BUILD)/5_4_eco.odb: $(call stamp,flow/eco.tcl flow/eco_route.tcl) $(BUILD)/5_2
 	done; \
 	echo "the ECO router stopped four times"; exit 1
 
+# BUTTERFLY STAGE BALANCE
+# Threshold swaps in place on the worst butterfly stage's worst path, until
+# the stages' worst setup slacks lie within 50 ps (the requirements' limit is
+# 60 ps). No wire changes, so the ECO database's extraction serves.
+$(BUILD)/5_4_eco.spef: $(call stamp,flow/extract.tcl) $(BUILD)/5_4_eco.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	EXTRACT_FROM=5_4_eco EXTRACT_TO=5_4_eco $(OPENROAD) -log $(BUILD)/logs/5_4_extract.log flow/extract.tcl || exit 1; \
+	echo "5_4_eco.spef $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+
+$(BUILD)/5_5_balance.odb: $(call stamp,flow/stage_balance.tcl) $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef
+	$(stage)
+
 # FINAL DATABASE AND PARASITICS
-$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_4_eco.odb
+$(BUILD)/6_final.odb: $(call stamp,flow/final.tcl) $(BUILD)/5_5_balance.odb
 	$(stage)
 
 $(BUILD)/6_final.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_final.odb
@@ -214,13 +231,25 @@ $(VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.tcl con
 # VIEW REPORTS
 # The Liberty models against flat timing of the routed block, and the
 # abstract's size, pins and obstructions, for the integration notes.
-view-reports: $(BUILD)/reports/model_vs_flat.rst $(BUILD)/reports/lef_summary.rst
+view-reports: $(BUILD)/reports/model_vs_flat.rst $(BUILD)/reports/lef_summary.rst $(BUILD)/reports/clock_latency.rst
 
 $(BUILD)/reports/model_vs_flat.rst: $(call stamp,scripts/model_vs_flat.tcl scripts/port_slack.tcl flow/platform.tcl $(FUNC_SDC)) $(VIEWS)/laudar_acq_SS.lib $(VIEWS)/laudar_acq_FF.lib $(VIEWS)/laudar_acq.lef
 	tclsh scripts/model_vs_flat.tcl $(BUILD) > $@.tmp && mv $@.tmp $@
 
 $(BUILD)/reports/lef_summary.rst: $(call stamp,scripts/lef_summary.tcl flow/platform.tcl) $(VIEWS)/laudar_acq.lef
 	LEF_FILE=$(VIEWS)/laudar_acq.lef LEF_SUMMARY=$@ $(OPENROAD) scripts/lef_summary.tcl
+
+# Clock insertion delay at SS and FF, one corner a session.
+$(BUILD)/reports/clock_latency.rst: $(call stamp,scripts/clock_latency.tcl flow/platform.tcl $(FUNC_SDC)) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/logs
+	printf '.. list-table:: Clock insertion delay (ps)\n   :header-rows: 1\n\n   * - Clock\n     - Corner\n     - Sinks\n     - Earliest, early path\n     - Mean, late path\n     - Latest, late path\n' > $@.tmp
+	for corner in SS FF; do \
+	  CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) -log $(BUILD)/logs/clock_latency_$$corner.log scripts/clock_latency.tcl > $@.$$corner || exit 1; \
+	  grep -q FAIL $@.$$corner && { cat $@.$$corner; exit 1; }; \
+	  sed -n '/^   \* - /,$$p' $@.$$corner >> $@.tmp; \
+	done
+	rows=$$(grep -c '^   \* - ``' $@.tmp); [ "$$rows" -eq 4 ] || { echo "clock_latency: $$rows rows, 4 expected"; exit 1; }
+	mv $@.tmp $@
 
 # SIGN-OFF
 # Every result is rebuilt from the checkout first: a clean checkout has

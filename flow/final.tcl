@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_5_balance.odb
 foreach liberty [corner_liberty SS] {
   read_liberty $liberty
 }
