@@ -123,7 +123,7 @@ foreach inst [$block getInsts] {
     set class scan_in
   } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
     set class port_buffer
-  } elseif {[regexp {^(place|load_slew|wire|rebuffer|split)[0-9]+$} $name]} {
+  } elseif {[regexp {^(place|load_slew|wire|rebuffer|split|clone)[0-9]*$} $name]} {
     set class [expr {[on_scan_link $inst] ? "repair_scan" : "repair"}]
   } elseif {[regexp {^_[0-9]+_$} $name]} {
     set class [expr {[string match BUF* $master_name] ? "synth_buffer" : "logic"}]
