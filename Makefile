@@ -176,7 +176,8 @@ $(BUILD)/5_4_eco.odb: $(call stamp,flow/eco.tcl flow/eco_route.tcl) $(BUILD)/5_2
 # BUTTERFLY STAGE BALANCE
 # Threshold swaps in place on the worst butterfly stage's worst path, until
 # the stages' worst setup slacks lie within 50 ps (the requirements' limit is
-# 60 ps). No wire changes, so the ECO database's extraction serves.
+# 60 ps). No wire changes, so the ECO database's extraction serves. The ECO
+# stage writes that SPEF itself; the rule below remakes it if it is missing.
 $(BUILD)/5_4_eco.spef: $(call stamp,flow/extract.tcl) $(BUILD)/5_4_eco.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@start=$$(date +%s); \

@@ -166,7 +166,7 @@ First review
        estimated with M5 resistance and the clock buffers are SLVT.
      - clock-tree report with latency by group (FFT, egress, ingress,
        register file), insertion delay and skew on the routed database
-     - not yet run
+     - not built: the tree builder's own top level stands in (finding V3, open); insertion delay 334.0 ps and skew 50.8 ps on run F6's routed database
    * - R11
      - The goal allowed a 612-cycle hold at B = 2, against 610 in the
        requirements.
@@ -183,7 +183,7 @@ First review
        planned 50,000 is tracked by our own cell count at each synthesis
        and placement.
      - cell count in the synthesis and placement reports
-     - synthesis run (69,008 cells at B = 1), placement not yet run
+     - run: 70,098 cells synthesized, 68,271 placed, 72,545 routed in run F6
    * - R13
      - The targets are stated at SS, but sign-off computes IR drop at the
        typical corner by default. The FFT cluster draws about 3 W/mm2
@@ -194,7 +194,7 @@ First review
        bump pitch and the sources, and the M8 and M9 mesh is denser over
        the FFT.
      - sign-off power and IR checks at SS
-     - not yet run
+     - run, passes: 1.33% (VDD) and 1.54% (VSS) at SS in run F6
    * - R14
      - With ``scan_en`` held at 1 in the flow's SDC, no clock passes a clock
        gate in the timer, so shift-mode hold behind the gates is never
@@ -203,7 +203,7 @@ First review
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, and the
        sign-off modes set them by case analysis.
      - shift-mode hold at FF in the full sign-off run
-     - not yet run
+     - run, passes: shift-mode hold at FF +1.75 ps in run F6
 
 Second review
 =============
@@ -412,7 +412,7 @@ full pass (run F1), at SS and FF with placement-estimated wires.
        between leaves fell from 6,701 to 1,731 and the hold buffers from
        5,445 to 4,237 (run O1).
      - hold buffer count of the clock-tree stage, ``scripts/scan_shift.sh``
-     - fixed, not yet routed
+     - fixed; run F6 routed with 316 hold buffers on scan links (1,859 in F3)
    * - T6
      - The clone table gives one figure per register, the worst of up to
        eight copies, not each clone's slack.
@@ -538,7 +538,7 @@ short sessions on them, with placement-estimated wires.
      - The stage fails at once when a pin repeats or no wire is left to
        take off.
      - ``reports/5_4_eco_blocked.txt``
-     - fixed, not yet run
+     - fixed, not yet run (no ECO attempt of runs F5 and F6 stopped)
    * - W3
      - The ECO took the wires off every net of a cell whose master changed.
        In E2, 14 threshold swaps in place rerouted 62 nets, four clock leaf
@@ -562,7 +562,7 @@ short sessions on them, with placement-estimated wires.
        run.
      - sign-off's hold at FF; a report at an FFT bank's ``wen_in`` shows
        ``55.00 library hold time``
-     - fixed, not yet routed
+     - fixed; run F6 routed with it, hold at FF +1.75 ps (an SRAM input)
    * - W5
      - ``scripts/check_clock.tcl`` said it included the SRAM clock pins,
        but ``all_registers -clock_pins`` leaves out the four FFT banks'
@@ -582,9 +582,15 @@ short sessions on them, with placement-estimated wires.
        before its neighbouring flops, not a whole buffer.
      - low
      - To be measured on a routed run with H2, with the feed distance
-       logged and capped, or a buffer at the feed point.
-     - ``scripts/check_clock.tcl`` on H2's routed database
-     - open
+       logged and capped, or a buffer at the feed point. Measured since
+       commit cd359c1: on run F6's routed database the SRAM clock buffers
+       hang 15.2 to 52.2 um from their branch buffers, the branch net of
+       FFT banks 0 to 2 has 47.6 ps of slew, the SRAM clock pins arrive at
+       286.1 to 306.0 ps and the latest sink at 334.0 ps; clock pin slew at
+       TT is 27.5 ps against 60 ps and hold at FF is met. The feed is
+       neither capped nor buffered.
+     - ``scripts/check_clock.tcl`` (INFO lines) on run F6's routed database
+     - measured, not capped (open)
    * - W7
      - After removal three registers were worse than their copies had been
        (``corr_sample_s[6]``: worst copy 19.0 ps, 1.1 ps after removal),
@@ -592,8 +598,14 @@ short sessions on them, with placement-estimated wires.
      - low
      - Remove copies only where the register comes out at least as good as
        its worst copy, or keep them and say why in the table.
+       ``flow/clone_undo.tcl`` still removes by the first rule alone. On run
+       F6's final database 3 of the 17 registers without copies lie below
+       their worst copy at the cloning stage (``corr_sample_d[4]`` 39.4
+       against 48.8 ps, ``corr_sample_d[5]`` 52.4 against 55.8 ps,
+       ``corr_sample_s[8]`` 31.3 against 33.6 ps), all with over 30 ps of
+       slack; the clone table lists each with its figures.
      - the clone table with the slack after removal beside the worst copy
-     - open
+     - listed, not fixed (open)
    * - W8
      - The "after" column of ``4_1_clone.rpt`` for the registers that keep
        their copies is measured before the removal session repairs again,
@@ -601,9 +613,13 @@ short sessions on them, with placement-estimated wires.
        cloning-stage figures.
      - low
      - Measure all again at the end of ``flow/clone_undo.tcl`` and list
-       every register without copies with its slack on the final database.
-     - ``scripts/clone_table.tcl``
-     - open
+       every register without copies with its slack on the final database
+       (commit 21a677e): the 17 registers without copies of run F6 each
+       have a row with the slack before cloning, at their worst copy and
+       on the final database.
+     - ``scripts/clone_table.tcl``, seen to fail on a register missing
+       from the database
+     - fixed
    * - W9
      - ``request_dropped`` in the register port has no reset. With
        ``reg_req`` high from power-up through the register reset, whether

@@ -29,6 +29,49 @@ Clocks
      - 4.0 ns (250 MHz)
      - asynchronous to ``clk``, pin on the north edge
 
+The chip balances its own clock tree against the block's insertion delay
+below: the arrival at the block's flop and SRAM clock pins, counted from
+its clock pin, on the final database of the release run F7 with its
+extraction and sign-off's derates (``scripts/clock_latency.tcl``, one
+corner a session). The compute clock's sinks include the twelve SRAM clock
+pins. To clock the block's port registers with the chip's, the chip's clock
+should reach the ``clk`` pin the mean late arrival earlier than it reaches
+the chip's own registers that talk to the block.
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest, early path
+     - Mean, late path
+     - Latest, late path
+   * - ``clk``
+     - SS
+     - 11,516
+     - 243.8
+     - 307.0
+     - 334.0
+   * - ``reg_clk``
+     - SS
+     - 87
+     - 48.6
+     - 62.0
+     - 66.4
+   * - ``clk``
+     - FF
+     - 11,516
+     - 166.6
+     - 207.2
+     - 226.8
+   * - ``reg_clk``
+     - FF
+     - 87
+     - 31.3
+     - 40.5
+     - 44.5
+
 In shift mode the tester drives both clocks at 5.0 ns, in phase from one
 source, because the shift constraints time the two domains together. Both
 clocks must run whenever a
@@ -141,10 +184,38 @@ passes through a macro.
 Power
 =====
 
-Signals route on M2 to M7 (M1 only inside the cells). The block's supply mesh is on M8 and M9, and the
-chip connects to its M9 straps. The static IR drop limit of 2% per rail at SS
-holds from the block's M9 mesh downwards, so the chip's grid above must keep
-its own drop within the chip's share.
+Signals route on M2 to M7 (M1 only inside the cells). The block's supply
+mesh is on M8 and M9, and the chip connects to its M9 straps: 1.8 um wide
+every 6 um, VDD and VSS alternating. The block was analysed with its supply
+entering at the bump sites that the specification assumes (16 um pads on a
+32.4 um checkerboard of VDD and VSS: 108 VDD and 114 VSS source points on
+M9, ``reports/power_sources.toml``). The chip's bumps or grid must land on
+the M9 straps at least that densely.
+
+.. list-table:: Rail currents and IR drop at SS (release run F7)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Rail
+     - Mean current
+     - Worst static drop
+     - Share of the 2% limit
+   * - VDD (0.63 V at SS)
+     - 127.4 mA
+     - 8.36 mV (1.33%), at FFT bank 3
+     - 66%
+   * - VSS
+     - 127.4 mA
+     - 9.73 mV (1.54%), at an SRAM clock buffer beside FFT bank 0
+     - 77%
+
+The current is the power of sign-off's workload at SS (80.3 mW, of which
+the SRAM macros 55.5 mW, an estimate) over the supply voltage,
+the same on both rails. The largest current in one segment of the grid is
+2.54 mA on VDD and 2.96 mA on VSS, as the drop analysis reports it. The 2% limit of the specification holds from
+the block's M9 mesh downwards; the chip's grid and bumps above must keep
+their own drop within the chip's budget, since the block has used up to
+1.54% of its 2%.
 
 Test
 ====
@@ -221,9 +292,10 @@ F3's views were written with it: the clock-to-output arc of ``desc_ready``
 at the smallest load read 425.0 ps at SS, against 401.3 ps without the
 driver.
 
-The figures below are from run F3's routed database. ``make view-reports``
-writes them again to ``build/laudar_acq/reports`` (``lef_summary.rst`` and
-``model_vs_flat.rst``) once the views are built.
+The figures below are from the final database of the release run F7.
+``make view-reports`` writes them to ``build/laudar_acq/reports``
+(``lef_summary.rst``, ``model_vs_flat.rst`` and ``clock_latency.rst``)
+once the views are built, and the tables here are copied from those files.
 
 Abstract
 --------
@@ -309,79 +381,79 @@ table cannot be read.
      - Hold, flat
      - Difference
    * - ``s_axis_*`` in
-     - 245.8
-     - 217.6
-     - +28.2
-     - 81.7
-     - 63.2
-     - +18.6
+     - 307.9
+     - 281.0
+     - +26.9
+     - 70.3
+     - 55.6
+     - +14.7
    * - ``s_axis_*`` out
-     - 325.8
-     - 322.5
-     - +3.3
-     - 163.4
-     - 150.2
-     - +13.2
+     - 324.5
+     - 324.7
+     - -0.2
+     - 165.3
+     - 148.6
+     - +16.7
    * - ``m_axis_*`` in
-     - 57.5
-     - 27.9
-     - +29.5
-     - 136.0
-     - 115.9
-     - +20.1
+     - 74.2
+     - 40.2
+     - +34.0
+     - 68.4
+     - 53.6
+     - +14.8
    * - ``m_axis_*`` out
-     - 173.2
-     - 169.9
-     - +3.3
-     - 101.6
-     - 89.1
-     - +12.6
+     - 217.2
+     - 217.4
+     - -0.2
+     - 105.3
+     - 89.6
+     - +15.7
    * - ``desc_*`` in
-     - 185.1
-     - 162.6
-     - +22.5
-     - 74.7
-     - 56.9
-     - +17.7
+     - 206.6
+     - 181.8
+     - +24.8
+     - 54.2
+     - 40.6
+     - +13.6
    * - ``desc_*`` out
-     - 222.8
-     - 219.4
-     - +3.4
-     - 139.8
-     - 124.0
-     - +15.8
+     - 186.4
+     - 186.6
+     - -0.2
+     - 178.3
+     - 158.2
+     - +20.0
    * - ``reg_*`` in
-     - 1857.6
-     - 1849.5
-     - +8.1
-     - 40.8
-     - 35.0
-     - +5.8
-   * - ``reg_*`` out
-     - 1783.9
-     - 1779.5
-     - +4.4
-     - 98.6
-     - 92.9
+     - 1864.7
+     - 1856.9
+     - +7.7
+     - 30.3
+     - 24.6
      - +5.7
+   * - ``reg_*`` out
+     - 1815.5
+     - 1811.0
+     - +4.5
+     - 100.8
+     - 95.3
+     - +5.5
    * - ``scan_in*`` in
-     - 263.1
-     - 239.0
-     - +24.2
-     - 59.2
-     - 41.3
-     - +17.9
+     - 270.8
+     - 241.9
+     - +28.9
+     - 93.5
+     - 77.6
+     - +16.0
    * - ``rst_n`` in
-     - 1036.3
-     - 777.1
-     - +259.2
+     - 1056.7
+     - 791.6
+     - +265.2
      - none
      - none
      -
    * - ``reg_rst_n`` in
-     - 871.2
-     - 821.7
-     - +49.6
+     - 869.9
+     - 817.8
+     - +52.0
      - none
      - none
      -
@@ -395,13 +467,13 @@ table cannot be read.
      - Late (ps)
      - Early (ps)
    * - ``clk``
-     - ``u_buffer_port.g_buffer[3].request_wdata[66]$_DFFE_PP_/CLK``
-     - 295.1
-     - 256.7
+     - ``u_frame.slot0_points[329]$_DFFE_PP_/CLK``
+     - 306.1
+     - 265.9
    * - ``reg_clk``
-     - ``u_reg_port.hold_wdata[21]$_DFFE_PP_/CLK``
-     - 61.0
-     - 50.9
+     - ``u_reg_port.hold_wdata[30]$_DFFE_PP_/CLK``
+     - 61.8
+     - 51.7
 
 .. list-table:: Worst slack at FF (ps)
    :header-rows: 1
@@ -415,79 +487,79 @@ table cannot be read.
      - Hold, flat
      - Difference
    * - ``s_axis_*`` in
-     - 397.2
-     - 378.2
-     - +19.0
-     - 21.9
-     - 12.3
-     - +9.7
+     - 414.5
+     - 397.3
+     - +17.2
+     - 18.0
+     - 9.5
+     - +8.4
    * - ``s_axis_*`` out
-     - 412.5
-     - 413.1
-     - -0.6
-     - 85.2
-     - 75.9
-     - +9.3
+     - 411.0
+     - 413.2
+     - -2.2
+     - 84.4
+     - 73.3
+     - +11.1
    * - ``m_axis_*`` in
-     - 190.4
-     - 167.9
-     - +22.4
-     - 89.6
-     - 77.3
-     - +12.3
+     - 206.3
+     - 181.8
+     - +24.5
+     - 33.5
+     - 25.1
+     - +8.3
    * - ``m_axis_*`` out
-     - 312.1
-     - 312.7
-     - -0.6
-     - 50.6
-     - 41.5
-     - +9.1
+     - 332.0
+     - 334.2
+     - -2.2
+     - 52.4
+     - 41.8
+     - +10.6
    * - ``desc_*`` in
-     - 282.7
-     - 267.6
-     - +15.0
-     - 20.0
-     - 11.0
-     - +9.0
+     - 295.0
+     - 278.7
+     - +16.3
+     - 15.0
+     - 7.7
+     - +7.2
    * - ``desc_*`` out
-     - 302.0
-     - 302.7
-     - -0.6
-     - 72.2
-     - 61.3
-     - +10.9
+     - 284.0
+     - 286.2
+     - -2.2
+     - 86.2
+     - 73.8
+     - +12.5
    * - ``reg_*`` in
-     - 1915.9
-     - 1911.0
-     - +4.9
-     - 13.5
-     - 10.8
-     - +2.7
+     - 1919.0
+     - 1914.6
+     - +4.4
+     - 7.9
+     - 5.4
+     - +2.5
    * - ``reg_*`` out
-     - 1883.8
-     - 1882.2
-     - +1.6
-     - 46.5
-     - 43.4
+     - 1892.9
+     - 1891.4
+     - +1.5
+     - 47.5
+     - 44.4
      - +3.1
    * - ``scan_in*`` in
-     - 381.6
-     - 364.5
-     - +17.2
-     - 29.1
-     - 18.9
-     - +10.2
+     - 388.1
+     - 370.1
+     - +17.9
+     - 43.2
+     - 33.4
+     - +9.8
    * - ``rst_n`` in
-     - 999.5
-     - 818.9
-     - +180.6
+     - 1011.6
+     - 827.7
+     - +183.9
      - none
      - none
      -
    * - ``reg_rst_n`` in
-     - 889.8
-     - 855.4
-     - +34.4
+     - 890.5
+     - 853.7
+     - +36.8
      - none
      - none
      -
@@ -501,40 +573,59 @@ table cannot be read.
      - Late (ps)
      - Early (ps)
    * - ``clk``
-     - ``u_correlator.g_tap[21].u_tap.sum_im[2]$_DFF_P_/CLK``
-     - 200.7
-     - 173.1
+     - ``u_frame.slot1_points[170]$_DFFE_PP_/CLK``
+     - 206.8
+     - 180.6
    * - ``reg_clk``
-     - ``u_reg_port.hold_wdata[21]$_DFFE_PP_/CLK``
-     - 39.6
-     - 33.7
+     - ``u_reg_port.reg_rdata[29]$_DFFE_PP_/CLK``
+     - 40.7
+     - 34.5
 
-The differences have four causes.
+The differences have four causes. The path examples in this list were read
+on run F3's views; the ranges are run F7's.
 
-- Setup and hold at the inputs (18 to 30 ps at SS, 9 to 22 ps at FF). The
-  tool writes each setup and hold constraint from nominal delays and leaves
-  out the derates. For ``desc_data[33]`` at SS the model's setup constraint
-  is -79.5 ps. Flat timing of the same path without derates leaves exactly
+- Setup and hold at the inputs (setup 24.8 to 34.0 ps and hold 13.6 to
+  16.0 ps at SS, 16.3 to 24.5 ps and 7.2 to 9.8 ps at FF). The tool writes
+  each setup and hold constraint from nominal delays and leaves out the
+  derates. For ``desc_data[33]`` at SS the model's setup constraint was
+  -79.5 ps. Flat timing of the same path without derates left exactly
   79.5 ps between the early clock on one side and the late data plus the
   setup time on the other, and 59.2 ps with them. A constraint merges the
   clock and data paths inside the block, so no derate at the chip can put
-  the margin back. The register port loses less (6 to 8 ps at SS), because
-  its clock tree is short.
-- Hold at the outputs (6 to 16 ps at SS, 3 to 11 ps at FF). The model has
-  one clock-to-output table for each output, from the late path, and the
-  timer takes it for the early path too. Setup at the outputs agrees within
-  4.4 ps, because the chip's late derate applies to these arcs like any
-  cell delay (``desc_ready`` from the clock pin: 411.8 ps in the model,
-  432.7 ps on the block's late path, which is 1.05 times 412.1).
-- The resets (259 ps for ``rst_n`` and 50 ps for ``reg_rst_n`` at SS). Their
-  bound to the first synchronizer stage ignores clock latency, but the
-  model's setup arc holds the latency of the synchronizer's clock, which
-  no constraint outside can remove (``rst_n``: -164.8 ps at SS).
+  the margin back. The register port loses less (7.7 ps of setup and 5.7 ps
+  of hold at SS), because its clock tree is short.
+- Hold at the outputs (15.7 to 20.0 ps at SS, 10.6 to 12.5 ps at FF). The
+  model has one clock-to-output table for each output, from the late path,
+  and the timer takes it for the early path too. Setup at the outputs
+  agrees within 0.2 ps at SS and 2.2 ps at FF, because the chip's late
+  derate applies to these arcs like any cell delay (``desc_ready`` from the
+  clock pin in F3: 411.8 ps in the model, 432.7 ps on the block's late
+  path, which is 1.05 times 412.1).
+- The resets (265.2 ps for ``rst_n`` and 52.0 ps for ``reg_rst_n`` at SS).
+  Their bound to the first synchronizer stage ignores clock latency, but
+  the model's setup arc holds the latency of the synchronizer's clock,
+  which no constraint outside can remove (``rst_n`` in F3: -164.8 ps at
+  SS).
 - The clock pin's driving cell sees one 14 fF load in the model and the
-  extracted clock net in the block. At SS its delay is 21.9 ps late and
-  19.8 ps early in the model, against 29.9 and 26.0 ps in the block.
+  extracted clock net in the block. At SS in F3 its delay was 21.9 ps late
+  and 19.8 ps early in the model, against 29.9 and 26.0 ps in the block.
 
 The chip must therefore time the block flat, from the netlist and SPEF, for
-its sign-off. Where the models serve for planning, the chip keeps 30 ps of
-setup and 21 ps of hold at the block's inputs and 16 ps of hold at its
-outputs in hand, and bounds the resets to the synchronizers flat.
+its sign-off. Where the models serve for planning, the chip keeps 35 ps of
+setup and 16 ps of hold at the block's inputs and 20 ps of hold at its
+outputs in hand (the largest differences above, at SS), and bounds the
+resets to the synchronizers flat.
+
+Hold margin for the chip
+------------------------
+
+Inside the block, hold at FF is met by 1.75 ps in run F7 (an SRAM input,
+``request_ce`` into sample buffer 0's ``ce_in``), and the block's own flow
+repairs hold with a margin of 3 ps on its own extraction. The block was
+timed alone, with its port constraints and no chip wires over it; how
+much worse its internal hold reads when timed flat inside a chip was not
+measured here. The chip should therefore keep at least 5 ps of hold in
+hand at the block's port registers beyond the model differences above,
+and time the block flat at FF before tape-out. An internal hold miss found
+there goes back to the block's ECO stage.
+

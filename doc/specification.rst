@@ -795,7 +795,13 @@ FF, repairs slew, setup and hold, legalizes only the cells it changed, and
 routes the nets of those cells again. Its report lists every change. The
 routed database is written before the stage extracts it again for its
 report, because extraction reorders the wires and drops the router's
-patches (run F4E).
+patches (run F4E). In runs F5 and F6 the stage found setup at SS met by
+13.3 ps and hold missed by 16.2 ps at 7 endpoints, added 23 hold buffers,
+routed their 68 nets with no violation and left hold at +1.75 ps, which
+sign-off confirmed. After it the butterfly stage balance
+(``flow/stage_balance.tcl``, section Butterfly stages) swaps threshold
+voltages in place, and the fill, final database, GDS, SPEF and views come
+from its result.
 
 Port budgets
 ------------
@@ -884,9 +890,18 @@ up to 111.8 ps at TT. That is why each SRAM clock pin has a buffer of its
 own. On the routed database of run F3 the latest sink arrives at 343.2 ps
 and the sinks spread by 71.3 ps at SS, SRAM pins included, and the clock
 pin slew is 44.8 ps at TT. With the branch points left on the macros, run
-F4 reads 316.0 ps, 52.0 ps and 23.0 ps, which leaves 34 ps of the 350 ps
-and 28 ps of the 80 ps (the FFT banks' four write clocks not yet counted,
-review W5).
+F4 reads 316.0 ps, 52.0 ps and 23.0 ps (the FFT banks' four write clocks
+not yet counted, review W5). The release run F7, with the SRAM clocks fed
+one level up and all twelve SRAM clock pins counted, reads 334.0 ps of
+insertion delay and 50.8 ps of skew at SS (``scripts/check_clock.tcl``),
+and 27.5 ps of clock pin slew at TT (sign-off), which leaves 16.0 ps of
+the 350 ps and 29.2 ps of the 80 ps. The SRAM clock pins arrive at 286.1
+to 306.0 ps, and their buffers hang 15.2 to 52.2 um from the branch
+buffers that feed them; the branch net that feeds FFT banks 0 to 2 has
+47.6 ps of slew (review W6). At FF the compute clock's sinks arrive
+between 165.7 ps (early path) and 226.5 ps (late path) on run F6's routed
+database (``scripts/clock_latency.tcl``); the integration notes give the
+figures of the final database.
 
 Butterfly stages
 ----------------
@@ -967,6 +982,42 @@ global-route database of the same commit (run G1) the stages lie within
 52.8 ps (157.2 to 209.9 ps of slack). On the routed database of run F4,
 without the ECO stage, they lie within 23.1 ps (170.7 to 193.9 ps).
 
+No repair aims at the spread, so it is what placement and routing leave:
+run F6's final database spread by 60.8 ps, with stage 4 at 148.2 ps on one
+ripple chain of 15 majority cells. Since then a scripted stage on the ECO
+database (``flow/stage_balance.tcl``) swaps the slowest cell of the worst
+stage's worst path to its SLVT twin of the same footprint, in place, until
+the spread is within 50 ps; no wire changes. In the release run F7 one
+swap raised stage 4 to 169.8 ps, and the final database reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Endpoints
+     - Worst setup slack at SS (ps)
+   * - 1
+     - 246
+     - 200.8
+   * - 2
+     - 862
+     - 172.7
+   * - 3
+     - 402
+     - 182.5
+   * - 4
+     - 250
+     - 169.8
+   * - 5
+     - 118
+     - 209.1
+   * - 6
+     - 396
+     - 174.8
+
+a spread of 39.2 ps against 60 ps (``scripts/stage_slack.tcl`` on the
+final database with its extraction).
+
 Cloning
 -------
 
@@ -1002,6 +1053,158 @@ original.
 On the routed database of run F1 cloning raised the four registers that had
 under 30 ps and lowered most of the others, because repair stops once a path
 meets. The table is in the record of run F1.
+
+In the release run F7, 21 registers were cloned into 147 copies, and 17 of
+them lost their copies again, which leaves 28 copies on 4 registers. The
+table below is ``scripts/clone_table.tcl`` on F7's final database with its
+extraction at SS: the setup slack at the register's output before cloning
+(at placement), and now the worst and best of its copies (the original
+counted), or of the register alone where the copies were removed. The note
+gives the reason a register keeps its copies, or compares a register
+without copies with its worst copy at the cloning stage. Two of the four
+registers that keep copies (``corr_sample_d[6]`` and ``corr_sample_d[7]``)
+now have a worst copy below their slack before cloning; they keep them
+because the cloning stage measured a gain, and the removal decides there,
+not on the routed database. Three registers without copies lie below their
+worst copy at the cloning stage (review W7, open). Every figure is positive
+by 30 ps or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Copies now
+     - Before cloning (ps)
+     - Worst copy now (ps)
+     - Best copy now (ps)
+     - Note
+   * - ``corr_sample_d[6]``
+     - 7
+     - 56.1
+     - 47.0
+     - 180.6
+     - at the cloning stage its worst copy had 75.5 ps against 56.1 ps before
+   * - ``corr_sample_d[7]``
+     - 7
+     - 71.9
+     - 35.1
+     - 198.5
+     - at the cloning stage its worst copy had 73.2 ps against 71.9 ps before
+   * - ``corr_sample_d[9]``
+     - 7
+     - 83.9
+     - 85.4
+     - 206.6
+     - the worst copy is better than before
+   * - ``corr_sample_d[10]``
+     - 7
+     - 68.9
+     - 122.7
+     - 237.8
+     - the worst copy is better than before
+   * - ``corr_sample_d[0]``
+     - 0
+     - 55.1
+     - 36.1
+     - 36.1
+     - 36.1 ps now, at least its worst copy's 4.2 ps
+   * - ``corr_sample_d[1]``
+     - 0
+     - 34.5
+     - 32.9
+     - 32.9
+     - 32.9 ps now, at least its worst copy's 18.8 ps
+   * - ``corr_sample_d[2]``
+     - 0
+     - 55.6
+     - 44.4
+     - 44.4
+     - 44.4 ps now, at least its worst copy's 14.1 ps
+   * - ``corr_sample_d[3]``
+     - 0
+     - 73.4
+     - 48.0
+     - 48.0
+     - 48.0 ps now, at least its worst copy's 25.2 ps
+   * - ``corr_sample_d[4]``
+     - 0
+     - 57.3
+     - 39.4
+     - 39.4
+     - 39.4 ps now against 48.8 ps at its worst copy and 57.3 ps before cloning
+   * - ``corr_sample_d[5]``
+     - 0
+     - 63.2
+     - 52.4
+     - 52.4
+     - 52.4 ps now against 55.8 ps at its worst copy and 63.2 ps before cloning
+   * - ``corr_sample_d[8]``
+     - 0
+     - 90.6
+     - 74.9
+     - 74.9
+     - 74.9 ps now, at least its worst copy's 62.5 ps
+   * - ``corr_sample_s[0]``
+     - 0
+     - 28.6
+     - 30.8
+     - 30.8
+     - 30.8 ps now, at least its worst copy's 5.0 ps
+   * - ``corr_sample_s[1]``
+     - 0
+     - 24.0
+     - 35.6
+     - 35.6
+     - 35.6 ps now, at least its worst copy's 4.8 ps
+   * - ``corr_sample_s[2]``
+     - 0
+     - 50.9
+     - 46.2
+     - 46.2
+     - 46.2 ps now, at least its worst copy's 19.9 ps
+   * - ``corr_sample_s[3]``
+     - 0
+     - 16.1
+     - 43.6
+     - 43.6
+     - 43.6 ps now, at least its worst copy's 8.6 ps
+   * - ``corr_sample_s[4]``
+     - 0
+     - 51.8
+     - 47.8
+     - 47.8
+     - 47.8 ps now, at least its worst copy's 27.4 ps
+   * - ``corr_sample_s[5]``
+     - 0
+     - 47.1
+     - 43.3
+     - 43.3
+     - 43.3 ps now, at least its worst copy's 8.0 ps
+   * - ``corr_sample_s[6]``
+     - 0
+     - 47.8
+     - 35.8
+     - 35.8
+     - 35.8 ps now, at least its worst copy's 22.8 ps
+   * - ``corr_sample_s[7]``
+     - 0
+     - 41.0
+     - 50.0
+     - 50.0
+     - 50.0 ps now, at least its worst copy's 37.4 ps
+   * - ``corr_sample_s[8]``
+     - 0
+     - 87.1
+     - 31.3
+     - 31.3
+     - 31.3 ps now against 33.6 ps at its worst copy and 87.1 ps before cloning
+   * - ``corr_sample_s[9]``
+     - 0
+     - 65.6
+     - 45.6
+     - 45.6
+     - 45.6 ps now, at least its worst copy's 42.8 ps
+
 
 
 Cell budget
@@ -1295,9 +1498,12 @@ Cells after synthesis
 ---------------------
 
 ``scripts/cell_classes.tcl`` sorts the cells of a database by name and
-master into the classes below. The figures are its output on run F3's
-synthesized, placed and routed databases. Taps, end caps and fill are not
-counted (4,881 taps and end caps from placement on).
+master into the classes below. The figures are its output on the
+synthesized (floorplan) and placed databases of run F6 and on the final
+database of the release run F7, which is F6's with one threshold swap.
+Taps, end caps and fill are not counted (4,881 taps and end caps from
+placement on). Run F3's figures, from which the planned size below was
+derived, are in brackets where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -1309,69 +1515,81 @@ counted (4,881 taps and end caps from placement on).
      - Routed
      - Routed area (um2)
    * - Logic from synthesis
-     - 52,236
-     - 52,236
-     - 52,236
-     - 5,408.8
+     - 53,005 (52,236)
+     - 53,005
+     - 53,005
+     - 5,493.3
    * - Buffers from synthesis
-     - 5,489
+     - 5,526 (5,489)
      - 16
      - 16
      - 1.2
    * - Flops (scan twins from the scan stage on)
-     - 11,582
-     - 11,582
-     - 11,582
-     - 4,221.8
+     - 11,563 (11,582)
+     - 11,563
+     - 11,563
+     - 4,216.2
    * - Clock gates
      - 4
      - 4
      - 4
      - 1.0
    * - Register clones
-     - 
-     - 
-     - 154
-     - 56.5
+     -
+     -
+     - 28 (154)
+     - 10.2
    * - Port buffers
-     - 
+     -
      - 408
      - 408
      - 29.8
-   * - Repair buffers
-     - 
-     - 2,986
-     - 2,904
-     - 354.8
+   * - Repair buffers, functional
+     -
+     - 3,275 (2,986)
+     - 3,242 (2,904)
+     - 390.4
+   * - Repair buffers, scan links
+     -
+     -
+     - 15
+     - 3.8
    * - Hold buffers at the input ports
-     - 
-     - 
-     - 995
-     - 72.5
+     -
+     -
+     - 728 (995)
+     - 53.1
    * - Hold buffers inside
-     - 
-     - 
-     - 3,038
-     - 221.5
-   * - Scan-in, repair and hold buffers on the scan links
-     - 
-     - 
-     - 1,891
-     - 140.3
+     -
+     -
+     - 1,650 (3,038)
+     - 120.3
+   * - Hold buffers on the scan links
+     -
+     -
+     - 316 (1,859)
+     - 23.0
+   * - Scan-in buffers
+     -
+     -
+     - 16
+     - 1.2
    * - Clock tree buffers
-     - 
-     - 
-     - 1,540
-     - 291.2
+     -
+     -
+     - 1,554 (1,540)
+     - 294.9
    * - Standard cells
-     - 69,311
-     - 67,232
-     - 74,768
-     - 10,799.3
+     - 70,098 (69,311)
+     - 68,271 (67,232)
+     - 72,545 (74,768)
+     - 10,638.4 (10,799.3)
 
 Scan adds no flops, since every flop becomes its scan twin, but it grows
-the flop area from 3,377 to 4,222 um2. The scan links
-carry 16 scan-in buffers, 16 repair buffers and 1,859 hold buffers.
+the flop area from 3,372 to 4,216 um2. The hold buffers fell from 5,892 in
+F3 to 2,694 in F7: the chains are ordered by leaf buffer (run O1), each
+SRAM is clocked one buffer ahead of its neighbours (run H2), and cloning
+keeps copies only where they gained (run T4).
 
 Planned size
 ------------
@@ -1392,7 +1610,9 @@ The planned size is therefore about 67,000 standard cells as placed and
 requirements. Ordering the scan chains by leaf buffer (run O1) removes
 about 1,200 hold buffers, which run F3 does not include. The current RTL,
 with the butterfly cut by bit count, synthesizes to 69,225 cells with a
-butterfly of 7,395 (run N1).
+butterfly of 7,395 (run N1). The release run (F6, with F7's swap)
+synthesized 70,098 cells, placed 68,271 and routed 72,545 with 10,638 um2
+of cells, inside the plan.
 
 
 Floorplan

@@ -7,8 +7,8 @@ at SS, with the flow's constraints and ideal clocks for runs that end at
 placement, and sign-off's with extracted parasitics for routed runs. Cells are
 standard cells without taps. The records below the table give the cause and
 the fix. ``runs/signoff.csv`` holds the figures that
-``signoff run signoff/laudar_acq.toml --record`` wrote for run F3, which the
-next whole run compares with its own.
+``signoff run signoff/laudar_acq.toml --record`` wrote for run F7, with
+which a release run compares its own.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +300,28 @@ next whole run compares with its own.
      - 
      - 
      - no verdict: the build folder went with the machine, `make signoff RELEASE=1 <2026-12-20-f5.rst>`_
+   * - F6
+     - 480e136 (flow files of 6118aff)
+     - ``make signoff THREADS=8 RELEASE=1`` from a clean checkout into an empty build folder, on a new machine; the tool refused ``--record --release`` together, so the sign-off ran by hand with ``--record``
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input
+     - 0 (18.3% used)
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545
+     - 10,638.4
+     - SIGNOFF PASS (28 passed); own checks 6 of 7, butterfly stage spread 60.8 ps against 60; insertion 334.0 ps, skew 50.8 ps, hold buffers 2,694, `the release run <2026-12-21-f6.rst>`_
+   * - F7
+     - 79c94e9 on F6's build from the ECO database on
+     - butterfly stage balance, final database, GDS, views, ``make signoff`` (sign-off with ``--record``)
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545
+     - 10,638.4
+     - SIGNOFF PASS (28 passed), record written; own checks 7 of 7, butterfly stages 39.2 ps, insertion 334.0 ps, skew 50.8 ps, `the release run <2026-12-21-f6.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

@@ -8,24 +8,23 @@ blocks (a zero-padded 256-point FFT and a parabolic interpolation), then sends
 a header and the burst's data symbols. The block is hardened flat in ASAP7 at
 1.125 GHz (889 ps), with four 256x128 sample buffers and four 128x64 FFT banks.
 
-![Standard cells by unit, run F4](doc/layout_units.png)
+![Standard cells by unit, run F7](doc/layout_units.png)
 
-The picture is the routed database of run F4, drawn by
+The picture is the final database of the release run F7, drawn by
 `flow/layout_image_units.py` as `make image` runs it. Every standard cell is
 coloured by the top-level unit that it belongs to, and the eight SRAM macros
 are outlined: the four 256x128 sample buffers in the south-west and the four
 128x64 FFT banks in the north-east. Samples enter on the west edge and egress
 leaves on the east edge. Only registers, clock gates and macros keep their
-unit's instance name after synthesis (16.1% of the 72,897 cells). Each
-unnamed gate is given the unit that most of its netlist neighbours belong to,
-working outward from the registers, and nets of more than 16 cells give no
-vote. Clock tree buffers and the reset synchronizers are dark grey. The
-buffers added by the flow (hold, repair, port and scan input buffers) and 10
-gates that found no vote are light grey, and fill and tap cells are left out.
-The two greys cover 11.8% of the cells but only 5.4% of the coloured blocks,
-because each block of 0.6 um takes the colour with the most cell area in it.
-The routed wiring of the same run is in `doc/layout_routed.png`, and
-`doc/layout_placed.png` is the placed database of run P2.
+unit's instance name after synthesis. Each unnamed gate is given the unit
+that most of its netlist neighbours belong to, working outward from the
+registers, and nets of more than 16 cells give no vote. Clock tree buffers
+and the reset synchronizers are dark grey, the buffers added by the flow
+(hold, repair, port and scan input buffers) and gates that found no vote
+light grey, and fill and tap cells are left out. Each block of 0.6 um takes
+the colour with the most cell area in it. `doc/layout_routed.png` shows the
+routed wiring of run F7, and `doc/layout_placed.png` the placed database of
+run P2.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
@@ -34,101 +33,98 @@ table and the records of the runs that decided something.
 
 ## Status
 
-The design is **not signed off**. Run F4 built everything from a clean
-checkout of commit 1695de4 with `make signoff` on 8 threads, through
-detailed routing with no violation. Its ECO stage stopped on a pin without
-access (DRT-1231), so the sign-off ran on its routed database without the
-ECO (`runs/2026-12-20-f4.rst`), in both modes at SS, TT and FF:
+**Signed off: SIGNOFF PASS in run F7.** Run F7 is the build of run F6
+(`make signoff THREADS=8` from a clean checkout of commit 480e136 into an
+empty build folder), taken on from the ECO database by the butterfly stage
+balance of commit 79c94e9 (`runs/2026-12-21-f6.rst`). Its sign-off with
+`--record` read:
 
-    SIGNOFF OPEN laudar_acq (not signed off): 26 passed; open: slack
+    SIGNOFF PASS laudar_acq: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
 
-Setup at SS misses by 7.7 ps at 8 endpoints and hold at FF by 0.13 ps at one
-SRAM input, both listed in `signoff/pending`. On F4's own extraction the
-ECO stage's repair took setup from -7.7 to +8.5 ps with two threshold swaps
-and hold from -8.5 to +3.1 ps with 27 buffers. A third attempt of its router,
-started by hand with the restart fixed, routed clean and read +16.4 ps setup
-and +2.5 ps hold on a new extraction, but that database has not yet been
-signed off. The project's own checks pass, 7 of 7. The outline
-is frozen at die 231.552 x 146.880 um, core 227.232 x 142.560 um.
+This commit carries F7's record. The run with the release bars
+(`make signoff RELEASE=1` on this commit and F7's build) follows it, and
+tag `v1.0` goes on this commit only if that run passes.
 
-| Target (specification) | Limit | Measured in run F4 |
+Every figure below comes from run F7 and its build; run F6's sign-off of
+the same build without the stage balance also passed (28 checks). The
+figures that rest on the SRAM macros are estimates, because their timing
+view is typical-only and their power is the specification's.
+`runs/signoff.csv` is F7's record.
+
+| Target (specification) | Limit | Measured in run F7 |
 |---|---|---|
-| Setup at SS, functional mode, 889 ps | no violation | **-7.7 ps** at 8 of 24,230 endpoints (-50.7 ps in all, scheduler's descriptor queue) |
-| Setup, shift mode at 5 ns | no violation | +690.2 ps |
-| Hold at FF, both modes | no violation | **-0.13 ps** at one SRAM write-data input; +13.9 ps at SS |
-| Port budgets, port registers within 44 ps of the mean clock arrival | pass | pass, 28.6 ps at most |
-| Clock pin slew at TT | at most 60 ps | 23.0 ps |
-| Slew, capacitance, fanout | Liberty's limits | pass, worst slew 283.4 ps against 320 |
-| Compute clock insertion delay at SS | 350 ps | 316.0 ps (F3: 343.2), `scripts/check_clock.tcl` |
-| Compute clock skew at SS | 80 ps | 52.0 ps (F3: 71.3) |
-| SLVT share | at most 35% | 9.1% of 72,897 cells, `scripts/check_vt.tcl` |
-| Starting utilization | 52% | 52.3% (54.2% routed, fill aside) |
-| Static IR drop at SS | 2% per rail | VDD 1.33%, VSS 1.56% |
-| Butterfly stage slacks | within 60 ps | 23.1 ps (170.7 to 193.9 ps), `scripts/stage_slack.tcl` |
+| Setup at SS, functional mode, 889 ps | no violation | +13.1 ps of 48,273 timed endpoints |
+| Setup, shift mode at 5 ns | no violation | +649.8 ps |
+| Hold at FF, both modes | no violation | +1.75 ps (an SRAM input); +19.2 ps at SS |
+| Port budgets, port registers within 44.45 ps of the mean clock arrival | pass | pass, 16.8 ps at most |
+| Clock pin slew at TT | at most 60 ps | 27.5 ps |
+| Slew, capacitance, fanout | Liberty's limits | pass, worst slew 271.4 ps against 320, capacitance 13.6 fF against 23.0 |
+| Compute clock insertion delay at SS | 350 ps | 334.0 ps (F4: 316.0, F3: 343.2), `scripts/check_clock.tcl` |
+| Compute clock skew at SS | 80 ps | 50.8 ps (F4: 52.0, F3: 71.3) |
+| SLVT share | at most 35% | 9.9% of 72,545 cells, `scripts/check_vt.tcl` |
+| Starting utilization | 52% | 52.5% (54.1% as placed, fill aside) |
+| Static IR drop at SS | 2% per rail | VDD 1.33%, VSS 1.54% |
+| Butterfly stage slacks | within 60 ps | 39.2 ps (169.8 to 209.1 ps), `scripts/stage_slack.tcl` (F6 before the stage balance: 60.8 ps) |
 | Outline | about 1.6:1, die at most 34,010.4 um2 | 1.594:1, 34,010.4 um2 |
-| Standard cells | about 50,000 (requirements); about 67,000 placed and 75,000 routed (specification, Cell budget) | 69,648 synthesized, 72,897 routed |
-| DRC, LVS, routing | clean | clean (0 markers outside the stock rules, 0 router markers) |
-| Netlist against RTL, equivalence, crossings, structure | pass | pass (one of 11,831 register next states rests on 64 random runs) |
+| Standard cells | about 50,000 (requirements); about 67,000 placed and 75,000 routed (specification, Cell budget) | 70,098 synthesized, 68,271 placed, 72,545 routed |
+| Hold buffers | (issue of the closure work: by class, the largest removed at its cause) | 2,694 (F3: 5,892; F4: 3,359), `scripts/hold_buffers.tcl` |
+| DRC, LVS, routing | clean | clean (0 markers outside the 14 stock rules, 0 router markers, 0 opens and shorts) |
+| Netlist against RTL, equivalence, crossings, structure | pass | pass (one of 36,256 compare points rests on 20,000 random cycles) |
 | Constraints (sdc, constrained, exceptions) | pass | pass |
-| Scan chains | 16, all flops | 16 chains, 11,724 of 11,724 flops, shift simulation passes |
+| Scan chains | 16, all flops | 16 chains, 11,591 of 11,591 flops, shift simulation passes |
 | FFT hold at full load | 1024/B + 98 = 1,122 cycles (B = 1) | 1,097 |
 | Header latency with the FFT free | hold + 400 = 1,497 cycles | 1,352 (hold + 255) |
 | Line and branch coverage | 90% | 99.9% lines, 99.5% branches |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 |
 | Butterflies per cycle | 1 to 2 (2 planned) | 1 built, 2 also passes every bench run (`scripts/bench_butterflies.sh 2`) |
-| Power on the workload at SS | none | 80.3 mW |
-
-Every figure comes from run F4, which built commit 1695de4; the ECO stage's
-scripts came from commit 51bec26 and did not reach the figures. Figures that
-rest on the SRAM macros are estimates, because their timing view is
-typical-only and their power is the specification's. `runs/signoff.csv` is
-F4's record.
-
-Main is ahead of F4 by changes judged on trials and not yet routed: the
-ECO router's restart and its in-place threshold swaps (review W1 to W3, run
-E3), the SRAM macros' 10% derate on their setup and hold checks (W4), SRAM
-clock buffers fed one level above the flop leaves (run H2: 1,840 hold
-buffers at the tree stage instead of 3,126), copies without gain removed
-after cloning (run T4), and the register port's reset rule (W9). `bash
-.ci/run` passed on a clean checkout of 59216d1 (run C7, 912 s).
+| Power on the workload at SS | none | 80.3 mW (SRAM macros 55.5, clock 9.9, leakage 2.2) |
+| Detailed routing | (run time) | 3,376 s on 8 threads, 0 violations after 6 iterations; ECO routing 2,415 s |
 
 ### Closed
 - Function: bench, coverage, mutants, goals, gate-level runs on both
   netlists, equivalence of the final netlist with synthesis, and the final
   netlist against the RTL. The register port takes no request after a
   register reset until it has seen `reg_req` low (review V1, W9).
-- Layout: placement, macros, grid, routing, DRC and LVS, and static IR drop
-  at SS with the bump sources.
-- Clock: insertion delay and skew by the project's own check, with 34 ps of
-  margin to 350 ps; the tree's branch points stay on their H-tree places
-  (review U1, run U1). Clock slew and port skew.
-- Butterfly stage slacks within 23.1 ps on the routed database.
-- Cell count: the specification now plans the measured size, with tables by
-  unit and by class (section Cell budget), so the row left the pending list.
-- Scan: all flops on 16 chains, the shift simulation passes on the routed
+- Timing: setup and hold in both modes at SS, TT and FF, with the ECO
+  stage in the chain to GDS (it routed its 23 hold buffers with no
+  violation and no restart in runs F5 and F6).
+- Layout: placement, macros, grid, routing, DRC and LVS, and static IR
+  drop at SS with the bump sources.
+- Clock: insertion delay and skew by the project's own check, clock slew
+  and port skew by sign-off.
+- Butterfly stage slacks within 60 ps on the final database, by the stage
+  balance after the ECO stage.
+- Cell count: the specification plans the measured size, with tables by
+  unit and by class (section Cell budget).
+- Scan: all flops on 16 chains, the shift simulation passes on the final
   database. The four-state reset check passes.
-- CI: about 15 to 17 minutes on 4 threads (runs C5 to C7).
+- Hand-off views: GDS, LEF, Liberty at SS and FF (one corner a session,
+  without a driving cell), netlist, SPEF, SDC of both modes; the
+  integration notes compare the models with flat timing.
+- CI: 644 s on 4 threads (run C9), with every check that the requirements
+  give CI.
 
 ### Open
-- Setup at SS (-7.7 ps, 8 endpoints) and hold at FF (-0.13 ps, one SRAM
-  input) on F4 without the ECO stage, in `signoff/pending`. The ECO stage
-  is in the chain to GDS, but on F4 its router stopped with DRT-1231 in its
-  third iteration, on a scan input it never touched, and its restart could
-  not read the pin (review W1, since fixed). A second attempt with the fix
-  was stopped by the kernel's out-of-memory killer while the sign-off ran
-  beside it, and a third routed clean (0 markers, +16.4 ps setup, +2.5 ps
-  hold on the flow's extraction). Its database was not signed off.
-- Detailed routing takes 1.8 hours, and M2 still holds 12,248 of the first
-  iteration's 19,053 markers.
-- Hold buffers: 3,359 in F4 (5,892 in F3); 2,200 of them still serve SRAM
-  inputs, which run H2 addresses.
-- Review findings W6 (the SRAM clock buffer's feed wire), W7 and W8 (the
-  clone removal and its table) are open; 15 of F4's 23 cloned registers
-  have a worst copy no better than before (T4 in F4).
-- The plan's clock trunk was not built (review V3): the builder's own top
-  level stands in for it, for the reasons in the specification.
-- The hand-off views, the integration tables and release 1.0 wait for a run
-  with the ECO stage routed.
+- The plan's clock trunk was not built (review V3): the tree builder's own
+  top level stands in for it, for the reasons in the specification. The
+  insertion delay leaves 16.0 ps of the 350 ps.
+- The SRAM clock buffers' feed wire is measured but neither capped nor
+  buffered (review W6): up to 52.2 um, with 47.6 ps of slew on the branch
+  net of FFT banks 0 to 2.
+- Copies removed after cloning: 3 of the 17 registers without copies lie
+  below their worst copy at the cloning stage (review W7), each with over
+  30 ps of slack; the clone table lists them.
+- The ECO router's restart after a DRT-1231 stop (review W1, W2) has not
+  been exercised in a full run, since no attempt of F5 or F6 stopped.
+- Detailed routing still starts from 19,568 markers after the first
+  iteration, most on M2.
+- Release 1.0 is not a single `make signoff` from an empty build folder:
+  its stages up to the ECO database are run F6's from a clean checkout of
+  480e136, whose flow files equal the release commit's, and only the
+  stage balance, the final database, the views and the sign-off ran at
+  the release commit. `make signoff RELEASE=1` passed `--record` and
+  `--release` together up to commit 480e136, which the tool refuses.
 
 ## Building and testing
 
@@ -143,10 +139,11 @@ is a sign-off.
 | `make place` | synthesis, floorplan, pins, macros, power grid, scan flops, placement |
 | `make cts`, `make route` | cloning, scan stitching and clock tree (with the chains ordered by leaf buffer); global and detailed routing |
 | `make gds` | fill, final database and GDS |
-| `make eco` | the ECO stage: extraction of the routed database, repair of slew, setup and hold, and routing of the touched nets (in the chain to GDS) |
+| `make eco` | the ECO stage: extraction of the routed database, repair of slew, setup and hold, and routing of the touched nets (in the chain to GDS); the butterfly stage balance follows it |
 | `make views` | LEF abstract, netlist, GDS, SPEF and Liberty at SS and FF, SDC of both modes |
-| `make view-reports` | the abstract's size, pins and obstructions, and the Liberty models against flat timing, for the integration notes |
-| `make signoff` | everything from synthesis to the views, then the whole sign-off run and the own checks (run F4: about 2.8 hours of stages to detailed routing on 8 threads, detailed routing 1.8 of them, and 26 minutes of sign-off; not run in CI) |
+| `make view-reports` | the abstract's size, pins and obstructions, the Liberty models against flat timing, and the clock insertion delay at SS and FF, for the integration notes |
+| `make signoff` | everything from synthesis to the views, then the whole sign-off run with `--record` and the own checks (run F6: about 2.3 hours of stages on 8 threads, detailed routing 56 minutes and ECO routing 40 of them, and 18 minutes of sign-off; not run in CI) |
+| `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, scan shift and four-state reset on the routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
 | `scripts/bench_butterflies.sh 2` | the whole bench with two butterflies |
