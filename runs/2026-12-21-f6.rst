@@ -251,3 +251,29 @@ The chain hops fell most (ordering by leaf buffer, run O1), then the SRAM
 inputs (each SRAM clocked one buffer ahead of its neighbours, run H2). The
 SRAM inputs are again the largest class: their 50 ps hold with the 10%
 derate of review W4 (55 ps) is larger than any flop's.
+Release run F7R
+===============
+
+With F7's record committed (commit e7dbf07), the same checkout was moved
+on to e7dbf07 and ``make signoff THREADS=8 RELEASE=1`` ran on F7's build.
+No stage was rebuilt, since no file that a stage reads changed between
+79c94e9 and e7dbf07. The sign-off ran with ``--release`` alone, in
+1,132 s, and compared each recorded figure with ``runs/signoff.csv``::
+
+   SIGNOFF PASS laudar_acq: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The record check passed 20 of 20, and every figure equals F7's. The own
+checks passed 7 of 7. Commit e7dbf07 carries the tag ``v1.0``.
+
+What this release run is not: a single ``make signoff`` from an empty build
+folder at the release commit. The stages up to the ECO database are F6's,
+from a clean checkout of 480e136 into an empty build folder. Only the files
+of the stage balance and the final stages changed after that, so the
+content stamps rebuilt only those stages in F7. Runs F5 and F6 gave the
+same figures at every stage on 8 threads, on two machines. An empty-folder
+run of e7dbf07 was not made in this session: it takes about 2.6 hours on
+this machine, sign-off included.
+
+CI (``bash .ci/run``) on a clean checkout of e7dbf07 with an empty HOME
+passed 7 of 7 steps in 762 s on 4 threads, beside this sign-off (run C10).

@@ -322,6 +322,17 @@ which a release run compares its own.
      - 72,545
      - 10,638.4
      - SIGNOFF PASS (28 passed), record written; own checks 7 of 7, butterfly stages 39.2 ps, insertion 334.0 ps, skew 50.8 ps, `the release run <2026-12-21-f6.rst>`_
+   * - F7R
+     - e7dbf07 (tag v1.0) on F7's build
+     - ``make signoff THREADS=8 RELEASE=1``: the release bars, figures compared with F7's record
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545
+     - 10,638.4
+     - SIGNOFF PASS (29 passed, record 20 of 20); own checks 7 of 7, `the release run <2026-12-21-f6.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads
@@ -432,3 +443,14 @@ which a release run compares its own.
      - 
      - 
      - passed, 7 of 7 steps, in 644 s on 4 threads beside run F6's synthesis and placement
+   * - C10
+     - e7dbf07
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 762 s on 4 threads beside the sign-off of run F7R

@@ -33,18 +33,21 @@ table and the records of the runs that decided something.
 
 ## Status
 
-**Signed off: SIGNOFF PASS in run F7.** Run F7 is the build of run F6
-(`make signoff THREADS=8` from a clean checkout of commit 480e136 into an
-empty build folder), taken on from the ECO database by the butterfly stage
-balance of commit 79c94e9 (`runs/2026-12-21-f6.rst`). Its sign-off with
-`--record` read:
+**Release 1.0 is signed off: tag `v1.0` on commit e7dbf07.** Its release
+run is `make signoff THREADS=8 RELEASE=1` on a checkout of e7dbf07 with the
+build of run F7, which applies the release bars and compares every
+recorded figure with `runs/signoff.csv` (`runs/2026-12-21-f6.rst`):
 
-    SIGNOFF PASS laudar_acq: 28 passed; not applicable: frozen, antenna,
-    rebuilt, levels, faults, record
+    SIGNOFF PASS laudar_acq: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
-This commit carries F7's record. The run with the release bars
-(`make signoff RELEASE=1` on this commit and F7's build) follows it, and
-tag `v1.0` goes on this commit only if that run passes.
+Run F7 is the build of run F6 (`make signoff THREADS=8` from a clean
+checkout of commit 480e136 into an empty build folder, SIGNOFF PASS with 28
+checks), taken on from the ECO database by the butterfly stage balance of
+commit 79c94e9, and signed off once with `--record` (SIGNOFF PASS, 28
+checks) to write the record that the release run compared with. The own
+checks pass 7 of 7 on the final database. Commits after e7dbf07 change only
+records and documents.
 
 Every figure below comes from run F7 and its build; run F6's sign-off of
 the same build without the stage balance also passed (28 checks). The
@@ -102,8 +105,8 @@ view is typical-only and their power is the specification's.
 - Hand-off views: GDS, LEF, Liberty at SS and FF (one corner a session,
   without a driving cell), netlist, SPEF, SDC of both modes; the
   integration notes compare the models with flat timing.
-- CI: 644 s on 4 threads (run C9), with every check that the requirements
-  give CI.
+- CI: 644 s and 762 s on 4 threads (runs C9 and C10, beside layout and
+  sign-off runs), with every check that the requirements give CI.
 
 ### Open
 - The plan's clock trunk was not built (review V3): the tree builder's own
@@ -118,13 +121,16 @@ view is typical-only and their power is the specification's.
 - The ECO router's restart after a DRT-1231 stop (review W1, W2) has not
   been exercised in a full run, since no attempt of F5 or F6 stopped.
 - Detailed routing still starts from 19,568 markers after the first
-  iteration, most on M2.
+  iteration (F3: 23,519), 12,658 of them on M2, and takes 56 minutes on
+  this machine (run F6).
 - Release 1.0 is not a single `make signoff` from an empty build folder:
-  its stages up to the ECO database are run F6's from a clean checkout of
-  480e136, whose flow files equal the release commit's, and only the
-  stage balance, the final database, the views and the sign-off ran at
-  the release commit. `make signoff RELEASE=1` passed `--record` and
-  `--release` together up to commit 480e136, which the tool refuses.
+  its stages up to the ECO database are run F6's, from a clean checkout of
+  480e136 whose flow files equal the release commit's, and only the stage
+  balance, the final database, the views and the two sign-off runs ran at
+  79c94e9 and e7dbf07 on that build. Runs F5 and F6 gave the same figures
+  at every stage at 8 threads, but no empty-folder run of e7dbf07 was made.
+  Up to commit 480e136 `make signoff RELEASE=1` passed `--record` and
+  `--release` together, which the tool refuses (run F6).
 
 ## Building and testing
 
@@ -171,7 +177,8 @@ endpoint or a constraint that matches nothing, and the floorplan check on
 an illegal macro or an unconnected supply pin. Each step writes its log to
 `build/ci/logs`, and CI fails when any step fails or does not run. Run C5
 took 996 s on 4 threads, beside a layout run on 8
-(`runs/2026-12-20-ci-time.rst`).
+(`runs/2026-12-20-ci-time.rst`); on a clean checkout of e7dbf07 it took
+762 s on 4 threads, beside the release run's sign-off (run C10).
 
 CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
 of global placement: the net weights from slack, and the resizer passes
