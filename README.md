@@ -71,7 +71,7 @@ view is typical-only and their power is the specification's.
 | Butterfly stage slacks | within 60 ps | 39.2 ps (169.8 to 209.1 ps), `scripts/stage_slack.tcl` (F6 before the stage balance: 60.8 ps) |
 | Outline | about 1.6:1, die at most 34,010.4 um2 | 1.594:1, 34,010.4 um2 |
 | Standard cells | about 50,000 (requirements); about 67,000 placed and 75,000 routed (specification, Cell budget) | 70,098 synthesized, 68,271 placed, 72,545 routed |
-| Hold buffers | (issue of the closure work: by class, the largest removed at its cause) | 2,694 (F3: 5,892; F4: 3,359), `scripts/hold_buffers.tcl` |
+| Hold buffers | none (counted by class, the largest class removed at its cause) | 2,694 (F3: 5,892; F4: 3,359), `scripts/hold_buffers.tcl` |
 | DRC, LVS, routing | clean | clean (0 markers outside the 14 stock rules, 0 router markers, 0 opens and shorts) |
 | Netlist against RTL, equivalence, crossings, structure | pass | pass (one of 36,256 compare points rests on 20,000 random cycles) |
 | Constraints (sdc, constrained, exceptions) | pass | pass |
