@@ -331,6 +331,189 @@ too.
      - 453
      -
 
+Each bus lies in one run along its edge, counted from the south-west
+corner (west and east edges upwards, north and south edges eastwards);
+the pitch is the smallest distance between neighbouring pins of the bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 16 16 16
+
+   * - Side
+     - Bus
+     - Pins
+     - From (um)
+     - To (um)
+     - Pitch (um)
+   * - west
+     - ``clk``
+     - 1
+     - 3.036
+     - 3.036
+     -
+   * - west
+     - ``rst_n``
+     - 1
+     - 5.004
+     - 5.004
+     -
+   * - west
+     - ``s_axis_tdata``
+     - 128
+     - 12.588
+     - 128.412
+     - 0.912
+   * - west
+     - ``s_axis_tlast``
+     - 1
+     - 129.324
+     - 129.324
+     -
+   * - west
+     - ``s_axis_tready``
+     - 1
+     - 130.236
+     - 130.236
+     -
+   * - west
+     - ``s_axis_tuser``
+     - 10
+     - 131.148
+     - 139.356
+     - 0.912
+   * - west
+     - ``s_axis_tvalid``
+     - 1
+     - 140.268
+     - 140.268
+     -
+   * - north
+     - ``desc_data``
+     - 64
+     - 10.476
+     - 70.956
+     - 0.96
+   * - north
+     - ``desc_ready``
+     - 1
+     - 71.916
+     - 71.916
+     -
+   * - north
+     - ``desc_valid``
+     - 1
+     - 72.876
+     - 72.876
+     -
+   * - north
+     - ``reg_ack``
+     - 1
+     - 79.260
+     - 79.260
+     -
+   * - north
+     - ``reg_addr``
+     - 8
+     - 80.028
+     - 85.404
+     - 0.768
+   * - north
+     - ``reg_clk``
+     - 1
+     - 86.172
+     - 86.172
+     -
+   * - north
+     - ``reg_err``
+     - 1
+     - 86.940
+     - 86.940
+     -
+   * - north
+     - ``reg_rdata``
+     - 32
+     - 87.708
+     - 111.516
+     - 0.768
+   * - north
+     - ``reg_req``
+     - 1
+     - 112.284
+     - 112.284
+     -
+   * - north
+     - ``reg_rst_n``
+     - 1
+     - 113.052
+     - 113.052
+     -
+   * - north
+     - ``reg_wdata``
+     - 32
+     - 113.820
+     - 137.628
+     - 0.768
+   * - north
+     - ``reg_we``
+     - 1
+     - 138.396
+     - 138.396
+     -
+   * - east
+     - ``m_axis_tdata``
+     - 128
+     - 7.404
+     - 135.420
+     - 1.008
+   * - east
+     - ``m_axis_tlast``
+     - 1
+     - 136.428
+     - 136.428
+     -
+   * - east
+     - ``m_axis_tready``
+     - 1
+     - 137.436
+     - 137.436
+     -
+   * - east
+     - ``m_axis_tuser``
+     - 1
+     - 138.444
+     - 138.444
+     -
+   * - east
+     - ``m_axis_tvalid``
+     - 1
+     - 139.452
+     - 139.452
+     -
+   * - south
+     - ``scan_en``
+     - 1
+     - 131.628
+     - 131.628
+     -
+   * - south
+     - ``scan_in``
+     - 16
+     - 134.316
+     - 174.636
+     - 2.688
+   * - south
+     - ``scan_mode``
+     - 1
+     - 177.324
+     - 177.324
+     -
+   * - south
+     - ``scan_out``
+     - 16
+     - 180.012
+     - 220.332
+     - 2.688
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30

@@ -31,6 +31,7 @@ proc rst_table {widths header rows} {
 # SIGNAL PINS BY SIDE AND LAYER
 # A pin's side is the outline edge that its shapes touch.
 set sides {west 0 east 0 south 0 north 0}
+set buses {}
 set off_edge {}
 set side_layers {}
 set supply {}
@@ -79,6 +80,9 @@ foreach mterm [$master getMTerms] {
   foreach layer $layers {
     dict set side_layers $side $layer 1
   }
+  # Each bus's place along its edge: its pins' centres, across the edge.
+  set along [expr {$side in {west east} ? ($y_low + $y_high) / 2 : ($x_low + $x_high) / 2}]
+  dict lappend buses [list $side [regsub {\[[0-9]+\]$} $name ""]] $along
 }
 
 # OBSTRUCTIONS
@@ -111,6 +115,31 @@ dict for {side count} $sides {
 }
 lappend rows [list total [tcl::mathop::+ {*}[dict values $sides]] ""]
 lappend report [rst_table {30 30 40} {Side {Signal pins} Layers} $rows]
+lappend report ""
+
+# Buses along each edge, from the south-west corner, with the smallest
+# distance between neighbouring pins of the bus.
+set rows {}
+foreach key [lsort -command {apply {{a b} {
+    global buses
+    set order {west 0 north 1 east 2 south 3}
+    set c [expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}]
+    if {$c} {return $c}
+    return [expr {[tcl::mathfunc::min {*}[dict get $buses $a]] < [tcl::mathfunc::min {*}[dict get $buses $b]] ? -1 : 1}]
+  }}} [dict keys $buses]] {
+  lassign $key side bus
+  set positions [lsort -integer [dict get $buses $key]]
+  set pitch ""
+  for {set i 1} {$i < [llength $positions]} {incr i} {
+    set step [expr {[lindex $positions $i] - [lindex $positions [expr {$i - 1}]]}]
+    if {$pitch eq "" || $step < $pitch} {
+      set pitch $step
+    }
+  }
+  lappend rows [list $side ``$bus`` [llength $positions] [microns [lindex $positions 0]] [microns [lindex $positions end]] \
+    [expr {$pitch eq "" ? "" : [microns $pitch]}]]
+}
+lappend report [rst_table {12 28 12 16 16 16} {Side Bus Pins {From (um)} {To (um)} {Pitch (um)}} $rows]
 lappend report ""
 set rows {}
 dict for {name entry} $supply {
