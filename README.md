@@ -47,7 +47,8 @@ checks), taken on from the ECO database by the butterfly stage balance of
 commit 79c94e9, and signed off once with `--record` (SIGNOFF PASS, 28
 checks) to write the record that the release run compared with. The own
 checks pass 7 of 7 on the final database. Commits after e7dbf07 change only
-records and documents.
+records, documents and the pin table of `scripts/lef_summary.tcl`, which
+no stage or sign-off check reads.
 
 Every figure below comes from run F7 and its build; run F6's sign-off of
 the same build without the stage balance also passed (28 checks). The
