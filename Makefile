@@ -67,7 +67,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks early check-floorplan stage-slack clean
+.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks early check-floorplan stage-slack clean spare spare-views start-record
 
 all: place
 
@@ -252,17 +252,84 @@ $(BUILD)/reports/clock_latency.rst: $(call stamp,scripts/clock_latency.tcl flow/
 	rows=$$(grep -c '^   \* - ``' $@.tmp); [ "$$rows" -eq 4 ] || { echo "clock_latency: $$rows rows, 4 expected"; exit 1; }
 	mv $@.tmp $@
 
+# RELEASE 1.1: SPARE CELLS
+# Release 1.0's final database is the start. Spare clusters go into sites
+# under its fill, their tie nets are routed with every released wire held
+# as fixed metal, and the sites left open are filled again. Release 1.1's
+# final database, GDS, parasitics and views go to their own folder.
+SPARE := $(BUILD)/spare
+SPARE_VIEWS := $(SPARE)/views
+ORFS_SPARE := $(ORFS) RESULTS_DIR=$(SPARE) LOG_DIR=$(SPARE)/logs OBJECTS_DIR=$(SPARE)/objects REPORTS_DIR=$(SPARE)/reports
+
+define spare_stage
+	@mkdir -p $(SPARE)/logs $(SPARE)/reports
+	@start=$$(date +%s); \
+	THREADS=$(THREADS) $(OPENROAD) $(1) -log $(SPARE)/logs/$(notdir $(basename $@)).log $(patsubst $(STAMPS)/%.md5,%,$<) > $(SPARE)/logs/$(notdir $(basename $@)).out 2>&1 || { tail -n 20 $(SPARE)/logs/$(notdir $(basename $@)).out; exit 1; }; \
+	echo "spare/$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+endef
+
+spare: $(SPARE)/6_final.odb
+
+$(SPARE)/7_1_place.odb: $(call stamp,flow/spare_place.py) $(BUILD)/6_final.odb
+	$(call spare_stage,-python)
+
+$(SPARE)/7_2_route.odb: $(call stamp,flow/spare_route.py) $(SPARE)/7_1_place.odb
+	$(call spare_stage,-python)
+
+$(SPARE)/6_final.odb: $(call stamp,flow/spare_final.tcl) $(SPARE)/7_2_route.odb
+	$(call spare_stage)
+
+$(SPARE)/6_final.spef: $(call stamp,flow/extract.tcl) $(SPARE)/6_final.odb
+	@mkdir -p $(SPARE)/logs
+	@start=$$(date +%s); \
+	BUILD_DIR=$(SPARE) EXTRACT_FROM=6_final EXTRACT_TO=6_final $(OPENROAD) -log $(SPARE)/logs/6_extract.log flow/extract.tcl || exit 1; \
+	echo "spare/6_final.spef $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+
+$(SPARE)/6_final.gds: $(SPARE)/6_final.odb
+	@rm -f $(SPARE)/6_1_merged.gds
+	@mkdir -p $(SPARE)/logs $(SPARE)/objects
+	$(ORFS_SPARE) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(SPARE)/6_1_merged.gds $@
+
+spare-views: $(SPARE_VIEWS)/laudar_acq.lef $(SPARE_VIEWS)/laudar_acq_SS.lib $(SPARE_VIEWS)/laudar_acq_FF.lib $(SPARE_VIEWS)/laudar_acq_func.sdc $(SPARE_VIEWS)/laudar_acq_shift.sdc
+
+$(SPARE_VIEWS)/laudar_acq.lef: $(call stamp,flow/views.tcl flow/platform.tcl) $(SPARE)/6_final.odb $(SPARE)/6_final.gds $(SPARE)/6_final.spef
+	@mkdir -p $(SPARE)/logs
+	BUILD_DIR=$(SPARE) $(OPENROAD) -log $(SPARE)/logs/views.log flow/views.tcl
+
+$(SPARE_VIEWS)/laudar_acq_%.lib: $(call stamp,flow/timing_view.tcl flow/platform.tcl constraints/laudar_acq_views.sdc $(FUNC_SDC)) $(SPARE)/6_final.odb $(SPARE)/6_final.spef
+	@mkdir -p $(SPARE)/logs
+	BUILD_DIR=$(SPARE) VIEW_CORNER=$* $(OPENROAD) -log $(SPARE)/logs/views_$*.log flow/timing_view.tcl
+
+$(SPARE_VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.tcl constraints/laudar_acq_shift.sdc $(FUNC_SDC)) $(SPARE)/6_final.odb $(SPARE)/6_final.spef
+	@mkdir -p $(SPARE)/logs
+	BUILD_DIR=$(SPARE) VIEW_MODE=$* $(OPENROAD) -log $(SPARE)/logs/views_$*.log flow/mode_view.tcl
+
 # SIGN-OFF
-# Every result is rebuilt from the checkout first: a clean checkout has
-# no build folder.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef views
+# Every result is rebuilt from the checkout first, release 1.0's final
+# database included, whose figures must equal release 1.0's record. The
+# sign-off and the own checks then judge release 1.1.
+signoff: $(BUILD)/reports/start_record.txt $(SPARE)/6_final.gds $(SPARE)/6_final.spef spare-views
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
-	scripts/own_checks.sh
+own-checks: $(SPARE)/6_final.odb $(SPARE)/6_final.spef
+	scripts/own_checks.sh $(SPARE)/6_final.odb $(SPARE)/6_final.spef
+
+# START
+# The checks that give release 1.0's recorded figures, run on the start.
+START_CHECKS := bench,goals,size,placement,routing,power,slack,constrained,exceptions,sdc
+START_OUT := build/signoff/start
+
+start-record: $(BUILD)/reports/start_record.txt
+
+$(BUILD)/reports/start_record.txt: $(call stamp,runs/signoff-1.0.csv scripts/start_record.py) $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/reports
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only $(START_CHECKS) --out $(START_OUT) -D odb=$(BUILD)/6_final.odb -D gds=$(BUILD)/6_final.gds
+	python3 scripts/start_record.py $(START_OUT)/report.json runs/signoff-1.0.csv > $@.tmp; \
+	status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # CHECKS
 early: $(BUILD)/3_place.odb

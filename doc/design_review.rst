@@ -660,3 +660,129 @@ registers' positions and nets, the scan stitching after the undo, the exit
 code of the restart, the ECO's timing read on a new extraction, the fixed
 outline (1.594:1, 34,010.4 um2, 52.3% at the start) and the repair margins
 table all agree with the scripts.
+
+Sixth review
+============
+
+The spare-cell plan of release 1.1 (specification, section Spare cells)
+was reviewed against the requirements and release 1.0's layout before the
+spare stage was written. The reviewer worked three metal-only fixes
+through it on release 1.0's final database and extraction, with OpenSTA at
+SS and FF, and a trial placement of the first plan (40 clusters of 19
+cells): a constant bit of the header that the scheduler builds for egress,
+a missing term in the scheduler's FFT grant, and one more register between
+``u_fft.control_st5_last`` and ``u_fft.bf_st6_last``. No fix was built or
+routed, so the delays of the added gates and wires are estimates. The
+plan was then changed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - A spare flop was to join "a leaf net within reach". Of the 1,301
+       leaf buffers only 613 are on the free tree; the others lie behind the
+       clock gates of the correlator, the FFT, the pilot unit and the
+       register file. For 36 of 80 spare flops the nearest leaf was gated,
+       and the nearest free leaf of ``spare_c07_sdff_0`` was 47.3 um away.
+       A free-tree register on a gated leaf loses edges.
+     - high
+     - The leaf is taken from the branch that clocks the registers the new
+       flop works with, never a gated one for a free-tree register. Spare
+       flops are placed towards free-tree leaves, and the reach to the
+       nearest leaf of every branch is measured for each flop. Flops in the
+       gated correlator and FFT areas stay far from the free tree, since
+       the tree can't gain a leaf in a metal fix.
+     - ``scripts/spare_cells.tcl`` (Spare figures)
+     - fixed in the plan, reach of 6 flops open
+   * - S2
+     - "Hold is that of any flop on the leaf" is wrong. A register inserted
+       after ``u_fft.control_st5_last`` on ``clkbuf_leaf_395_clk_regs``
+       misses hold into ``u_fft.bf_st6_last`` by about 1 ps at FF, and a
+       cluster held one BUFx2.
+     - medium
+     - Sentence dropped. Every new path of a fix is timed at FF in the
+       fix's sign-off, and a cluster holds three BUFx2.
+     - mix table, Spare flops
+     - fixed in the plan
+   * - S3
+     - The flop has QN only, so a register with an enable needs the AO22
+       and two inverters. With one AO22 and three inverters a cluster could
+       give an enable to only one of its flops.
+     - medium
+     - Two AO22 and four INVx1 a cluster.
+     - mix table
+     - fixed in the plan
+   * - S4
+     - Leaving a used spare flop out of the chains ends full scan, and
+       splicing it next to a flop of another leaf brings back a shift-mode
+       hold path.
+     - medium
+     - A used spare flop is spliced between two chain neighbours on the
+       leaf that it is hooked onto.
+     - Spare flops
+     - fixed in the plan
+   * - S5
+     - Grid points moved to the FFT banks' pin edges put two clusters
+       11.3 um apart in the 16 um channel at each of three heights, and
+       left the FFT logic west and east of the banks 23.2 um from a
+       cluster, the block's largest distance.
+     - low
+     - Points on a macro move to its nearest edge, which keeps the sample
+       buffers' clusters on their pin edges and moves the FFT ones to the
+       banks' outer edges. Two clusters of their own sit in the channel.
+       The spread has a limit of 25 um.
+     - Spare figures
+     - fixed
+   * - S6
+     - The plan took a leaf net as some 20 sinks. The leaf nets carry 2 to
+       12, nine in the median, so a hook-on adds about twice the share of
+       load assumed.
+     - low
+     - Figure corrected from the database, and the new clock wire bounded
+       at 10 um.
+     - Spare flops
+     - fixed in the plan
+   * - S7
+     - The plan referred to a section of spare figures that did not exist,
+       and gave no limit for the figures to be measured.
+     - low
+     - Section Spare figures, with limits and the script that measures
+       them.
+     - ``scripts/spare_cells.tcl``
+     - fixed
+   * - S8
+     - The requirements say that every cell serves the function. The plan
+       did not state the spares as an exception. It also named no sign-off
+       configuration of the ECO's own, while the requirements ask an ECO
+       for one.
+     - low
+     - The exception and its reason are stated. The block's configuration
+       becomes release 1.1's, with the ``[frozen]`` table and release 1.0's
+       database as its start, and release 1.0's configuration and record
+       stay at release 1.0's commit, with the record kept beside the new
+       one as ``runs/signoff-1.0.csv``.
+     - Spare cells, Spare stage
+     - fixed, own configuration not split
+   * - S9
+     - The spare flops were called "of the type and threshold of every
+       released flop", but 41 released flops differ.
+     - low
+     - Reworded as most released flops.
+     - mix table
+     - fixed
+
+The reviewer found the three fixes possible from one nearby cluster each.
+The header bits sit within 10.8 um of one cluster, with +235.0 ps of setup
+slack at SS on the path. The FFT grant needs a NAND2 and an inverter 16.7
+um from its gate, with +235.2 ps at SS before the change. The extra FFT
+register has a free-tree leaf 0.1 um from its spare flop, whose added load
+of about 0.8 fF moves the leaf by under 1 ps. The reviewer agreed with
+keeping no clock gate spare, and found the ties, open outputs and one-site
+clearance of the trial placement as planned.

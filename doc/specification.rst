@@ -1759,6 +1759,207 @@ replaces the word, reads are registered and read data holds while the macro
 is not read.
 
 
+
+Spare cells
+===========
+
+Release 1.1 adds spare cells to release 1.0, so that a fault found after
+the base layers are made can be fixed in metal alone. Nothing else
+changes: the RTL, the placement and wires of every released cell, the
+pins, the outline, the clock tree and the boundary views stay as they
+were. The spares serve no logic of the function until a fix uses them,
+which is the one exception to the rule that every cell serves the
+function. They are counted apart from the design's cells everywhere. The
+spares are placed by a scripted stage on release 1.0's final database
+(see Spare stage).
+
+Mix and count
+-------------
+
+A metal-only fix of this design is expected to need some tens of gates and
+a few registers inside one unit. Typical cases are a wrong constant in the
+egress header, a missing qualification term in the scheduler, and one more
+register in the FFT control. Such a fix also tends to sit next to the
+ports, the FFT banks or the sample buffers, where the datapaths enter and
+leave. We therefore spread many small clusters rather than a few large
+ones. Each cluster holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - an extra register, of the type and threshold of most released flops
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - a 2-to-1 mux with an inverter on its select, since the kit has no
+       MUX2 cell, or the recirculating mux of a register with an enable
+   * - ``INVx1_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 4, 1
+     - mux selects, and the flop's output, which is QN only
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 3, 1
+     - hold delay on a new path, and drive
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2, 2
+     - a missing qualification term, or a synchronous reset
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - 1 each
+     - small and-or terms
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1 each
+     - a bit flip or compare, such as a corrected constant
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every spare input of the cluster, and gives a fix a constant
+       zero
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant one for a fix, output open until then
+
+That is 24 cells a cluster. With 42 clusters there are 1,008 spare cells,
+84 of them flops, which is 1.4% of release 1.0's 72,545 routed cells. This
+is a little above the usual 1%, because a register with an enable takes
+an AO22 and two inverters besides its flop, and a new path at FF may need
+a hold buffer. A cluster can therefore make both its flops into registers
+with enables, or one register with an enable and a reset, and still keep
+logic for their inputs.
+
+A unit of this block covers at least one cluster pitch (28.4 x 28.5 um),
+so each unit has one or two clusters inside it or at its edge, and the
+larger units (correlator, FFT, scheduler) have four to nine. A fix of 40
+gates and 4 flops therefore finds its cells within two or three clusters.
+
+We keep no clock gate spare. A register that needs an enable in a fix
+takes a spare flop with an AO22 as a recirculating mux, which leaves the
+clock tree as it is. A missing term in an existing gate's enable is fixed
+with logic spares ahead of that gate. A spare ICG joined to a leaf net
+would add its own delay of about 20 ps at SS to the branch behind it, out
+of balance with the rest of the tree, and the tree can't be rebalanced in
+metal.
+
+Placement
+---------
+
+The cluster centres form a grid of 8 by 5 over the core, at a pitch of
+28.4 um across and 28.5 um up. A grid point that falls on a macro moves to
+that macro's nearest edge, 2.5 um out. For the sample buffers this is
+their pin edge, so 12 clusters sit where the buffers' inputs arrive. The
+FFT bank points move to the banks' outer edges, and two more clusters sit
+in the channel between the banks, which their pins face, at a quarter and
+three quarters of its height. The west and east columns lie 14 um inside
+the core, next to the ``s_axis_*`` and ``m_axis_*`` pins.
+
+Each spare takes the free span nearest its centre among the sites that
+release 1.0 filled, the tie first, then the widest cells. A spare keeps one
+site clear of any released cell on each side. Released M2 over a
+candidate site counts as 2 um of distance a site, because a spare pin
+under released M2 may have no access left once every released wire is
+fixed. A spare flop's distance to the nearest leaf buffer of the free
+clock tree counts as well. No released cell is moved.
+
+Spare flops
+-----------
+
+A spare flop has its clock, data, scan enable and scan input tied low, so
+it never toggles. To use it, a fix cuts the clock pin from the tie net and
+joins it to a leaf net of the clock branch that clocks the registers it
+works with: the free tree, or the gated branch of the correlator, the
+FFT, the pilot unit or the register file. A gated leaf must never clock a
+register of the free tree, because it loses edges while its gate is off.
+The new clock wire should stay within 10 um.
+
+The leaf nets carry 1 to 17 flops, nine in the median. The added load is
+the pin and the new wire, about 0.6 fF plus 0.2 fF per um, so a hook-on of
+10 um adds about 2.6 fF to a leaf of some 5 to 10 fF. This moves that
+leaf's arrival by about a picosecond at SS, against the 29.2 ps between
+the skew measured on release 1.0 and the limit. Hold is not inherited
+from the leaf's other flops. Every new path into and out of the new flop
+must be timed at FF in the fix's sign-off, and may need one of the
+cluster's BUFx2.
+
+Spare flops stay out of the scan chains until used. A fix that uses one
+must splice it into a chain, because the design keeps full scan. It is
+inserted between two chain neighbours on the leaf that it is hooked onto,
+so that the chains stay ordered by leaf and no shift-mode hold path
+comes back. The chain table and the shift simulation then follow the
+fix. The chain checks count the 11,591 released flops and check that the
+``spare_*`` flops have their scan input and enable tied.
+
+Hygiene
+-------
+
+- Every spare input is tied to its cluster's TIELO net, and every output is
+  open.
+- Every spare cell and every tie net is marked dont_touch in the
+  database. A fix lifts the mark on what it edits.
+- Spare cells are named ``spare_cNN_<cell>``, and their tie nets
+  ``spare_cNN_lo``. The fill added after them is named ``FILLER_ECO_*``.
+- Cell figures count spares apart from the design's cells, and the power
+  figure includes their leakage.
+
+Spare figures
+-------------
+
+``scripts/spare_cells.tcl`` checks the built database against this plan
+(mix, ties, open outputs, dont_touch marks, placement) and measures the
+figures below. It is one of the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Limit
+     - Release 1.1
+   * - Largest distance from a design cell to its nearest cluster centre
+     - 25 um
+     - SPREAD
+   * - Spare flops whose nearest leaf of any branch is beyond 10 um
+     - none
+     - REACHANY
+   * - Spare flops whose nearest free-tree leaf is beyond 10 um
+     - none outside the gated units
+     - REACHFREE
+
+Spare stage
+-----------
+
+``make signoff`` first rebuilds release 1.0's final database from the
+files that release 1.0's stages read, none of which release 1.1 changes.
+That database is the start, and its figures must equal release 1.0's
+record (``runs/signoff-1.0.csv``). The spare stage then runs three steps
+in ``build/laudar_acq/spare``.
+
+#. ``flow/spare_place.py`` takes the fill out of the sites that the spares
+   take, places the spares and connects their tie nets. The rest of the
+   released fill is set aside, since with fill every row is one pin
+   access group, which the router solves on one thread.
+#. ``flow/spare_route.py`` routes the 42 tie nets in a scratch copy of the
+   placed database. The copy holds only the clusters' surroundings: every
+   instance more than 3 um from a cluster is left out, the released wires
+   near a cluster become fixed special wiring, and routing is blocked
+   outside each cluster's box grown by 2 um. The routed tie nets are then
+   copied into the placed database, whose released wires are never
+   rewritten.
+#. ``flow/spare_final.tcl`` puts the released fill back under its own
+   names, fills the sites that are still open and writes the final
+   database, from which the GDS, parasitics and views are made as for
+   release 1.0.
+
+Release 1.0's ECO routing took 2,415 s for 68 nets (run F6). Its log shows
+the cause. The router treated all 73,583 nets as its own, so it computed
+pin access over all 48,246 instance groups (3.6 minutes there, 6.6 in the
+later clean run) and ran its first two optimization iterations over every
+region of the die, with 27 GB of memory, while the markers fell only
+from 47 to 45. The spare stage gives the router nothing to visit but the
+new nets and their surroundings (run S1: ROUTETIME).
+
+
 Changes against the first plan
 ==============================
 

@@ -87,7 +87,7 @@ for name, (master, x, y, orient) in cells.items():
         label[name] = unit
         if master.startswith("fake"):
             macros.add(name)
-    elif not name.startswith(("clkbuf", "delaybuf")):
+    elif not name.startswith(("clkbuf", "delaybuf", "spare_")):
         unresolved.add(name)
 
 # UNITS BY NETLIST NEIGHBOURS
@@ -123,7 +123,7 @@ while True:
 # Flow buffers were labelled above only to pass votes on. They are drawn grey.
 drawn = {}
 for name, (master, x, y, orient) in cells.items():
-    if master.startswith(("FILLER", "TAPCELL", "DECAP")) or name in macros:
+    if master.startswith(("FILLER", "TAPCELL", "DECAP")) or name in macros or name.startswith("spare_"):
         continue
     unit = label.get(name)
     if name.startswith(("clkbuf", "delaybuf")):
@@ -182,7 +182,10 @@ def text_region(text, rotate):
 entries = []
 x = margin
 y = legend_top
-for name in colours:
+legend = dict(colours)
+if any(name.startswith("spare_") for name in cells):
+    legend["spare cluster"] = 0x000000
+for name in legend:
     text_width = text_region(name.removeprefix("u_"), False).bbox().width() / 16.0
     entry_width = 12 + 5 + text_width + 16
     if x + entry_width > width - margin:
@@ -287,10 +290,27 @@ for name in sorted(macros):
     text_y = (top + bottom) // 2 + caption_box.height() // 32
     draw_text(caption, text_x, text_y, 0x000000, True)
 
+# SPARE CLUSTERS
+# Each cluster of spare cells is marked by a black square over its cells.
+spare_boxes = {}
+for name, (master, x, y, orient) in cells.items():
+    match = re.match(r"spare_c(\d+)_", name)
+    if not match:
+        continue
+    left, top, right, bottom = cell_box(master, x, y, orient)
+    box = spare_boxes.get(match.group(1), (left, top, right, bottom))
+    spare_boxes[match.group(1)] = (min(box[0], left), min(box[1], top), max(box[2], right), max(box[3], bottom))
+for left, top, right, bottom in spare_boxes.values():
+    centre_x, centre_y = int((left + right) / 2), int((top + bottom) / 2)
+    fill_box(centre_x - 4, centre_y - 4, centre_x + 4, centre_y + 4, white)
+    fill_box(centre_x - 3, centre_y - 3, centre_x + 3, centre_y + 3, 0x000000)
+if spare_boxes:
+    print(f"spare clusters {len(spare_boxes)}")
+
 # LEGEND
 for name, x, y in entries:
     x = int(x)
-    fill_box(x, y, x + 11, y + 11, colours[name])
+    fill_box(x, y, x + 11, y + 11, legend[name])
     frame_box(x, y, x + 11, y + 11, 0x303030)
     draw_text(name.removeprefix("u_"), x + 17, y + 11, 0x202020)
 

@@ -86,6 +86,8 @@ set classes {
   clock_tree    "Clock tree buffers"
 }
 set excluded_classes {
+  spare_flop    "Spare flops"
+  spare_logic   "Spare gates and ties"
   macro         "SRAM macros"
   tap_fill      "Taps, end caps and fillers"
 }
@@ -101,6 +103,8 @@ foreach inst [$block getInsts] {
   set master_name [$master getName]
   if {[$master isBlock]} {
     set class macro
+  } elseif {[string match spare_* $name]} {
+    set class [expr {[regexp {^(SDF|DFF)} $master_name] ? "spare_flop" : "spare_logic"}]
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
     set class tap_fill
   } elseif {[regexp {_clone[0-9]+$} $name]} {

@@ -337,10 +337,25 @@ proc driven_from_port {net port_name} {
 set plain {}
 set unenabled {}
 set flops 0
+set spare_flops 0
+set spare_chained {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set master_name [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [string match ICG* $master_name]} continue
+
+  # Spare flops stay off the chains, with scan input and enable on their
+  # cluster's tie net.
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    foreach pin {SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match spare_*_lo [$net getName]]} {
+        lappend spare_chained "[$inst getName]/$pin"
+      }
+    }
+    continue
+  }
   incr flops
   if {![regexp {^SDF[HL]x} $master_name]} {
     lappend plain "[$inst getName] ($master_name)"
@@ -353,6 +368,9 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 verdict [expr {$flops > 0 && [llength $plain] == 0}] "all $flops flops are scan flops [lrange $plain 0 4]"
 verdict [expr {[llength $unenabled] == 0}] "every scan enable comes from scan_en [lrange $unenabled 0 4]"
+if {$spare_flops} {
+  verdict [expr {[llength $spare_chained] == 0}] "all $spare_flops spare flops are off the chains, scan input and enable tied [lrange $spare_chained 0 4]"
+}
 
 # Once stitched, every chain leads back from scan_out[k] to scan_in[k]
 # through the QN to SI links of its flops, possibly through buffers and

@@ -39,6 +39,7 @@ run slvt_share openroad_run scripts/check_vt.tcl
 run clock_tree openroad_run scripts/check_clock.tcl
 run butterfly_stages openroad_run scripts/stage_slack.tcl
 run clone_table openroad_run scripts/clone_table.tcl
+run spare_cells openroad_run scripts/spare_cells.tcl
 
 # SIMULATION
 run scan_shift scripts/scan_shift.sh "$database" "$build/reports/scan_chains.tsv"

@@ -5,14 +5,23 @@ design = "design.json"
 # several times the default time-outs.
 patience = 4
 
-# The routed database by default; an earlier stage for a trial run.
+# Release 1.1's final database by default. The start, release 1.0's
+# final database, can be given with -D odb=... -D gds=...
 [vars]
-odb = "build/laudar_acq/6_final.odb"
+odb = "build/laudar_acq/spare/6_final.odb"
+gds = "build/laudar_acq/spare/6_final.gds"
 
 [files]
 synth = "build/laudar_acq/1_2_yosys.v"
 odb = "$odb"
-gds = "build/laudar_acq/6_final.gds"
+gds = "$gds"
+
+# Release 1.1 adds spare cells to release 1.0 and changes nothing else.
+[frozen]
+start = "build/laudar_acq/6_final.odb"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare cells and their tie nets are the change of release 1.1"
 
 [[macro]]
 name = "fakeram_256x128"
