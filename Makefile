@@ -67,7 +67,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks early check-floorplan stage-slack clean spare spare-views start-record
+.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks early check-floorplan stage-slack clean spare spare-views spare-image start-record
 
 all: place
 
@@ -270,7 +270,9 @@ endef
 
 spare: $(SPARE)/6_final.odb
 
-$(SPARE)/7_1_place.odb: $(call stamp,flow/spare_place.py) $(BUILD)/6_final.odb
+$(SPARE)/7_1_place.odb: $(call stamp,flow/spare_place.py flow/spare_sites.py) $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@mkdir -p $(SPARE)/reports
+	python3 flow/spare_sites.py $(BUILD)/6_final.gds $(SPARE)/released_routing.txt
 	$(call spare_stage,-python)
 
 $(SPARE)/7_2_route.odb: $(call stamp,flow/spare_route.py) $(SPARE)/7_1_place.odb
@@ -290,6 +292,13 @@ $(SPARE)/6_final.gds: $(SPARE)/6_final.odb
 	@mkdir -p $(SPARE)/logs $(SPARE)/objects
 	$(ORFS_SPARE) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
 	cp $(SPARE)/6_1_merged.gds $@
+
+# Release 1.1's unit picture, with the spare clusters marked.
+spare-image: $(SPARE)/reports/6_final_units.png
+
+$(SPARE)/reports/6_final_units.png: $(SPARE)/6_final.odb $(call stamp,flow/layout_image_units.py)
+	@mkdir -p $(SPARE)/reports
+	klayout -zz -rd def_file=$(SPARE)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=800 -r flow/layout_image_units.py
 
 spare-views: $(SPARE_VIEWS)/laudar_acq.lef $(SPARE_VIEWS)/laudar_acq_SS.lib $(SPARE_VIEWS)/laudar_acq_FF.lib $(SPARE_VIEWS)/laudar_acq_func.sdc $(SPARE_VIEWS)/laudar_acq_shift.sdc
 

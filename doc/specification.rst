@@ -1856,11 +1856,14 @@ the core, next to the ``s_axis_*`` and ``m_axis_*`` pins.
 
 Each spare takes the free span nearest its centre among the sites that
 release 1.0 filled, the tie first, then the widest cells. A spare keeps one
-site clear of any released cell on each side. Released M2 over a
-candidate site counts as 2 um of distance a site, because a spare pin
-under released M2 may have no access left once every released wire is
-fixed. A spare flop's distance to the nearest leaf buffer of the free
-clock tree counts as well. No released cell is moved.
+site clear of any released cell on each side, and no released routing on
+M1, V1 or M2 may lie over it or its clearance. Its pins and its own wiring
+are on those layers, and some cells (``SDFHx1``) have M2 inside, so a
+released wire there would short to it, and every released wire stays. The
+released routing is read from release 1.0's GDS, because the database's
+wire paths leave out the router's patches. A spare flop's distance to the
+nearest leaf buffer of the free clock tree counts as distance too. No
+released cell is moved.
 
 Spare flops
 -----------
@@ -1935,17 +1938,20 @@ That database is the start, and its figures must equal release 1.0's
 record (``runs/signoff-1.0.csv``). The spare stage then runs three steps
 in ``build/laudar_acq/spare``.
 
+#. ``flow/spare_sites.py`` reads the released routing on M1 to M4 from
+   release 1.0's GDS.
 #. ``flow/spare_place.py`` takes the fill out of the sites that the spares
    take, places the spares and connects their tie nets. The rest of the
    released fill is set aside, since with fill every row is one pin
    access group, which the router solves on one thread.
-#. ``flow/spare_route.py`` routes the 42 tie nets in a scratch copy of the
-   placed database. The copy holds only the clusters' surroundings: every
-   instance more than 3 um from a cluster is left out, the released wires
-   near a cluster become fixed special wiring, and routing is blocked
-   outside each cluster's box grown by 2 um. The routed tie nets are then
-   copied into the placed database, whose released wires are never
-   rewritten.
+#. ``flow/spare_route.py`` routes the 42 tie nets on M2 to M4 in a scratch
+   copy of the placed database. The copy holds only the clusters'
+   surroundings: every instance more than 3 um from a cluster is left
+   out, every released net loses its wire and is made special so that the
+   router leaves it alone, the released routing near a cluster comes back
+   as obstructions, and routing is blocked outside each cluster's box
+   grown by 2 um. The routed tie nets are then copied into the placed
+   database, whose released wires are never rewritten.
 #. ``flow/spare_final.tcl`` puts the released fill back under its own
    names, fills the sites that are still open and writes the final
    database, from which the GDS, parasitics and views are made as for

@@ -73,10 +73,11 @@ channel_top = max(box.yMax() for box in banks)
 for share in (0.25, 0.75):
     centres.append((channel_x, round(channel_bottom + share * (channel_top - channel_bottom))))
 
-# RELEASED M2
-# A spare whose pins lie under released M2 may have no access left, since
-# every released wire stays as it is. Released M2 over each site of each
-# row is counted, and placement avoids it.
+# RELEASED ROUTING
+# A spare must not sit under released routing on M1, V1 or M2, where its
+# pins and its own wiring lie, because every released wire stays. The
+# shapes come from the start's GDS. The grid's rails, centred on the row
+# edges, are left out.
 row_list = list(block.getRows())
 site = row_list[0].getSite()
 site_width, row_height = site.getWidth(), site.getHeight()
@@ -84,31 +85,32 @@ origin_x = core.xMin()
 sites_across = (block.getDieArea().xMax() - origin_x) // site_width + 1
 row_ys = sorted({row.getOrigin()[1] for row in row_list})
 row_orient = {row.getOrigin()[1]: row.getOrient() for row in row_list}
+
+
+def on_rail(y_min, y_max):
+    offset = ((y_min + y_max) // 2 - row_ys[0]) % row_height
+    return min(offset, row_height - offset) <= 3
+
+
 covered = {y: [0] * (sites_across + 1) for y in row_ys}
-m2 = db.getTech().findLayer("M2")
-for net in block.getNets():
-    wire = net.getWire()
-    if wire is None or net.isSpecial():
-        continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia() or shape.getTechLayer() != m2:
+with open(os.path.join(spare_dir, "released_routing.txt")) as handle:
+    for line in handle:
+        layer, x_min, y_min, x_max, y_max = line.split()
+        if layer not in ("M1", "V1", "M2"):
+            continue
+        x_min, y_min, x_max, y_max = int(x_min), int(y_min), int(x_max), int(y_max)
+        if on_rail(y_min, y_max):
+            continue
+        first = bisect.bisect_right(row_ys, y_min - row_height)
+        for y in row_ys[first:]:
+            if y >= y_max:
+                break
+            if y + row_height <= y_min:
                 continue
-            first = bisect.bisect_right(row_ys, shape.yMin() - row_height)
-            for y in row_ys[first:]:
-                if y >= shape.yMax():
-                    break
-                if y + row_height <= shape.yMin():
-                    continue
-                counts = covered[y]
-                for column in range(max(0, (shape.xMin() - origin_x) // site_width),
-                                    min(sites_across, (shape.xMax() - origin_x) // site_width + 1)):
-                    counts[column] += 1
+            counts = covered[y]
+            for column in range(max(0, (x_min - origin_x) // site_width),
+                                min(sites_across, (x_max - origin_x) // site_width + 1)):
+                counts[column] += 1
 prefix = {}
 for y, counts in covered.items():
     total = [0]
@@ -188,11 +190,10 @@ def take_span(y, start, end):
 
 
 # PLACEMENT
-# Each cell takes the span nearest its cluster's centre, where every site
-# of released M2 over the cell and its clearance counts as 2 um of
-# distance, and a flop's distance to the nearest free leaf counts too.
-searches = (6 * dbu, 12 * dbu)
-m2_penalty = 2 * dbu
+# Each cell takes the free span nearest its cluster's centre that has no
+# released routing over the cell and its clearance. A flop's distance to
+# the nearest free leaf counts too.
+searches = (6 * dbu, 12 * dbu, 20 * dbu)
 placed = []
 tie_nets = []
 report = open(os.path.join(spare_dir, "reports", "spare_place.rpt"), "w")
@@ -221,17 +222,18 @@ for cluster, (centre_x, centre_y) in enumerate(centres):
                         for x in range(low, high + 1, site_width):
                             first = (x - site_width - origin_x) // site_width
                             last = (x + width + site_width - origin_x) // site_width
-                            blocked = prefix[y][last] - prefix[y][first]
-                            cost = abs(x + width // 2 - centre_x) + dy + m2_penalty * blocked
+                            if prefix[y][last] != prefix[y][first]:
+                                continue
+                            cost = abs(x + width // 2 - centre_x) + dy
                             if kind == "sdff":
                                 cost += leaf_distance(x + width // 2, y + row_height // 2, near_leaves)
                             if best is None or cost < best[0]:
-                                best = (cost, x, y, blocked)
+                                best = (cost, x, y)
                 if best is not None:
                     break
             if best is None:
                 sys.exit(f"cluster {cluster} has no room for {kind}")
-            cost, x, y, blocked = best
+            cost, x, y = best
             take_span(y, x - site_width, x + width + site_width)
             name = f"{prefix_name}_{kind}_{index}" if count > 1 else f"{prefix_name}_{kind}"
             inst = odb.dbInst_create(block, master, name)
@@ -247,7 +249,7 @@ for cluster, (centre_x, centre_y) in enumerate(centres):
                     continue
                 if mterm.getIoType() == "INPUT" or kind == "tielo":
                     iterm.connect(low_net)
-            print(f"{name:24} {master_name:22} {x / dbu:8.3f} {y / dbu:8.3f} {blocked:3d}", file=report)
+            print(f"{name:24} {master_name:22} {x / dbu:8.3f} {y / dbu:8.3f}", file=report)
 report.close()
 
 # Supplies first, since global_connect skips a dont_touch cell.

@@ -24,6 +24,26 @@ def overlaps(box, boxes):
                for left, bottom, right, top in boxes)
 
 
+class BoxIndex:
+    """The boxes of a list by 10 um tiles, for quick overlap tests."""
+
+    tile = 10000
+
+    def __init__(self, boxes):
+        self.tiles = {}
+        for box in boxes:
+            for column in range(box[0] // self.tile, box[2] // self.tile + 1):
+                for row in range(box[1] // self.tile, box[3] // self.tile + 1):
+                    self.tiles.setdefault((column, row), []).append(box)
+
+    def overlaps(self, box):
+        for column in range(box[0] // self.tile, box[2] // self.tile + 1):
+            for row in range(box[1] // self.tile, box[3] // self.tile + 1):
+                if overlaps(box, self.tiles.get((column, row), ())):
+                    return True
+        return False
+
+
 def copy_wire(source, target):
     """Append the source net's wire to the target net of the other copy.
 
@@ -53,7 +73,12 @@ tech = Tech()
 design = Design(tech)
 design.readDb(placed_file)
 scratch = design.getBlock()
-tcl = design.evalTclString
+
+
+def tcl(command):
+    """Run a Tcl command, and stop on its error, which evalTclString lets pass."""
+    if design.evalTclString(f"catch {{{command}}} message") != "0":
+        sys.exit(f"{command.split()[0]} failed: {design.evalTclString('set message')}")
 
 # A Python session ignores -threads on the command line.
 tcl(f"set_thread_count {os.environ['THREADS']}")
@@ -80,15 +105,16 @@ route_boxes = [(left - route_margin, bottom - route_margin, right + route_margin
                for left, bottom, right, top in clusters.values()]
 keep_boxes = [(left - keep_margin, bottom - keep_margin, right + keep_margin, top + keep_margin)
               for left, bottom, right, top in clusters.values()]
+keep = BoxIndex(keep_boxes)
 tie_nets = [net for net in scratch.getNets() if net.getName().startswith("spare_")]
 note(f"clusters: {len(clusters)}, tie nets: {len(tie_nets)}")
 
 # SCRATCH CONTENT
-# Instances outside the windows go. A released net keeps the shapes of its
-# wire that lie in a window, as special wiring, so that the router takes
-# it for fixed metal, and its guides go, since the router reads every
-# net's stored guides.
-# Release 1.0's router stored access points that refer back to the
+# Instances outside the windows go. Every released net becomes special and
+# loses its wire and its guides, so that the router leaves it alone, and
+# the released routing near the clusters, read from the start's GDS with
+# the router's patches, comes back as obstructions on its own layers.
+# Release 1.0's router also stored access points that refer back to the
 # instances' pins. They are cleared before any instance goes, since the
 # router rewrites them at the end.
 patterns = {}
@@ -107,47 +133,41 @@ for inst in list(scratch.getInsts()):
     if inst.getName().startswith("spare_"):
         continue
     box = inst.getBBox()
-    if not overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), keep_boxes):
+    if not keep.overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax())):
         odb.dbInst_destroy(inst)
         removed += 1
-held = 0
 for net in scratch.getNets():
     if net.getName().startswith("spare_"):
         continue
     if net.isSpecial():
         for special in net.getSWires():
             for shape in list(special.getWires()):
-                if not overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keep_boxes):
+                if not keep.overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())):
                     odb.dbSBox_destroy(shape)
         continue
     net.clearGuides()
-    wire = net.getWire()
-    if wire is not None:
-        kept = []
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if not overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keep_boxes):
-                    continue
-                if shape.isVia():
-                    kept.append((shape.getTechVia() or shape.getVia(), path_shape.point.x(), path_shape.point.y()))
-                else:
-                    kept.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-        odb.dbWire_destroy(wire)
-        if kept:
-            special = odb.dbSWire_create(net, "ROUTED")
-            for item in kept:
-                if len(item) == 3:
-                    odb.dbSBox_create(special, item[0], item[1], item[2], "NONE")
-                else:
-                    odb.dbSBox_create(special, *item, "NONE")
-            held += 1
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
     net.setSpecial()
-note(f"scratch copy: {removed} instances left out, {held} released nets held as fixed metal, "
+
+row_ys = sorted({row.getOrigin()[1] for row in scratch.getRows()})
+row_height = next(iter(scratch.getRows())).getSite().getHeight()
+scratch_tech = scratch.getDb().getTech()
+obstructions = 0
+with open(os.path.join(spare_dir, "released_routing.txt")) as handle:
+    for line in handle:
+        layer, x_min, y_min, x_max, y_max = line.split()
+        box = (int(x_min), int(y_min), int(x_max), int(y_max))
+        if not keep.overlaps(box):
+            continue
+
+        # The grid's rails on M1 and M2 are in the scratch copy already.
+        offset = ((box[1] + box[3]) // 2 - row_ys[0]) % row_height
+        if layer in ("M1", "M2") and min(offset, row_height - offset) <= 3:
+            continue
+        odb.dbObstruction_create(scratch, scratch_tech.findLayer(layer), *box)
+        obstructions += 1
+note(f"scratch copy: {removed} instances left out, {obstructions} released shapes as obstructions, "
      f"{time.time() - start:.0f} s")
 
 # Routing outside the windows is blocked on every signal layer.
@@ -178,8 +198,7 @@ start = time.time()
 # less with three layers than with six.
 tcl("set_routing_layers -signal M2-M4")
 tcl(f"global_route -guide_file {spare_dir}/spare_route.guide -verbose")
-tcl(f"detailed_route -output_drc {spare_dir}/reports/spare_route_drc.rpt -or_seed 42 -verbose 1 "
-    "-bottom_routing_layer M2 -top_routing_layer M4")
+tcl(f"detailed_route -output_drc {spare_dir}/reports/spare_route_drc.rpt -or_seed 42 -verbose 1")
 note(f"global and detailed routing of the tie nets: {time.time() - start:.0f} s")
 with open(os.path.join(spare_dir, "reports", "spare_route_drc.rpt")) as handle:
     markers = sum(1 for line in handle if line.startswith("violation type"))

@@ -45,7 +45,7 @@ set die_top [microns [[$block getDieArea] yMax]]
 # The start is the netlist that enters placement, scan flops and taps
 # included. The placed figure follows, for the record.
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db [file dirname $placed_file]/2_5_scan.odb
+odb::read_db $start_db $::env(BUILD_DIR)/2_5_scan.odb
 set used 0.0
 foreach inst [[[$start_db getChip] getBlock] getInsts] {
   set used [expr {$used + [area_of [$inst getMaster]]}]

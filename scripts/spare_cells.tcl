@@ -126,7 +126,8 @@ foreach inst $design_cells {
     set worst_cell [$inst getName]
   }
 }
-puts [format "INFO  spread: %d design cells, farthest %.1f um from its nearest cluster centre (%s)" [llength $design_cells] [um $worst] $worst_cell]
+set spread_limit 25.0
+verdict [expr {[um $worst] <= $spread_limit}] [format "spread: of %d design cells the farthest lies %.1f um from its nearest cluster centre, limit %.0f um (%s)" [llength $design_cells] [um $worst] $spread_limit $worst_cell]
 set largest 0
 foreach centre $centres {
   set largest [expr {max($largest, [lindex $centre 3], [lindex $centre 4])}]
