@@ -119,19 +119,22 @@ for y, counts in covered.items():
     prefix[y] = total
 
 # FREE CLOCK LEAVES
-# A spare flop is drawn towards the leaf buffers of the free clock tree,
+# A spare flop is drawn towards the leaf buffers of the free tree of clk,
 # which clocks most registers outside the gated units, so that a fix can
-# hook it on with a short wire.
-def behind_clock_gate(inst):
+# hook it on with a short wire. The register clock's tree and the gated
+# branches do not count.
+def on_free_tree(inst):
     for step in range(64):
         pin = inst.findITerm("A")
         net = pin.getNet() if pin is not None else None
-        driver = net.getFirstOutput() if net is not None else None
-        if driver is None:
+        if net is None:
             return False
+        driver = net.getFirstOutput()
+        if driver is None:
+            return any(bterm.getName() == "clk" for bterm in net.getBTerms())
         inst = driver.getInst()
         if inst.getMaster().getName().startswith("ICG"):
-            return True
+            return False
     return False
 
 
@@ -144,7 +147,7 @@ for inst in block.getInsts():
     if net is None or not any(iterm.getMTerm().getName() == "CLK" and iterm.getInst().getMaster().getName().startswith("SDF")
                               for iterm in net.getITerms()):
         continue
-    if not behind_clock_gate(inst):
+    if on_free_tree(inst):
         box = inst.getBBox()
         free_leaves.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
 

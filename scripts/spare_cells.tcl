@@ -136,7 +136,8 @@ puts [format "INFO  largest cluster extent %.1f um" [um $largest]]
 
 # CLOCK REACH OF THE SPARE FLOPS
 # A leaf net is a clock net driven by a tree buffer that clocks flops. Its
-# branch is the clock gate that it lies behind, or the free tree.
+# branch is the clock gate that it lies behind, the free tree of clk, or
+# the register clock's tree.
 proc branch_of {inst} {
   for {set step 0} {$step < 64} {incr step} {
     set input [$inst findITerm A]
@@ -144,18 +145,19 @@ proc branch_of {inst} {
       set input [$inst findITerm CLK]
     }
     if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
-      return free
+      return unknown
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return free
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [expr {"clk" in $ports ? "free" : [lindex [concat $ports unknown] 0]}]
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
   }
-  return free
+  return unknown
 }
 set leaves {}
 foreach inst $design_cells {

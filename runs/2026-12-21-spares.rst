@@ -1,0 +1,116 @@
+====================================
+Spare cells on release 1.0 (S1, S2)
+====================================
+
+Release 1.1 adds 1,008 spare cells in 42 clusters to release 1.0's final
+database (specification, section Spare cells). Both runs below started
+from the final database of run F7, whose figures equal release 1.0's
+record: the start check of run S1 compared all 18 recorded figures and
+found them equal (``START RECORD PASS: 18 of 18 figures equal``). No
+release 1.0 stage ran again, since no file that those stages read has
+changed.
+
+ECO routing time
+================
+
+Release 1.0's ECO stage routed 68 nets in 2,415 s (run F6). Its router
+log shows where the time went::
+
+    [INFO DRT-0084]   Complete 48246 groups.
+    [INFO DRT-0267] cpu time = 00:28:44, elapsed time = 00:03:37, memory = 1500.00 (MB)
+    [INFO DRT-0199]   Number of violations = 47.
+    [INFO DRT-0267] cpu time = 01:50:24, elapsed time = 00:14:58, memory = 26802.66 (MB)
+    [INFO DRT-0199]   Number of violations = 46.
+    [INFO DRT-0267] cpu time = 01:45:47, elapsed time = 00:14:16, memory = 26889.64 (MB)
+    [INFO DRT-0199]   Number of violations = 45.
+
+The router takes every regular net of the block as its own. It computes
+pin access over all 48,246 instance groups and runs its first two
+optimization iterations over every region of the die with all 73,583
+nets loaded, although only the new nets had anything to do. The
+violations fell by one an iteration until the narrower later iterations
+cleared them.
+
+The spare stage routes its tie nets in a scratch copy of the placed
+database instead. Every released net there is special and has no wire,
+so the router routes only the 42 tie nets. Only the instances within
+3 um of a cluster are kept, the released routing near the clusters is
+held as obstructions, and routing outside each cluster's box grown by
+2 um is blocked. The routed tie nets are copied into the placed
+database, whose released wires the stage never writes.
+
+Two traps of this set-up were met on the way. The routes of a Python
+session ran on one thread, because such a session ignores ``-threads``
+(``set_thread_count`` now sets it). And the router stopped with a
+segmentation fault in ``updateDbAccessPoints`` when it wrote back, until
+the access points that release 1.0's router had stored were cleared in
+the scratch copy.
+
+Run S1
+======
+
+Commit ae56bf5, on F7's build, ``make signoff THREADS=8``. The spares were
+placed with released M2 over a site as a cost, and the released wires
+near the clusters were held as special wiring. The router reported no
+violation, but sign-off found its routes on top of released metal::
+
+    FAIL  routing  fail shorts: 11 shorts: net4306 to spare_c34_lo on V2 at 72.477 132.345 um, ...
+                   fail rules/Corner_Spacing/M3: 7 ...
+                   fail rules/Lef58EolKeepOut/M2: 6 ... _007025_ and inst:spare_c36_sdff_1 ...
+    FAIL  drc      fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    FAIL  lvs      fail shorts: 15 shorts: _006288_ to spare_c35_lo, _007025_ to the inside of spare_c36_sdff_1, ...
+    SIGNOFF FAIL laudar_acq (not signed off): 26 passed; failed: routing, drc, lvs
+
+Two causes were found in the database:
+
+- ``spare_c36_sdff_1`` stood under a released M2 wire of ``_007025_``.
+  ``SDFHx1`` has M2 inside, so the wire shorted to the cell. A cost was
+  not enough to keep spares from such sites.
+- The router respected neither the spacing nor, at pin access, the
+  shapes of the special wiring of signal nets: a tie-net via of
+  ``spare_c35_lo`` lay on the M2 wire of ``_006288_``. The database's
+  wire paths also leave out the router's patches (the M2 patch of
+  ``_006288_`` at 98.266 to 98.289 um, 136.566 to 136.584 um is in the
+  DEF and not among the path shapes).
+
+Run S2
+======
+
+Commit 1ea8b67. The released routing on M1 to M4 is now read from
+release 1.0's GDS, patches included. No spare may stand under released
+M1, V1 or M2, and the released routing near the clusters is held as
+obstructions, which the router keeps clear of like any blockage. One
+cluster (c27) then needed a search of 20 um to find room for its flops,
+which stretched it to 29.8 um. The quick check on the result passed::
+
+    PASS  placement    4 of 4 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+
+.. list-table:: Spare routing
+   :header-rows: 1
+
+   * - Step
+     - Release 1.0 ECO (F6)
+     - Spare stage (S2)
+   * - Nets routed
+     - 68 of 73,583 regular nets
+     - 42 tie nets, the only regular nets
+   * - Pin access
+     - 48,246 groups, 3:37
+     - 14,264 groups, 0:54
+   * - Iterations 0 and 1
+     - 14:58 and 14:16, 27 GB
+     - 4:06 and 4:19, 23 GB
+   * - Detailed routing in all
+     - 33:50
+     - 8:39
+   * - Stage
+     - 2,415 s
+     - 620 s
+
+The iterations 0 and 1 still visit every region of the die, because the
+router has no option to limit its area, and the obstructions take most of
+its memory. The stage's time is the next item to shorten.
