@@ -166,7 +166,12 @@ First review
        estimated with M5 resistance and the clock buffers are SLVT.
      - clock-tree report with latency by group (FFT, egress, ingress,
        register file), insertion delay and skew on the routed database
-     - not built: the tree builder's own top level stands in (finding V3, open); insertion delay 334.0 ps and skew 50.8 ps on run F6's routed database
+     - plan changed (finding V3, closed): the tree builder's own top level
+       takes the trunk's role, because run U1 and the specification's
+       Clock tree section show that a trunk shortens only the part before
+       the first clock gate, and a trunk with the builder's net list leaves
+       the gated branches unbalanced; insertion delay 334.0 ps and skew
+       50.8 ps on run F6's routed database
    * - R11
      - The goal allowed a 612-cycle hold at B = 2, against 610 in the
        requirements.
@@ -700,7 +705,8 @@ plan was then changed as the table says.
        gated correlator and FFT areas stay far from the free tree, since
        the tree can't gain a leaf in a metal fix.
      - ``scripts/spare_cells.tcl`` (Spare figures)
-     - fixed in the plan, reach of 6 flops open
+     - fixed in the plan; in run S3 two flops lie beyond 10 um of any
+       leaf (10.6 and 11.5 um), open
    * - S2
      - "Hold is that of any flop on the leaf" is wrong. A register inserted
        after ``u_fft.control_st5_last`` on ``clkbuf_leaf_395_clk_regs``

@@ -275,6 +275,15 @@ Hand-off views
      - ``laudar_acq_func.sdc``, ``laudar_acq_shift.sdc``
      - constraints of each mode as sign-off reads them
 
+Release 1.1 adds spare cells inside the block and changes nothing at its
+boundary. ``make signoff`` builds its views into
+``build/laudar_acq/spare/views``. In run S3 the LEF abstract was the same
+as release 1.0's, byte for byte, and the Liberty arcs moved by at most
+0.76 ps at SS and 0.48 ps at FF, since the extraction sees the spares' tie
+nets beside released wires. The spares add 0.003 mW of leakage and draw
+no other power until a fix uses them. The figures in the sections below
+are release 1.0's.
+
 The ASAP7 platform has one set of extraction rules, that is one RC corner,
 so the SS and FF files hold the same extraction. They carry both names so
 that a chip flow can read one file a corner.

@@ -1585,6 +1585,11 @@ derived, are in brackets where they differ.
      - 72,545 (74,768)
      - 10,638.4 (10,799.3)
 
+Release 1.1 adds 1,008 spare cells (84 flops of 30.6 um2, and 924 gates
+and ties of 83.3 um2), which ``scripts/cell_classes.tcl`` counts apart,
+beside the SRAM macros and the fill. The design's cells above are the
+same in release 1.1.
+
 Scan adds no flops, since every flop becomes its scan twin, but it grows
 the flop area from 3,372 to 4,216 um2. The hold buffers fell from 5,892 in
 F3 to 2,694 in F7: the chains are ordered by leaf buffer (run O1), each
@@ -1914,20 +1919,32 @@ figures below. It is one of the own checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 44 18 38
 
    * - Figure
      - Limit
-     - Release 1.1
-   * - Largest distance from a design cell to its nearest cluster centre
+     - Run S3
+   * - Largest distance from a design cell to the centre of its nearest
+       cluster
      - 25 um
-     - SPREAD
-   * - Spare flops whose nearest leaf of any branch is beyond 10 um
-     - none
-     - REACHANY
-   * - Spare flops whose nearest free-tree leaf is beyond 10 um
-     - none outside the gated units
-     - REACHFREE
+     - 21.9 um (``_110591_``)
+   * - Largest extent of a cluster
+     -
+     - 29.8 um (c27, whose flops found room only 20 um out)
+   * - Spare flops with a leaf of some branch within 10 um
+     - all 84
+     - 82, unmet: ``spare_c06_sdff_0`` lies 10.6 um from a correlator
+       leaf and ``spare_c00_sdff_1`` 11.5 um from a free-tree leaf
+   * - Spare flops with a free-tree leaf within 10 um
+     - all outside the gated units
+     - 65. Of the 19 beyond, 18 stand in the correlator, pilot and FFT
+       areas, whose nearest leaves are gated (1.2 to 10.6 um), and one is
+       ``spare_c00_sdff_1``.
+
+The leaf nets of the free tree carry 1 to 12 flops, nine in the median,
+and those of the register clock 7 to 17. The figures come from the own
+check on run S3's database (``build/laudar_acq/own_checks/spare_cells.log``
+lists every flop with its nearest leaves).
 
 Spare stage
 -----------
@@ -1962,8 +1979,20 @@ the cause. The router treated all 73,583 nets as its own, so it computed
 pin access over all 48,246 instance groups (3.6 minutes there, 6.6 in the
 later clean run) and ran its first two optimization iterations over every
 region of the die, with 27 GB of memory, while the markers fell only
-from 47 to 45. The spare stage gives the router nothing to visit but the
-new nets and their surroundings (run S1: ROUTETIME).
+from 47 to 45. The spare stage gives the router no net to route but the tie
+nets. In run S3 it computed pin access for 14,264 instance groups in one
+minute, and routed the tie nets in 719 s of the stage's 760 s. Its first
+two iterations still sweep every region of the die (4:45 and 5:49),
+because the router has no option to limit its area.
+
+The stage changes no released cell or wire. In run S3 the frozen check
+found 966 cells added and none moved, removed or resized, and 42 nets
+routed, which are the tie nets. The LEF abstract is the same as release
+1.0's, byte for byte, and the Liberty models differ by at most 0.76 ps at
+SS and 0.48 ps at FF, because the extraction now sees the tie nets' metal
+beside released wires. The worst setup slack at SS went from 13.139 to
+13.138 ps, and the power on the workload from 80.263 to 80.267 mW, of
+which 0.003 mW is the spares' leakage.
 
 
 Changes against the first plan

@@ -1,6 +1,6 @@
-====================================
-Spare cells on release 1.0 (S1, S2)
-====================================
+========================================
+Spare cells on release 1.0 (S1, S2, S3)
+========================================
 
 Release 1.1 adds 1,008 spare cells in 42 clusters to release 1.0's final
 database (specification, section Spare cells). Both runs below started
@@ -114,3 +114,67 @@ which stretched it to 29.8 um. The quick check on the result passed::
 The iterations 0 and 1 still visit every region of the die, because the
 router has no option to limit its area, and the obstructions take most of
 its memory. The stage's time is the next item to shorten.
+
+Run S3
+======
+
+Commit 7be2904, on F7's build, ``make signoff THREADS=8``. The spare flops
+were drawn towards leaves of the register clock too, because the branch
+trace took any tree without a clock gate for the free one. S3 counts only
+clk's own tree, which has 605 leaves, and the register clock's 8 leaves
+form a branch of their own. The placement moved little, and the spread
+stayed at 21.9 um. The stage routed the tie nets in 719 s (pin access 1:02,
+iterations 0 and 1 4:45 and 5:49), with no marker, and sign-off passed::
+
+    PASS  frozen       9 of 9 items passed
+            note: netlist: frozen.except allows 966 changes
+            note: logic: frozen.except allows 84 changes
+            note: clock_tree: frozen.except allows 84 changes
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: 79519 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PASS laudar_acq: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counts ``cells_added`` 966, ``cells_moved``,
+``cells_removed`` and ``cells_resized`` 0, and ``nets_rerouted`` 42,
+which are the tie nets. The check's dump of the final database lists all
+1,008 spares, but its count of added cells is 42 lower, and the report
+does not say which cells it leaves out. The 84 excepted clock-tree
+changes match the 84 spare flops, whose clock pins are on tie nets. The stock-rule DRC markers rose by 101, in cell-level
+rules (``LIG.LISD.S.7`` 44, ``V0.S.1`` 11, ``LIG.S.4-5`` 18, ``M1.S.2``
+21, ``V1.S.4`` 7), two of which release 1.0 had none of.
+
+.. list-table:: Release 1.0 against release 1.1 (F7 and S3)
+   :header-rows: 1
+
+   * - Figure
+     - F7
+     - S3
+   * - Setup at SS
+     - +13.139 ps
+     - +13.138 ps
+   * - Hold at FF
+     - +1.754 ps
+     - +1.754 ps
+   * - Power on the workload
+     - 80.263 mW
+     - 80.267 mW
+   * - Leakage in that figure
+     - 2.211 mW
+     - 2.214 mW
+   * - Cell area
+     - 10,638.4 um2
+     - 10,752.3 um2
+   * - Wire length
+     - 429,472 um
+     - 430,646 um
+   * - Placed cells (sign-off's count)
+     - 72,545
+     - 73,553
+
+Two own checks failed at 7be2904: the clone table and the scan shift
+simulation looked for release 1.0's reports and chain list beside the
+database they were given, and the scan shift counted the spare flops as
+chain flops. Both now read the build folder and leave the ``spare_*``
+flops out, and the eight own checks were run again on S3's database.

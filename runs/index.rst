@@ -333,6 +333,39 @@ which a release run compares its own.
      - 72,545
      - 10,638.4
      - SIGNOFF PASS (29 passed, record 20 of 20); own checks 7 of 7, `the release run <2026-12-21-f6.rst>`_
+   * - S1
+     - ae56bf5 on F7's build
+     - spare stage on release 1.0's final database, ``make signoff THREADS=8`` (start check, spare stage, views, sign-off with ``--record``)
+     - +13.0
+     - 0
+     - +1.75 ps at FF
+     - 0
+     - 15 shorts of tie nets on released metal (routing, DRC, LVS)
+     - 72,545 and 1,008 spares
+     - 10,752.3 with spares
+     - SIGNOFF FAIL (26 passed; routing, drc, lvs failed); start figures 18 of 18 equal to release 1.0's record, `spare cells <2026-12-21-spares.rst>`_
+   * - S2
+     - 1ea8b67 on F7's build
+     - spare stage with released routing from the GDS, then placement, frozen, LVS, DRC and routing checks
+     - 
+     - 
+     - 
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares
+     - 10,752.3 with spares
+     - SIGNOFF PARTIAL, 5 of 5 checks passed; tie nets routed in 620 s, `spare cells <2026-12-21-spares.rst>`_
+   * - S3
+     - 7be2904 on F7's build
+     - spare stage (free-tree leaves of clk only), release 1.1's views, ``make signoff THREADS=8`` with ``--record``
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares
+     - 10,752.3 with spares
+     - SIGNOFF PASS (29 passed, frozen included), record written; own checks 6 of 8 at 7be2904, all 8 after the clone table and scan shift read the right folder, `spare cells <2026-12-21-spares.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

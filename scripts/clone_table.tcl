@@ -20,7 +20,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
-set reports [file dirname $::env(CHECK_DB)]/reports
+set reports $::env(BUILD_DIR)/reports
 
 # CLONE LIST
 # The cloning stage leaves the slack of each candidate before cloning in

@@ -25,11 +25,15 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
+# Spare flops stay off the chains until a fix uses one.
 set scan_flops 0
+set spare_flops 0
 set physical_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} $master] && $master ni $physical_masters} {
     lappend physical_masters $master
@@ -39,6 +43,7 @@ if {$scan_flops != $listed} {
   puts "SCAN SHIFT: the database has $scan_flops scan flops, the chain list $listed"
   incr errors
 }
+puts "SCAN SHIFT: $spare_flops spare flops left out of the chains"
 if {$errors > 0} {
   exit 1
 }

@@ -8,23 +8,24 @@ blocks (a zero-padded 256-point FFT and a parabolic interpolation), then sends
 a header and the burst's data symbols. The block is hardened flat in ASAP7 at
 1.125 GHz (889 ps), with four 256x128 sample buffers and four 128x64 FFT banks.
 
-![Standard cells by unit, run F7](doc/layout_units.png)
+![Standard cells by unit, with the spare clusters of release 1.1, run S3](doc/layout_units.png)
 
-The picture is the final database of the release run F7, drawn by
-`flow/layout_image_units.py` as `make image` runs it. Every standard cell is
-coloured by the top-level unit that it belongs to, and the eight SRAM macros
-are outlined: the four 256x128 sample buffers in the south-west and the four
-128x64 FFT banks in the north-east. Samples enter on the west edge and egress
-leaves on the east edge. Only registers, clock gates and macros keep their
-unit's instance name after synthesis. Each unnamed gate is given the unit
-that most of its netlist neighbours belong to, working outward from the
-registers, and nets of more than 16 cells give no vote. Clock tree buffers
-and the reset synchronizers are dark grey, the buffers added by the flow
-(hold, repair, port and scan input buffers) and gates that found no vote
-light grey, and fill and tap cells are left out. Each block of 0.6 um takes
-the colour with the most cell area in it. `doc/layout_routed.png` shows the
-routed wiring of run F7, and `doc/layout_placed.png` the placed database of
-run P2.
+The picture is the final database of run S3, release 1.1's spare stage on
+release 1.0's final database, drawn by `flow/layout_image_units.py` as
+`make spare-image` runs it. Every standard cell is coloured by the
+top-level unit that it belongs to, and the eight SRAM macros are outlined:
+the four 256x128 sample buffers in the south-west and the four 128x64 FFT
+banks in the north-east. The 42 black squares are the spare clusters.
+Samples enter on the west edge and egress leaves on the east edge. Only
+registers, clock gates and macros keep their unit's instance name after
+synthesis. Each unnamed gate is given the unit that most of its netlist
+neighbours belong to, working outward from the registers, and nets of more
+than 16 cells give no vote. Clock tree buffers and the reset synchronizers
+are dark grey, the buffers added by the flow (hold, repair, port and scan
+input buffers) and gates that found no vote light grey, and fill and tap
+cells are left out. Each block of 0.6 um takes the colour with the most
+cell area in it. `doc/layout_routed.png` shows the routed wiring of run F7
+(release 1.0), and `doc/layout_placed.png` the placed database of run P2.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
@@ -33,105 +34,106 @@ table and the records of the runs that decided something.
 
 ## Status
 
-**Release 1.0 is signed off: tag `v1.0` on commit e7dbf07.** Its release
-run is `make signoff THREADS=8 RELEASE=1` on a checkout of e7dbf07 with the
-build of run F7, which applies the release bars and compares every
-recorded figure with `runs/signoff.csv` (`runs/2026-12-21-f6.rst`):
+Releases, their commits, runs and verdicts are listed in
+`runs/releases.rst`. Tags do not travel with the repository, so that table
+is the record of what was released.
+
+**Release 1.0 is signed off on commit e7dbf07** (run F7R, `make signoff
+THREADS=8 RELEASE=1` with the build of run F7):
 
     SIGNOFF PASS laudar_acq: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-Run F7 is the build of run F6 (`make signoff THREADS=8` from a clean
-checkout of commit 480e136 into an empty build folder, SIGNOFF PASS with 28
-checks), taken on from the ECO database by the butterfly stage balance of
-commit 79c94e9, and signed off once with `--record` (SIGNOFF PASS, 28
-checks) to write the record that the release run compared with. The own
-checks pass 7 of 7 on the final database. Commits after e7dbf07 change only
-records, documents and the pin table of `scripts/lef_summary.tcl`, which
-no stage or sign-off check reads.
+**Release 1.1 is not released yet.** It is release 1.0 with 1,008 spare
+cells in 42 clusters, placed and tied by a scripted stage on release 1.0's
+final database, for metal-only fixes (specification, section Spare cells).
+Its release run, one `make signoff THREADS=8 RELEASE=1` from a clean
+checkout into an empty build folder, has not been made. The stage and the
+whole sign-off ran as run S3 on commit 7be2904, on the build of run F7,
+whose release 1.0 figures were first checked against release 1.0's record
+(`runs/signoff-1.0.csv`, all 18 equal), with the `[frozen]` check against
+release 1.0's final database:
 
-Every figure below comes from run F7 and its build; run F6's sign-off of
-the same build without the stage balance also passed (28 checks). The
-figures that rest on the SRAM macros are estimates, because their timing
-view is typical-only and their power is the specification's.
-`runs/signoff.csv` is F7's record.
+    SIGNOFF PASS laudar_acq: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
 
-| Target (specification) | Limit | Measured in run F7 |
+Run S3 wrote release 1.1's record, `runs/signoff.csv`, which a release
+run compares with. Its own checks passed 6 of 8 at 7be2904; the two that
+read the spare database through the wrong folder (clone table, scan
+shift) were fixed in the next commit and pass on S3's database (see the
+run record). Every figure below comes from run S3 unless it names
+another run. The figures that rest on the SRAM macros are estimates,
+because their timing view is typical-only and their power is the
+specification's.
+
+| Target (specification) | Limit | Measured in run S3 (release 1.0, run F7) |
 |---|---|---|
-| Setup at SS, functional mode, 889 ps | no violation | +13.1 ps of 48,273 timed endpoints |
-| Setup, shift mode at 5 ns | no violation | +649.8 ps |
-| Hold at FF, both modes | no violation | +1.75 ps (an SRAM input); +19.2 ps at SS |
+| Setup at SS, functional mode, 889 ps | no violation | +13.1 ps of 48,273 timed endpoints (+13.1) |
+| Setup, shift mode at 5 ns | no violation | +649.8 ps (+649.8) |
+| Hold at FF, both modes | no violation | +1.75 ps, an SRAM input (+1.75); +19.2 ps at SS |
 | Port budgets, port registers within 44.45 ps of the mean clock arrival | pass | pass, 16.8 ps at most |
 | Clock pin slew at TT | at most 60 ps | 27.5 ps |
-| Slew, capacitance, fanout | Liberty's limits | pass, worst slew 271.4 ps against 320, capacitance 13.6 fF against 23.0 |
-| Compute clock insertion delay at SS | 350 ps | 334.0 ps (F4: 316.0, F3: 343.2), `scripts/check_clock.tcl` |
-| Compute clock skew at SS | 80 ps | 50.8 ps (F4: 52.0, F3: 71.3) |
-| SLVT share | at most 35% | 9.9% of 72,545 cells, `scripts/check_vt.tcl` |
-| Starting utilization | 52% | 52.5% (54.1% as placed, fill aside) |
-| Static IR drop at SS | 2% per rail | VDD 1.33%, VSS 1.54% |
-| Butterfly stage slacks | within 60 ps | 39.2 ps (169.8 to 209.1 ps), `scripts/stage_slack.tcl` (F6 before the stage balance: 60.8 ps) |
+| Compute clock insertion delay at SS | 350 ps | 334.1 ps (334.0), `scripts/check_clock.tcl` |
+| Compute clock skew at SS | 80 ps | 50.8 ps (50.8) |
+| SLVT share | at most 35% | 9.7% of 73,553 cells with the spares (9.9% of 72,545), `scripts/check_vt.tcl` |
+| Starting utilization | 52% | 52.5% (54.4% as placed with the spares, fill aside) |
+| Static IR drop at SS | 2% per rail | 1.54% at most (1.54%) |
+| Butterfly stage slacks | within 60 ps | 39.2 ps, `scripts/stage_slack.tcl` |
 | Outline | about 1.6:1, die at most 34,010.4 um2 | 1.594:1, 34,010.4 um2 |
-| Standard cells | about 50,000 (requirements); about 67,000 placed and 75,000 routed (specification, Cell budget) | 70,098 synthesized, 68,271 placed, 72,545 routed |
-| Hold buffers | none (counted by class, the largest class removed at its cause) | 2,694 (F3: 5,892; F4: 3,359), `scripts/hold_buffers.tcl` |
-| DRC, LVS, routing | clean | clean (0 markers outside the 14 stock rules, 0 router markers, 0 opens and shorts) |
-| Netlist against RTL, equivalence, crossings, structure | pass | pass (one of 36,256 compare points rests on 20,000 random cycles) |
-| Constraints (sdc, constrained, exceptions) | pass | pass |
-| Scan chains | 16, all flops | 16 chains, 11,591 of 11,591 flops, shift simulation passes |
+| Standard cells | about 50,000 (requirements); about 67,000 placed and 75,000 routed (specification, Cell budget) | 70,098 synthesized, 72,545 routed, and 1,008 spare cells counted apart (84 flops, 924 gates and ties), `scripts/cell_classes.tcl` |
+| Spare spread | 25 um from any design cell to a cluster centre (specification, Spare figures) | 21.9 um |
+| Frozen against release 1.0 | placement, pins, pin order, outline, ports, netlist, logic and clock tree kept, spares excepted | pass: 966 cells added, 0 moved, removed or resized, 42 nets routed (the tie nets) |
+| DRC, LVS, routing | clean | clean (0 markers outside the stock rules, 0 router markers, 0 opens and shorts) |
+| Netlist against RTL, equivalence, crossings, structure | pass | pass |
+| Scan chains | 16, all flops | 16 chains, 11,591 of 11,591 flops; the 84 spare flops stay off the chains with their scan pins tied |
 | FFT hold at full load | 1024/B + 98 = 1,122 cycles (B = 1) | 1,097 |
 | Header latency with the FFT free | hold + 400 = 1,497 cycles | 1,352 (hold + 255) |
 | Line and branch coverage | 90% | 99.9% lines, 99.5% branches |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 |
-| Butterflies per cycle | 1 to 2 (2 planned) | 1 built, 2 also passes every bench run (`scripts/bench_butterflies.sh 2`) |
-| Power on the workload at SS | none | 80.3 mW (SRAM macros 55.5, clock 9.9, leakage 2.2) |
-| Detailed routing | (run time) | 3,376 s on 8 threads, 0 violations after 6 iterations; ECO routing 2,415 s |
+| Power on the workload at SS | none | 80.27 mW (80.26), of which 0.003 mW is the spares' leakage |
+| Spare stage routing | (run time) | 760 s for the 42 tie nets on 8 threads (release 1.0's ECO routing: 2,415 s for 68 nets) |
 
 ### Closed
-- Function: bench, coverage, mutants, goals, gate-level runs on both
-  netlists, equivalence of the final netlist with synthesis, and the final
-  netlist against the RTL. The register port takes no request after a
-  register reset until it has seen `reg_req` low (review V1, W9).
-- Timing: setup and hold in both modes at SS, TT and FF, with the ECO
-  stage in the chain to GDS (it routed its 23 hold buffers with no
-  violation and no restart in runs F5 and F6).
-- Layout: placement, macros, grid, routing, DRC and LVS, and static IR
-  drop at SS with the bump sources.
-- Clock: insertion delay and skew by the project's own check, clock slew
-  and port skew by sign-off.
-- Butterfly stage slacks within 60 ps on the final database, by the stage
-  balance after the ECO stage.
-- Cell count: the specification plans the measured size, with tables by
-  unit and by class (section Cell budget).
-- Scan: all flops on 16 chains, the shift simulation passes on the final
-  database. The four-state reset check passes.
-- Hand-off views: GDS, LEF, Liberty at SS and FF (one corner a session,
-  without a driving cell), netlist, SPEF, SDC of both modes; the
-  integration notes compare the models with flat timing.
-- CI: 644 s and 762 s on 4 threads (runs C9 and C10, beside layout and
-  sign-off runs), with every check that the requirements give CI.
+- Release 1.0, as above. Run S1 rebuilt nothing of it and found its
+  figures equal to its record.
+- Spare cells: plan, review (S1 to S9 in `doc/design_review.rst`), stage,
+  the `[frozen]` check and SIGNOFF PASS on run F7's build (run S3).
+- ECO routing time, at its cause: the spare stage routes only the new nets
+  in a scratch copy of the database, with the released routing read from
+  the GDS and held as obstructions (760 s against 2,415 s).
+- The plan's clock trunk (review V3): the plan is changed, since the tree
+  builder's top level serves and a trunk shortens only the part before the
+  first clock gate (specification, Clock tree).
+- Function, timing, layout, clock, scan and hand-off views as for release
+  1.0. The 1.1 views are in `build/laudar_acq/spare/views`; the LEF
+  abstract equals release 1.0's and the Liberty models differ by at most
+  0.76 ps.
 
 ### Open
-- The plan's clock trunk was not built (review V3): the tree builder's own
-  top level stands in for it, for the reasons in the specification. The
-  insertion delay leaves 16.0 ps of the 350 ps.
-- The SRAM clock buffers' feed wire is measured but neither capped nor
-  buffered (review W6): up to 52.2 um, with 47.6 ps of slew on the branch
-  net of FFT banks 0 to 2.
-- Copies removed after cloning: 3 of the 17 registers without copies lie
-  below their worst copy at the cloning stage (review W7), each with over
-  30 ps of slack; the clone table lists them.
-- The ECO router's restart after a DRT-1231 stop (review W1, W2) has not
-  been exercised in a full run, since no attempt of F5 or F6 stopped.
-- Detailed routing still starts from 19,568 markers after the first
-  iteration (F3: 23,519), 12,658 of them on M2, and takes 56 minutes on
-  this machine (run F6).
+- Release 1.1's release run: one `make signoff THREADS=8 RELEASE=1` from a
+  clean checkout into an empty build folder. It rebuilds release 1.0's
+  database as its start, checks its 18 figures against release 1.0's
+  record, and would also close the open item of release 1.0 below.
 - Release 1.0 is not a single `make signoff` from an empty build folder:
   its stages up to the ECO database are run F6's, from a clean checkout of
-  480e136 whose flow files equal the release commit's, and only the stage
-  balance, the final database, the views and the two sign-off runs ran at
-  79c94e9 and e7dbf07 on that build. Runs F5 and F6 gave the same figures
-  at every stage at 8 threads, but no empty-folder run of e7dbf07 was made.
-  Up to commit 480e136 `make signoff RELEASE=1` passed `--record` and
-  `--release` together, which the tool refuses (run F6).
+  480e136 whose flow files equal the release commit's.
+- Spare flops: two lie beyond 10 um of any clock leaf (10.6 and 11.5 um),
+  and 18 in the gated correlator, pilot and FFT areas are 10 to 48 um from
+  the free tree, which can't gain a leaf in a metal fix. One cluster (c27)
+  spreads over 29.8 um, because its flops found room only 20 um out.
+- The spare stage's router still sweeps the whole die in its first two
+  iterations (about 5 minutes each) and holds 22 GB of obstructions.
+- The spares add markers to DRC rules that stock blocks break too and that
+  sign-off does not judge (79,519 in 16 rules, against 79,418 in 14 for
+  release 1.0).
+- The SRAM clock buffers' feed wire is measured but neither capped nor
+  buffered (review W6): up to 52.2 um, with 47.6 ps of slew.
+- Copies removed after cloning: 3 of the 17 registers without copies lie
+  below their worst copy at the cloning stage (review W7).
+- The ECO router's restart after a DRT-1231 stop (review W1, W2) has not
+  been exercised in a full run.
+- Detailed routing of release 1.0 starts from 19,568 markers after the
+  first iteration, 12,658 of them on M2, and takes 56 minutes (run F6).
 
 ## Building and testing
 
@@ -149,9 +151,12 @@ is a sign-off.
 | `make eco` | the ECO stage: extraction of the routed database, repair of slew, setup and hold, and routing of the touched nets (in the chain to GDS); the butterfly stage balance follows it |
 | `make views` | LEF abstract, netlist, GDS, SPEF and Liberty at SS and FF, SDC of both modes |
 | `make view-reports` | the abstract's size, pins and obstructions, the Liberty models against flat timing, and the clock insertion delay at SS and FF, for the integration notes |
-| `make signoff` | everything from synthesis to the views, then the whole sign-off run with `--record` and the own checks (run F6: about 2.3 hours of stages on 8 threads, detailed routing 56 minutes and ECO routing 40 of them, and 18 minutes of sign-off; not run in CI) |
+| `make start-record` | the sign-off checks that give release 1.0's recorded figures, run on release 1.0's final database, against `runs/signoff-1.0.csv` (`scripts/start_record.py`) |
+| `make spare` | release 1.1's spare stage on release 1.0's final database, into `build/laudar_acq/spare` |
+| `make spare-views`, `make spare-image` | release 1.1's hand-off views, and its unit picture with the spare clusters |
+| `make signoff` | everything from synthesis to release 1.0's final database, the start check, the spare stage and release 1.1's views, then the whole sign-off run of release 1.1 with `--record` and the own checks (release 1.0's stages about 2.3 hours on 8 threads, the start check 11 minutes, the spare stage 15, sign-off 21; not run in CI) |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
-| `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, scan shift and four-state reset on the routed database |
+| `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells, scan shift and four-state reset on release 1.1's routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
 | `scripts/bench_butterflies.sh 2` | the whole bench with two butterflies |
 
