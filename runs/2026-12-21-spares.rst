@@ -178,3 +178,27 @@ simulation looked for release 1.0's reports and chain list beside the
 database they were given, and the scan shift counted the spare flops as
 chain flops. Both now read the build folder and leave the ``spare_*``
 flops out, and the eight own checks were run again on S3's database.
+
+Own checks of the spares, seen to fail
+======================================
+
+- ``scripts/spare_cells.tcl`` failed on the placed database of the first
+  plan, whose tie nets had no wire yet, and on a copy of S3's database
+  without clusters c20 and c28 (``FAIL  40 spare clusters, 42 planned``,
+  ``FAIL  spread: ... 27.4 um ..., limit 25 um``). It passes on S3's
+  database.
+- The spare flop item of ``scripts/check_floorplan.tcl`` failed on a copy
+  of a placed database with the scan input of ``spare_c05_sdff_1``
+  disconnected (``FAIL  all 84 spare flops are off the chains, scan input
+  and enable tied spare_c05_sdff_1/SI``).
+- ``scripts/start_record.py`` failed on a copy of release 1.0's record
+  with one power figure changed (``START RECORD FAIL: 1 of 18 figures
+  differ or are missing: power_mw``).
+- The scan shift simulation's count of chain flops now leaves the
+  ``spare_*`` flops out. That change was not tried on a bad input; at
+  7be2904, before it, the check failed on S3's database because it
+  counted them (``the database has 11675 scan flops, the chain list
+  11591``).
+
+The eight own checks passed on S3's database with the scripts of commit
+e710ae2 (``own checks: 8 passed, 0 failed``).

@@ -487,3 +487,25 @@ which a release run compares its own.
      - 
      - 
      - passed, 7 of 7 steps, in 762 s on 4 threads beside the sign-off of run F7R
+   * - C11
+     - ae56bf5
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 637 s on 4 threads beside run S1's start check
+   * - C12
+     - e710ae2
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 831 s on 4 threads beside run S3's own checks

@@ -58,10 +58,11 @@ release 1.0's final database:
     levels, faults, record
 
 Run S3 wrote release 1.1's record, `runs/signoff.csv`, which a release
-run compares with. Its own checks passed 6 of 8 at 7be2904; the two that
-read the spare database through the wrong folder (clone table, scan
-shift) were fixed in the next commit and pass on S3's database (see the
-run record). Every figure below comes from run S3 unless it names
+run compares with. Its own checks passed 6 of 8 at 7be2904. The clone
+table and the scan shift looked for release 1.0's reports beside the
+spare database, and the scan shift counted the spare flops as chain
+flops; with the scripts of e710ae2 all eight pass on S3's database
+(`runs/2026-12-21-spares.rst`). Every figure below comes from run S3 unless it names
 another run. The figures that rest on the SRAM macros are estimates,
 because their timing view is typical-only and their power is the
 specification's.
@@ -184,7 +185,8 @@ an illegal macro or an unconnected supply pin. Each step writes its log to
 `build/ci/logs`, and CI fails when any step fails or does not run. Run C5
 took 996 s on 4 threads, beside a layout run on 8
 (`runs/2026-12-20-ci-time.rst`); on a clean checkout of e7dbf07 it took
-762 s on 4 threads, beside the release run's sign-off (run C10).
+762 s on 4 threads, beside the release run's sign-off (run C10), and on
+e710ae2 831 s, beside run S3's own checks (run C12).
 
 CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
 of global placement: the net weights from slack, and the resizer passes
