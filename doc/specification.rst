@@ -1910,6 +1910,16 @@ Hygiene
 - Cell figures count spares apart from the design's cells, and the power
   figure includes their leakage.
 
+Sign-off's structure check flags none of the spares (run S3): a tied input
+is driven and an open output is no fault there, so no ``[[allow]]`` entry
+is needed. The ``[frozen]`` table of ``signoff/laudar_acq.toml`` keeps the
+ports, netlist, logic, clock tree, placement, pins, pin order and outline
+of release 1.0's final database, and excepts ``spare_*`` alone, because the
+spare cells and their tie nets are the change. The released fill that the
+spares displace needs no exception: the rest of the fill is put back under
+its own names, and the new fill only adds cells. The base layers are not
+kept, since adding spares changes them by design.
+
 Spare figures
 -------------
 

@@ -202,3 +202,11 @@ Own checks of the spares, seen to fail
 
 The eight own checks passed on S3's database with the scripts of commit
 e710ae2 (``own checks: 8 passed, 0 failed``).
+
+Repeatability
+=============
+
+The spare stage ran a second time on the same start, with the same
+scripts and 8 threads, into a folder of its own. Its final DEF was the
+same as S3's, byte for byte, so a release run whose start equals release
+1.0's record gives S3's database again.

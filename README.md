@@ -155,7 +155,7 @@ is a sign-off.
 | `make start-record` | the sign-off checks that give release 1.0's recorded figures, run on release 1.0's final database, against `runs/signoff-1.0.csv` (`scripts/start_record.py`) |
 | `make spare` | release 1.1's spare stage on release 1.0's final database, into `build/laudar_acq/spare` |
 | `make spare-views`, `make spare-image` | release 1.1's hand-off views, and its unit picture with the spare clusters |
-| `make signoff` | everything from synthesis to release 1.0's final database, the start check, the spare stage and release 1.1's views, then the whole sign-off run of release 1.1 with `--record` and the own checks (release 1.0's stages about 2.3 hours on 8 threads, the start check 11 minutes, the spare stage 15, sign-off 21; not run in CI) |
+| `make signoff` | everything from synthesis to release 1.0's final database, the start check, the spare stage and release 1.1's views, then the whole sign-off run of release 1.1 with `--record` and the own checks (release 1.0's stages about 2.3 hours on 8 threads, the start check 11 minutes, the spare stage and its views about 17, sign-off 21; not run in CI) |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells, scan shift and four-state reset on release 1.1's routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
