@@ -210,3 +210,7 @@ The spare stage ran a second time on the same start, with the same
 scripts and 8 threads, into a folder of its own. Its final DEF was the
 same as S3's, byte for byte, so a release run whose start equals release
 1.0's record gives S3's database again.
+
+Release 1.1's release run R1 then rebuilt release 1.0's database from an
+empty build folder and ran the stage on it: its final DEF is again the
+same as S3's, byte for byte (``runs/2026-12-21-release-1.1.rst``).

@@ -366,6 +366,17 @@ which a release run compares its own.
      - 72,545 and 1,008 spares
      - 10,752.3 with spares
      - SIGNOFF PASS (29 passed, frozen included), record written; own checks 6 of 8 at 7be2904, all 8 after the clone table and scan shift read the right folder, `spare cells <2026-12-21-spares.rst>`_
+   * - R1
+     - 03a695e, clean clone, empty build folder
+     - release run of 1.1, ``make signoff THREADS=8 RELEASE=1``: release 1.0's stages, start check, spare stage, views, sign-off with the release bars, own checks (3 h 26 min)
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares
+     - 10,752.3 with spares
+     - SIGNOFF PASS (30 passed, record 20 of 20 and frozen included); start figures 18 of 18 equal to release 1.0's record; own checks 8 of 8; release 1.0's final DEF and release 1.1's byte-identical to F7's and S3's, `release run of 1.1 <2026-12-21-release-1.1.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

@@ -24,12 +24,19 @@ commit rebuilds its database from its own files.
        are run F6's, from a clean checkout of 480e136 into an empty build
        folder, and no file that they read changed after that commit
        (``runs/2026-12-21-f6.rst``). Its record is ``runs/signoff-1.0.csv``.
+       Run R1 later rebuilt this database from an empty build folder at
+       03a695e, whose release 1.0 stage files equal e7dbf07's: its final
+       DEF and netlist are byte-identical to F7's.
      - ``SIGNOFF PASS laudar_acq: 29 passed; not applicable: frozen,
        antenna, rebuilt, levels, faults``
    * - 1.1
-     - not yet released
-     - Spare cells on release 1.0's database. The release run is one
-       ``make signoff THREADS=8 RELEASE=1`` from a clean checkout into an
-       empty build folder, which rebuilds release 1.0's database as its
-       start. It has not been run.
-     - none yet
+     - 03a695e
+     - R1: ``make signoff THREADS=8 RELEASE=1`` on a clean clone of 03a695e
+       into an empty build folder. It rebuilt release 1.0's database, whose
+       18 recorded figures it found equal to ``runs/signoff-1.0.csv``, then
+       ran the spare stage, the views, sign-off with the release bars and
+       the own checks (8 of 8), in 3 h 26 min
+       (``runs/2026-12-21-release-1.1.rst``). Its record is
+       ``runs/signoff.csv``.
+     - ``SIGNOFF PASS laudar_acq: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``

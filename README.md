@@ -44,28 +44,25 @@ THREADS=8 RELEASE=1` with the build of run F7):
     SIGNOFF PASS laudar_acq: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-**Release 1.1 is not released yet.** It is release 1.0 with 1,008 spare
-cells in 42 clusters, placed and tied by a scripted stage on release 1.0's
-final database, for metal-only fixes (specification, section Spare cells).
-Its release run, one `make signoff THREADS=8 RELEASE=1` from a clean
-checkout into an empty build folder, has not been made. The stage and the
-whole sign-off ran as run S3 on commit 7be2904, on the build of run F7,
-whose release 1.0 figures were first checked against release 1.0's record
-(`runs/signoff-1.0.csv`, all 18 equal), with the `[frozen]` check against
-release 1.0's final database:
+**Release 1.1 is signed off on commit 03a695e** (run R1, `make signoff
+THREADS=8 RELEASE=1` on a clean clone into an empty build folder, 3 h 26
+min on 8 threads, `runs/2026-12-21-release-1.1.rst`):
 
-    SIGNOFF PASS laudar_acq: 29 passed; not applicable: antenna, rebuilt,
-    levels, faults, record
+    SIGNOFF PASS laudar_acq: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
 
-Run S3 wrote release 1.1's record, `runs/signoff.csv`, which a release
-run compares with. Its own checks passed 6 of 8 at 7be2904. The clone
-table and the scan shift looked for release 1.0's reports beside the
-spare database, and the scan shift counted the spare flops as chain
-flops; with the scripts of e710ae2 all eight pass on S3's database
-(`runs/2026-12-21-spares.rst`). Every figure below comes from run S3 unless it names
-another run. The figures that rest on the SRAM macros are estimates,
-because their timing view is typical-only and their power is the
-specification's.
+Release 1.1 is release 1.0 with 1,008 spare cells in 42 clusters, placed
+and tied by a scripted stage on release 1.0's final database, for
+metal-only fixes (specification, section Spare cells). Run R1 rebuilt
+release 1.0's database from committed files, found its 18 recorded
+figures equal to release 1.0's record (`runs/signoff-1.0.csv`), ran the
+spare stage, and passed the `[frozen]` check against release 1.0's final
+database and the record check against `runs/signoff.csv`, which run S3
+wrote on commit 7be2904. Its own checks passed 8 of 8. Its final DEF is
+byte-identical to run S3's, so the figures below, which come from run S3
+unless they name another run, are also R1's. The figures that rest on the
+SRAM macros are estimates, because their timing view is typical-only and
+their power is the specification's.
 
 | Target (specification) | Limit | Measured in run S3 (release 1.0, run F7) |
 |---|---|---|
@@ -92,11 +89,14 @@ specification's.
 | Line and branch coverage | 90% | 99.9% lines, 99.5% branches |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 |
 | Power on the workload at SS | none | 80.27 mW (80.26), of which 0.003 mW is the spares' leakage |
-| Spare stage routing | (run time) | 760 s for the 42 tie nets on 8 threads (release 1.0's ECO routing: 2,415 s for 68 nets) |
+| Spare stage routing | (run time) | 760 s for the 42 tie nets on 8 threads, 635 s in run R1 (release 1.0's ECO routing: 2,415 s for 68 nets in run F6) |
 
 ### Closed
-- Release 1.0, as above. Run S1 rebuilt nothing of it and found its
-  figures equal to its record.
+- Release 1.1, as above, with its release run from an empty build folder.
+- Release 1.0, as above. Run R1 rebuilt it from an empty build folder at
+  03a695e, whose release 1.0 stage files equal e7dbf07's: the final DEF
+  and netlist are byte-identical to run F7's, the GDS differs only in its
+  date fields, and the 18 recorded figures equal its record.
 - Spare cells: plan, review (S1 to S9 in `doc/design_review.rst`), stage,
   the `[frozen]` check and SIGNOFF PASS on run F7's build (run S3).
 - ECO routing time, at its cause: the spare stage routes only the new nets
@@ -111,13 +111,6 @@ specification's.
   0.76 ps.
 
 ### Open
-- Release 1.1's release run: one `make signoff THREADS=8 RELEASE=1` from a
-  clean checkout into an empty build folder. It rebuilds release 1.0's
-  database as its start, checks its 18 figures against release 1.0's
-  record, and would also close the open item of release 1.0 below.
-- Release 1.0 is not a single `make signoff` from an empty build folder:
-  its stages up to the ECO database are run F6's, from a clean checkout of
-  480e136 whose flow files equal the release commit's.
 - Spare flops: two lie beyond 10 um of any clock leaf (10.6 and 11.5 um),
   and 18 in the gated correlator, pilot and FFT areas are 10 to 48 um from
   the free tree, which can't gain a leaf in a metal fix. One cluster (c27)
@@ -134,7 +127,8 @@ specification's.
 - The ECO router's restart after a DRT-1231 stop (review W1, W2) has not
   been exercised in a full run.
 - Detailed routing of release 1.0 starts from 19,568 markers after the
-  first iteration, 12,658 of them on M2, and takes 56 minutes (run F6).
+  first iteration, 12,658 of them on M2, and takes 56 minutes (run F6;
+  66 in run R1).
 
 ## Building and testing
 
@@ -155,7 +149,7 @@ is a sign-off.
 | `make start-record` | the sign-off checks that give release 1.0's recorded figures, run on release 1.0's final database, against `runs/signoff-1.0.csv` (`scripts/start_record.py`) |
 | `make spare` | release 1.1's spare stage on release 1.0's final database, into `build/laudar_acq/spare` |
 | `make spare-views`, `make spare-image` | release 1.1's hand-off views, and its unit picture with the spare clusters |
-| `make signoff` | everything from synthesis to release 1.0's final database, the start check, the spare stage and release 1.1's views, then the whole sign-off run of release 1.1 with `--record` and the own checks (release 1.0's stages about 2.3 hours on 8 threads, the start check 11 minutes, the spare stage and its views about 17, sign-off 21; not run in CI) |
+| `make signoff` | everything from synthesis to release 1.0's final database, the start check, the spare stage and release 1.1's views, then the whole sign-off run of release 1.1 with `--record` and the own checks (3 h 26 min on 8 threads in run R1: release 1.0's stages 2 h 30 min, the start check 14 minutes, the spare stage and its views 18, sign-off 16, the own checks 8; not run in CI) |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells, scan shift and four-state reset on release 1.1's routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
