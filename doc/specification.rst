@@ -2004,6 +2004,15 @@ beside released wires. The worst setup slack at SS went from 13.139 to
 13.138 ps, and the power on the workload from 80.263 to 80.267 mW, of
 which 0.003 mW is the spares' leakage.
 
+Release 1.1 is signed off on commit 03a695e by its release run R1, one
+``make signoff THREADS=8 RELEASE=1`` from a clean clone into an empty
+build folder (``SIGNOFF PASS laudar_acq: 30 passed; not applicable:
+antenna, rebuilt, levels, faults``). R1 rebuilt the start, whose 18
+recorded figures equal release 1.0's record, and its final DEF is the
+same as run S3's, byte for byte, so the figures of this section are also
+R1's. In R1 the spare routing stage took 635 s, of which the tie nets'
+routing took 597 s.
+
 
 Changes against the first plan
 ==============================
