@@ -520,3 +520,14 @@ which a release run compares its own.
      - 
      - 
      - passed, 7 of 7 steps, in 831 s on 4 threads beside run S3's own checks
+   * - C13
+     - b556aba
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, in a folder without the locked limits (lock not applicable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 7 of 7 steps, in 639 s on 4 threads, beside no other job
