@@ -67,7 +67,7 @@ define stage
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 endef
 
-.PHONY: FORCE all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks early check-floorplan stage-slack clean spare spare-views spare-image start-record
+.PHONY: FORCE fix fix-source fix-synth fix-views fix-image all synth floorplan place global-place image cts route gds eco views view-reports signoff own-checks early check-floorplan stage-slack clean spare spare-views spare-image start-record
 
 all: place
 
@@ -314,30 +314,124 @@ $(SPARE_VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.t
 	@mkdir -p $(SPARE)/logs
 	BUILD_DIR=$(SPARE) VIEW_MODE=$* $(OPENROAD) -log $(SPARE)/logs/views_$*.log flow/mode_view.tcl
 
+# RELEASE 1.2: METAL-ONLY FIX
+# Release 1.1's final database is the start. The RTL and bench changes are
+# patches in eco/, applied to a copy of the released sources, and the copy
+# is synthesized by the released synthesis script. The fix maps the cones
+# that differ onto spare cells and routes the changed nets in metal.
+FIX := $(BUILD)/fix
+FIX_SRC := $(FIX)/src
+FIX_PATCHES := $(sort $(wildcard eco/*.patch))
+FIX_VIEWS := $(FIX)/views
+ORFS_FIX := $(ORFS) WORK_HOME=$(FIX) RESULTS_DIR=$(FIX) LOG_DIR=$(FIX)/logs OBJECTS_DIR=$(FIX)/objects REPORTS_DIR=$(FIX)/reports
+
+fix-source: $(FIX_SRC)/design.json
+
+$(FIX_SRC)/design.json: $(call stamp,flow/fix_source.py design.json $(FIX_PATCHES) $(RTL) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))') $(wildcard sim/*.sv))
+	python3 flow/fix_source.py $(FIX_SRC) $(FIX_PATCHES)
+
+fix-synth: $(FIX)/1_2_yosys.v
+
+# Synthesis reads only the patched RTL, so a change of the bench patch
+# alone synthesizes nothing again.
+$(call stamp,$(addprefix $(FIX_SRC)/,$(RTL))): $(FIX_SRC)/design.json
+
+$(FIX)/1_2_yosys.v: $(call stamp,$(addprefix $(FIX_SRC)/,$(RTL)) $(FLOW_SDC) flow/config.mk)
+	@mkdir -p $(FIX)/reports
+	@start=$$(date +%s); \
+	$(ORFS_FIX) synth VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FIX_SRC)/design.json"))["files"]))')" || exit 1; \
+	echo "fix/1_synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+
+define fix_stage
+	@mkdir -p $(FIX)/logs $(FIX)/reports
+	@start=$$(date +%s); \
+	BUILD_DIR=$(BUILD) FIX_DIR=$(FIX) THREADS=$(THREADS) $(1) > $(FIX)/logs/$(notdir $(basename $@)).out 2>&1 || { tail -n 20 $(FIX)/logs/$(notdir $(basename $@)).out; exit 1; }; \
+	echo "fix/$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
+endef
+
+fix: $(FIX)/6_final.odb
+
+# The patch is found by comparing the patched netlist with release 1.1's
+# netlist, and bound to spares by their places in release 1.1's DEF.
+$(call stamp,$(FIX)/1_2_yosys.v): $(FIX)/1_2_yosys.v
+
+$(FIX)/fix_edits.json: $(call stamp,flow/fix_map.py $(FIX)/1_2_yosys.v) $(SPARE)/6_final.odb
+	$(call fix_stage,FIX_NETLIST=$(FIX)/1_2_yosys.v RELEASED_NETLIST=$(SPARE)/6_final.v RELEASED_DEF=$(SPARE)/6_final.def LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM python3 flow/fix_map.py)
+
+$(FIX)/8_1_edit.odb: $(call stamp,flow/fix_edit.py) $(FIX)/fix_edits.json
+	$(call fix_stage,FIX_START=$(SPARE)/6_final.odb $(OPENROAD) -python -log $(FIX)/logs/8_1_edit.log flow/fix_edit.py)
+
+$(FIX)/8_2_route.odb: $(call stamp,flow/fix_route.py) $(FIX)/8_1_edit.odb
+	$(call fix_stage,FIX_EDITED_DB=$(FIX)/8_1_edit.odb FIX_NET_LIST=$(FIX)/changed_nets.txt FIX_ROUTED_DB=$@ $(OPENROAD) -python -log $(FIX)/logs/8_2_route.log flow/fix_route.py)
+
+$(FIX)/6_final.odb: $(call stamp,flow/fix_final.tcl) $(FIX)/8_2_route.odb
+	$(call fix_stage,$(OPENROAD) -log $(FIX)/logs/6_final.log flow/fix_final.tcl)
+
+$(FIX)/6_final.spef: $(call stamp,flow/extract.tcl) $(FIX)/6_final.odb
+	$(call fix_stage,BUILD_DIR=$(FIX) EXTRACT_FROM=6_final EXTRACT_TO=6_final $(OPENROAD) -log $(FIX)/logs/6_extract.log flow/extract.tcl)
+
+$(FIX)/6_final.gds: $(FIX)/6_final.odb
+	@rm -f $(FIX)/6_1_merged.gds
+	@mkdir -p $(FIX)/logs $(FIX)/objects
+	$(ORFS_FIX) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
+	cp $(FIX)/6_1_merged.gds $@
+
+fix-views: $(FIX_VIEWS)/laudar_acq.lef $(FIX_VIEWS)/laudar_acq_SS.lib $(FIX_VIEWS)/laudar_acq_FF.lib $(FIX_VIEWS)/laudar_acq_func.sdc $(FIX_VIEWS)/laudar_acq_shift.sdc
+
+$(FIX_VIEWS)/laudar_acq.lef: $(call stamp,flow/views.tcl flow/platform.tcl) $(FIX)/6_final.odb $(FIX)/6_final.gds $(FIX)/6_final.spef
+	@mkdir -p $(FIX)/logs
+	BUILD_DIR=$(FIX) $(OPENROAD) -log $(FIX)/logs/views.log flow/views.tcl
+
+$(FIX_VIEWS)/laudar_acq_%.lib: $(call stamp,flow/timing_view.tcl flow/platform.tcl constraints/laudar_acq_views.sdc $(FUNC_SDC)) $(FIX)/6_final.odb $(FIX)/6_final.spef
+	@mkdir -p $(FIX)/logs
+	BUILD_DIR=$(FIX) VIEW_CORNER=$* $(OPENROAD) -log $(FIX)/logs/views_$*.log flow/timing_view.tcl
+
+$(FIX_VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.tcl constraints/laudar_acq_shift.sdc $(FUNC_SDC)) $(FIX)/6_final.odb $(FIX)/6_final.spef
+	@mkdir -p $(FIX)/logs
+	BUILD_DIR=$(FIX) VIEW_MODE=$* $(OPENROAD) -log $(FIX)/logs/views_$*.log flow/mode_view.tcl
+
+fix-image: $(FIX)/reports/6_final_units.png
+
+$(FIX)/reports/6_final_units.png: $(FIX)/6_final.odb $(call stamp,flow/layout_image_units.py)
+	@mkdir -p $(FIX)/reports
+	klayout -zz -rd def_file=$(FIX)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=800 -r flow/layout_image_units.py
+
 # SIGN-OFF
-# Every result is rebuilt from the checkout first, release 1.0's final
-# database included, whose figures must equal release 1.0's record. The
-# sign-off and the own checks then judge release 1.1.
-signoff: $(BUILD)/reports/start_record.txt $(SPARE)/6_final.gds $(SPARE)/6_final.spef spare-views
+# Every result is rebuilt from the checkout first. Release 1.0's final
+# database must give the figures of release 1.0's record, and release
+# 1.1's those of release 1.1's record. The sign-off and the own checks
+# then judge release 1.2, the fix on release 1.1.
+SIGNOFF_FIX := signoff run signoff/laudar_acq_eco.toml
+
+signoff: $(BUILD)/reports/start_record.txt $(SPARE)/reports/start_record.txt $(FIX)/6_final.gds $(FIX)/6_final.spef fix-views
 	@status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(SIGNOFF_FIX) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: $(SPARE)/6_final.odb $(SPARE)/6_final.spef
-	scripts/own_checks.sh $(SPARE)/6_final.odb $(SPARE)/6_final.spef
+own-checks: $(FIX)/6_final.odb $(FIX)/6_final.spef
+	SPARE_USED=$(FIX)/spares_used.txt RTL_DIR=$(FIX_SRC)/rtl scripts/own_checks.sh $(FIX)/6_final.odb $(FIX)/6_final.spef
 
 # START
 # The checks that give release 1.0's recorded figures, run on the start.
 START_CHECKS := bench,goals,size,placement,routing,power,slack,constrained,exceptions,sdc
 START_OUT := build/signoff/start
 
-start-record: $(BUILD)/reports/start_record.txt
+start-record: $(BUILD)/reports/start_record.txt $(SPARE)/reports/start_record.txt
 
 $(BUILD)/reports/start_record.txt: $(call stamp,runs/signoff-1.0.csv scripts/start_record.py) $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/reports
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only $(START_CHECKS) --out $(START_OUT) -D odb=$(BUILD)/6_final.odb -D gds=$(BUILD)/6_final.gds
 	python3 scripts/start_record.py $(START_OUT)/report.json runs/signoff-1.0.csv > $@.tmp; \
+	status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
+# Release 1.1's figures, from its own configuration on its final database.
+START_SPARE_OUT := build/signoff/start-1.1
+
+$(SPARE)/reports/start_record.txt: $(call stamp,runs/signoff-1.1.csv scripts/start_record.py) $(SPARE)/6_final.odb $(SPARE)/6_final.gds
+	@mkdir -p $(SPARE)/reports
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only $(START_CHECKS) --out $(START_SPARE_OUT)
+	python3 scripts/start_record.py $(START_SPARE_OUT)/report.json runs/signoff-1.1.csv > $@.tmp; \
 	status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # CHECKS

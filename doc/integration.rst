@@ -121,7 +121,9 @@ Port timing
 ===========
 
 Every port with a budget is registered at the pin, and every output comes
-straight from a flop. Outside the block each interface may use the delay
+straight from a flop. From release 1.2 ``reg_req`` also reaches the
+``reg_ack`` flop through two gates, behind the pin's hold buffer, which
+leaves its budget as it was. Outside the block each interface may use the delay
 below, counted from the mean clock arrival at the block's port registers.
 
 .. list-table::
@@ -283,6 +285,33 @@ as release 1.0's, byte for byte, and the Liberty arcs moved by at most
 nets beside released wires. The spares add 0.003 mW of leakage and draw
 no other power until a fix uses them. The figures in the sections below
 are release 1.0's.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a fix in metal (specification, section
+Metal fix of release 1.2). ``make signoff`` builds its views into
+``build/laudar_acq/fix/views``. It changes two behaviors of the register
+port and nothing else that the chip sees.
+
+- A transfer that the master abandons never raises ``reg_ack``. Releases
+  1.0 and 1.1 raise it for one ``reg_clk`` cycle, with ``reg_req`` low,
+  when ``reg_req`` falls one cycle before the acknowledge would rise.
+- A read of 0x07 returns REVISION, 0x102, with ``reg_err`` = 0. Releases
+  1.0 and 1.1 answer 0x07 as unmapped (``reg_err`` = 1).
+
+A driver reads 0x07 once after reset to tell the parts apart (interface
+specification, section Registers). On release 1.0 or 1.1 a master that
+abandons a transfer must treat a ``reg_ack`` seen while its ``reg_req`` is
+low as no answer, and keep ``reg_req`` low for at least three ``reg_clk``
+cycles before it raises the next request, so that the stray acknowledge
+has come and gone. On release 1.2 no workaround is needed.
+
+The fix adds no cell and moves none, and keeps the pins, their order, the
+outline and every layer above M4 as released, which the sign-off's frozen
+check confirms. From release 1.2 ``reg_req`` also has a setup and hold arc
+to ``reg_clk`` through the fix's gates into ``reg_ack``, behind the pin's
+hold buffer.
 
 The ASAP7 platform has one set of extraction rules, that is one RC corner,
 so the SS and FF files hold the same extraction. They carry both names so

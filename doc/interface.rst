@@ -449,6 +449,12 @@ Registers are 32 bits wide and ``reg_addr`` is the register index.
      - RW, locked
      - 0
      - FFT peak power threshold
+   * - 0x07
+     - REVISION
+     - RO
+     - 0x102
+     - [7:0] minor and [15:8] major release number of the part
+       (release 1.2 reads 0x102)
    * - 0x08 to 0x0F
      - LAYOUT0 to LAYOUT7
      - RW, locked, checked
@@ -492,9 +498,20 @@ Access rules:
 - A LAYOUT write with an illegal layout is refused with ``reg_err`` = 1 and
   changes nothing, locked or not.
 - A write to a RO register is refused with ``reg_err`` = 1.
-- Any access to an unmapped address (0x07, 0x13 to 0xFF) gives
-  ``reg_err`` = 1 and ``reg_rdata`` = 0.
+- Any access to an unmapped address (0x13 to 0xFF) gives ``reg_err`` = 1
+  and ``reg_rdata`` = 0.
 - Every write returns ``reg_rdata`` = 0.
+
+REVISION tells parts apart that differ in behavior, so that a driver can
+carry a workaround for an older part. It came with release 1.2, the first
+fix in metal. Releases 1.0 and 1.1 have no REVISION register and treat
+0x07 as unmapped, so a read of it returns ``reg_err`` = 1 and
+``reg_rdata`` = 0. A driver therefore reads 0x07 once after reset:
+
+- ``reg_err`` = 1 means release 1.0 or 1.1, whose faults are listed in the
+  integration notes (section Release 1.2) with their workarounds.
+- ``reg_err`` = 0 gives the release number, and a driver applies only the
+  workarounds for faults that are still open in that release.
 
 Lock, busy and counter values are taken in the ``clk`` cycle in which the
 compute side performs the access. Section Requests that meet gives the
@@ -530,16 +547,27 @@ The port uses a four-phase handshake. All four outputs come from flops on
      - lowers ``reg_ack``
 
 The master must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` from the rise
-of ``reg_req`` until ``reg_ack`` rises, and may raise ``reg_req`` again once
-``reg_ack`` is low. The port takes a request whenever ``reg_req`` is high and
+of ``reg_req`` until ``reg_ack`` rises, or for one ``reg_clk`` cycle after it
+lowers ``reg_req`` if ``reg_ack`` has not risen, and may raise ``reg_req``
+again once ``reg_ack`` is low. The port takes a request whenever ``reg_req`` is high and
 the port is idle, so a request is a level. With the compute domain out of
 reset, ``reg_ack`` rises at most 12 ``reg_clk`` cycles after ``reg_req``.
 
 A master that lowers ``reg_req`` before ``reg_ack`` rises has abandoned the
-transfer. If the port had already taken it, the block still performs it but
-raises no ``reg_ack`` for it, and takes the next request only after the
-compute side has finished with the abandoned one. A later request is
-therefore never answered with an abandoned transfer's result.
+transfer: a rising ``reg_clk`` edge samples ``reg_req`` low before the edge
+at which ``reg_ack`` would rise. If the port had already taken it, the block
+still performs it but raises no ``reg_ack`` for it, and takes the next
+request only after the compute side has finished with the abandoned one. A
+later request is therefore never answered with an abandoned transfer's
+result. The port takes a request from the pin's level one cycle late, so
+the request can still be taken, and performed, at the edge after the one
+that samples ``reg_req`` low. This is why the pins must be held for that
+cycle.
+
+Releases 1.0 and 1.1 break this rule in one case. When ``reg_req`` falls
+one ``reg_clk`` cycle before the acknowledge would rise, they raise
+``reg_ack`` for one cycle with ``reg_req`` low. Release 1.2 fixes it, and
+the integration notes give the workaround for the older parts.
 
 
 Resets
@@ -737,10 +765,13 @@ the RTL of commit e48947a with ``signoff run --only design,bench``.
        ``test=reset_compute`` (a read waiting across the reset)
    * - Register port
      - a request after an abandoned one
-     - As in section Register port (``abandoned``). The next request is
-       taken only once the compute side has dropped the abandoned
-       transfer's acknowledge.
-     - Not covered by a test without a register reset.
+     - As in section Register port (``abandoned``). ``reg_ack`` rises only
+       at an edge that samples ``reg_req`` high, so an abandoned transfer
+       never raises it. The next request is taken only once the compute
+       side has dropped the abandoned transfer's acknowledge.
+     - ``test=abandon`` (writes abandoned after 1 to 8 ``reg_clk`` cycles
+       in eight phase bins against ``clk``, each followed by a read 30
+       cycles later or in the first cycle allowed)
    * - Queue entries
      - a descriptor offered with eight entries in use
      - ``desc_ready`` is already low, because its flop counts the entry

@@ -323,7 +323,9 @@ A master that drops ``reg_req`` before the acknowledge has abandoned the
 transfer. If the port had taken it, the compute side still performs it, but
 the port swallows its acknowledge and takes the next request only after that acknowledge has come
 and gone. Otherwise a request raised meanwhile would be answered with the
-abandoned transfer's result.
+abandoned transfer's result. ``request_in`` lags the pin by a cycle, so
+``reg_ack`` also needs the pin itself high at the edge where it rises.
+Releases 1.0 and 1.1 lacked that term (see Metal fix of release 1.2).
 
 The port also takes a request only if it has sampled ``reg_req`` low since
 the last request it took (``request_dropped``). The register reset clears
@@ -808,8 +810,10 @@ Port budgets
 
 Budgets count from the mean clock arrival, so the insertion delay cancels.
 Every port with a budget is registered in the first flop after its pin, and
-every output comes straight from a flop. The one exception is
-``m_axis_tready``, which drives the enables of the egress port registers.
+every output comes straight from a flop. The exceptions are
+``m_axis_tready``, which drives the enables of the egress port registers,
+and, from release 1.2, ``reg_req``, which also reaches ``reg_ack``'s flop
+through two gates of the fix.
 A port register whose clock arrives off the mean loses the difference from
 its budget. The sign-off clock check holds every register on a port path
 within 5% of the period (44 ps on ``clk``) or 30 ps of the mean arrival.
@@ -2083,6 +2087,12 @@ Record of changes since RTL freeze at commit f2698de
        first register reset was taken or not depending on the flop's initial
        value, and a four-state simulation would leave ``reg_ack`` unknown
        (design review, row W9).
+   * - Release 1.2: ``reg_ack`` rises only at an edge that samples
+       ``reg_req`` high, as well as ``request_in``.
+     - A transfer abandoned one cycle before its acknowledge still raised
+       a one-cycle ``reg_ack`` (run record ``runs/2026-12-21-probe.rst``).
+   * - Release 1.2: a read-only REVISION register at 0x07 reads 0x102.
+     - Software must tell a fixed part from releases 1.0 and 1.1.
 
 
 References

@@ -28,6 +28,17 @@ set mix {
   BUFx2_ASAP7_75t_R 3  INVx1_ASAP7_75t_R 4  TIEHIx1_ASAP7_75t_L 1
 }
 
+# USED SPARES
+# A fix lists the spares that it joined to the logic. Those are checked as
+# joined instead of as tied.
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+  set handle [open $::env(SPARE_USED)]
+  set used [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+set joined_wrong {}
+
 # SPARES BY CLUSTER
 set by_cluster [dict create]
 set design_cells {}
@@ -56,7 +67,7 @@ dict for {cluster insts} $by_cluster {
   set x_min ""
   foreach inst $insts {
     dict incr counts [[$inst getMaster] getName]
-    if {![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch] && [$inst getName] ni $used} {
       lappend touchable [$inst getName]
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
@@ -70,6 +81,17 @@ dict for {cluster insts} $by_cluster {
       set y_min [expr {min($y_min, [$box yMin])}]
       set x_max [expr {max($x_max, [$box xMax])}]
       set y_max [expr {max($y_max, [$box yMax])}]
+    }
+
+    if {[$inst getName] in $used} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq $tie_net || [$net getWire] eq "NULL"} {
+          lappend joined_wrong "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      continue
     }
 
     # Inputs on the cluster's low tie, outputs open but the tie's own.
@@ -103,6 +125,9 @@ verdict [expr {[llength $loose_inputs] == 0}] "every spare input is on its clust
 verdict [expr {[llength $driven_outputs] == 0}] "every spare output is open [lrange $driven_outputs 0 4]"
 verdict [expr {[llength $touchable] == 0}] "every spare cell and routed tie net is dont_touch [lrange $touchable 0 4]"
 verdict [expr {[llength $unplaced] == 0}] "every spare cell is placed [lrange $unplaced 0 4]"
+if {[llength $used] > 0} {
+  verdict [expr {[llength $joined_wrong] == 0}] "every pin of the [llength $used] spares that the fix uses is on a routed net of its own [lrange $joined_wrong 0 4]"
+}
 
 # SPREAD
 # The largest distance from a cell of the design to the centre of its

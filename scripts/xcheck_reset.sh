@@ -17,7 +17,10 @@ if [ -z "$version" ] || [ "$version" -lt 13 ]; then
   exit 1
 fi
 
-for file in rtl/laudar_acq.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv tests/xcheck/icg_model.v tests/xcheck/acq_xcheck_tb.sv; do
+# A fix checks its patched copy of the RTL.
+rtl=${RTL_DIR:-rtl}
+
+for file in $rtl/laudar_acq.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv tests/xcheck/icg_model.v tests/xcheck/acq_xcheck_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "XCHECK FAIL: $file is missing"
     exit 1
@@ -25,8 +28,8 @@ for file in rtl/laudar_acq.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv t
 done
 
 # Icarus needs every package compiled ahead of its users.
-packages=$(ls rtl/*_pkg.sv 2> /dev/null)
-modules=$(ls rtl/*.sv | grep -v '_pkg\.sv$')
+packages=$(ls $rtl/*_pkg.sv 2> /dev/null)
+modules=$(ls $rtl/*.sv | grep -v '_pkg\.sv$')
 sources="$packages $modules sim/*.sv tests/xcheck/icg_model.v tests/xcheck/acq_xcheck_tb.sv"
 
 result=0
