@@ -390,11 +390,12 @@ $(FIX_VIEWS)/laudar_acq_%.sdc: $(call stamp,flow/mode_view.tcl flow/platform.tcl
 	@mkdir -p $(FIX)/logs
 	BUILD_DIR=$(FIX) VIEW_MODE=$* $(OPENROAD) -log $(FIX)/logs/views_$*.log flow/mode_view.tcl
 
-fix-image: $(FIX)/reports/6_final_units.png
+# The window of the fix, with its spares, registers and new wires.
+fix-image: $(FIX)/reports/6_final_fix.png
 
-$(FIX)/reports/6_final_units.png: $(FIX)/6_final.odb $(call stamp,flow/layout_image_units.py)
+$(FIX)/reports/6_final_fix.png: $(FIX)/6_final.odb $(call stamp,flow/layout_image_fix.py)
 	@mkdir -p $(FIX)/reports
-	klayout -zz -rd def_file=$(FIX)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=800 -r flow/layout_image_units.py
+	klayout -zz -rd def_file=$(FIX)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd edits_file=$(FIX)/fix_edits.json -rd out=$@ -rd width=560 -rd height=560 -r flow/layout_image_fix.py
 
 # SIGN-OFF
 # Every result is rebuilt from the checkout first. Release 1.0's final
@@ -410,7 +411,7 @@ signoff: $(BUILD)/reports/start_record.txt $(SPARE)/reports/start_record.txt $(F
 	exit $$status
 
 own-checks: $(FIX)/6_final.odb $(FIX)/6_final.spef
-	SPARE_USED=$(FIX)/spares_used.txt RTL_DIR=$(FIX_SRC)/rtl scripts/own_checks.sh $(FIX)/6_final.odb $(FIX)/6_final.spef
+	SPARE_USED=$(FIX)/spares_used.txt FIX_EDITS=$(FIX)/fix_edits.json RTL_DIR=$(FIX_SRC)/rtl scripts/own_checks.sh $(FIX)/6_final.odb $(FIX)/6_final.spef
 
 # START
 # The checks that give release 1.0's recorded figures, run on the start.

@@ -792,3 +792,122 @@ register has a free-tree leaf 0.1 um from its spare flop, whose added load
 of about 0.8 fF moves the leaf by under 1 ps. The reviewer agreed with
 keeping no clock gate spare, and found the ties, open outputs and one-site
 clearance of the trial placement as planned.
+
+Seventh review
+==============
+
+The fix plan of release 1.2 (the change, its spare mapping, its timing at
+SS and FF, scan, the equivalence setup and the frozen table) was reviewed
+against the requirements, release 1.1's final DEF and netlist, and the
+mapping, edit and routing results of a development build of the files
+that commit 5144aac holds, before the review's fixes. The review came after a first version of the fix
+stage had run on that build, and its findings changed the stage before any
+result was kept. The delay figures are estimates from the Liberty tables
+and the DEF coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The mapping held ``scan_mode`` at 0 as well as ``scan_en``, so the
+       ``reg_ack`` term read the reset synchronizer's flop directly instead
+       of the reset that ``scan_mode`` selects. With ``scan_mode`` = 1,
+       ``scan_en`` = 0, ``reg_rst_n`` = 1, ``rst_stretched`` = 1,
+       ``req_level`` = ``ack_sync`` = ``request_in`` = 1, ``abandoned`` = 0,
+       ``reg_req`` = 0 and ``reg_ack`` = 0, the patched RTL holds
+       ``reg_ack`` at 0 while the patched netlist sets it, so equivalence
+       and the RTL check would fail.
+     - high
+     - Only ``scan_en`` is held, as sign-off holds it. Rows in which the
+       released value already equals the joined value are don't-cares, and
+       inputs that only they need are dropped, so the term is
+       ``!reg_req & !reg_ack``, two inputs instead of seven, on two spares.
+     - sign-off's equivalence and RTL checks on the fix
+     - fixed
+   * - R2
+     - The router tried M5 to M7 after a failure on M2 to M4, although the
+       frozen table keeps M5 and above, and a cut-back could remove M5 or
+       V4 wiring of a changed net (``_013039_`` has both). V4 was missing
+       from the kept layers.
+     - medium
+     - The router uses M2 to M4 alone, and the stage stops if the change
+       would touch any layer outside M1 to M4 and V1 to V3. V4 is kept.
+     - ``flow/fix_route.py``, sign-off's frozen check
+     - fixed
+   * - R3
+     - The interface specification pointed at a Release 1.2 section of the
+       integration notes that did not exist, the record of changes since
+       RTL freeze lacked the two changes, and the row for a request after
+       an abandoned one still said that no test covered it.
+     - medium
+     - Section Release 1.2 of the integration notes, with the workaround
+       for the older parts, two rows in the record of changes, and the row
+       points at ``test=abandon``.
+     - documents
+     - fixed
+   * - R4
+     - A master that lowers ``reg_req`` just after the edge that samples
+       it high, at which ``reg_ack`` rises, sees ``reg_ack`` high with its
+       request low, although by its own clock it lowered the request
+       first.
+     - low
+     - Abandonment is defined by the sampling edge: ``reg_req`` sampled low
+       before the edge at which ``reg_ack`` would rise. Otherwise the
+       transfer completes with its acknowledge.
+     - interface specification, section Register port
+     - documented
+   * - R5
+     - The port takes a request from ``request_in``, one cycle behind the
+       pin. A master that lowers ``reg_req`` and changes ``reg_addr`` or
+       ``reg_wdata`` at once can have the new values performed. This
+       predates the fix.
+     - low
+     - The master must hold the pins for one ``reg_clk`` cycle after it
+       lowers ``reg_req`` when ``reg_ack`` has not risen.
+     - interface specification, section Register port
+     - documented
+   * - R6
+     - ``reg_req`` now reaches ``reg_ack`` through the fix's gates, so the
+       statement that every port with a budget is registered at the pin
+       no longer held. The clock check still passes (``reg_ack``'s clock
+       58.7 ps against ``request_in``'s 54.0 ps at SS).
+     - low
+     - The integration notes and the specification's port budgets name
+       the exception.
+     - documents
+     - fixed
+   * - R7
+     - The plan called both buffers ahead of ``request_in`` hold buffers,
+       but one is the input buffer. The mapping report printed the mapped
+       type for a spare that an INVx4 stands in for.
+     - low
+     - Text corrected, and the report prints each spare's own master.
+     - ``flow/fix_map.py``
+     - fixed
+   * - R8
+     - The probe bench expects 0x07 to be unmapped, so its ``lock_edge``
+       case fails on release 1.2.
+     - low
+     - The probe describes release 1.1, and its record says so. The
+       project's bench carries the REVISION check.
+     - ``runs/2026-12-21-probe.rst``
+     - stated
+
+The reviewer found the RTL change right for every cycle in which
+``reg_req`` can fall around the acknowledge, and normal transfers, back to
+back requests, a register reset in mid-transfer and the bound of 12
+``reg_clk`` cycles unchanged. REVISION reads 0x102 with ``reg_err`` = 0,
+and a write is refused with no effect. The worked difference terms of
+``err_hold`` (AND-NOT) and ``rdata_hold[1]`` and ``rdata_hold[8]`` (OR) are
+right, and the spares used exist with the assumed masters, tied and open
+in release 1.1. Setup at SS keeps about 125 ps on ``rdata_hold[1]`` and
+more on ``err_hold``, and hold at FF on the ``reg_req`` path about 60 ps.
+No spare flop is used, and the four released chain nets that gain a load
+only get slower, which does not hurt shift hold.

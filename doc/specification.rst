@@ -2018,6 +2018,227 @@ R1's. In R1 the spare routing stage took 635 s, of which the tie nets'
 routing took 597 s.
 
 
+Metal fix of release 1.2
+========================
+
+Release 1.2 fixes one fault of release 1.1 and adds a REVISION register,
+in metal alone, with release 1.1's spare cells. The RTL, the bench and
+every script that builds releases 1.0 and 1.1 stay as they are. The
+change is a pair of patches in ``eco/``, which ``make`` applies to a copy
+of the released sources, and the fix itself is a scripted stage on release
+1.1's final database.
+
+The change
+----------
+
+A directed probe of the interface, written from the interface
+specification and this note alone, found one fault (run record
+``runs/2026-12-21-probe.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Change
+     - Reason
+     - Test
+   * - ``reg_ack`` rises only while ``reg_req`` is high
+     - A master that lowered ``reg_req`` one ``reg_clk`` cycle before the
+       acknowledge would have risen still got a one-cycle ``reg_ack``,
+       because the port sees the pin one cycle late through its input
+       flop. A master that raised its next request at once could take that
+       acknowledge, and the abandoned transfer's data, as its own answer
+       (interface specification, section Register port).
+     - ``+test=abandon`` of the bench, which fails on release 1.1
+   * - REVISION register at 0x07, read-only, 0x102
+     - Software must tell a fixed part from releases 1.0 and 1.1, which
+       answer 0x07 with ``reg_err`` = 1 (interface specification, section
+       Registers).
+     - ``+test=registers`` of the bench
+
+The fault's test and the REVISION read are in the bench patch
+(``eco/tb.patch``). On release 1.1's RTL with the bench patch,
+``+test=abandon`` and ``+test=registers`` fail, and on the patched copy
+every run passes (run record ``runs/2026-12-21-probe.rst``).
+
+Fix stage
+---------
+
+``make signoff`` rebuilds release 1.0 and then release 1.1 from the
+committed files, checks each against its own record, and then runs the
+fix in ``build/laudar_acq/fix``.
+
+#. ``flow/fix_source.py`` copies the released RTL, bench, model and memory
+   models to ``fix/src`` and applies the patches of ``eco/``. The copy's
+   ``design.json`` names the copied files.
+#. The released synthesis script synthesizes the copy. The netlist is the
+   reference of the fix's equivalence check.
+#. ``flow/fix_map.py`` compares that netlist with release 1.1's final
+   netlist and maps what differs onto spares (see Mapping).
+#. ``flow/fix_edit.py`` makes the netlist edit in release 1.1's final
+   database. It disconnects the changed register inputs from their
+   released nets, joins the chosen spares to the logic, and lifts the
+   dont_touch mark of the spares that it uses.
+#. ``flow/fix_route.py`` routes the changed nets (see Routing).
+#. ``flow/fix_final.tcl`` writes the final database, from which the GDS,
+   parasitics and views are made as for release 1.1.
+
+Mapping
+-------
+
+Registers and ports keep their names through synthesis and the flow, so
+the two netlists are compared at every register input, clock gate enable,
+macro input and output port, with the registers, clock gates, macros and
+input ports as cut points. Only ``scan_en`` is held at 0, as sign-off holds
+it for equivalence. ``scan_mode`` stays free, because its reset
+multiplexers are part of the function. Both netlists are
+simulated on the same 32,768 patterns, a quarter of them leaning toward 0
+and a quarter toward 1, and a compare point whose pattern word differs is
+a differing point. A clone of a differing register is changed with it.
+
+A differing point is then patched as its released net joined with a
+difference term, which is true exactly where the new value differs from
+the released one. This leaves the released cone in place and maps only
+the change, which is much smaller than the new cone. For REVISION the new
+cone of ``rdata_hold[1]`` would need the whole read multiplexer of that bit,
+while the change is a single decode of address 0x07.
+
+- The term's inputs are the cut points on which it depends. Each cut point
+  of both cones is flipped in turn, and those that move the difference are
+  kept. At most 14 are allowed.
+- The term's truth table is taken over every combination of those inputs,
+  on 16 random backgrounds of the other cut points, which must all give the
+  same table.
+- Where the released value was 0 in every changed row, the change only sets
+  the bit, and the term is ORed in. Where it was 1, the term is ANDed in
+  inverted. Otherwise it is XORed.
+- With an OR, the term may take either value in a row where the released
+  value was 1 in every background, and with an AND-NOT in a row where it
+  was 0. Inputs that only such rows need are dropped one at a time, as long
+  as no row that must be 1 meets a row that must be 0. For ``reg_ack`` this
+  leaves two inputs, ``reg_req`` and ``reg_ack`` itself, out of seven,
+  because in every other row the released value is already 0.
+- A term that is true in one row alone is a product of literals. A released
+  net within six levels of its inputs that computes a product of some of
+  those literals is read instead of rebuilding them. For REVISION this
+  reuses the released decode of the address's upper bits.
+
+The terms are written as equations and mapped by ABC onto the spare cell
+types alone. The cells are placed at the centre of what they connect to,
+and each takes the nearest free spare of its type, with INVx4 and BUFx4
+standing in for INVx1 and BUFx2. A patch input is read from the released
+net that carries its value nearest to its readers. An input port is read
+behind the hold buffers of its port register, because its minimum input
+delay is 0.
+
+Routing
+-------
+
+The router works in scratch copies, as in the spare stage, but each copy
+now has its die cut down to the surroundings of a group of windows. Its
+first two iterations sweep every region of the global routing grid,
+whatever there is to route, and with the full die that sweep took about 5
+minutes each in the spare stage. A window is a changed net's pin box grown
+by 2 um. In each changed net the released wire to a pin that left the net
+is cut back to the nearest branch, the kept wire becomes a pin of the net in
+the scratch copy, and the router joins the new pins to it. Nets that the
+change does not touch keep their wires exactly. A group routes on M2 to M4,
+and the stage stops if the router leaves a marker or an open, or if the
+change would touch a layer outside the fix's masks.
+
+Timing
+------
+
+The fix adds these paths, all inside one clock domain.
+
+- ``reg_clk``: from the ``reg_req`` pin and from ``reg_ack`` itself
+  through an inverter and an AOI21 into ``reg_ack``. The pin is read where
+  it enters ``request_in``, behind the hold buffer and the input buffer
+  that the flow put there, because the port's minimum input delay is 0.
+  The period is 4 ns and the pin's maximum input delay 2.0 ns.
+- ``clk``: from ``cap_addr``, ``cap_we`` and ``access_valid`` through the
+  reused released decode and two or three spares into ``err_hold``,
+  ``rdata_hold[1]`` and ``rdata_hold[8]``, at 889 ps.
+
+The released nets that the fix reads gain a load each, which slows their
+released paths slightly. Sign-off times every mode at SS and FF with
+parasitics extracted from the final layout, as for release 1.1. A hold
+miss on a new path would be fixed with a cluster's BUFx2 in the same
+stage.
+
+Scan
+----
+
+The fix uses no spare flop, so no clock leaf is hooked and no chain is
+spliced. The chain table, the scan shift simulation and the spare check
+run as for release 1.1. The spare check takes the list of used spares
+from the fix and checks those as joined, every pin on a routed net of its
+own, and every other spare as tied.
+
+Sign-off
+--------
+
+``signoff/laudar_acq_eco.toml`` includes the locked limits and the same
+macros, modes, crossings, allowances and power sources as release 1.1's
+configuration. It differs in these settings.
+
+- ``design`` is the patched copy's ``design.json``, so the bench, coverage,
+  mutants and the RTL check run on the patched RTL and bench.
+- ``files.synth`` is the patched copy's netlist, so equivalence compares
+  the final netlist with the resynthesized patched RTL. Scan is held off
+  as for release 1.1.
+- ``[frozen]`` starts from release 1.1's final database. It keeps the
+  ports, clock tree, placement, base layers, pins, pin order and outline,
+  and the wires, vias and fill on V0 and on every layer from V4 up. The
+  netlist and logic are not kept, because the fix changes them.
+
+
+Fix figures
+-----------
+
+The figures come from the development run X1, ``make signoff THREADS=8``
+on the kept build of release 1.1's release run with the files of commit
+5144aac (``runs/2026-12-21-fix.rst``). The release run of 1.2 has not been
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Figure
+     - Target
+     - Run X1
+   * - Masks changed
+     - 7: M1 to M4, V1 to V3
+     - 7, frozen check passes on V0 and V4 to Pad
+   * - Cells added, moved, resized, removed
+     - 0
+     - 0
+   * - Spares used
+     -
+     - 12: 9 in c35, 3 in c34, 1 INVx4 in c27
+   * - Nets rerouted
+     -
+     - 25, 12 of them new
+   * - Slack of the rewired inputs
+     - no violation
+     - setup +123.3 ps at SS, hold +46.7 ps at FF
+   * - Routing stage
+     -
+     - 107 s on 8 threads, one scratch die of 50.5 x 47.8 um
+   * - Worst setup and hold slack of the block
+     - no violation
+     - +13.138 ps at SS and +1.754 ps at FF, the paths of release 1.1
+
+The fix needed fewer cells than the mix was planned for (section Mix and
+count). c35 held nine of them. Three went to c34, 20 um west, once c35's
+AOI21, OAI21 and inverters were taken, and one inverter to c27, about 30
+um south of the register file, whose INVx4 was the free inverter nearest
+the place planned for it. The longest new wire is about 52 um. ``reg_ack``'s flop
+now also drives some 40 um of wire, which slows its output by 41 ps at SS
+(231.2 ps at the smallest load), within the port's budget of 2.0 ns. The
+LEF abstract is release 1.1's, byte for byte.
+
 Changes against the first plan
 ==============================
 

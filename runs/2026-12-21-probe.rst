@@ -158,6 +158,10 @@ The second failure is the REVISION read of the same patch, which release
 Open
 ====
 
+- The probe bench describes release 1.1. Its ``lock_edge`` case expects
+  0x07 to be unmapped, so it fails on release 1.2 by design, where 0x07 is
+  REVISION. The project's bench carries the REVISION check.
+
 - In release 1.1 the stray acknowledge always fell within its one low
   cycle, so no follow-up request actually received the abandoned answer
   in either bench. The follow-up check would catch it but has not been

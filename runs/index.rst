@@ -6,9 +6,12 @@ One row for each run that decided something. Slack is the worst setup slack
 at SS, with the flow's constraints and ideal clocks for runs that end at
 placement, and sign-off's with extracted parasitics for routed runs. Cells are
 standard cells without taps. The records below the table give the cause and
-the fix. ``runs/signoff.csv`` holds the figures that
-``signoff run signoff/laudar_acq.toml --record`` wrote for run F7, with
-which a release run compares its own.
+the fix. ``runs/signoff.csv`` holds the figures that sign-off wrote with
+``--record``, with which a release run compares its own: the rows of
+``laudar_acq`` from run S3 (release 1.1) and those of ``laudar_acq_eco``
+from run X1 (release 1.2). ``runs/signoff-1.0.csv`` and
+``runs/signoff-1.1.csv`` keep the records of releases 1.0 and 1.1, with
+which the start checks compare the rebuilt databases.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +380,28 @@ which a release run compares its own.
      - 72,545 and 1,008 spares
      - 10,752.3 with spares
      - SIGNOFF PASS (30 passed, record 20 of 20 and frozen included); start figures 18 of 18 equal to release 1.0's record; own checks 8 of 8; release 1.0's final DEF and release 1.1's byte-identical to F7's and S3's, `release run of 1.1 <2026-12-21-release-1.1.rst>`_
+   * - Q1
+     - 2212979 RTL (release 1.1), probe bench of 5144aac
+     - directed probe of the interface from the documents alone, 11 cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - one fault (a stray ``reg_ack`` after an abandoned transfer), 10 cases passed, `interface probe <2026-12-21-probe.rst>`_
+   * - X1
+     - 5144aac flow, patches and configuration, on the build of R1
+     - release 1.2's fix stage, views, sign-off of ``laudar_acq_eco`` with the record bars, own checks
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input; fix paths +46.7 ps at FF
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares, 12 of them used
+     - 10,752.3 with spares
+     - SIGNOFF PASS (29 passed, frozen 20 of 20: 0 cells added, moved, removed or resized, 25 nets rerouted); release 1.1's start figures 18 of 18 equal; own checks 8 of 8, then 10 of 10 with the fix's path check; fix stage repeats byte for byte, `metal fix of release 1.2 <2026-12-21-fix.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads
@@ -531,3 +556,14 @@ which a release run compares its own.
      - 
      - 
      - passed, 7 of 7 steps, in 639 s on 4 threads, beside no other job
+   * - C14
+     - 5144aac
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits, with the fix's function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 9 of 9 steps, in 824 s on 4 threads beside run X1's sign-off

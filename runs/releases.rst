@@ -40,3 +40,13 @@ commit rebuilds its database from its own files.
        ``runs/signoff.csv``.
      - ``SIGNOFF PASS laudar_acq: 30 passed; not applicable: antenna,
        rebuilt, levels, faults``
+   * - 1.2
+     - not yet released
+     - Its release run, ``make signoff THREADS=8 RELEASE=1`` on a clean
+       clone into an empty build folder, has not been made. The fix passed
+       sign-off with the record bars in the development run X1 on the
+       kept build of R1 (``runs/2026-12-21-fix.rst``). Its record rows are
+       those of ``laudar_acq_eco`` in ``runs/signoff.csv``, and release
+       1.1's record is kept as ``runs/signoff-1.1.csv``.
+     - (X1: ``SIGNOFF PASS laudar_acq_eco: 29 passed; not applicable:
+       antenna, rebuilt, levels, faults, record``)

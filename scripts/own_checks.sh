@@ -41,6 +41,14 @@ run butterfly_stages openroad_run scripts/stage_slack.tcl
 run clone_table openroad_run scripts/clone_table.tcl
 run spare_cells openroad_run scripts/spare_cells.tcl
 
+# A metal fix's rewired register inputs, at each corner in a session of its own.
+if [ -n "${FIX_EDITS:-}" ]; then
+  for corner in SS FF; do
+    run fix_paths_$corner env CORNER=$corner CHECK_DB="$database" CHECK_SPEF="$spef" BUILD_DIR="$build" \
+      openroad -exit -no_init -threads 4 scripts/fix_paths.tcl
+  done
+fi
+
 # SIMULATION
 run scan_shift scripts/scan_shift.sh "$database" "$build/reports/scan_chains.tsv"
 run reset_xcheck scripts/xcheck_reset.sh "$build/xcheck"

@@ -27,6 +27,15 @@ cells are left out. Each block of 0.6 um takes the colour with the most
 cell area in it. `doc/layout_routed.png` shows the routed wiring of run F7
 (release 1.0), and `doc/layout_placed.png` the placed database of run P2.
 
+![The window of release 1.2's metal fix, run X1](doc/layout_fix.png)
+
+The second picture is the window of release 1.2's metal fix in the final
+database of run X1, drawn by `flow/layout_image_fix.py` as `make
+fix-image` runs it. The 12 spares that the fix uses are red (drawn 0.6 um
+larger so that they show), the four registers whose inputs it rewired are
+blue, the other spares pink, and the new and extended wires of the changed
+nets are drawn by layer (M2 teal, M3 blue, M4 green).
+
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
 notes for chip integration in `doc/integration.rst`. `runs/` holds the run
@@ -50,6 +59,25 @@ min on 8 threads, `runs/2026-12-21-release-1.1.rst`):
 
     SIGNOFF PASS laudar_acq: 30 passed; not applicable: antenna, rebuilt,
     levels, faults
+
+**Release 1.2 is not yet signed off.** It is release 1.1 with a fix in
+metal: the register port no longer raises `reg_ack` for a transfer that
+the master abandons one cycle before the acknowledge, a fault that a
+directed probe of release 1.1 found (`runs/2026-12-21-probe.rst`), and a
+read-only REVISION register at 0x07 reads 0x102 (specification, section
+Metal fix of release 1.2). The fix uses 12 spare cells and changes seven
+masks, M1 to M4 and V1 to V3. Its development run X1, `make signoff
+THREADS=8` on the kept build of run R1 with the flow, patches and
+configuration of commit 5144aac, printed
+
+    SIGNOFF PASS laudar_acq_eco: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+with the `[frozen]` check passing against release 1.1's final database
+(0 cells added, moved, removed or resized; 25 nets rerouted) and its own
+checks 10 of 10 (`runs/2026-12-21-fix.rst`). Its release run, one `make
+signoff RELEASE=1` from a clean checkout into an empty build folder,
+which rebuilds releases 1.0 and 1.1 first, has not been made yet.
 
 Release 1.1 is release 1.0 with 1,008 spare cells in 42 clusters, placed
 and tied by a scripted stage on release 1.0's final database, for
@@ -90,8 +118,26 @@ their power is the specification's.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 |
 | Power on the workload at SS | none | 80.27 mW (80.26), of which 0.003 mW is the spares' leakage |
 | Spare stage routing | (run time) | 760 s for the 42 tie nets on 8 threads, 635 s in run R1 (release 1.0's ECO routing: 2,415 s for 68 nets in run F6) |
+| Release 1.2 fix: masks (specification, Metal fix of release 1.2) | 7: M1 to M4, V1 to V3; every other layer kept | run X1: 7, frozen check pass on V0 and V4 to Pad |
+| Release 1.2 fix: frozen against release 1.1 | ports, clock tree, placement, base layers, pins, pin order, outline kept; no cell added, moved, resized or removed | run X1: pass, 0 cells added, moved, removed or resized, 25 nets rerouted, 12 spares used |
+| Release 1.2 fix: new paths | no violation at SS and FF | run X1: setup +123.3 ps at SS, hold +46.7 ps at FF, `scripts/fix_paths.tcl` |
+| Release 1.2 fix: routing stage | (run time) | run X1: 107 s for 25 nets on 8 threads, one scratch die of 50.5 x 47.8 um |
+| Release 1.2: whole design | as above | run X1: setup +13.138 ps, hold +1.754 ps, power 80.267 mW, wire 431,103 um; LEF equal to release 1.1's |
 
 ### Closed
+- Release 1.2's fix, up to its release run: the probe of release 1.1 and
+  its one fault, the RTL and bench patches in `eco/`, the scripted
+  mapping onto spares, the netlist edit and window routing, the ECO
+  configuration `signoff/laudar_acq_eco.toml`, the review of the fix plan
+  (R1 to R8 in `doc/design_review.rst`), and SIGNOFF PASS with own checks
+  10 of 10 on run R1's build (run X1). A second run of the fix stage gave
+  the same final DEF, byte for byte.
+- The spare router's full-die sweep, at its cause: the first two
+  iterations visit every region of the global routing grid, which covers
+  the die, and the router has no option to limit its area. The fix stage's
+  scratch copies cut the die down to the windows, and those iterations
+  took 27 s and about 20 s in run X1 (4:04 and 4:37 in the spare stage of
+  run R1).
 - Release 1.1, as above, with its release run from an empty build folder.
 - Release 1.0, as above. Run R1 rebuilt it from an empty build folder at
   03a695e, whose release 1.0 stage files equal e7dbf07's: the final DEF
@@ -111,12 +157,27 @@ their power is the specification's.
   0.76 ps.
 
 ### Open
+- Release 1.2's release run: one `make signoff RELEASE=1` from a clean
+  checkout into an empty build folder, about four hours on 8 threads. Until
+  it passes, release 1.2 is not signed off.
+- Release 1.2's patch reached c27, about 30 um south of the register file,
+  because the nearest clusters hold too few inverters, NAND2 and OAI21
+  cells. The `reg_ack` output arc is 41 ps slower at SS (231.2 ps at the
+  smallest load), within the 2.0 ns budget.
+- The fix's difference terms take their don't-care rows and their choice
+  of OR or AND-NOT from 16 random backgrounds, with sign-off's
+  equivalence check as the proof.
+- The probe bench describes release 1.1 (its `lock_edge` case expects 0x07
+  unmapped), and the bench's older register tasks space back-to-back
+  accesses one `reg_clk` cycle further apart than intended, because this
+  Verilator reads `$realtime` in an expression as whole nanoseconds.
 - Spare flops: two lie beyond 10 um of any clock leaf (10.6 and 11.5 um),
   and 18 in the gated correlator, pilot and FFT areas are 10 to 48 um from
   the free tree, which can't gain a leaf in a metal fix. One cluster (c27)
   spreads over 29.8 um, because its flops found room only 20 um out.
-- The spare stage's router still sweeps the whole die in its first two
-  iterations (about 5 minutes each) and holds 22 GB of obstructions.
+- Release 1.1's spare stage still sweeps the whole die in its first two
+  iterations (about 5 minutes each) and holds 22 GB of obstructions. Its
+  scripts stay as released, and the fix stage's router does not.
 - The spares add markers to DRC rules that stock blocks break too and that
   sign-off does not judge (79,519 in 16 rules, against 79,418 in 14 for
   release 1.0).
@@ -135,7 +196,8 @@ their power is the specification's.
 The project needs the machine's `signoff` command (the sign-off tool), Yosys,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator 5 and
 Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
-is a sign-off.
+(releases 1.0 and 1.1) or `signoff run signoff/laudar_acq_eco.toml`
+(release 1.2) is a sign-off.
 
 | Command | What it does |
 |---|---|
@@ -149,9 +211,12 @@ is a sign-off.
 | `make start-record` | the sign-off checks that give release 1.0's recorded figures, run on release 1.0's final database, against `runs/signoff-1.0.csv` (`scripts/start_record.py`) |
 | `make spare` | release 1.1's spare stage on release 1.0's final database, into `build/laudar_acq/spare` |
 | `make spare-views`, `make spare-image` | release 1.1's hand-off views, and its unit picture with the spare clusters |
-| `make signoff` | everything from synthesis to release 1.0's final database, the start check, the spare stage and release 1.1's views, then the whole sign-off run of release 1.1 with `--record` and the own checks (3 h 26 min on 8 threads in run R1: release 1.0's stages 2 h 30 min, the start check 14 minutes, the spare stage and its views 18, sign-off 16, the own checks 8; not run in CI) |
+| `make fix-source`, `make fix-synth` | release 1.2's patched copy of the sources in `build/laudar_acq/fix/src` (`flow/fix_source.py` with `eco/*.patch`), and its synthesis by the released script |
+| `make fix` | release 1.2's fix stage on release 1.1's final database: mapping onto spares, netlist edit, window routing and final database, into `build/laudar_acq/fix` |
+| `make fix-views`, `make fix-image` | release 1.2's hand-off views, and the picture of the fix's window |
+| `make signoff` | everything from synthesis to release 1.0's final database and its start check, the spare stage and release 1.1's start check against `runs/signoff-1.1.csv`, the fix stage and release 1.2's views, then the whole sign-off run of release 1.2 with `--record` and the own checks (release 1.1's run R1 took 3 h 26 min on 8 threads; the fix stage, its views and sign-off add about 35 minutes; not run in CI) |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
-| `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells, scan shift and four-state reset on release 1.1's routed database |
+| `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells (with the fix's used spares checked as joined), the fix's rewired inputs at SS and FF (`scripts/fix_paths.tcl`), scan shift and four-state reset of the patched RTL, on release 1.2's routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
 | `scripts/bench_butterflies.sh 2` | the whole bench with two butterflies |
 
@@ -166,8 +231,10 @@ checkout. Its steps run in two lanes side by side, each on half of
 `CI_THREADS` (default 4):
 
 - sign-off's function checks (`--only lock,design,bench,coverage,mutants`),
-  then the four-state reset check (`scripts/xcheck_reset.sh`) and the bench
-  with two butterflies (`scripts/bench_butterflies.sh 2`);
+  then the four-state reset check (`scripts/xcheck_reset.sh`), the bench
+  with two butterflies (`scripts/bench_butterflies.sh 2`), and the same
+  function checks and reset check of release 1.2's patched copy, with
+  `signoff/laudar_acq_eco.toml`;
 - the flow through detailed placement, in `build/ci/laudar_acq`.
 
 When both lanes have ended, three steps share the threads: `signoff run
@@ -180,7 +247,9 @@ an illegal macro or an unconnected supply pin. Each step writes its log to
 took 996 s on 4 threads, beside a layout run on 8
 (`runs/2026-12-20-ci-time.rst`); on a clean checkout of e7dbf07 it took
 762 s on 4 threads, beside the release run's sign-off (run C10), and on
-e710ae2 831 s, beside run S3's own checks (run C12).
+e710ae2 831 s, beside run S3's own checks (run C12). With the fix's
+function checks it took 824 s on a clean clone of 5144aac, beside run
+X1's sign-off (run C14).
 
 CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
 of global placement: the net weights from slack, and the resizer passes
