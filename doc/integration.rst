@@ -292,7 +292,8 @@ Release 1.2
 Release 1.2 is release 1.1 with a fix in metal (specification, section
 Metal fix of release 1.2). ``make signoff`` builds its views into
 ``build/laudar_acq/fix/views``. It changes two behaviors of the register
-port and nothing else that the chip sees.
+port and the timing arcs of two of its pins, and nothing else that the
+chip sees.
 
 - A transfer that the master abandons never raises ``reg_ack``. Releases
   1.0 and 1.1 raise it for one ``reg_clk`` cycle, with ``reg_req`` low,
@@ -309,9 +310,19 @@ has come and gone. On release 1.2 no workaround is needed.
 
 The fix adds no cell and moves none, and keeps the pins, their order, the
 outline and every layer above M4 as released, which the sign-off's frozen
-check confirms. From release 1.2 ``reg_req`` also has a setup and hold arc
-to ``reg_clk`` through the fix's gates into ``reg_ack``, behind the pin's
-hold buffer.
+check confirms. In run X1 the LEF abstract was release 1.1's, byte for
+byte. Two ports' Liberty arcs changed, both well inside the ports'
+budgets of 2.0 ns in the 4 ns ``reg_clk`` period.
+
+- ``reg_req`` also reaches ``reg_ack`` through the fix's gates, behind the
+  pin's hold buffer. Its setup constraint at SS grew from 25.4 to 132.1 ps
+  (falling input), and its hold constraint fell from 2.0 to -15.4 ps.
+- ``reg_ack``'s flop now drives some 40 um more wire, so its
+  clock-to-output arc at the smallest load grew from 190.4 to 231.2 ps at
+  SS and from 105.3 to 125.3 ps at FF.
+
+Every other arc moved by at most 2.7 ps at SS and 1.2 ps at FF
+(``desc_ready`` and ``reg_rdata[30]``).
 
 The ASAP7 platform has one set of extraction rules, that is one RC corner,
 so the SS and FF files hold the same extraction. They carry both names so

@@ -2162,9 +2162,13 @@ The fix adds these paths, all inside one clock domain.
 
 The released nets that the fix reads gain a load each, which slows their
 released paths slightly. Sign-off times every mode at SS and FF with
-parasitics extracted from the final layout, as for release 1.1. A hold
-miss on a new path would be fixed with a cluster's BUFx2 in the same
-stage.
+parasitics extracted from the final layout, as for release 1.1, and
+``scripts/fix_paths.tcl`` reports the slack at each rewired register
+input, one corner a session, among the own checks. No new path misses
+hold (section Fix figures). The stage has no hold repair of its own: a
+miss would need the mapping to add a cluster's BUFx2 to the patch, which
+it does not do yet and which this fix did not need. Nor does it map a new
+register onto a spare flop. It stops if the patched netlist has one.
 
 Scan
 ----

@@ -166,7 +166,9 @@ their power is the specification's.
   smallest load), within the 2.0 ns budget.
 - The fix's difference terms take their don't-care rows and their choice
   of OR or AND-NOT from 16 random backgrounds, with sign-off's
-  equivalence check as the proof.
+  equivalence check as the proof. The fix stage has no hold repair of its
+  own, and maps no new register onto a spare flop (it stops if the patched
+  netlist has one); this fix needed neither.
 - The probe bench describes release 1.1 (its `lock_edge` case expects 0x07
   unmapped), and the bench's older register tasks space back-to-back
   accesses one `reg_clk` cycle further apart than intended, because this
