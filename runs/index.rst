@@ -567,3 +567,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 9 of 9 steps, in 824 s on 4 threads beside run X1's sign-off
+   * - C15
+     - dcdc3e4
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 9 of 9 steps, in 796 s on 4 threads beside the release run R2's placement and clock tree
