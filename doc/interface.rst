@@ -502,7 +502,7 @@ Access rules:
   and ``reg_rdata`` = 0.
 - Every write returns ``reg_rdata`` = 0.
 
-REVISION tells parts apart that differ in behavior, so that a driver can
+REVISION tells apart parts that differ in behavior, so that a driver can
 carry a workaround for an older part. It came with release 1.2, the first
 fix in metal. Releases 1.0 and 1.1 have no REVISION register and treat
 0x07 as unmapped, so a read of it returns ``reg_err`` = 1 and
@@ -510,7 +510,8 @@ fix in metal. Releases 1.0 and 1.1 have no REVISION register and treat
 
 - ``reg_err`` = 1 means release 1.0 or 1.1, whose faults are listed in the
   integration notes (section Release 1.2) with their workarounds.
-- ``reg_err`` = 0 gives the release number, and a driver applies only the
+- ``reg_err`` = 0 means release 1.2 or later. The value gives the release
+  (major number in [15:8], minor in [7:0]), and a driver applies only the
   workarounds for faults that are still open in that release.
 
 Lock, busy and counter values are taken in the ``clk`` cycle in which the
