@@ -310,19 +310,20 @@ has come and gone. On release 1.2 no workaround is needed.
 
 The fix adds no cell and moves none, and keeps the pins, their order, the
 outline and every layer above M4 as released, which the sign-off's frozen
-check confirms. In run X1 the LEF abstract was release 1.1's, byte for
-byte. Two ports' Liberty arcs changed, both well inside the ports'
-budgets of 2.0 ns in the 4 ns ``reg_clk`` period.
+check confirms. In release run R2 the LEF abstract was release 1.1's,
+byte for byte. Two ports' Liberty arcs changed, both well inside the
+ports' budgets of 2.0 ns in the 4 ns ``reg_clk`` period.
 
 - ``reg_req`` also reaches ``reg_ack`` through the fix's gates, behind the
-  pin's hold buffer. Its setup constraint at SS grew from 25.4 to 132.1 ps
-  (falling input), and its hold constraint fell from 2.0 to -15.4 ps.
+  pin's hold buffer. Its setup constraint at SS grew from 25.1 to 152.4 ps
+  (rising input) and from 25.4 to 128.2 ps (falling), and its hold
+  constraint for a falling input fell from 2.0 to -17.9 ps.
 - ``reg_ack``'s flop now drives some 40 um more wire, so its
-  clock-to-output arc at the smallest load grew from 190.4 to 231.2 ps at
-  SS and from 105.3 to 125.3 ps at FF.
+  clock-to-output arc at the smallest load grew from 190.4 to 231.7 ps at
+  SS and from 105.3 to 125.5 ps at FF.
 
 Every other arc moved by at most 2.7 ps at SS and 1.2 ps at FF
-(``desc_ready`` and ``reg_rdata[30]``).
+(``desc_ready`` above all).
 
 The ASAP7 platform has one set of extraction rules, that is one RC corner,
 so the SS and FF files hold the same extraction. They carry both names so

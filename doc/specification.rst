@@ -2200,10 +2200,11 @@ configuration. It differs in these settings.
 Fix figures
 -----------
 
-The figures come from the development run X1, ``make signoff THREADS=8``
-on the kept build of release 1.1's release run with the files of commit
-5144aac (``runs/2026-12-21-fix.rst``). The release run of 1.2 has not been
-made.
+The figures come from release 1.2's release run R2, ``make signoff
+THREADS=8 RELEASE=1`` on a clean clone of commit 6163b67 into an empty
+build folder (``runs/2026-12-21-release-1.2.rst``). The development run
+X1 (``runs/2026-12-21-fix.rst``) gave the same block figures with a
+mapping of 12 spares.
 
 .. list-table::
    :header-rows: 1
@@ -2211,7 +2212,7 @@ made.
 
    * - Figure
      - Target
-     - Run X1
+     - Run R2
    * - Masks changed
      - 7: M1 to M4, V1 to V3
      - 7, frozen check passes on V0 and V4 to Pad
@@ -2220,28 +2221,35 @@ made.
      - 0
    * - Spares used
      -
-     - 12: 9 in c35, 3 in c34, 1 INVx4 in c27
+     - 11: 8 in c35, 3 in c34
    * - Nets rerouted
      -
-     - 25, 12 of them new
+     - 23, 11 of them new
    * - Slack of the rewired inputs
      - no violation
-     - setup +123.3 ps at SS, hold +46.7 ps at FF
+     - setup +120.0 ps at SS, hold +56.8 ps at FF
    * - Routing stage
      -
-     - 107 s on 8 threads, one scratch die of 50.5 x 47.8 um
+     - 130 s on 8 threads, one scratch die of 48.1 x 31.3 um
    * - Worst setup and hold slack of the block
      - no violation
      - +13.138 ps at SS and +1.754 ps at FF, the paths of release 1.1
 
 The fix needed fewer cells than the mix was planned for (section Mix and
-count). c35 held nine of them. Three went to c34, 20 um west, once c35's
-AOI21, OAI21 and inverters were taken, and one inverter to c27, about 30
-um south of the register file, whose INVx4 was the free inverter nearest
-the place planned for it. The longest new wire is about 52 um. ``reg_ack``'s flop
-now also drives some 40 um of wire, which slows its output by 41 ps at SS
-(231.2 ps at the smallest load), within the port's budget of 2.0 ns. The
-LEF abstract is release 1.1's, byte for byte.
+count). c35, next to the register file, held eight of them, and three
+went to c34, 20 um west, once c35's AOI21, OAI21 and inverters were taken.
+``reg_ack``'s flop now also drives some 40 um of wire, which slows its
+output by 41 ps at SS (231.7 ps at the smallest load), within the port's
+budget of 2.0 ns. The LEF abstract is release 1.1's, byte for byte.
+
+The mapping reads the first of several equal released nets in the order
+of a Python set, which follows the process's string hash seed. X1 and R2
+therefore read different decode nets of the same function for the
+REVISION term, and ABC mapped 12 and 11 cells. Both pass sign-off, but a
+rebuild at 6163b67 gives either. Walking the sets in sorted order fixes
+the choice, and is left for the next release because it changes what
+release 1.2's commit builds.
+
 
 Changes against the first plan
 ==============================

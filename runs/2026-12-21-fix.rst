@@ -191,7 +191,11 @@ Repeat and probe
 
 A second run of the mapping, edit, routing and final steps at 8 threads,
 into a scratch folder, gave the same edit list and a final DEF equal to
-X1's, byte for byte.
+X1's, byte for byte. The release run R2 later read a different but equal
+decode net and mapped 11 spares, because the mapping's choice among equal
+nets follows Python's string hash seed (``runs/2026-12-21-release-1.2.rst``).
+The two equal edit lists here came from two processes with their own
+seeds, so the repeat showed less than it seemed to.
 
 The probe bench, built from the patched copy with ``-CFLAGS -O0``, passes
 every case but ``lock_edge``, whose only misses are the REVISION read::
@@ -202,9 +206,8 @@ every case but ``lock_edge``, whose only misses are the REVISION read::
 Open
 ====
 
-- X1 is not a release run. Release 1.2 is signed off only by one ``make
-  signoff RELEASE=1`` from a clean checkout into an empty build folder,
-  which rebuilds releases 1.0 and 1.1 first and takes about four hours.
+- X1 is not a release run. Release 1.2 was signed off by run R2, whose
+  mapping differs from X1's (11 spares against 12).
 - The spare mix of the two nearest clusters did not hold the patch, so
   four cells lie 24 to 27 um from their planned places and the longest new
   wire is about 52 um.

@@ -402,6 +402,17 @@ which the start checks compare the rebuilt databases.
      - 72,545 and 1,008 spares, 12 of them used
      - 10,752.3 with spares
      - SIGNOFF PASS (29 passed, frozen 20 of 20: 0 cells added, moved, removed or resized, 25 nets rerouted); release 1.1's start figures 18 of 18 equal; own checks 8 of 8, then 10 of 10 with the fix's path check; fix stage repeats byte for byte, `metal fix of release 1.2 <2026-12-21-fix.rst>`_
+   * - R2
+     - 6163b67, clean clone, empty build folder
+     - release run of 1.2, ``make signoff THREADS=8 RELEASE=1``: releases 1.0 and 1.1 with their start checks, the fix stage, views, sign-off of ``laudar_acq_eco`` with the release bars, own checks (2 h 33 min)
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input; fix paths +56.8 ps at FF
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares, 11 of them used
+     - 10,752.3 with spares
+     - SIGNOFF PASS (30 passed, record 20 of 20, frozen 20 of 20: 0 cells added, moved, removed or resized, 23 nets rerouted); both start checks 18 of 18; own checks 10 of 10; releases 1.0 and 1.1 byte-identical to R1's; the spare mapping differs from X1's, `release run of 1.2 <2026-12-21-release-1.2.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

@@ -41,12 +41,16 @@ commit rebuilds its database from its own files.
      - ``SIGNOFF PASS laudar_acq: 30 passed; not applicable: antenna,
        rebuilt, levels, faults``
    * - 1.2
-     - not yet released
-     - Its release run, ``make signoff THREADS=8 RELEASE=1`` on a clean
-       clone into an empty build folder, has not been made. The fix passed
-       sign-off with the record bars in the development run X1 on the
-       kept build of R1 (``runs/2026-12-21-fix.rst``). Its record rows are
-       those of ``laudar_acq_eco`` in ``runs/signoff.csv``, and release
-       1.1's record is kept as ``runs/signoff-1.1.csv``.
-     - (X1: ``SIGNOFF PASS laudar_acq_eco: 29 passed; not applicable:
-       antenna, rebuilt, levels, faults, record``)
+     - 6163b67
+     - R2: ``make signoff THREADS=8 RELEASE=1`` on a clean clone of 6163b67
+       into an empty build folder. It rebuilt releases 1.0 and 1.1, whose
+       start checks found their 18 recorded figures equal to
+       ``runs/signoff-1.0.csv`` and ``runs/signoff-1.1.csv``, then ran the
+       fix stage, the views, sign-off of ``signoff/laudar_acq_eco.toml``
+       with the release bars and the own checks (10 of 10), in 2 h 33 min
+       (``runs/2026-12-21-release-1.2.rst``). Its record is the
+       ``laudar_acq_eco`` rows of ``runs/signoff.csv`` (run X1). A rebuild
+       at 6163b67 gives one of two spare mappings, both passing, so R2's
+       database is not always rebuilt exactly.
+     - ``SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``

@@ -27,14 +27,14 @@ cells are left out. Each block of 0.6 um takes the colour with the most
 cell area in it. `doc/layout_routed.png` shows the routed wiring of run F7
 (release 1.0), and `doc/layout_placed.png` the placed database of run P2.
 
-![The window of release 1.2's metal fix, run X1](doc/layout_fix.png)
+![The window of release 1.2's metal fix, run R2](doc/layout_fix.png)
 
 The second picture is the window of release 1.2's metal fix in the final
-database of run X1, drawn by `flow/layout_image_fix.py` as `make
-fix-image` runs it. The 12 spares that the fix uses are red (drawn 0.6 um
-larger so that they show), the four registers whose inputs it rewired are
-blue, the other spares pink, and the new and extended wires of the changed
-nets are drawn by layer (M2 teal, M3 blue, M4 green).
+database of its release run R2, drawn by `flow/layout_image_fix.py` as
+`make fix-image` runs it. The 11 spares that the fix uses are red (drawn
+0.6 um larger so that they show), the four registers whose inputs it
+rewired are blue, the other spares pink, and the new and extended wires of
+the changed nets are drawn by layer (M2 teal, M3 blue, M4 green).
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the
@@ -60,24 +60,26 @@ min on 8 threads, `runs/2026-12-21-release-1.1.rst`):
     SIGNOFF PASS laudar_acq: 30 passed; not applicable: antenna, rebuilt,
     levels, faults
 
-**Release 1.2 is not yet signed off.** It is release 1.1 with a fix in
-metal: the register port no longer raises `reg_ack` for a transfer that
-the master abandons one cycle before the acknowledge, a fault that a
-directed probe of release 1.1 found (`runs/2026-12-21-probe.rst`), and a
-read-only REVISION register at 0x07 reads 0x102 (specification, section
-Metal fix of release 1.2). The fix uses 12 spare cells and changes seven
-masks, M1 to M4 and V1 to V3. Its development run X1, `make signoff
-THREADS=8` on the kept build of run R1 with the flow, patches and
-configuration of commit 5144aac, printed
+**Release 1.2 is signed off on commit 6163b67** (run R2, `make signoff
+THREADS=8 RELEASE=1` on a clean clone into an empty build folder, 2 h 33
+min on 8 threads, `runs/2026-12-21-release-1.2.rst`):
 
-    SIGNOFF PASS laudar_acq_eco: 29 passed; not applicable: antenna,
-    rebuilt, levels, faults, record
+    SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
 
-with the `[frozen]` check passing against release 1.1's final database
-(0 cells added, moved, removed or resized; 25 nets rerouted) and its own
-checks 10 of 10 (`runs/2026-12-21-fix.rst`). Its release run, one `make
-signoff RELEASE=1` from a clean checkout into an empty build folder,
-which rebuilds releases 1.0 and 1.1 first, has not been made yet.
+Release 1.2 is release 1.1 with a fix in metal: the register port no
+longer raises `reg_ack` for a transfer that the master abandons one cycle
+before the acknowledge, a fault that a directed probe of release 1.1 found
+(`runs/2026-12-21-probe.rst`), and a read-only REVISION register at 0x07
+reads 0x102 (specification, section Metal fix of release 1.2). Run R2
+rebuilt releases 1.0 and 1.1, whose start checks found their recorded
+figures equal to their records, then ran the fix stage on release 1.1's
+final database. The fix uses 11 spare cells, reroutes 23 nets and changes
+seven masks, M1 to M4 and V1 to V3. The `[frozen]` check passed against
+release 1.1's final database (0 cells added, moved, removed or resized),
+the record check compared 20 items with the development run X1's record
+(`runs/2026-12-21-fix.rst`), and the own checks passed 10 of 10. The
+figures of release 1.2 below come from run R2 on commit 6163b67.
 
 Release 1.1 is release 1.0 with 1,008 spare cells in 42 clusters, placed
 and tied by a scripted stage on release 1.0's final database, for
@@ -118,20 +120,23 @@ their power is the specification's.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 |
 | Power on the workload at SS | none | 80.27 mW (80.26), of which 0.003 mW is the spares' leakage |
 | Spare stage routing | (run time) | 760 s for the 42 tie nets on 8 threads, 635 s in run R1 (release 1.0's ECO routing: 2,415 s for 68 nets in run F6) |
-| Release 1.2 fix: masks (specification, Metal fix of release 1.2) | 7: M1 to M4, V1 to V3; every other layer kept | run X1: 7, frozen check pass on V0 and V4 to Pad |
-| Release 1.2 fix: frozen against release 1.1 | ports, clock tree, placement, base layers, pins, pin order, outline kept; no cell added, moved, resized or removed | run X1: pass, 0 cells added, moved, removed or resized, 25 nets rerouted, 12 spares used |
-| Release 1.2 fix: new paths | no violation at SS and FF | run X1: setup +123.3 ps at SS, hold +46.7 ps at FF, `scripts/fix_paths.tcl` |
-| Release 1.2 fix: routing stage | (run time) | run X1: 107 s for 25 nets on 8 threads, one scratch die of 50.5 x 47.8 um |
-| Release 1.2: whole design | as above | run X1: setup +13.138 ps, hold +1.754 ps, power 80.267 mW, wire 431,103 um; LEF equal to release 1.1's |
+| Release 1.2 fix: masks (specification, Metal fix of release 1.2) | 7: M1 to M4, V1 to V3; every other layer kept | run R2: 7, frozen check pass on V0 and V4 to Pad |
+| Release 1.2 fix: frozen against release 1.1 | ports, clock tree, placement, base layers, pins, pin order, outline kept; no cell added, moved, resized or removed | run R2: pass, 0 cells added, moved, removed or resized, 23 nets rerouted, 11 spares used |
+| Release 1.2 fix: new paths | no violation at SS and FF | run R2: setup +120.0 ps at SS, hold +56.8 ps at FF, `scripts/fix_paths.tcl` |
+| Release 1.2 fix: routing stage | (run time) | run R2: 130 s for 23 nets on 8 threads, one scratch die of 48.1 x 31.3 um |
+| Release 1.2: whole design | as above | run R2: setup +13.138 ps, hold +1.754 ps (the paths of release 1.1), power 80.267 mW, wire 431,082 um; LEF equal to release 1.1's |
 
 ### Closed
-- Release 1.2's fix, up to its release run: the probe of release 1.1 and
-  its one fault, the RTL and bench patches in `eco/`, the scripted
-  mapping onto spares, the netlist edit and window routing, the ECO
-  configuration `signoff/laudar_acq_eco.toml`, the review of the fix plan
-  (R1 to R8 in `doc/design_review.rst`), and SIGNOFF PASS with own checks
-  10 of 10 on run R1's build (run X1). A second run of the fix stage gave
-  the same final DEF, byte for byte.
+- Release 1.2, as above, with its release run from an empty build folder:
+  the probe of release 1.1 and its one fault, the RTL and bench patches in
+  `eco/`, the scripted mapping onto spares, the netlist edit and window
+  routing, the ECO configuration `signoff/laudar_acq_eco.toml` and the
+  review of the fix plan (R1 to R8 in `doc/design_review.rst`). The views
+  are in `build/laudar_acq/fix/views`. The LEF abstract is release 1.1's,
+  and only `reg_req`'s and `reg_ack`'s Liberty arcs moved by more than
+  2.7 ps (integration notes, section Release 1.2).
+- Releases 1.0 and 1.1 rebuild exactly: run R2's final DEFs of both equal
+  run R1's, byte for byte.
 - The spare router's full-die sweep, at its cause: the first two
   iterations visit every region of the global routing grid, which covers
   the die, and the router has no option to limit its area. The fix stage's
@@ -157,13 +162,17 @@ their power is the specification's.
   0.76 ps.
 
 ### Open
-- Release 1.2's release run: one `make signoff RELEASE=1` from a clean
-  checkout into an empty build folder, about four hours on 8 threads. Until
-  it passes, release 1.2 is not signed off.
-- Release 1.2's patch reached c27, about 30 um south of the register file,
-  because the nearest clusters hold too few inverters, NAND2 and OAI21
-  cells. The `reg_ack` output arc is 41 ps slower at SS (231.2 ps at the
-  smallest load), within the 2.0 ns budget.
+- Release 1.2's database is not always rebuilt exactly at its commit.
+  `flow/fix_map.py` takes the first of several equal released nets in
+  Python's set order, which follows the string hash seed of the process,
+  so runs X1 and R2 read different but equal decode nets and mapped 12
+  and 11 spares. Both pass sign-off. Walking the sets in sorted order
+  fixes the choice (tried under three seeds on X1's build), but it changes
+  what the release commit builds, so it waits for the next release
+  (`runs/2026-12-21-release-1.2.rst`).
+- Release 1.2's spares lie up to 27 um from their planned places, and the
+  `reg_ack` output arc is 41 ps slower at SS (231.7 ps at the smallest
+  load), within the 2.0 ns budget.
 - The fix's difference terms take their don't-care rows and their choice
   of OR or AND-NOT from 16 random backgrounds, with sign-off's
   equivalence check as the proof. The fix stage has no hold repair of its
@@ -216,7 +225,7 @@ Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
 | `make fix-source`, `make fix-synth` | release 1.2's patched copy of the sources in `build/laudar_acq/fix/src` (`flow/fix_source.py` with `eco/*.patch`), and its synthesis by the released script |
 | `make fix` | release 1.2's fix stage on release 1.1's final database: mapping onto spares, netlist edit, window routing and final database, into `build/laudar_acq/fix` |
 | `make fix-views`, `make fix-image` | release 1.2's hand-off views, and the picture of the fix's window |
-| `make signoff` | everything from synthesis to release 1.0's final database and its start check, the spare stage and release 1.1's start check against `runs/signoff-1.1.csv`, the fix stage and release 1.2's views, then the whole sign-off run of release 1.2 with `--record` and the own checks (release 1.1's run R1 took 3 h 26 min on 8 threads; the fix stage, its views and sign-off add about 35 minutes; not run in CI) |
+| `make signoff` | everything from synthesis to release 1.0's final database and its start check, the spare stage and release 1.1's start check against `runs/signoff-1.1.csv`, the fix stage and release 1.2's views, then the whole sign-off run of release 1.2 with `--record` and the own checks (2 h 33 min on 8 threads in run R2, and 3 h 26 min for release 1.1's run R1, whose detailed routing took 24 minutes longer; not run in CI) |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells (with the fix's used spares checked as joined), the fix's rewired inputs at SS and FF (`scripts/fix_paths.tcl`), scan shift and four-state reset of the patched RTL, on release 1.2's routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
