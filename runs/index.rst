@@ -589,3 +589,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 9 of 9 steps, in 796 s on 4 threads beside the release run R2's placement and clock tree
+   * - C16
+     - 16dd1ca
+     - ``bash .ci/run`` on a clean checkout with an empty HOME, beside the locked limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 9 of 9 steps, in 829 s on 4 threads, beside no other job
