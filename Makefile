@@ -3,6 +3,13 @@ BUILD := build/$(DESIGN)
 export BUILD_DIR := $(BUILD)
 
 THREADS ?= 8
+# No stage's result may depend on Python's hash seed: every choice that
+# reaches a database is made in a defined order (run record
+# runs/2026-12-22-seeds.rst). The pinned seed is a guard on top of that.
+# A seed given in the environment or on the command line takes its place,
+# which is how the seed runs vary it.
+PYTHONHASHSEED ?= 0
+export PYTHONHASHSEED
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 10
@@ -200,10 +207,15 @@ $(BUILD)/6_final.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # The SRAM macros have no layout, so their cells stay empty in the GDS.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+# The merged GDS carries the time of the run in its library and structure
+# records; the final GDS has those dates set to zero, so that two runs that
+# draw the same layout give the same file.
+GDS_DATES := python3 flow/gds_dates.py
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(call stamp,flow/gds_dates.py)
 	@rm -f $(BUILD)/6_1_merged.gds
 	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
-	cp $(BUILD)/6_1_merged.gds $@
+	$(GDS_DATES) $(BUILD)/6_1_merged.gds $@
 
 # HAND-OFF VIEWS
 VIEWS := $(BUILD)/views
@@ -287,11 +299,11 @@ $(SPARE)/6_final.spef: $(call stamp,flow/extract.tcl) $(SPARE)/6_final.odb
 	BUILD_DIR=$(SPARE) EXTRACT_FROM=6_final EXTRACT_TO=6_final $(OPENROAD) -log $(SPARE)/logs/6_extract.log flow/extract.tcl || exit 1; \
 	echo "spare/6_final.spef $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/run_time.txt
 
-$(SPARE)/6_final.gds: $(SPARE)/6_final.odb
+$(SPARE)/6_final.gds: $(SPARE)/6_final.odb $(call stamp,flow/gds_dates.py)
 	@rm -f $(SPARE)/6_1_merged.gds
 	@mkdir -p $(SPARE)/logs $(SPARE)/objects
 	$(ORFS_SPARE) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
-	cp $(SPARE)/6_1_merged.gds $@
+	$(GDS_DATES) $(SPARE)/6_1_merged.gds $@
 
 # Release 1.1's unit picture, with the spare clusters marked.
 spare-image: $(SPARE)/reports/6_final_units.png
@@ -370,11 +382,11 @@ $(FIX)/6_final.odb: $(call stamp,flow/fix_final.tcl) $(FIX)/8_2_route.odb
 $(FIX)/6_final.spef: $(call stamp,flow/extract.tcl) $(FIX)/6_final.odb
 	$(call fix_stage,BUILD_DIR=$(FIX) EXTRACT_FROM=6_final EXTRACT_TO=6_final $(OPENROAD) -log $(FIX)/logs/6_extract.log flow/extract.tcl)
 
-$(FIX)/6_final.gds: $(FIX)/6_final.odb
+$(FIX)/6_final.gds: $(FIX)/6_final.odb $(call stamp,flow/gds_dates.py)
 	@rm -f $(FIX)/6_1_merged.gds
 	@mkdir -p $(FIX)/logs $(FIX)/objects
 	$(ORFS_FIX) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
-	cp $(FIX)/6_1_merged.gds $@
+	$(GDS_DATES) $(FIX)/6_1_merged.gds $@
 
 fix-views: $(FIX_VIEWS)/laudar_acq.lef $(FIX_VIEWS)/laudar_acq_SS.lib $(FIX_VIEWS)/laudar_acq_FF.lib $(FIX_VIEWS)/laudar_acq_func.sdc $(FIX_VIEWS)/laudar_acq_shift.sdc
 

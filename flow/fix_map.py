@@ -363,11 +363,13 @@ def released_products(support, row):
     literal = {key: row >> index & 1 for index, key in enumerate(support)}
     starts = [net for net, key in released_simulation.sources.items() if key[1] in literal]
     found = {}
+    # The walk visits nets in sorted order, so that of several equal nets
+    # the same one is found first whatever Python's hash seed is.
     frontier = set(starts)
     seen = set(starts)
     for _ in range(6):
         following = set()
-        for net in frontier:
+        for net in sorted(frontier):
             for cell, pin in released_simulation.loads.get(net, []):
                 master, pins = released.cells[cell]
                 base = cell_base(master)
@@ -377,7 +379,7 @@ def released_products(support, row):
                     if output in pins and pins[output][0] not in seen:
                         seen.add(pins[output][0])
                         following.add(pins[output][0])
-        for net in following:
+        for net in sorted(following):
             order, sources = cone(released_simulation, net)
             keys = set(sources.values())
             if len(order) > 200 or not keys <= set(literal) or len(keys) < 2:

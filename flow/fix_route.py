@@ -469,7 +469,7 @@ for number, group in enumerate(groups):
             if master.getName().startswith("FILLER") or not overlaps(box, surroundings):
                 odb.dbInst_destroy(inst)
             elif master.isBlock() and inst.getName() not in group_macros:
-                macro_layers = {shape.getTechLayer().getName() for shape in master.getObstructions()}
+                macro_layers = sorted({shape.getTechLayer().getName() for shape in master.getObstructions()})
                 macro_blocks += [(layer, box) for layer in macro_layers]
                 odb.dbInst_destroy(inst)
             else:
