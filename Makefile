@@ -459,3 +459,5 @@ stage-slack: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include x2.mk

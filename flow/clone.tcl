@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/[design_setting placed_db 3_place.odb]
 foreach liberty [corner_liberty SS] {
   read_liberty $liberty
 }
@@ -15,13 +15,13 @@ set block [ord::get_db_block]
 # bank-address registers feed the butterfly. A candidate is cloned when
 # its output has less than 100 ps of slack after placement and repair,
 # about an eighth of the period.
-set candidate_patterns {
+set candidate_patterns [lmap pattern {
   u_correlator.corr_sample_s*
   u_correlator.corr_sample_d*
   u_fft.twiddle_st0_word*
   u_fft.twiddle_addr_*
   u_fft.bank_rd_addr*
-}
+} {string cat $hierarchy_prefix $pattern}]
 set clone_below 100.0
 set loads_per_clone 8
 set most_copies 8

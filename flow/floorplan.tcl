@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
 # 2.16 um grid), so that a netlist change can't move the die, the bump
 # feed points or the pin pitch. The margin leaves room for the pins and
 # the core ring of end caps.
-set core_width 227.232
-set core_height 142.560
+set core_width [design_setting core_width 227.232]
+set core_height [design_setting core_height 142.560]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -21,6 +21,14 @@ clock_class = "clock tree, reset sync"
 buffer_class = "flow buffers"
 reset_units = ("u_reset_sync", "u_reg_reset_sync")
 
+# A derivative's instances lie under its wrapper, whose prefix is taken off.
+prefix = globals().get("hierarchy_prefix", "")
+
+
+def unwrapped(name):
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
 # LEF SIZES
 sizes = {}
 for path in lefs.split(","):
@@ -54,7 +62,7 @@ with open(def_file) as design:
             section = None
         elif section == "COMPONENTS" and words[0] == "-" and "(" in words:
             at = words.index("(")
-            cells[words[1]] = (words[2], int(words[at + 1]), int(words[at + 2]), words[at + 4])
+            cells[unwrapped(words[1])] = (words[2], int(words[at + 1]), int(words[at + 2]), words[at + 4])
         elif section == "NETS":
             if words[0] == "-":
                 members = []
@@ -67,7 +75,7 @@ with open(def_file) as design:
                     words = words[:words.index("+")]
                 for position, word in enumerate(words):
                     if word == "(" and words[position + 1] != "PIN":
-                        members.append(words[position + 1])
+                        members.append(unwrapped(words[position + 1]))
 
 # CELL CLASSES
 # Only registers, clock gates and macros keep the unit's instance name after

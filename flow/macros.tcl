@@ -75,7 +75,7 @@ place_at [lindex $buffers 3] $x $core_bottom MY
 # channel, which holds the butterflies. The channel is sized for the FFT's
 # own logic (every cell under the banks' common hierarchy) at 65% density
 # over the cluster's height.
-set fft_prefix [lindex [split [[lindex $banks 0] getName] .] 0].
+set fft_prefix [regsub {\.g_bank.*} [[lindex $banks 0] getName] {}].
 foreach bank $banks {
   if {![string match $fft_prefix* [$bank getName]]} {
     error "the FFT banks share no hierarchy: [$bank getName]"
@@ -91,10 +91,11 @@ foreach inst [$block getInsts] {
 set top_row [snap_down [expr {$core_top - $bank_height}] $grid_y]
 set bottom_row [snap_down [expr {$top_row - $grid_y - $bank_height}] $grid_y]
 set cluster_height [expr {$top_row + $bank_height - $bottom_row}]
-set fft_channel [expr {min(max($fft_area / (0.65 * $cluster_height), 16.0), 0.25 * $core_width)}]
-set fft_channel [snap_down $fft_channel $grid_x]
+set derived_channel [expr {min(max($fft_area / (0.65 * $cluster_height), 16.0), 0.25 * $core_width)}]
+set fft_channel [snap_down [design_setting fft_channel $derived_channel] $grid_x]
 set cluster_width [expr {2 * $bank_width + $fft_channel}]
-set west_column [snap_down [expr {$core_left + 0.75 * $core_width - $cluster_width / 2}] $grid_x]
+set cluster_centre [design_setting fft_centre 0.75]
+set west_column [snap_down [expr {$core_left + $cluster_centre * $core_width - $cluster_width / 2}] $grid_x]
 set east_column [snap_up [expr {$west_column + $bank_width + $fft_channel}] $grid_x]
 place_at [lindex $banks 0] $west_column $top_row MY
 place_at [lindex $banks 1] $east_column $top_row R0
@@ -142,7 +143,8 @@ tapcell \
 set report [open $build_dir/reports/2_3_macros.rpt w]
 puts $report [format "buffer channels  %.3f %.3f %.3f um" $channel [expr {2 * $channel}] $channel]
 puts $report [format "fft logic        %.1f um2" $fft_area]
-puts $report [format "fft channel      %.3f um" $fft_channel]
+puts $report [format "fft channel      %.3f um (%.3f um from the named logic)" $fft_channel $derived_channel]
+puts $report [format "cluster          %.3f x %.3f um, centred at %.2f of the core width" $cluster_width $cluster_height $cluster_centre]
 foreach inst [concat $buffers $banks] {
   set box [$inst getBBox]
   puts $report [format "%-40s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \

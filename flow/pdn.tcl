@@ -74,11 +74,16 @@ foreach net_name {VDD VSS} {
   set sources($net_name) {}
 }
 set bump_rows [expr {int(floor(($core_top - $core_bottom - $pad) / $bump_pitch)) + 1}]
+set bump_left $core_left
+if {[design_setting bump_centred 0]} {
+  set bump_columns [expr {int(floor(($core_right - $core_left - $pad) / $bump_pitch)) + 1}]
+  set bump_left [expr {($core_left + $core_right - $pad) / 2 - ($bump_columns - 1) * $bump_pitch / 2}]
+}
 set lowest_bump [expr {($core_bottom + $core_top) / 2 - ($bump_rows - 1) * $bump_pitch / 2}]
 for {set row 0} {$row < $bump_rows} {incr row} {
   set y [expr {$lowest_bump + $bump_pitch * $row}]
-  for {set column 0} {$core_left + $bump_pitch * $column + $pad <= $core_right} {incr column} {
-    set x [expr {$core_left + $pad / 2 + $bump_pitch * $column}]
+  for {set column 0} {$bump_left + $bump_pitch * $column + $pad <= $core_right} {incr column} {
+    set x [expr {$bump_left + $pad / 2 + $bump_pitch * $column}]
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     foreach strap [lsort -real -unique $straps($net_name)] {
       if {abs($strap - $x) <= $pad / 2} {

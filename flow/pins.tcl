@@ -62,7 +62,7 @@ place_edge_pins [ports_matching {m_axis_*}] east 6.0 [expr {$die_height - 6.0}]
 # North, over the scheduler and register file and clear of the FFT
 # cluster, which takes the north edge of the eastern half.
 place_edge_pins [ports_matching {desc_*}] north [expr {0.04 * $die_width}] [expr {0.32 * $die_width}]
-place_edge_pins [ports_matching {reg_*}] north [expr {0.34 * $die_width}] [expr {0.60 * $die_width}]
+place_edge_pins [ports_matching {reg_*}] north [expr {0.34 * $die_width}] [expr {[design_setting register_pins_end 0.60] * $die_width}]
 
 # TEST
 # South, east of the sample buffer row.

@@ -1,4 +1,22 @@
+# DESIGN
+# The derivative laudar_acq_x2 runs the same stages with DESIGN_TOP set. Its
+# settings in flow/laudar_acq_x2.tcl take the place of the released
+# values, and its instances lie under the wrapper's u_acq.
 set design laudar_acq
+set hierarchy_prefix ""
+set design_settings {}
+if {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne $design} {
+  set design $::env(DESIGN_TOP)
+  source flow/$design.tcl
+}
+
+proc design_setting {name released} {
+  global design_settings
+  if {[dict exists $design_settings $name]} {
+    return [dict get $design_settings $name]
+  }
+  return $released
+}
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 

@@ -43,6 +43,7 @@ proc centre {inst} {
 set domains {clk {} reg_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {
     error "[$inst getName]: clock pin not traced to clk or reg_clk"

@@ -26,6 +26,7 @@ set next_flop {}
 set link_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [scan_link_driver [$inst findITerm SI]] source buffers
   dict set next_flop [$source getName] $inst
   lappend link_buffers {*}$buffers

@@ -110,10 +110,15 @@ proc faster_twin {master_name} {
   return ""
 }
 
+# A derivative's first pass may go on with the stages unbalanced, so that
+# the rest of the flow and sign-off still run, and the own checks list the
+# miss.
+set stops [design_setting stage_balance_stops 1]
 set swaps {}
 while {[spread_of $worst] > $target} {
   if {[llength $swaps] >= $max_swaps} {
     puts $report "FAIL  $max_swaps swaps and the spread is still [format %.1f [spread_of $worst]] ps"
+    if {!$stops} break
     close $report
     error "stage balance: no convergence after $max_swaps swaps"
   }
@@ -148,6 +153,7 @@ while {[spread_of $worst] > $target} {
   }
   if {$choice eq ""} {
     puts $report "FAIL  no cell on the worst path of stage $low_stage has a faster twin"
+    if {!$stops} break
     close $report
     error "stage balance: nothing left to swap on stage $low_stage"
   }

@@ -25,6 +25,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
 # The endpoints of stage N are the data pins of the bf_stN_* registers.
 set worst {}
 set count {}
+set by_butterfly {}
 foreach cell [all_registers -edge_triggered -cells] {
   if {![regexp {bf_st(\d+)_} [get_full_name $cell] -> stage]} continue
   foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
@@ -35,6 +36,12 @@ foreach cell [all_registers -edge_triggered -cells] {
     if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
       dict set worst $stage $slack
     }
+    if {[regexp {g_butterfly\[(\d+)\]} [get_full_name $cell] -> butterfly]} {
+      set key [list $butterfly $stage]
+      if {![dict exists $by_butterfly $key] || $slack < [dict get $by_butterfly $key]} {
+        dict set by_butterfly $key $slack
+      }
+    }
   }
 }
 if {![dict size $worst]} {
@@ -44,6 +51,18 @@ if {![dict size $worst]} {
 puts [format "%-6s %10s %18s" stage endpoints "worst setup (ps)"]
 foreach stage [lsort -integer [dict keys $worst]] {
   puts [format "%-6s %10d %18.1f" $stage [dict get $count $stage] [dict get $worst $stage]]
+}
+# Two butterflies are also reported one by one.
+set butterflies [lsort -unique -integer [lmap key [dict keys $by_butterfly] {lindex $key 0}]]
+if {[llength $butterflies] > 1} {
+  foreach butterfly $butterflies {
+    set row {}
+    foreach stage [lsort -integer [dict keys $worst]] {
+      set key [list $butterfly $stage]
+      lappend row [expr {[dict exists $by_butterfly $key] ? [format %.1f [dict get $by_butterfly $key]] : "-"}]
+    }
+    puts "butterfly $butterfly by stage: [join $row {, }] ps"
+  }
 }
 set slacks [dict values $worst]
 set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
