@@ -168,3 +168,29 @@ X2_SIGNOFF_OUT ?= build/signoff/laudar_acq_x2
 
 x2-signoff: $(X2)/6_final.gds $(X2)/6_final.spef
 	signoff run signoff/laudar_acq_x2.toml -j $(SIGNOFF_CORES) --out $(X2_SIGNOFF_OUT)
+
+# LAYOUT PICTURES
+.PHONY: x2-image
+
+x2-image: $(X2)/reports/3_place.png $(X2)/reports/3_place_units.png $(X2)/reports/6_final.png $(X2)/reports/6_final_units.png
+
+$(X2)/reports/3_place.png: $(X2)/3_place.odb $(call x2stamp,flow/layout_image.py)
+	klayout -zz -rd def_file=$(X2)/3_place.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=401 -r flow/layout_image.py
+
+$(X2)/reports/3_place_units.png: $(X2)/3_place.odb $(call x2stamp,flow/layout_image_units.py)
+	klayout -zz -rd def_file=$(X2)/3_place.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=800 -rd hierarchy_prefix=u_acq. -r flow/layout_image_units.py
+
+$(X2)/reports/6_final.png: $(X2)/6_final.odb $(call x2stamp,flow/layout_image_routed.py)
+	klayout -zz -rd def_file=$(X2)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=640 -rd height=401 -r flow/layout_image_routed.py
+
+$(X2)/reports/6_final_units.png: $(X2)/6_final.odb $(call x2stamp,flow/layout_image_units.py)
+	klayout -zz -rd def_file=$(X2)/6_final.def -rd lefs=$(IMAGE_LEFS) -rd out=$@ -rd width=800 -rd hierarchy_prefix=u_acq. -r flow/layout_image_units.py
+
+# OWN CHECKS
+# Starting utilization and the floorplan, SLVT share, clock insertion delay
+# and skew at SS, the butterfly stages (both butterflies, and each alone)
+# and the spares, on the routed database.
+.PHONY: x2-own-checks
+
+x2-own-checks: $(X2)/6_final.odb $(X2)/6_final.spef
+	BUILD_DIR=$(X2) scripts/own_checks_x2.sh $(X2)/6_final.odb $(X2)/6_final.spef

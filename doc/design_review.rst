@@ -13,7 +13,8 @@ verification found later. Runs are named by their testbench plusarg
 (``+test=...``) or by the flow check that covers them.
 
 Every bench run passes with both FFT widths, one width under the sign-off
-bench check and the other under ``scripts/bench_butterflies.sh``.
+bench check of ``laudar_acq`` and the other under that of the derivative
+``laudar_acq_x2``.
 ``scripts/xcheck_reset.sh`` passes, and so do the sign-off coverage and
 mutant checks, which meet their bars with two surviving mutants, both shown
 to change nothing at the ports (run S3). The placement, clock-tree, IR-drop
@@ -911,3 +912,121 @@ in release 1.1. Setup at SS keeps about 125 ps on ``rdata_hold[1]`` and
 more on ``err_hold``, and hold at FF on the ``reg_req`` path about 60 ps.
 No spare flop is used, and the four released chain nets that gain a load
 only get slower, which does not hurt shift hold.
+
+Eighth review
+=============
+
+The floorplan and bank-access plan of the derivative ``laudar_acq_x2``
+(specification, section Derivative laudar_acq_x2) were reviewed against
+the requirements, the derivative's locked limits and the floorplan as
+built from its first synthesis (run D1), before the first placement. The
+figures are the reviewer's own arithmetic on those files, with no
+placement behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X1
+     - The plan gave no budget for the compute clock's insertion delay on
+       the larger die. With the cluster centred at 0.75 of the core width,
+       the far bank corner is 363.8 um from the ``clk`` pin (Manhattan),
+       against 329.7 um in the released block, which measured 334.0 ps
+       against 350 ps. At about 0.9 ps/um that is 18 to 31 ps more.
+     - high
+     - The cluster is centred at 0.70 of the core width (far corner at
+       352 um), and the register port's pins end at 0.55 of the die width.
+     - clock check of the own checks (run D2's tree: 361.9 ps with
+       placement-estimated wires, above 350 ps)
+     - changed, still failing
+   * - X2
+     - The channel was sized from the butterflies alone over the cluster's
+       planned height (69.36 um), ignoring the halos, the pin-edge strips,
+       the crossbars and the built height (70.32 um). The placeable width
+       of 43.0 um would have run at 83%.
+     - medium
+     - The channel holds the butterflies, crossbars and twiddle register
+       (2,522 um2) at 65% over the built height, plus halos and strips:
+       63.504 um.
+     - ``reports/2_3_macros.rpt`` of run D2
+     - fixed
+   * - X3
+     - No wire budget was given for stage 1 (bank read to butterfly) or
+       stage 6 (write crossbar), which the 60 ps balance bounds. A write
+       crossbar bit drives four registers at the corners of a 51.7 x
+       36.7 um box, a Steiner tree of 125 um against 69 um.
+     - medium
+     - Judged at placement, per butterfly. If stage 1 falls short, the
+       bank read data can be registered (D = 8, hold 591 cycles within
+       610), which needs a reason from a report under the RTL freeze.
+     - stage check of the own checks, per butterfly
+     - open
+   * - X4
+     - No drop estimate for the cluster. The released block used 9.7 of
+       its 12.6 mV on VSS beside bank 0, and the last bump pad ended 30 um
+       west of the east banks' edge.
+     - medium
+     - The bump columns are centred across the core, so the east banks lie
+       under a column of pads, and the cluster moved west (X1). The 0.288
+       um M6 strap is held in reserve.
+     - sign-off's drop check on the first full pass
+     - changed, not yet measured
+   * - X5
+     - Grid points that fell on a macro moved 2.5 um out from its edge,
+       which for buffer 2's east edge lands on buffer 3 (0.128 um away),
+       and two channel points fell inside the west banks' halos and pin
+       strips. The 7 by 5 grid then left a cell 24.7 um from its nearest
+       cluster before the cells spread.
+     - medium
+     - The released 8 by 5 grid is kept (42 clusters, 1,008 cells, 1.1%).
+       A displaced point moves to the nearest place 5 um from the macro
+       edge that is clear of every macro, halo and strip.
+     - spare check of the own checks
+     - fixed, distance not yet measured
+   * - X6
+     - Spare flops were to be checked only against leaves of the free tree,
+       but nothing draws a leaf towards a tied flop, and the released
+       rule allows a leaf of the branch that clocks the registers the fix
+       works with. In release 1.1, 18 of its 19 misses lay in the gated
+       units.
+     - medium
+     - A spare flop starts beside the nearest flop of any branch, and the
+       check measures the nearest leaf of any branch, as the released plan
+       does. The spares stay before the clock tree, as the plan asks.
+     - spare check of the own checks
+     - changed
+   * - X7
+     - The stage balance pooled both butterflies, which can hide a spread
+       inside one of them. Only butterfly 0 carries the frame point and the
+       neighbour path.
+     - low
+     - ``scripts/stage_slack.tcl`` also reports each butterfly's stages.
+     - stage check of the own checks
+     - fixed
+   * - X8
+     - The plan did not state the size against the 50,000 cells that the
+       requirements first planned.
+     - low
+     - The specification states it (76% over, the FFT alone 31,402 cells).
+     - specification
+     - fixed
+   * - X9
+     - Arithmetic slips: 240.9 for 239.7 um, the cluster height, and the
+       floorplan report printing a channel derived from 1,066 um2 of named
+       logic beside the override.
+     - low
+     - Corrected, and the report prints both the channel used and the
+       channel that the named logic gives.
+     - specification, ``reports/2_3_macros.rpt``
+     - fixed
+
+The reviewer found the outline (52.06% at 1.61:1, both sides on the grid),
+the pin edges and pitches, the bank pins (40-bit buses take 5.64 um of a
+33.6 um edge), the bank scheme at two butterflies (hold 583 by the formula
+and 585 measured, D = 7) and the shared routing and power limits sound.

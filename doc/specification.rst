@@ -255,8 +255,8 @@ We build the block with B = 1, the top's default. The first synthesis (ORFS
 at SS, same settings) gave 83,868 cells with two butterflies and 69,008 with
 one. One butterfly comes nearer the first plan's 50,000 cells, and its hold of
 1,097 cycles stays within 1024/B + 98 = 1,122. Both widths pass every bench
-run, and ``scripts/bench_butterflies.sh`` runs the bench with the other
-width.
+run. The derivative ``laudar_acq_x2`` is built with B = 2 (see Derivative
+laudar_acq_x2), and its bench runs with the other width.
 
 The datapath from the twiddle registers to the results runs on the FFT's
 gated clock. The sequencer, the bank read-port registers and the control
@@ -2326,6 +2326,167 @@ Record of changes since RTL freeze at commit f2698de
        a one-cycle ``reg_ack`` (run record ``runs/2026-12-21-probe.rst``).
    * - Release 1.2: a read-only REVISION register at 0x07 reads 0x102.
      - Software must tell a fixed part from releases 1.0 and 1.1.
+
+
+Derivative laudar_acq_x2
+========================
+
+The derivative ``laudar_acq_x2`` runs the FFT with two butterflies a cycle,
+the width that the requirements plan (section Size). The released block has
+one, and holds the FFT for 1,097 cycles an acquisition. At two the bench
+measures 585 (see FFT organization), so a band that queues many bursts can
+acquire nearly twice as many. Its ports, clocks, modes, memories, function
+and targets are those of the released block, and it is laid out as a block
+of its own.
+
+Design
+------
+
+- ``rtl/laudar_acq_x2.sv`` is a wrapper that sets ``FFT_BUTTERFLIES`` to 2 on
+  one instance of ``laudar_acq`` (``u_acq``). No unit is copied, and every
+  flat name of the derivative begins with ``u_acq.``.
+- The sources are release 1.2.1's: the released RTL with the patches in
+  ``eco/``. ``flow/x2_source.py`` writes the patched copy that the flow and
+  sign-off read, and ``design_x2.json`` names its files.
+- The testbench takes its width and its design under test from the define
+  ``LAUDAR_ACQ_X2``, which ``design_x2.json`` sets for the bench.
+- Every view is named ``laudar_acq_x2``, so that one chip can hold both
+  blocks.
+- The flow runs the released stage scripts with ``DESIGN_TOP`` set.
+  ``flow/platform.tcl`` then reads the derivative's settings from
+  ``flow/laudar_acq_x2.tcl``.
+
+Size
+----
+
+The first synthesis at two butterflies (flow settings of the released
+block, run D1) gives the figures below. The FFT is attributed by fan-out
+cone with ``scripts/unit_cells_flat.tcl``, areas with flops at their scan
+twin's size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - One butterfly (run R2)
+     - Two butterflies (run D1)
+     - Change
+   * - Cells after synthesis
+     - 70,098
+     - 82,088
+     - +17%
+   * - Flops
+     - 11,563
+     - 13,095
+     - +1,532
+   * - Cell area, flops at their scan twin's size
+     - 10,115 um2
+     - 11,930 um2
+     - +18%
+   * - FFT
+     - 17,476 cells, 2,487 um2
+     - 31,402 cells, 4,482 um2
+     - +80%
+   * - of which butterflies
+     - 7,382 cells, 1,160 um2
+     - 14,841 cells, 2,332 um2
+     - +101%
+
+With the macros' 6,742 um2 at the starting utilization of 52%, the core is
+(11,930 + 6,742) / 0.52 = 35,907 um2. At 1.6:1 that is 239.7 x 149.8 um. On
+the grid of 0.432 um across and 2.16 um up we take a core of 240.624 x
+149.040 um (35,862.6 um2, 52.1%, 1.61:1). With the released margin of
+2.16 um the die is 244.944 x 153.360 um (37,564.6 um2), 10.4% larger than
+the released die. This outline becomes the derivative's die-area goal once
+it is frozen.
+
+The derivative is 76% over the 50,000 cells that the requirements first
+planned, and the released block was already 40% over. The FFT alone has
+31,402 cells at two butterflies, against 17,476 at one. The cell ceiling
+of the derivative's limits is set for that.
+
+Floorplan
+---------
+
+The arrangement is the released one from west to east, because the data
+flow outside the FFT is unchanged. Samples enter on the west and egress
+leaves on the east. The descriptors and the register port are on the
+north, and the compute clock enters at the south-west corner. The pins,
+the sample buffer row and the halos and pin-edge strips follow the
+released scripts on the new outline.
+
+Two butterflies change the FFT's data flow:
+
+- Every cycle each bank is read and written, so all eight bank ports are
+  busy in every cycle of a pass. With one butterfly two banks were read and
+  two written.
+- The read crossbar forms four slots, each the OR of the four banks' read
+  data under its one-hot select, and slot 0 also takes the frame point in
+  pass 0. Butterfly f takes slots 2f and 2f + 1. The bank behind a slot
+  changes from group to group, so both butterflies read every bank.
+- The write crossbar registers one word for each bank, chosen from the four
+  butterfly results, and these four registers drive the bank write pins.
+- In the last pass the four write registers are the power candidates, so
+  the power stages and the peak tree read the same 160 bits as the bank
+  write pins.
+- Both butterflies share one twiddle register (32 bits to each).
+
+Every bank's pin edge therefore talks to both butterflies, and neither
+butterfly can sit nearer some banks than others. We keep the 2 x 2 bank
+cluster flush with the north edge, with every pin edge facing one central
+channel. The channel holds both butterflies with the read and write
+crossbars at its sides, next to the pins. The twiddle register, with its
+fan-out to both, lies between them. The sequencer, the twiddle ROM and
+the power and peak stages go south of the cluster, where the channel
+opens, and the frame register lies west of it.
+
+The channel must hold both butterflies (2,332 um2) and the crossbars and
+twiddle register (about 190 um2) at the released density of 65%, which is
+3,880 um2. Over the cluster's built height of 70.32 um that is 55.2 um of
+placeable width. The halo (1.08 um) and the pin-edge strip (3.24 um) on
+each side bring it to 63.8 um between the banks, or 63.504 um on the grid.
+The released channel was 16 um, the floor of its rule, since one
+butterfly's named logic was small.
+
+The cluster is centred at 0.70 of the core width, against 0.75 in the
+released block, and the register port's pins end at 0.55 of the die width
+instead of 0.60, clear of it. Its far corner is then 352 um from the clock
+pin (Manhattan), against 364 um at 0.75, which keeps the insertion delay
+nearer the released 334 ps against the limit of 350 ps. The strip east of
+the cluster for egress grows from 26 to 32 um.
+
+Power
+-----
+
+The grid has the released layers, widths and pitches, and the bump feed
+points follow the new outline (``flow/pdn.tcl`` derives them from the core).
+The bump columns are centred across the core, the first pad at 25.27 um and
+the last ending at 227.67 um, so the east banks (ending at 210.97 um) lie
+under a column of pads. The sample buffers draw 3 mW each and the FFT banks
+1.5 mW each, as locked. The released block used 9.7 of its 12.6 mV on VSS
+beside bank 0, so a rise of 30% in the cluster's current would use the
+rest. The cluster is therefore where the drop is watched, and the 0.288 um
+M6 strap (3.7 mV against 4.9 mV in run I1) is held in reserve.
+
+Spares
+------
+
+The spares follow the released plan (section Spare cells) with the same
+24-cell mix and the same grid of 8 by 5 clusters (30.1 x 29.8 um here),
+but the main flow places them after detailed placement and before the
+clock tree, so no ECO adds them. A point that falls on a macro, its halo
+or its pin-edge strip moves to the nearest place 5 um from the macro's
+edge that is clear of every macro and strip. Two more clusters sit in the
+FFT channel. The 42 clusters hold 1,008 cells, 1.1% of the expected 88,000
+routed cells. Every cell must lie within 25 um of a cluster centre.
+
+A spare flop starts beside the nearest flop of the design, of whichever
+clock branch, and its clock is tied low, so it is not a sink of the tree.
+As in the released plan, a fix hooks it onto a leaf of the branch that
+clocks the registers it works with, so the check after the tree measures
+each spare flop's distance to the nearest leaf buffer of any branch, which
+must stay within the 10 um of a new clock wire.
 
 
 References

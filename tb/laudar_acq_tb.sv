@@ -42,8 +42,12 @@ module laudar_acq_tb;
 
   import acq_model_pkg::*;
 
-  // The bench cannot read the design's parameter, so this is a copy of the FFT_BUTTERFLIES default.
+  // The bench cannot read the design's parameter, so this copies the FFT_BUTTERFLIES that its top sets.
+`ifdef LAUDAR_ACQ_X2
+  localparam int FFT_BUTTERFLIES = 2;
+`else
   localparam int FFT_BUTTERFLIES = 1;
+`endif
 
   localparam int DESC_ADVANCE = 1;         // cycles from a descriptor's acceptance to its window
   localparam int FREE_MARGIN = 8;          // cycles after a packet by which its buffer must be free
@@ -993,7 +997,52 @@ module laudar_acq_tb;
         fail("m_axis_tvalid unknown");
       end
       prune_holders(at);
+`ifdef LAUDAR_ACQ_X2
+      check_desc_ready();
+`endif
     endtask
+
+`ifdef LAUDAR_ACQ_X2
+    // DESCRIPTOR QUEUE MIRROR
+    int entries_used = 0;                   // queue entries in use in this cycle
+    bit entry_arriving = 1'b0;              // transfer in this cycle, in use from the next
+    bit header_valid_seen [logic [31:0]];
+    bit ready_judged = 1'b0;
+    bit ready_due = 1'b0;                   // desc_ready for the next cycle if it is out of reset
+    int entries_used_before = 0;
+
+    // An entry is in use from the cycle after its descriptor transfers until the cycle before its
+    // header is first valid. The cycle in which a CONTROL write reaches enable is not seen at the
+    // ports, so cycles up to the end of that write are not judged.
+    task automatic check_desc_ready();
+      bit out_of_reset;
+      logic [31:0] stamp;
+      out_of_reset = (vif.s_axis_tready === 1'b1);
+      entries_used += entry_arriving;
+      entry_arriving = 1'b0;
+      if (!out_of_reset) begin
+        entries_used = 0;
+      end
+
+      // headers first valid in this cycle
+      stamp = vif.m_axis_tdata[31:0];
+      if (out_of_reset && vif.m_axis_tvalid === 1'b1 && vif.m_axis_tuser === 1'b1 && !header_valid_seen.exists(stamp)) begin
+        header_valid_seen[stamp] = 1'b1;
+        entries_used--;
+      end
+
+      if (ready_judged && vif.desc_ready !== (ready_due && out_of_reset)) begin
+        fail($sformatf("desc_ready %b, expected %b with %0d queue entries in use in the cycle before",
+                       vif.desc_ready, ready_due && out_of_reset, entries_used_before));
+      end
+
+      // rule for the next cycle
+      ready_judged = started && !control_write_pending && cycle > enable_changed_cycle;
+      ready_due = out_of_reset && shadow_enable && 8 - entries_used >= ((vif.desc_ready === 1'b1) ? 2 : 1);
+      entries_used_before = entries_used;
+      entry_arriving = (vif.desc_valid === 1'b1 && vif.desc_ready === 1'b1);
+    endtask
+`endif
 
     // REGISTER PORT MONITOR
     // Sampled at the rising edge, where the block's flops still show the last cycle. The master
@@ -1890,6 +1939,34 @@ module laudar_acq_tb;
       simple_burst(45, 3, 256, 1, random_shape(), rec);
       wait_quiet(4000);
       check_counters();
+`ifdef LAUDAR_ACQ_X2
+
+      // write taken in reset and abandoned
+      // The pins change while the reset still holds the compute side, so the write performed
+      // after it shows whether the holding registers kept the values of the take.
+      @(posedge vif.clk);
+      vif.rst_n = 1'b0;
+      wait_cycles(3);
+      reg_start(1'b1, REG_PEAK_THRESHOLD, 32'h5a3c0f69);
+      repeat (3) begin
+        @(negedge vif.reg_clk);
+      end
+      vif.reg_req = 1'b0;
+      @(negedge vif.reg_clk);
+      vif.reg_we = 1'b0;
+      vif.reg_addr = REG_UW_LOW;
+      vif.reg_wdata = 32'ha5c3f096;
+      repeat (4) begin
+        @(negedge vif.reg_clk);
+      end
+      vif.rst_n = 1'b1;
+      while (reset_active) begin
+        @(posedge vif.clk);
+      end
+      reg_check(REG_PEAK_THRESHOLD, 32'h5a3c0f69, 1'b0);
+      reg_check(REG_UW_LOW, 32'h0, 1'b0);
+      shadow_write(REG_PEAK_THRESHOLD, 32'h5a3c0f69);
+`endif
     endtask
 
     task automatic test_reset_register();
@@ -2739,6 +2816,22 @@ module laudar_acq_tb;
       foreach (boundaries[i]) begin
         boundary_burst(50 + i, 2, boundaries[i][0], boundaries[i][1], boundaries[i][2]);
       end
+`ifdef LAUDAR_ACQ_X2
+
+      // sums of eight at seven eighths of the negative full scale, just inside the clip
+      begin
+        int point_re [10];
+        int point_im [10];
+        for (int i = 0; i < 10; i++) begin
+          point_re[i] = (i % 2 == 0) ? 0 : -458752;
+          point_im[i] = (i % 2 == 0) ? -458752 : 0;
+        end
+        rec = new_record(60, 2, 512, 0);
+        synthesize_frame(rec, 7, point_re, point_im);
+        offer(rec);
+        queue_window(rec, 1'b1, 1'b1);
+      end
+`endif
       wait_quiet(30000);
       check_counters();
     endtask
@@ -2848,7 +2941,11 @@ module laudar_acq_tb;
   acq_bench_if bus ();
   logic [15:0] scan_out;
 
+`ifdef LAUDAR_ACQ_X2
+  laudar_acq_x2 dut (
+`else
   laudar_acq dut (
+`endif
     .clk(bus.clk),
     .rst_n(bus.rst_n),
     .reg_clk(bus.reg_clk),
