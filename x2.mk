@@ -147,8 +147,15 @@ $(X2)/5_5_balance.odb: $(call x2stamp,flow/stage_balance.tcl) $(X2)/5_4_eco.odb 
 
 x2-final: $(X2)/6_final.odb
 
-$(X2)/6_final.odb: $(call x2stamp,flow/final.tcl) $(X2)/5_5_balance.odb
-	$(x2_stage)
+# The first full pass takes the routed database straight to fill, without
+# the ECO and balance stages (X2_FINAL_START=5_5_balance runs them).
+X2_FINAL_START ?= 5_2_route
+
+$(X2)/6_final.odb: $(call x2stamp,flow/final.tcl) $(X2)/$(X2_FINAL_START).odb
+	@mkdir -p $(X2)/logs $(X2)/reports
+	@start=$$(date +%s); \
+	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 FINAL_START=$(X2_FINAL_START) $(OPENROAD) -log $(X2)/logs/6_final.log flow/final.tcl || exit 1; \
+	echo "6_final.odb $$(( $$(date +%s) - start )) s" >> $(X2)/reports/run_time.txt
 
 $(X2)/6_final.spef: $(call x2stamp,flow/extract.tcl) $(X2)/6_final.odb
 	@mkdir -p $(X2)/logs

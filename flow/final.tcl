@@ -1,6 +1,9 @@
 source flow/platform.tcl
 
-read_db $build_dir/5_5_balance.odb
+# A derivative's first pass may take its routed database straight to fill,
+# without the ECO and balance stages (FINAL_START=5_2_route).
+set start [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "5_5_balance"}]
+read_db $build_dir/$start.odb
 foreach liberty [corner_liberty SS] {
   read_liberty $liberty
 }
