@@ -600,3 +600,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 9 of 9 steps, in 829 s on 4 threads, beside no other job
+   * - C17
+     - 15f7566
+     - ``bash .ci/run`` on a clean clone with an empty HOME, beside the locked limits, three lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 9 of 9 steps, in 796 s on 8 threads (the derivative's function checks 486 s on 4), beside release run R3's detailed routing

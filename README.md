@@ -202,6 +202,71 @@ their power is the specification's.
   first iteration, 12,658 of them on M2, and takes 56 minutes (run F6;
   66 in run R1).
 
+## Derivative laudar_acq_x2
+
+`laudar_acq_x2` is the block with two FFT butterflies a cycle, the width
+that the requirements plan, laid out as a block of its own on an outline
+of 244.944 x 153.360 um (specification, section Derivative laudar_acq_x2).
+A wrapper (`rtl/laudar_acq_x2.sv`) sets the width on the released RTL with
+release 1.2.1's patches, so its function is release 1.2.1's and its FFT
+holds 585 cycles an acquisition instead of 1,097. The flow runs the
+released stage scripts with the derivative's settings
+(`flow/laudar_acq_x2.tcl`), and its limits are
+`signoff/laudar_acq_x2.limits.toml`.
+
+![laudar_acq_x2 placed, by unit, run D2](doc/layout_x2_units.png)
+
+The picture is the placed database of run D2, drawn as for the released
+block. The FFT cluster is centred at 0.70 of the core width with a channel
+of 63.5 um between the banks' pin edges, because every bank is read and
+written by both butterflies in every cycle.
+
+Figures of the first pass (`runs/2026-12-22-x2-first-pass.rst`, runs D1
+and D2 on the flow of commit 85b543f):
+
+| Figure | Limit or target | Measured |
+|---|---|---|
+| Cells | at most 176,000 | 82,088 synthesized, 80,301 placed, 85,067 after the clock tree (SLVT check count, spares apart) |
+| Starting utilization | 52% | 52.1% (52.5% with taps) |
+| Outline | about 1.6:1 | 240.624 x 149.040 um core, 1.614:1 |
+| FFT hold, bench at two butterflies | at most 610 cycles | 585 |
+| Setup at SS after placement, flow constraints, ideal clocks | within about 5% of the period | +0.7 ps |
+| Setup at SS and hold at FF after global routing (flow estimate) | no violation | +5.63 ps and +5.00 ps |
+| Global routing overflow | 0 | 0 |
+| Clock insertion delay and skew at SS (placement-estimated wires) | 350 ps and 80 ps | 361.9 ps (miss) and 54.4 ps |
+| SLVT share | at most 35% | 9.2% |
+| Butterfly stages at placement | within 60 ps | 266.4 ps (miss): stage 5 is a ripple of 12 majority cells in both butterflies |
+| Spare spread | 25 um | 24.0 um; 6 of 84 spare flops beyond 10 um of a leaf |
+| Function checks at two butterflies | pass | 12 runs, 99.9% lines, 99.5% branches, mutants 27 of 30 and 14 of 20 |
+
+### Closed for the derivative
+- Its RTL top, design JSON, sources, bench width and sign-off
+  configuration, and its function checks in CI.
+- Its floorplan from the first synthesis, reviewed before placement (X1 to
+  X9 in `doc/design_review.rst`), with the changes that the review asked.
+- Placement with the spares designed in before the tree, the tree, and
+  global routing without overflow.
+- The shared scripts take the derivative's settings with the released
+  values as defaults. The released floorplan through scan flops writes the
+  same DEF as run R2's, and release run R3 rebuilt releases 1.0 and 1.1
+  with them.
+
+### Open for the derivative
+- Detailed routing, GDS and `signoff run signoff/laudar_acq_x2.toml` have
+  not run. The first attempt ran out of memory beside release run R3's
+  own router (30.2 GB against 27 GB, of 47 GB). No miss of the derivative
+  is listed in `signoff/pending` yet, because sign-off has not judged it.
+- The butterfly stage spread (266.4 ps at placement) comes from a carry
+  ripple that synthesis chose in stage 5. It is to be fixed in synthesis.
+- Clock insertion delay is 11.9 ps over 350 ps after the tree. The east
+  banks' SRAM clock buffers hang 91.5 um from their feeding branch.
+- IR drop has no figure yet, and the own IR check is not written.
+- Six spare flops lie beyond 10 um of any clock leaf.
+- The bench's extra checks of the derivative (`desc_ready`, a write in
+  reset, a burst at the frame clip) run only at two butterflies, so that
+  the released bench prints what it printed before. Mutants 8, 19 and 25
+  survive at two butterflies (8 shows only inside the correlator).
+
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool), Yosys,
@@ -229,26 +294,31 @@ Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which compare the figures with the committed record `runs/signoff.csv` |
 | `make own-checks` | floorplan and chains, SLVT share, clock tree, butterfly stages, clone table, spare cells (with the fix's used spares checked as joined), the fix's rewired inputs at SS and FF (`scripts/fix_paths.tcl`), scan shift and four-state reset of the patched RTL, on release 1.2's routed database |
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
-| `scripts/bench_butterflies.sh 2` | the whole bench with two butterflies |
+| `make x2-synth`, `make x2-floorplan`, `make x2-place` | the derivative `laudar_acq_x2`: its patched sources (`flow/x2_source.py`), synthesis, floorplan and placement, into `build/laudar_acq_x2` |
+| `make x2-cts`, `make x2-route`, `make x2-gds`, `make x2-image` | the derivative's spares, cloning, scan and clock tree, routing, final database and GDS, and its pictures |
+| `make x2-signoff`, `make x2-own-checks` | `signoff run signoff/laudar_acq_x2.toml`, and the derivative's own checks (`scripts/own_checks_x2.sh`) |
 
 OpenROAD runs each stage on 8 threads unless `THREADS` is given
-(`make place THREADS=4`).
+(`make place THREADS=4`). The detailed router holds 28 to 30 GB on either
+block, so two routing runs can't share this machine's 47 GB.
 
 ### CI
 
 `bash .ci/run` is the test command. It installs make and Python if they are
 missing, needs no HOME, and builds everything that it checks from the
-checkout. Its steps run in two lanes side by side, each on half of
-`CI_THREADS` (default 4):
+checkout. Its steps run in three lanes side by side, on a quarter, a half
+and a quarter of `CI_THREADS` (default 8):
 
-- sign-off's function checks (`--only lock,design,bench,coverage,mutants`),
-  then the four-state reset check (`scripts/xcheck_reset.sh`), the bench
-  with two butterflies (`scripts/bench_butterflies.sh 2`), and the same
-  function checks and reset check of release 1.2's patched copy, with
-  `signoff/laudar_acq_eco.toml`;
+- sign-off's function checks (`--only lock,design,bench,coverage,mutants`)
+  of the released block, then the four-state reset check
+  (`scripts/xcheck_reset.sh`);
+- the same function checks and reset check of release 1.2's patched copy,
+  with `signoff/laudar_acq_eco.toml`, then the function checks of the
+  derivative `laudar_acq_x2` at two butterflies, with
+  `signoff/laudar_acq_x2.toml`;
 - the flow through detailed placement, in `build/ci/laudar_acq`.
 
-When both lanes have ended, three steps share the threads: `signoff run
+When the lanes have ended, three steps share the threads: `signoff run
 --early` on the placed database, the floorplan check (`make check-floorplan`),
 and the goals with the bench and the placement check on that database,
 which gives the die area. The early check fails on an unconstrained
@@ -260,7 +330,9 @@ took 996 s on 4 threads, beside a layout run on 8
 762 s on 4 threads, beside the release run's sign-off (run C10), and on
 e710ae2 831 s, beside run S3's own checks (run C12). With the fix's
 function checks it took 824 s on a clean clone of 5144aac, beside run
-X1's sign-off (run C14).
+X1's sign-off (run C14). With the third lane and the derivative's function
+checks it took 796 s on 8 threads on a clean clone of 15f7566, beside
+release run R3's detailed routing (run C17).
 
 CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
 of global placement: the net weights from slack, and the resizer passes
