@@ -9,7 +9,7 @@ standard cells without taps. The records below the table give the cause and
 the fix. ``runs/signoff.csv`` holds the figures that sign-off wrote with
 ``--record``, with which a release run compares its own: the rows of
 ``laudar_acq`` from run S3 (release 1.1) and those of ``laudar_acq_eco``
-from run X1 (release 1.2). ``runs/signoff-1.0.csv`` and
+from run X2 (release 1.2.1), which equal run X1's. ``runs/signoff-1.0.csv`` and
 ``runs/signoff-1.1.csv`` keep the records of releases 1.0 and 1.1, with
 which the start checks compare the rebuilt databases.
 
@@ -413,6 +413,28 @@ which the start checks compare the rebuilt databases.
      - 72,545 and 1,008 spares, 11 of them used
      - 10,752.3 with spares
      - SIGNOFF PASS (30 passed, record 20 of 20, frozen 20 of 20: 0 cells added, moved, removed or resized, 23 nets rerouted); both start checks 18 of 18; own checks 10 of 10; releases 1.0 and 1.1 byte-identical to R1's; the spare mapping differs from X1's, `release run of 1.2 <2026-12-21-release-1.2.rst>`_
+   * - K1
+     - 5440287, stages run alone from R2's build by ``scripts/seed_repeat.sh``
+     - release 1.1's spare stage under hash seeds 1 and 2, release 1.2.1's fix stage under seeds 1, 2 and 3, 8 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every edit list, DEF, netlist and GDS byte-identical across the seeds and with run X2 (seed 0); the fix maps X1's 12 spares, `hash seed repeats <2026-12-22-seeds.rst>`_
+   * - X2
+     - 5440287, on a copy of R2's build folder
+     - release 1.2.1's development run: release 1.0's GDS with zero dates, both start checks, release 1.1's spare stage and GDS, the fix stage, views, sign-off of ``laudar_acq_eco`` with the record bars, own checks (59 min)
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares, 12 of them used
+     - 10,752.3 with spares
+     - SIGNOFF PASS (29 passed, frozen 20 of 20: 0 cells added, moved, removed or resized, 25 nets rerouted); both start checks 18 of 18; own checks 10 of 10; the record rows it wrote equal X1's, `hash seed repeats <2026-12-22-seeds.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

@@ -44,6 +44,7 @@ for file in "${inputs[@]}"; do
   [ -f "$start/$file" ] || { echo "$start/$file is missing"; exit 1; }
 done
 rm -rf "$out"
+mkdir -p "$out/reports"
 old=()
 for file in "${inputs[@]}"; do
   mkdir -p "$(dirname "$out/$file")"
@@ -54,4 +55,12 @@ PYTHONHASHSEED=$seed make --no-print-directory BUILD="$out" THREADS=8 "${old[@]}
 for file in "${outputs[@]}"; do
   [ -f "$out/$file" ] || { echo "$out/$file is missing"; exit 1; }
 done
-(cd "$out" && md5sum "${outputs[@]}") | tee "$out/checksums.txt"
+# A synthesized netlist names its sources by path, which holds the name of
+# OUT, so that name is masked before its checksum is taken.
+: > "$out/checksums.txt"
+for file in "${outputs[@]}"; do
+  case "$file" in
+    *_yosys.v) echo "$(sed "s#${out#/}#OUT#g" "$out/$file" | md5sum | cut -d' ' -f1)  $file (OUT masked)" ;;
+    *) (cd "$out" && md5sum "$file") ;;
+  esac
+done | tee "$out/checksums.txt"
