@@ -325,6 +325,27 @@ ports' budgets of 2.0 ns in the 4 ns ``reg_clk`` period.
 Every other arc moved by at most 2.7 ps at SS and 1.2 ps at FF
 (``desc_ready`` above all).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 replaces release 1.2 for hand-off. Its function, its
+REVISION value (0x102) and its boundary are release 1.2's, and its views
+are built the same way, into ``build/laudar_acq/fix/views``. The fix now
+maps onto 12 spares (c27: INVx4; c34: AOI21, INVx1, OAI21; c35: AOI21,
+four INVx1, INVx4, NAND2, OAI21) and reroutes 25 nets, where release 1.2's
+views were drawn with 11 spares and 23 nets. Its masks therefore differ
+from release 1.2's in 25 nets on M1 to M4 and V1 to V3, all inside the
+fix's windows, and every other layer is the same. A chip that holds
+release 1.2's views should take release 1.2.1's GDS, LEF, Liberty,
+netlist and SPEF together.
+
+In release run R3 the LEF abstract was release 1.1's, byte for byte, as
+for release 1.2. Against release 1.2's Liberty, ``reg_req``'s setup
+constraint at SS fell from 152.4 to 132.1 ps (rising) and from 128.2 to
+111.8 ps (falling), its hold constraint rose from -34.3 to -29.0 ps and
+from -17.9 to -15.4 ps, and every other arc moved by at most 2.2 ps at SS
+and 1.0 ps at FF. ``reg_ack``'s clock-to-output arc stays within that.
+
 The ASAP7 platform has one set of extraction rules, that is one RC corner,
 so the SS and FF files hold the same extraction. They carry both names so
 that a chip flow can read one file a corner.

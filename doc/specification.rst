@@ -2242,13 +2242,36 @@ went to c34, 20 um west, once c35's AOI21, OAI21 and inverters were taken.
 output by 41 ps at SS (231.7 ps at the smallest load), within the port's
 budget of 2.0 ns. The LEF abstract is release 1.1's, byte for byte.
 
-The mapping reads the first of several equal released nets in the order
+The mapping read the first of several equal released nets in the order
 of a Python set, which follows the process's string hash seed. X1 and R2
 therefore read different decode nets of the same function for the
 REVISION term, and ABC mapped 12 and 11 cells. Both pass sign-off, but a
-rebuild at 6163b67 gives either. Walking the sets in sorted order fixes
-the choice, and is left for the next release because it changes what
-release 1.2's commit builds.
+rebuild at 6163b67 gives either.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2's function, built so that its commit gives
+one layout. ``flow/fix_map.py`` walks the released nets in sorted order,
+``flow/fix_route.py`` creates its scratch obstructions in sorted layer
+order, and every stage's final GDS has its dates set to zero
+(``flow/gds_dates.py``). The Makefile pins ``PYTHONHASHSEED`` to 0 as a
+guard. Run K1 (``runs/2026-12-22-seeds.rst``) repeated the fix stage under
+three seeds and the spare stage under two, and every edit list, DEF,
+netlist and GDS came out byte-identical.
+
+The fix now takes X1's mapping: 12 spares (c27: INVx4; c34: AOI21,
+INVx1, OAI21; c35: AOI21, four INVx1, INVx4, NAND2, OAI21) and 25
+rerouted nets, on the same seven masks. Its masks therefore differ from
+release 1.2's views, which came from R2's mapping of 11 spares, inside
+the fix's windows on M1 to M4 and V1 to V3. Release 1.2.1 replaces
+release 1.2 for hand-off, and REVISION still reads 0x102.
+
+Release run R3 (``runs/2026-12-22-release-1.2.1.rst``) signed off release
+1.2.1 at commit 41b231d. Its fix stage wrote the development run's final
+DEF, byte for byte. The rewired inputs keep +123.3 ps of setup at SS and
++46.7 ps of hold at FF, and the block's figures are those of the other
+rows above (setup +13.138 ps, hold +1.754 ps).
 
 
 Changes against the first plan

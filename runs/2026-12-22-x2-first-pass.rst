@@ -94,11 +94,13 @@ clocks):
 Stage 5 of both butterflies is a ripple of 12 majority cells into
 ``bf_st5_carry`` (787.2 ps of arrival on butterfly 1), although the RTL
 writes that sum as a Kogge-Stone prefix (``prefix_sum`` in
-``acq_butterfly.sv``). ABC maps for delay only up to its target of
-889 ps, so it recovered area by rippling an adder that already met the
-period. In the released synthesis the same adder came out faster. The
-cause is in synthesis, not in placement or the floorplan, and the spread
-of 266.4 ps stands until it is fixed there.
+``acq_butterfly.sv``). The synthesized netlist already has it: with no
+wires, stage 5 keeps 176.8 ps against 306.7 ps in the released block's
+synthesis, and the spread is 246.9 ps against 131.9 ps. A synthesis with
+ABC's delay target at 700 ps instead of 889 ps gave the same netlist, cell
+for cell, so the target is not what lets ABC ripple the adder. The cause
+is in synthesis, not in placement or the floorplan, and the spread of
+266.4 ps stands until it is found there.
 
 The unit picture of the placed database (``doc/layout_x2_units.png``)
 shows the FFT filling the channel between the banks and spilling west of

@@ -435,6 +435,39 @@ which the start checks compare the rebuilt databases.
      - 72,545 and 1,008 spares, 12 of them used
      - 10,752.3 with spares
      - SIGNOFF PASS (29 passed, frozen 20 of 20: 0 cells added, moved, removed or resized, 25 nets rerouted); both start checks 18 of 18; own checks 10 of 10; the record rows it wrote equal X1's, `hash seed repeats <2026-12-22-seeds.rst>`_
+   * - R3
+     - 41b231d, clean clone, empty build folder
+     - release run of 1.2.1, ``make signoff THREADS=8 RELEASE=1``: releases 1.0 and 1.1 with their start checks, the fix stage, views, sign-off of ``laudar_acq_eco`` with the release bars, own checks (2 h 41 min)
+     - +13.1
+     - 0
+     - +1.75 ps at FF, an SRAM input; fix paths +46.7 ps at FF
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares, 12 of them used
+     - 10,752.3 with spares
+     - SIGNOFF PASS (30 passed, record 20 of 20, frozen 20 of 20: 0 cells added, moved, removed or resized, 25 nets rerouted); both start checks 18 of 18; own checks 10 of 10; fix DEF equal to X2's, releases 1.0 and 1.1 byte-identical to R2's, `release run of 1.2.1 <2026-12-22-release-1.2.1.rst>`_
+   * - D1
+     - 85b543f, derivative ``laudar_acq_x2``
+     - synthesis at two butterflies and floorplan, 6 threads
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 82,088 synthesized
+     - 11,930 with flops at their scan twin's size
+     - core 240.624 x 149.040 um at 52.1%, reviewed before placement (X1 to X9), `first pass of the derivative <2026-12-22-x2-first-pass.rst>`_
+   * - D2
+     - 85b543f, derivative ``laudar_acq_x2``
+     - placement, spares, cloning, scan, clock tree, global routing, 6 threads; detailed routing stopped by the kernel out of memory
+     - +5.6 (global route, flow estimate); +0.7 placed
+     - 0
+     - +5.0 ps at FF (flow estimate)
+     - 0
+     - not run
+     - 80,301 placed, and 1,008 spares
+     - 11,967.5 placed
+     - insertion delay 361.9 ps (miss), skew 54.4 ps, stage spread 266.4 ps (miss), spare spread 24.0 um, `first pass of the derivative <2026-12-22-x2-first-pass.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

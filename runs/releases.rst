@@ -54,3 +54,17 @@ commit rebuilds its database from its own files.
        database is not always rebuilt exactly.
      - ``SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
        rebuilt, levels, faults``
+   * - 1.2.1
+     - 41b231d
+     - R3: ``make signoff THREADS=8 RELEASE=1`` on a clean clone of 41b231d
+       into an empty build folder. It rebuilt releases 1.0 and 1.1, byte
+       for byte as in run R2 (final DEFs and netlist; GDS with zero dates),
+       with both start checks at 18 of 18, then ran the fix stage, the
+       views, sign-off of ``signoff/laudar_acq_eco.toml`` with the release
+       bars and the own checks (10 of 10), in 2 h 41 min
+       (``runs/2026-12-22-release-1.2.1.rst``). Its fix stage wrote the
+       development run X2's final DEF, byte for byte. Its record is the
+       ``laudar_acq_eco`` rows of ``runs/signoff.csv`` (run X2, equal to
+       X1's). It replaces release 1.2 for hand-off.
+     - ``SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``

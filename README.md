@@ -27,11 +27,11 @@ cells are left out. Each block of 0.6 um takes the colour with the most
 cell area in it. `doc/layout_routed.png` shows the routed wiring of run F7
 (release 1.0), and `doc/layout_placed.png` the placed database of run P2.
 
-![The window of release 1.2's metal fix, run R2](doc/layout_fix.png)
+![The window of release 1.2.1's metal fix, run R3](doc/layout_fix.png)
 
-The second picture is the window of release 1.2's metal fix in the final
-database of its release run R2, drawn by `flow/layout_image_fix.py` as
-`make fix-image` runs it. The 11 spares that the fix uses are red (drawn
+The second picture is the window of release 1.2.1's metal fix in the final
+database of its release run R3, drawn by `flow/layout_image_fix.py` as
+`make fix-image` runs it. The 12 spares that the fix uses are red (drawn
 0.6 um larger so that they show), the four registers whose inputs it
 rewired are blue, the other spares pink, and the new and extended wires of
 the changed nets are drawn by layer (M2 teal, M3 blue, M4 green).
@@ -46,6 +46,27 @@ table and the records of the runs that decided something.
 Releases, their commits, runs and verdicts are listed in
 `runs/releases.rst`. Tags do not travel with the repository, so that table
 is the record of what was released.
+
+**Release 1.2.1 is signed off on commit 41b231d** (run R3, `make signoff
+THREADS=8 RELEASE=1` on a clean clone into an empty build folder,
+2 h 41 min on 8 threads, `runs/2026-12-22-release-1.2.1.rst`):
+
+    SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+Release 1.2.1 replaces release 1.2 for hand-off. Its function is release
+1.2's, and REVISION still reads 0x102. Release 1.2's commit could build
+either of two layouts, because the fix's mapping took the first of several
+equal released nets in the order of a Python set. Release 1.2.1 makes every
+such choice in a defined order and writes its GDS with zero dates, and run
+K1 repeated the fix stage under three hash seeds and the spare stage under
+two with every edit list, DEF, netlist and GDS byte-identical
+(`runs/2026-12-22-seeds.rst`). R3's fix stage wrote the same final DEF as
+the development run X2, byte for byte, and R3 rebuilt releases 1.0 and
+1.1 byte-identical to run R2's (the GDS with its dates set to zero). The
+fix uses 12 spares and reroutes 25 nets, so its masks differ from release
+1.2's views (11 spares, 23 nets) in those nets on M1 to M4 and V1 to V3.
+The figures of release 1.2.1 below come from run R3 on commit 41b231d.
 
 **Release 1.0 is signed off on commit e7dbf07** (run F7R, `make signoff
 THREADS=8 RELEASE=1` with the build of run F7):
@@ -125,8 +146,16 @@ their power is the specification's.
 | Release 1.2 fix: new paths | no violation at SS and FF | run R2: setup +120.0 ps at SS, hold +56.8 ps at FF, `scripts/fix_paths.tcl` |
 | Release 1.2 fix: routing stage | (run time) | run R2: 130 s for 23 nets on 8 threads, one scratch die of 48.1 x 31.3 um |
 | Release 1.2: whole design | as above | run R2: setup +13.138 ps, hold +1.754 ps (the paths of release 1.1), power 80.267 mW, wire 431,082 um; LEF equal to release 1.1's |
+| Release 1.2.1 fix: frozen against release 1.1 | as for release 1.2 | run R3: pass, 0 cells added, moved, removed or resized, 25 nets rerouted, 12 spares used, 7 masks |
+| Release 1.2.1 fix: new paths | no violation at SS and FF | run R3: setup +123.3 ps at SS, hold +46.7 ps at FF, `scripts/fix_paths.tcl` |
+| Release 1.2.1: whole design | as above | run R3: setup +13.138 ps, hold +1.754 ps, power 80.267 mW, wire 431,103 um, record 20 of 20; LEF equal to release 1.1's; Liberty within 2.2 ps of release 1.2's but for `reg_req`'s setup (132.1 and 111.8 ps at SS) |
+| Release 1.2.1: repeats | one layout from the commit | fix stage byte-identical under hash seeds 0 to 3 and in R3; spare stage under seeds 0 to 2 (runs K1, X2, R3) |
 
 ### Closed
+- Release 1.2.1, as above, with its release run from an empty build
+  folder. Its commit builds one layout: every choice of the Python stages
+  that reaches a database is made in a defined order, the GDS has zero
+  dates, and the seed repeats of run K1 gave byte-identical outputs.
 - Release 1.2, as above, with its release run from an empty build folder:
   the probe of release 1.1 and its one fault, the RTL and bench patches in
   `eco/`, the scripted mapping onto spares, the netlist edit and window
@@ -162,17 +191,14 @@ their power is the specification's.
   0.76 ps.
 
 ### Open
-- Release 1.2's database is not always rebuilt exactly at its commit.
-  `flow/fix_map.py` takes the first of several equal released nets in
-  Python's set order, which follows the string hash seed of the process,
-  so runs X1 and R2 read different but equal decode nets and mapped 12
-  and 11 spares. Both pass sign-off. Walking the sets in sorted order
-  fixes the choice (tried under three seeds on X1's build), but it changes
-  what the release commit builds, so it waits for the next release
-  (`runs/2026-12-21-release-1.2.rst`).
-- Release 1.2's spares lie up to 27 um from their planned places, and the
-  `reg_ack` output arc is 41 ps slower at SS (231.7 ps at the smallest
-  load), within the 2.0 ns budget.
+- The register port still takes a request from `request_in`, one
+  `reg_clk` cycle behind the pin, so a master must hold its pins for one
+  cycle after it lowers `reg_req` (review R5). This is a documented
+  obligation, not a fix, and stays open until a functional change gates
+  the take with the pin.
+- Release 1.2.1's spares lie up to 27 um from their planned places, and the
+  `reg_ack` output arc is about 40 ps slower at SS than release 1.1's,
+  within the 2.0 ns budget.
 - The fix's difference terms take their don't-care rows and their choice
   of OR or AND-NOT from 16 random backgrounds, with sign-off's
   equivalence check as the proof. The fix stage has no hold repair of its
