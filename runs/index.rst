@@ -666,3 +666,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 9 of 9 steps, in 796 s on 8 threads (the derivative's function checks 486 s on 4), beside release run R3's detailed routing
+   * - C18
+     - 026c122
+     - ``bash .ci/run`` on a clean clone with an empty HOME, beside the locked limits, three lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 9 of 9 steps, in 851 s on 8 threads (the derivative's function checks 515 s on 4), beside the derivative's detailed routing on 10

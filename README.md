@@ -298,8 +298,9 @@ and D2 on the flow of commit 85b543f):
 The project needs the machine's `signoff` command (the sign-off tool), Yosys,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator 5 and
 Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
-(releases 1.0 and 1.1) or `signoff run signoff/laudar_acq_eco.toml`
-(release 1.2) is a sign-off.
+(releases 1.0 and 1.1), `signoff run signoff/laudar_acq_eco.toml`
+(releases 1.2 and 1.2.1) or `signoff run signoff/laudar_acq_x2.toml` (the
+derivative, not yet signed off) is a sign-off.
 
 | Command | What it does |
 |---|---|
@@ -358,7 +359,8 @@ e710ae2 831 s, beside run S3's own checks (run C12). With the fix's
 function checks it took 824 s on a clean clone of 5144aac, beside run
 X1's sign-off (run C14). With the third lane and the derivative's function
 checks it took 796 s on 8 threads on a clean clone of 15f7566, beside
-release run R3's detailed routing (run C17).
+release run R3's detailed routing (run C17), and 851 s on 026c122, beside
+the derivative's detailed routing (run C18).
 
 CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
 of global placement: the net weights from slack, and the resizer passes
