@@ -2511,6 +2511,19 @@ clocks the registers it works with, so the check after the tree measures
 each spare flop's distance to the nearest leaf buffer of any branch, which
 must stay within the 10 um of a new clock wire.
 
+First pass
+----------
+
+The first full pass (runs D1 to D3, ``runs/2026-12-22-x2-first-pass.rst``)
+placed 80,301 cells at +0.7 ps of setup, routed 85,189 with no overflow
+and no marker, and met setup at every corner (+10.7 ps at SS), the clock
+tree's 350 ps and 80 ps (333.5 and 58.1 ps), the SLVT share (9.4%) and the
+drop (1.46%). It left out the ECO stage, and misses hold at FF on 23 port
+inputs by up to 5.0 ps. The butterfly stages spread over 250.4 ps, because
+synthesis rippled stage 5's adder, and the scan enable became a series of
+32 buffers. These are the misses that the next pass addresses, with the
+outline kept as it is.
+
 
 References
 ==========

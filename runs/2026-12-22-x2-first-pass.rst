@@ -3,9 +3,9 @@ Derivative laudar_acq_x2: first full pass
 =========================================
 
 Run D1 synthesized the derivative with two butterflies and built its
-floorplan, and run D2 took it through placement, spares, cloning, scan,
-the clock tree and global routing, with the flow of commit 85b543f on 6
-threads. The floorplan and bank-access plan were reviewed after D1 and
+floorplan, run D2 took it through placement, spares, cloning, scan, the
+clock tree and global routing, with the flow of commit 85b543f on 6
+threads, and run D3 routed it, wrote its GDS and ran its sign-off. The floorplan and bank-access plan were reviewed after D1 and
 before D2 (review rows X1 to X9 in ``doc/design_review.rst``), and D1's
 floorplan was built again with the review's changes before D2 placed it.
 
@@ -143,24 +143,102 @@ branch buffers up to 91.5 um away (slew 68.2 ps at the bank pins), because
 the nearest leaf that drives flops of the banks' former clock net lies on
 the far side of the channel.
 
-Detailed routing
-================
+Detailed routing, GDS and sign-off (D3)
+=======================================
 
-The detailed router ran out of memory. It held 30.2 GB at its peak after
-iteration 0 (21,290 violations, 18 min on 6 threads), beside the release
-run R3's own detailed routing at 27 GB, and the kernel stopped it in
-iteration 1. The released block's router peaks at 28 to 30 GB, so the two
-cannot share the machine's 47 GB. The derivative's detailed routing, fill,
-GDS and sign-off were not run in this session. The first pass takes the
-routed database straight to fill (``X2_FINAL_START=5_2_route``), without
-the ECO and balance stages.
+The detailed router ran out of memory twice. It holds about 30 GB (32.7 GB
+at its peak), and the release run R3's router, ECO router and spare router
+held 22 to 30 GB beside it, of the machine's 47 GB. The kernel stopped the
+derivative's router both times, never R3's. Run D3 routed it alone after
+R3 had ended, on 10 threads, with the flow of commit 15f7566. The first
+pass takes the routed database straight to fill
+(``X2_FINAL_START=5_2_route``), without the ECO and balance stages.
+
+- Detailed routing: 2,546 s, violations 21,290, 2,698, 1,880, 33, 5, 5
+  and 0 after the iterations, 494,008 um of wire and 867,771 vias.
+- ``signoff run signoff/laudar_acq_x2.toml`` on 12 cores, in both modes
+  and at SS, TT and FF::
+
+    SIGNOFF FAIL laudar_acq_x2 (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - D3
+   * - Cells (sign-off's count)
+     - 82,088 synthesized, 85,189 placed and routed (75,570 logic cells, 13,095 registers)
+   * - Cell area, utilization
+     - 12,590.9 um2, 54.3% of the core with the macros
+   * - Setup at SS, TT and FF, functional mode
+     - +10.7, +163.3 and +214.6 ps
+   * - Hold at SS, TT and FF, functional mode
+     - +17.9, +6.3 and -5.0 ps (23 endpoints, 38.7 ps in all)
+   * - Shift mode
+     - setup +697.1 ps at SS, hold -5.0 ps at FF (the same port paths)
+   * - Clock insertion delay and skew at SS (own check, extracted)
+     - 333.5 ps and 58.1 ps; sign-off's latency 288.4 ps and skew 52.9 ps
+   * - Power at SS on the workload, IR drop
+     - 87.86 mW, 1.46% (9.21 mV) against 2%
+   * - DRC, LVS, router markers
+     - clean, clean, 0
+   * - FFT hold, header latency
+     - 585 and 840 cycles
+   * - Coverage, mutants
+     - 99.9% lines, 99.5% branches; 90% and 70%
+
+The worst setup path at SS runs from ``u_correlator.corr_sample_s[3]`` to
+``g_tap[17].u_tap.sum_im[20]`` (+10.7 ps), as after global routing. The
+worst hold path at FF runs from the ``desc_data[4]`` pin into
+``u_desc_queue.pin_fields[4]`` (-5.0 ps). Every hold miss is a port input
+with its minimum delay of 0 into a pin register,, and the first pass left out
+the ECO stage, which repairs hold on extracted parasitics.
+
+The own checks on the routed database (``make x2-own-checks``) passed 3 of
+5:
+
+- pass: SLVT share 9.4% of 85,189 cells; insertion delay 333.5 ps and skew
+  58.1 ps at SS; spares (the farthest design cell 24.0 um from a cluster
+  centre).
+- fail: the butterfly stages, spread 250.4 ps (butterfly 0: 272.6, 154.0,
+  201.4, 178.9 and 30.0 ps on stages 1 to 5; butterfly 1: 423.8, 168.6,
+  222.6, 96.9 and 22.2 ps), from the carry ripple of stage 5.
+- fail: the floorplan check's trace of the scan enable. ``repair_design``
+  strung ``scan_en`` into a series of ``load_slew`` buffers, and the far
+  butterfly flops sit 32 buffers down, one more than the check follows.
+  Shift mode still meets setup by 697 ps.
+
+Misses by class
+===============
+
+The misses stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Miss
+     - First fix
+   * - Hold (sign-off ``slack``)
+     - 23 port-input endpoints at FF, worst -5.0 ps
+     - run the ECO stage (``X2_FINAL_START=5_5_balance``)
+   * - Record (sign-off ``record``)
+     - no ``laudar_acq_x2`` rows in ``runs/signoff.csv``
+     - a development run with ``--record`` once the pass is clean
+   * - Butterfly balance (own check)
+     - spread 250.4 ps against 60 ps
+     - find why synthesis ripples stage 5's adder
+   * - Scan enable tree (own check)
+     - 32 buffers in series on ``scan_en``
+     - build the enable as a tree (buffer it before ``repair_design``)
 
 Not run or not checked
 ======================
 
-- Detailed routing, GDS, extraction, ``signoff run
-  signoff/laudar_acq_x2.toml`` and the derivative's own checks on a routed
-  database.
-- IR drop: no figure yet, on any database.
-- The derivative's floorplan and placement with the ECO and balance
-  stages.
+- The ECO and balance stages, and the views of the derivative.
+- The spare flops' reach on the routed database was read but not judged:
+  6 of 84 lie beyond 10 um of a leaf after the tree (D2).
+- The SRAM clock buffers of the east FFT banks hang up to 91.5 um from
+  their feeding branch (D2), with 68.2 ps of slew at the bank pins after
+  the tree with estimated wires; sign-off's clock slew at TT is 18.3 ps.
+- IR drop has sign-off's figure only; the own IR check is not written.

@@ -459,7 +459,7 @@ which the start checks compare the rebuilt databases.
      - core 240.624 x 149.040 um at 52.1%, reviewed before placement (X1 to X9), `first pass of the derivative <2026-12-22-x2-first-pass.rst>`_
    * - D2
      - 85b543f, derivative ``laudar_acq_x2``
-     - placement, spares, cloning, scan, clock tree, global routing, 6 threads; detailed routing stopped by the kernel out of memory
+     - placement, spares, cloning, scan, clock tree, global routing, 6 threads; two attempts at detailed routing stopped by the kernel out of memory beside run R3
      - +5.6 (global route, flow estimate); +0.7 placed
      - 0
      - +5.0 ps at FF (flow estimate)
@@ -468,6 +468,17 @@ which the start checks compare the rebuilt databases.
      - 80,301 placed, and 1,008 spares
      - 11,967.5 placed
      - insertion delay 361.9 ps (miss), skew 54.4 ps, stage spread 266.4 ps (miss), spare spread 24.0 um, `first pass of the derivative <2026-12-22-x2-first-pass.rst>`_
+   * - D3
+     - 15f7566, derivative ``laudar_acq_x2``, on D2's global route
+     - detailed routing alone on 10 threads (2,546 s), fill, GDS, ``signoff run signoff/laudar_acq_x2.toml`` on 12 cores, own checks; no ECO stage
+     - +10.7
+     - 0
+     - -5.0 ps at FF, 23 port-input endpoints (miss)
+     - 0
+     - 0 router, DRC clean
+     - 85,189 routed, and 1,008 spares
+     - 12,590.9
+     - SIGNOFF FAIL (27 passed; failed: slack, record); IR 1.46%, power 87.86 mW; own checks 3 of 5 (stage spread 250.4 ps, scan enable chain), `first pass of the derivative <2026-12-22-x2-first-pass.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads

@@ -238,60 +238,82 @@ release 1.2.1's patches, so its function is release 1.2.1's and its FFT
 holds 585 cycles an acquisition instead of 1,097. The flow runs the
 released stage scripts with the derivative's settings
 (`flow/laudar_acq_x2.tcl`), and its limits are
-`signoff/laudar_acq_x2.limits.toml`.
+`signoff/laudar_acq_x2.limits.toml`. It has had one full pass, not yet
+clean, and is not signed off.
 
-![laudar_acq_x2 placed, by unit, run D2](doc/layout_x2_units.png)
+![laudar_acq_x2 routed, by unit, with its spare clusters, run D3](doc/layout_x2_units.png)
 
-The picture is the placed database of run D2, drawn as for the released
-block. The FFT cluster is centred at 0.70 of the core width with a channel
-of 63.5 um between the banks' pin edges, because every bank is read and
-written by both butterflies in every cycle.
+The picture is the final database of run D3, drawn as for the released
+block, with the 42 spare clusters as black squares. The FFT cluster is
+centred at 0.70 of the core width with a channel of 63.5 um between the
+banks' pin edges, because every bank is read and written by both
+butterflies in every cycle. `doc/layout_x2_placed.png` shows the placed
+database of run D2 and `doc/layout_x2_routed.png` the routed wiring of D3.
 
-Figures of the first pass (`runs/2026-12-22-x2-first-pass.rst`, runs D1
-and D2 on the flow of commit 85b543f):
+Its sign-off, on the first pass's final database (run D3, flow of commit
+15f7566, `runs/2026-12-22-x2-first-pass.rst`):
 
-| Figure | Limit or target | Measured |
+    SIGNOFF FAIL laudar_acq_x2 (not signed off): 27 passed; failed: slack,
+    record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+| Figure | Limit or target | Measured (runs D1 to D3) |
 |---|---|---|
-| Cells | at most 176,000 | 82,088 synthesized, 80,301 placed, 85,067 after the clock tree (SLVT check count, spares apart) |
-| Starting utilization | 52% | 52.1% (52.5% with taps) |
-| Outline | about 1.6:1 | 240.624 x 149.040 um core, 1.614:1 |
-| FFT hold, bench at two butterflies | at most 610 cycles | 585 |
-| Setup at SS after placement, flow constraints, ideal clocks | within about 5% of the period | +0.7 ps |
-| Setup at SS and hold at FF after global routing (flow estimate) | no violation | +5.63 ps and +5.00 ps |
+| Cells | at most 176,000 | 82,088 synthesized, 80,301 placed, 85,189 routed, with 1,008 spares |
+| Starting utilization | 52% | 52.1% (52.5% with taps); 54.3% routed |
+| Outline | about 1.6:1 | 240.624 x 149.040 um core, 1.614:1; die 37,564.6 um2 |
+| Setup, functional mode | no violation | +10.7 ps at SS, +214.6 ps at FF |
+| Hold, both modes | no violation | -5.0 ps at FF (miss, 23 port-input endpoints), +17.9 ps at SS |
 | Global routing overflow | 0 | 0 |
-| Clock insertion delay and skew at SS (placement-estimated wires) | 350 ps and 80 ps | 361.9 ps (miss) and 54.4 ps |
-| SLVT share | at most 35% | 9.2% |
-| Butterfly stages at placement | within 60 ps | 266.4 ps (miss): stage 5 is a ripple of 12 majority cells in both butterflies |
-| Spare spread | 25 um | 24.0 um; 6 of 84 spare flops beyond 10 um of a leaf |
-| Function checks at two butterflies | pass | 12 runs, 99.9% lines, 99.5% branches, mutants 27 of 30 and 14 of 20 |
+| Clock insertion delay and skew at SS | 350 ps and 80 ps | 333.5 ps and 58.1 ps |
+| SLVT share | at most 35% | 9.4% |
+| Static IR drop at SS | 2% per rail | 1.46% |
+| Power on the workload at SS | none | 87.86 mW |
+| Butterfly stages | within 60 ps | 250.4 ps (miss): stage 5 is a carry ripple in both butterflies |
+| FFT hold at full load | at most 610 cycles | 585 |
+| DRC, LVS, routing | clean | clean |
+| Spare spread | 25 um | 24.0 um |
+| Coverage, mutants at two butterflies | 90%; 26 of 30 and 14 of 20 | 99.9% lines, 99.5% branches; 27 of 30 and 14 of 20 |
 
 ### Closed for the derivative
 - Its RTL top, design JSON, sources, bench width and sign-off
   configuration, and its function checks in CI.
 - Its floorplan from the first synthesis, reviewed before placement (X1 to
   X9 in `doc/design_review.rst`), with the changes that the review asked.
-- Placement with the spares designed in before the tree, the tree, and
-  global routing without overflow.
+- One full pass at full size: placement with the spares designed in
+  before the tree, the tree, routing without overflow or markers, GDS,
+  sign-off in both modes at every corner, and its own checks.
 - The shared scripts take the derivative's settings with the released
-  values as defaults. The released floorplan through scan flops writes the
-  same DEF as run R2's, and release run R3 rebuilt releases 1.0 and 1.1
-  with them.
+  values as defaults. Release run R3 rebuilt release 1.0's netlist and
+  final DEF, and release 1.1's final DEF, byte-identical to run R2's with
+  them.
 
 ### Open for the derivative
-- Detailed routing, GDS and `signoff run signoff/laudar_acq_x2.toml` have
-  not run. The first attempt ran out of memory beside release run R3's
-  own router (30.2 GB against 27 GB, of 47 GB). No miss of the derivative
-  is listed in `signoff/pending` yet, because sign-off has not judged it.
-- The butterfly stage spread (266.4 ps at placement) comes from a carry
-  ripple that synthesis chose in stage 5. It is to be fixed in synthesis.
-- Clock insertion delay is 11.9 ps over 350 ps after the tree. The east
-  banks' SRAM clock buffers hang 91.5 um from their feeding branch.
-- IR drop has no figure yet, and the own IR check is not written.
-- Six spare flops lie beyond 10 um of any clock leaf.
+Every miss stands in `signoff/pending`, by class:
+- Hold at FF: 23 port-input endpoints, worst -5.0 ps. The first pass left
+  out the ECO stage (`X2_FINAL_START=5_2_route`), which repairs hold on
+  extracted parasitics.
+- Record: no `laudar_acq_x2` rows in `runs/signoff.csv` until a
+  development run writes them.
+- Butterfly stage spread of 250.4 ps: synthesis chose a ripple of 12
+  majority cells for stage 5's adder in both butterflies, although the RTL
+  writes a prefix adder, and ABC's delay target does not move it.
+- The scan enable reaches the far butterfly flops through 32 buffers in
+  series, which `repair_design` strung, one more than the floorplan check
+  traces.
+
+Further weaknesses, not misses of a check:
+- The detailed router holds about 30 GB, so the derivative can't route
+  beside another routing run on this machine.
+- The east FFT banks' SRAM clock buffers hang up to 91.5 um from their
+  feeding branch, and 6 of 84 spare flops lie beyond 10 um of a leaf.
+- IR drop has sign-off's figure only, and the own IR check is not written.
 - The bench's extra checks of the derivative (`desc_ready`, a write in
   reset, a burst at the frame clip) run only at two butterflies, so that
   the released bench prints what it printed before. Mutants 8, 19 and 25
-  survive at two butterflies (8 shows only inside the correlator).
+  survive at two butterflies (8 shows only inside the correlator), and the
+  control draw meets its bar exactly.
+- The outline is not yet frozen into the derivative's limits as a die-area
+  goal.
 
 ## Building and testing
 
