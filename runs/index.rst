@@ -688,3 +688,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 9 of 9 steps, in 851 s on 8 threads (the derivative's function checks 515 s on 4), beside the derivative's detailed routing on 10
+   * - C19
+     - 1fbce11
+     - ``bash .ci/run`` on a clean clone with an empty HOME, beside the locked limits, three lanes, with the derivative's pending rows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 9 of 9 steps, in 758 s on 8 threads (the derivative's function checks 473 s on 4), beside no other job

@@ -382,7 +382,8 @@ function checks it took 824 s on a clean clone of 5144aac, beside run
 X1's sign-off (run C14). With the third lane and the derivative's function
 checks it took 796 s on 8 threads on a clean clone of 15f7566, beside
 release run R3's detailed routing (run C17), and 851 s on 026c122, beside
-the derivative's detailed routing (run C18).
+the derivative's detailed routing (run C18), and 758 s on 1fbce11, with the
+derivative's pending rows, beside no other job (run C19).
 
 CI places with `PLACE_EFFORT=ci`, which leaves the timing-driven mode out
 of global placement: the net weights from slack, and the resizer passes
