@@ -35,6 +35,12 @@ interface acq_bench_if;
   logic [39:0] bf_difference;
 endinterface
 
+// The derivative's bench always carries the extra checks. The released bench takes them only with
+// their own define, so that its sign-off runs print what they printed before.
+`ifdef LAUDAR_ACQ_X2
+`define LAUDAR_ACQ_EXTRA_CHECKS
+`endif
+
 module laudar_acq_tb;
 
   timeunit 1ns;
@@ -56,6 +62,17 @@ module laudar_acq_tb;
   localparam logic [31:0] POWER_UP_WORD = 32'h3c5a0f96;
   localparam int MAX_FAILURES = 8;
   localparam int BUTTERFLY_DEPTH_LIMIT = 9;  // cycles from bank read to bank write
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+
+  // EXTRA CHECKS
+  localparam int EXTRA_CHECKS = 5;
+  localparam int CHECK_DESC_READY = 0;
+  localparam int CHECK_RESET_WRITE = 1;
+  localparam int CHECK_FRAME_CLIP = 2;
+  localparam int CHECK_ANSWER_ORDER = 3;
+  localparam int CHECK_ONE_BEAT = 4;
+  localparam int CHECK_PRINTED = 4;        // failures printed for each check in a run
+`endif
 
   // RECORD STATES
   localparam int REC_NEW = 0;
@@ -94,6 +111,9 @@ module laudar_acq_tb;
     logic [31:0] rx [1024];
     acq_result_t result;
     logic [127:0] expected [$];
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+    int check = -1;                        // extra check that judges its answer, or -1
+`endif
 
     function new(int index, logic [63:0] value);
       id = index;
@@ -213,6 +233,15 @@ module laudar_acq_tb;
     butterfly_op_t butterfly_ops [$];
     int butterfly_latency = -1;
     int butterfly_checked = 0;
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+
+    // The extra checks that judge what happens now stand in a queue, innermost last, and not in a
+    // plain variable, because Verilator drops a store to a class member that the same task
+    // overwrites later, although a task called in between reads it.
+    int judging [$];
+    int check_judged [EXTRA_CHECKS];
+    int check_failed [EXTRA_CHECKS];
+`endif
 
     function new(virtual acq_bench_if bus);
       vif = bus;
@@ -229,6 +258,12 @@ module laudar_acq_tb;
 
     // FAILURES
     task automatic fail(string reason);
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+      if (judging.size() > 0) begin
+        check_fail(judging[$], reason);
+        return;
+      end
+`endif
       $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
       failures++;
       if (failures >= MAX_FAILURES) begin
@@ -236,6 +271,27 @@ module laudar_acq_tb;
         $finish;
       end
     endtask
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+
+    function automatic string check_title(int which);
+      case (which)
+        CHECK_DESC_READY: return "desc_ready";
+        CHECK_RESET_WRITE: return "write_in_reset";
+        CHECK_FRAME_CLIP: return "frame_clip";
+        CHECK_ANSWER_ORDER: return "answer_order";
+        default: return "one_beat_window";
+      endcase
+    endfunction
+
+    // A failing extra check is counted apart and never stops the run, so that every other check
+    // is still judged. Its first failures are printed with its title.
+    task automatic check_fail(int which, string reason);
+      check_failed[which]++;
+      if (check_failed[which] <= CHECK_PRINTED) begin
+        $display("BENCH FAIL %s: %s: %s (cycle %0d)", test_name, check_title(which), reason, cycle);
+      end
+    endtask
+`endif
 
     // RANDOM NUMBERS
     function automatic int unsigned random_word();
@@ -986,7 +1042,11 @@ module laudar_acq_tb;
       end
       else if (vif.m_axis_tvalid === 1'b1) begin
         if (vif.m_axis_tready) begin
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+          judged_egress_beat(vif.m_axis_tdata, vif.m_axis_tlast, vif.m_axis_tuser, at);
+`else
           egress_beat(vif.m_axis_tdata, vif.m_axis_tlast, vif.m_axis_tuser, at);
+`endif
         end
         else begin
           egress_waiting = 1'b1;
@@ -997,12 +1057,33 @@ module laudar_acq_tb;
         fail("m_axis_tvalid unknown");
       end
       prune_holders(at);
-`ifdef LAUDAR_ACQ_X2
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
       check_desc_ready();
 `endif
     endtask
 
-`ifdef LAUDAR_ACQ_X2
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+    // A beat of a burst that an extra check sent is judged under that check.
+    task automatic judged_egress_beat(logic [127:0] data, bit last, bit user, longint at);
+      burst_record rec;
+      rec = rx_record;
+      if (rec == null && user && by_stamp.exists(data[31:0])) begin
+        rec = by_stamp[data[31:0]];
+      end
+      if (rec == null) begin
+        egress_beat(data, last, user, at);
+        return;
+      end
+      if (rec.check < 0) begin
+        egress_beat(data, last, user, at);
+        return;
+      end
+      judging.push_back(rec.check);
+      check_judged[rec.check]++;
+      egress_beat(data, last, user, at);
+      void'(judging.pop_back());
+    endtask
+
     // DESCRIPTOR QUEUE MIRROR
     int entries_used = 0;                   // queue entries in use in this cycle
     bit entry_arriving = 1'b0;              // transfer in this cycle, in use from the next
@@ -1031,9 +1112,12 @@ module laudar_acq_tb;
         entries_used--;
       end
 
-      if (ready_judged && vif.desc_ready !== (ready_due && out_of_reset)) begin
-        fail($sformatf("desc_ready %b, expected %b with %0d queue entries in use in the cycle before",
-                       vif.desc_ready, ready_due && out_of_reset, entries_used_before));
+      if (ready_judged) begin
+        check_judged[CHECK_DESC_READY]++;
+        if (vif.desc_ready !== (ready_due && out_of_reset)) begin
+          check_fail(CHECK_DESC_READY, $sformatf("desc_ready %b, expected %b with %0d queue entries in use in the cycle before",
+                                                 vif.desc_ready, ready_due && out_of_reset, entries_used_before));
+        end
       end
 
       // rule for the next cycle
@@ -1939,11 +2023,12 @@ module laudar_acq_tb;
       simple_burst(45, 3, 256, 1, random_shape(), rec);
       wait_quiet(4000);
       check_counters();
-`ifdef LAUDAR_ACQ_X2
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
 
       // write taken in reset and abandoned
       // The pins change while the reset still holds the compute side, so the write performed
       // after it shows whether the holding registers kept the values of the take.
+      judging.push_back(CHECK_RESET_WRITE);
       @(posedge vif.clk);
       vif.rst_n = 1'b0;
       wait_cycles(3);
@@ -1963,9 +2048,11 @@ module laudar_acq_tb;
       while (reset_active) begin
         @(posedge vif.clk);
       end
+      check_judged[CHECK_RESET_WRITE] += 2;
       reg_check(REG_PEAK_THRESHOLD, 32'h5a3c0f69, 1'b0);
       reg_check(REG_UW_LOW, 32'h0, 1'b0);
       shadow_write(REG_PEAK_THRESHOLD, 32'h5a3c0f69);
+      void'(judging.pop_back());
 `endif
     endtask
 
@@ -2521,6 +2608,36 @@ module laudar_acq_tb;
       end
       wait_quiet(8000);
       check_counters();
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+
+      // window of one beat while another carrier fills the buffer of its last window
+      // A window takes the free buffer of lowest index, so with the engine idle the windows of
+      // carriers 24 and 25 both take buffer 0. The one-beat window of carrier 24 comes in the
+      // middle of carrier 25's window and takes no buffer, so carrier 25's burst must stay intact.
+      begin
+        beat_t list [$];
+        burst_record filling;
+        simple_burst(24, 0, 256, 1, random_shape(), rec);
+        wait_quiet(4000);
+        filling = new_record(25, 0, 512, 0);
+        filling.check = CHECK_ONE_BEAT;
+        synthesize(filling, random_shape());
+        offer(filling);
+        rec = new_record(24, 1, 256, 1);
+        rec.check = CHECK_ONE_BEAT;
+        rec.tx_beats = 1;
+        offer(rec);
+        window_beats(filling, 1'b1, 1'b1, list);
+        foreach (list[i]) begin
+          beat_queue.push_back(list[i]);
+          if (i == 100) begin
+            queue_window(rec, 1'b1, 1'b0);
+          end
+        end
+        wait_quiet(6000);
+        check_counters();
+      end
+`endif
 
       // compute reset mid-window, then a new descriptor on that carrier
       rec = new_record(40, 6, 512, 0);
@@ -2659,8 +2776,80 @@ module laudar_acq_tb;
       reg_write(REG_CONTROL, 32'h1, 1'b0);
       queue_window(rec, 1'b1, 1'b1);
       wait_quiet(4000);
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+      answer_order();
+`endif
       check_counters();
     endtask
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+
+    // Holders sent to the empty queue take entries 0 to 7, because a descriptor takes the free
+    // entry of lowest index. Each round answers the holders one at a time, in its own order, and
+    // puts a member of one carrier into every entry as it frees, so the members' age follows that
+    // order. One window then answers all members MISSED_WINDOW in the same cycle, and their
+    // headers must leave oldest first. The rounds take the four zigzag paths over the eight
+    // entries and their reverses, which hold every ordered pair of entries once as neighbours in
+    // age.
+    task automatic answer_order();
+      int zigzag [8] = '{0, 1, 7, 2, 6, 3, 5, 4};
+      int order [8];
+      burst_record held [8];
+      burst_record members [8];
+      burst_record rec;
+      int waited;
+      judging.push_back(CHECK_ANSWER_ORDER);
+      for (int round = 0; round < 8; round++) begin
+        for (int k = 0; k < 8; k++) begin
+          order[k] = (zigzag[(round % 2 == 0) ? k : 7 - k] + round / 2) % 8;
+        end
+
+        // holders
+        for (int e = 0; e < 8; e++) begin
+          held[e] = new_record(48 + e, 0, 256, 1);
+          offer(held[e]);
+        end
+        waited = 0;
+        while (held[7].state == REC_OFFERED && waited < 200) begin
+          @(posedge vif.clk);
+          waited++;
+        end
+
+        // members in the round's order
+        // A beat with the next tag answers a holder, and its window finds no descriptor. The
+        // member waits at the pins until the holder's entry is free.
+        for (int k = 0; k < 8; k++) begin
+          rec = new_record(48 + order[k], 1, 256, 1);
+          rec.tx_beats = 1;
+          queue_window(rec, 1'b0, 1'b0);
+          members[k] = new_record(56, 2, 256, 1);
+          members[k].check = CHECK_ANSWER_ORDER;
+          offer(members[k]);
+          waited = 0;
+          while (members[k].state == REC_OFFERED && waited < 200) begin
+            @(posedge vif.clk);
+            waited++;
+          end
+          if (members[k].state == REC_OFFERED) begin
+            fail($sformatf("round %0d: member %0d not accepted into entry %0d within 200 cycles", round, k, order[k]));
+          end
+        end
+
+        // every member answered at once
+        rec = new_record(56, 3, 256, 1);
+        rec.tx_beats = 1;
+        queue_window(rec, 1'b0, 1'b0);
+        wait_quiet(2000);
+        for (int k = 1; k < 8; k++) begin
+          check_judged[CHECK_ANSWER_ORDER]++;
+          if (members[k].header_cycle <= members[k - 1].header_cycle) begin
+            fail($sformatf("round %0d: member %0d (entry %0d) answered at cycle %0d, member %0d (entry %0d) at cycle %0d",
+                           round, k - 1, order[k - 1], members[k - 1].header_cycle, k, order[k], members[k].header_cycle));
+          end
+        end
+      end
+      void'(judging.pop_back());
+    endtask
+`endif
 
     task automatic test_backpressure();
       burst_record rec;
@@ -2816,7 +3005,7 @@ module laudar_acq_tb;
       foreach (boundaries[i]) begin
         boundary_burst(50 + i, 2, boundaries[i][0], boundaries[i][1], boundaries[i][2]);
       end
-`ifdef LAUDAR_ACQ_X2
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
 
       // sums of eight at seven eighths of the negative full scale, just inside the clip
       begin
@@ -2827,6 +3016,7 @@ module laudar_acq_tb;
           point_im[i] = (i % 2 == 0) ? -458752 : 0;
         end
         rec = new_record(60, 2, 512, 0);
+        rec.check = CHECK_FRAME_CLIP;
         synthesize_frame(rec, 7, point_re, point_im);
         offer(rec);
         queue_window(rec, 1'b1, 1'b1);
@@ -2929,6 +3119,12 @@ module laudar_acq_tb;
       $display("%s: %0d descriptors, headers by status %0d %0d %0d %0d %0d %0d %0d, %0d cycles", test_name,
                all_records.size(), status_count[0], status_count[1], status_count[2], status_count[3],
                status_count[4], status_count[5], status_count[6], cycle);
+`ifdef LAUDAR_ACQ_EXTRA_CHECKS
+      for (int i = 0; i < EXTRA_CHECKS; i++) begin
+        $display("EXTRA CHECK %s: %0d judged, %0d failed", check_title(i), check_judged[i], check_failed[i]);
+        failures += check_failed[i];
+      end
+`endif
       if (failures == 0) begin
         $display("BENCH PASS");
       end
