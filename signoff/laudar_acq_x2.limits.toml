@@ -1,7 +1,9 @@
 # Laudar-ACQ with two FFT butterflies a cycle (laudar_acq_x2): the same clocks,
 # modes, port budgets, power and routing limits as laudar_acq, its own cell
-# ceiling and the FFT hold that two butterflies give. Its outline is added
-# as a goal on die_area_um2 once its floorplan is frozen.
+# ceiling, the FFT hold that two butterflies give, and its own frozen
+# outline: a die of 244.944 x 153.360 um (core 240.624 x 149.040 um, 52.1%
+# starting utilization at 1.61:1, from its first synthesis at two
+# butterflies) as a goal on die_area_um2.
 kind = "block"
 kit = "asap7"
 cells = 176000
@@ -97,3 +99,7 @@ max = 610
 figure = "bench_fft_butterflies"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 37564.7
