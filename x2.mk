@@ -38,7 +38,7 @@ x2-synth: $(X2)/1_2_yosys.v
 X2_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_x2.json"))["files"]))')
 $(call x2stamp,$(addprefix $(X2_SRC)/,$(X2_RTL))): $(X2_SRC)/design.json
 
-$(X2)/1_2_yosys.v: $(call x2stamp,$(addprefix $(X2_SRC)/,$(X2_RTL)) $(FLOW_SDC) flow/config.mk flow/config_x2.mk)
+$(X2)/1_2_yosys.v: $(call x2stamp,$(addprefix $(X2_SRC)/,$(X2_RTL)) $(FLOW_SDC) flow/config.mk flow/config_x2.mk flow/synth_butterfly_abc.tcl)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(X2)/reports
 	@start=$$(date +%s); \
@@ -142,14 +142,14 @@ $(X2)/5_4_eco.spef: $(call x2stamp,flow/extract.tcl) $(X2)/5_4_eco.odb
 	@mkdir -p $(X2)/logs
 	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 EXTRACT_FROM=5_4_eco EXTRACT_TO=5_4_eco $(OPENROAD) -log $(X2)/logs/5_4_extract.log flow/extract.tcl
 
-$(X2)/5_5_balance.odb: $(call x2stamp,flow/stage_balance.tcl) $(X2)/5_4_eco.odb $(X2)/5_4_eco.spef
+$(X2)/5_5_balance.odb: $(call x2stamp,flow/stage_balance.tcl flow/stage_balance_butterflies.tcl) $(X2)/5_4_eco.odb $(X2)/5_4_eco.spef
 	$(x2_stage)
 
 x2-final: $(X2)/6_final.odb
 
-# The first full pass takes the routed database straight to fill, without
-# the ECO and balance stages (X2_FINAL_START=5_5_balance runs them).
-X2_FINAL_START ?= 5_2_route
+# The first full pass took the routed database straight to fill
+# (X2_FINAL_START=5_2_route), without the ECO and balance stages.
+X2_FINAL_START ?= 5_5_balance
 
 $(X2)/6_final.odb: $(call x2stamp,flow/final.tcl) $(X2)/$(X2_FINAL_START).odb
 	@mkdir -p $(X2)/logs $(X2)/reports
@@ -168,13 +168,53 @@ $(X2)/6_final.gds: $(X2)/6_final.odb $(call x2stamp,flow/gds_dates.py)
 	$(ORFS_X2) GDS_ALLOW_EMPTY='fake.*' do-klayout_tech do-klayout do-gds-merged
 	$(GDS_DATES) $(X2)/6_1_merged.gds $@
 
+# HAND-OFF VIEWS
+# The released block's view scripts, with the derivative's names.
+X2_VIEWS := $(X2)/views
+.PHONY: x2-views x2-view-reports
+
+x2-views: $(X2_VIEWS)/laudar_acq_x2.lef $(X2_VIEWS)/laudar_acq_x2_SS.lib $(X2_VIEWS)/laudar_acq_x2_FF.lib $(X2_VIEWS)/laudar_acq_x2_func.sdc $(X2_VIEWS)/laudar_acq_x2_shift.sdc
+
+$(X2_VIEWS)/laudar_acq_x2.lef: $(call x2stamp,flow/views.tcl flow/platform.tcl) $(X2)/6_final.odb $(X2)/6_final.gds $(X2)/6_final.spef
+	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 $(OPENROAD) -log $(X2)/logs/views.log flow/views.tcl
+
+# Liberty, one corner a session
+$(X2_VIEWS)/laudar_acq_x2_%.lib: $(call x2stamp,flow/timing_view.tcl flow/platform.tcl constraints/laudar_acq_views.sdc $(FUNC_SDC)) $(X2)/6_final.odb $(X2)/6_final.spef
+	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 VIEW_CORNER=$* $(OPENROAD) -log $(X2)/logs/views_$*.log flow/timing_view.tcl
+
+$(X2_VIEWS)/laudar_acq_x2_%.sdc: $(call x2stamp,flow/mode_view.tcl flow/platform.tcl constraints/laudar_acq_shift.sdc $(FUNC_SDC)) $(X2)/6_final.odb $(X2)/6_final.spef
+	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 VIEW_MODE=$* $(OPENROAD) -log $(X2)/logs/views_$*.log flow/mode_view.tcl
+
+x2-view-reports: $(X2)/reports/model_vs_flat.rst $(X2)/reports/lef_summary.rst $(X2)/reports/clock_latency.rst
+
+$(X2)/reports/model_vs_flat.rst: $(call x2stamp,scripts/model_vs_flat.tcl scripts/port_slack.tcl flow/platform.tcl $(FUNC_SDC)) $(X2_VIEWS)/laudar_acq_x2_SS.lib $(X2_VIEWS)/laudar_acq_x2_FF.lib $(X2_VIEWS)/laudar_acq_x2.lef
+	DESIGN_TOP=laudar_acq_x2 tclsh scripts/model_vs_flat.tcl $(X2) laudar_acq_x2 > $@.tmp && mv $@.tmp $@
+
+$(X2)/reports/lef_summary.rst: $(call x2stamp,scripts/lef_summary.tcl flow/platform.tcl) $(X2_VIEWS)/laudar_acq_x2.lef
+	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 LEF_FILE=$(X2_VIEWS)/laudar_acq_x2.lef LEF_SUMMARY=$@ $(OPENROAD) scripts/lef_summary.tcl
+
+$(X2)/reports/clock_latency.rst: $(call x2stamp,scripts/clock_latency.tcl flow/platform.tcl $(FUNC_SDC)) $(X2)/6_final.odb $(X2)/6_final.spef
+	@mkdir -p $(X2)/logs
+	printf '.. list-table:: Clock insertion delay (ps)\n   :header-rows: 1\n\n   * - Clock\n     - Corner\n     - Sinks\n     - Earliest, early path\n     - Mean, late path\n     - Latest, late path\n' > $@.tmp
+	for corner in SS FF; do \
+	  BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 CORNER=$$corner CHECK_DB=$(X2)/6_final.odb CHECK_SPEF=$(X2)/6_final.spef $(OPENROAD) -log $(X2)/logs/clock_latency_$$corner.log scripts/clock_latency.tcl > $@.$$corner || exit 1; \
+	  grep -q FAIL $@.$$corner && { cat $@.$$corner; exit 1; }; \
+	  sed -n '/^   \* - /,$$p' $@.$$corner >> $@.tmp; \
+	done
+	rows=$$(grep -c '^   \* - ``' $@.tmp); [ "$$rows" -eq 4 ] || { echo "clock_latency: $$rows rows, 4 expected"; exit 1; }
+	mv $@.tmp $@
+
 # SIGN-OFF
-# A first pass is judged however dirty. Every miss goes to the pending
-# list by class.
+# 'make x2-signoff' writes the derivative's rows of the record; with
+# RELEASE=1 it applies the release bars and compares with them. The own
+# checks and the views follow either way.
 X2_SIGNOFF_OUT ?= build/signoff/laudar_acq_x2
 
-x2-signoff: $(X2)/6_final.gds $(X2)/6_final.spef
-	signoff run signoff/laudar_acq_x2.toml -j $(SIGNOFF_CORES) --out $(X2_SIGNOFF_OUT)
+x2-signoff: $(X2)/6_final.gds $(X2)/6_final.spef x2-views
+	@status=0; \
+	signoff run signoff/laudar_acq_x2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(X2_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) --no-print-directory x2-own-checks x2-view-reports || status=1; \
+	exit $$status
 
 # LAYOUT PICTURES
 .PHONY: x2-image

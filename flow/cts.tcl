@@ -94,6 +94,7 @@ foreach net [$block getNets] {
 }
 
 set macro_index 0
+set macro_repeaters {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
   if {![dict exists $leaves $root]} {
@@ -114,6 +115,30 @@ foreach entry $macro_clocks {
   set branch [[$parent getFirstOutput] getInst]
   set parent [[$branch findITerm A] getNet]
   set name "clkbuf_macro_$macro_index"
+
+  # A macro whose feeding branch lies farther than the repeat distance
+  # gets a repeater halfway along the feed, which the macros of one
+  # branch share. No leaf of its own clock need lie beside a bank: the
+  # derivative's east banks sit among flops of the FFT's gated clock only.
+  set repeat_distance [design_setting macro_feed_repeat 0]
+  lassign [[$branch findITerm A] getAvgXY] ok branch_x branch_y
+  set feed_distance [expr {abs($branch_x - $pin_x) + abs($branch_y - $pin_y)}]
+  if {$repeat_distance > 0 && $feed_distance > [ord::microns_to_dbu $repeat_distance]} {
+    set repeater_key [list [$parent getName] [[$iterm getInst] getName]]
+    if {![dict exists $macro_repeaters $repeater_key]} {
+      set repeater_name "clkbuf_macro_feed_[dict size $macro_repeaters]"
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $repeater_name]
+      set repeater_net [odb::dbNet_create $block "${repeater_name}_net"]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $parent
+      [$repeater findITerm Y] connect $repeater_net
+      $repeater setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
+      $repeater setPlacementStatus PLACED
+      dict set macro_repeaters $repeater_key $repeater_net
+      puts [format "%s halfway between %s and %s, %.1f um apart" $repeater_name [$branch getName] [[$iterm getInst] getName] [ord::dbu_to_microns $feed_distance]]
+    }
+    set parent [dict get $macro_repeaters $repeater_key]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
@@ -135,6 +160,50 @@ foreach entry $macro_clocks {
   incr macro_index
 }
 
+# SPARE FLOPS
+# A spare flop was placed beside the nearest flop before the tree. One
+# that now lies beyond the reach of every leaf buffer moves beside the
+# nearest leaf, so that a fix clocks it over a short wire.
+set spare_reach [design_setting spare_flop_reach 0]
+set moved_spares {}
+if {$spare_reach > 0} {
+  set flop_leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clkload)} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend flop_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+        break
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_c\d+_} [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set nearest_distance 1e18
+    foreach leaf $flop_leaves {
+      lassign $leaf leaf_x leaf_y leaf_name
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest_distance <= [ord::microns_to_dbu $spare_reach]} continue
+    lassign $nearest leaf_x leaf_y leaf_name
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$leaf_x - [$box getDX] / 2}] [expr {$leaf_y - [$box getDY] / 2}]
+    lappend moved_spares $inst
+    puts [format "%s moves beside %s, %.1f um away" [$inst getName] $leaf_name [ord::dbu_to_microns $nearest_distance]]
+  }
+}
+
 # SCAN ORDER
 source flow/scan_reorder.tcl
 
@@ -152,6 +221,9 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
+foreach inst $moved_spares {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 

@@ -11,6 +11,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+if {[design_setting scan_enable_tree 0]} {
+  set block [ord::get_db_block]
+  source flow/scan_enable_tree.tcl
+}
 buffer_ports -inputs -outputs
 repair_design
 

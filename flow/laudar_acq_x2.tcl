@@ -13,4 +13,9 @@ set design_settings [dict create \
   register_pins_end 0.55 \
   placed_db 3_2_spares.odb \
   stage_balance_stops 0 \
+  stage_balance_butterflies 1 \
+  scan_enable_tree 1 \
+  scan_enable_depth 10 \
+  macro_feed_repeat 60 \
+  spare_flop_reach 10 \
 ]

@@ -13,4 +13,4 @@ set ::clock_tree_built 1
 read_sdc constraints/laudar_acq_$mode.sdc
 
 file mkdir $build_dir/views
-write_sdc -no_timestamp $build_dir/views/laudar_acq_$mode.sdc
+write_sdc -no_timestamp $build_dir/views/${design}_$mode.sdc

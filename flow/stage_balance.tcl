@@ -93,6 +93,14 @@ proc hold_at {pin} {
 set worst [stage_slacks]
 put_table before $worst
 
+# Two butterflies are balanced one by one and together.
+set stops [design_setting stage_balance_stops 1]
+if {[design_setting stage_balance_butterflies 0]} {
+  source flow/stage_balance_butterflies.tcl
+  write_db $build_dir/5_5_balance.odb
+  exit
+}
+
 # The slowest cell on the path, by its own arc, that has a faster twin of
 # the same footprint.
 proc faster_twin {master_name} {
@@ -113,7 +121,6 @@ proc faster_twin {master_name} {
 # A derivative's first pass may go on with the stages unbalanced, so that
 # the rest of the flow and sign-off still run, and the own checks list the
 # miss.
-set stops [design_setting stage_balance_stops 1]
 set swaps {}
 while {[spread_of $worst] > $target} {
   if {[llength $swaps] >= $max_swaps} {

@@ -12,4 +12,4 @@ read_sdc constraints/laudar_acq_views.sdc
 read_spef $build_dir/6_final.spef
 
 file mkdir $build_dir/views
-write_timing_model -library_name laudar_acq_$corner -cell_name laudar_acq $build_dir/views/laudar_acq_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib

@@ -314,26 +314,34 @@ verdict [expr {[llength $floating] == 0}] "every supply pin on VDD or VSS [lrang
 
 # SCAN
 # Every edge-triggered flop is a scan flop whose enable comes from scan_en,
-# directly or through buffers.
-proc driven_from_port {net port_name} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+# directly or through buffers. The trace follows the whole path, and the
+# enable must be a tree, not a series of slew buffers.
+proc enable_depth {net port_name} {
+  set depth 0
+  set seen {}
+  while {![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port_name} {
-        return 1
+        return $depth
       }
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      return -1
     }
     set master [[$driver getInst] getMaster]
     if {![regexp {^(BUF|HB)} [$master getName]]} {
-      return 0
+      return -1
     }
     set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
   }
-  return 0
+  return -1
 }
+set enable_limit [design_setting scan_enable_depth 31]
+set enable_deepest 0
+set enable_deepest_flop ""
 set plain {}
 set unenabled {}
 set flops 0
@@ -362,12 +370,17 @@ foreach cell [all_registers -edge_triggered -cells] {
     continue
   }
   set enable [[$inst findITerm SE] getNet]
-  if {$enable eq "NULL" || ![driven_from_port $enable scan_en]} {
+  set depth [expr {$enable eq "NULL" ? -1 : [enable_depth $enable scan_en]}]
+  if {$depth < 0} {
     lappend unenabled [$inst getName]
+  } elseif {$depth > $enable_deepest} {
+    set enable_deepest $depth
+    set enable_deepest_flop [$inst getName]
   }
 }
 verdict [expr {$flops > 0 && [llength $plain] == 0}] "all $flops flops are scan flops [lrange $plain 0 4]"
 verdict [expr {[llength $unenabled] == 0}] "every scan enable comes from scan_en [lrange $unenabled 0 4]"
+verdict [expr {$enable_deepest <= $enable_limit}] "scan_en reaches every flop through at most $enable_limit buffers (deepest $enable_deepest, at $enable_deepest_flop)"
 if {$spare_flops} {
   verdict [expr {[llength $spare_chained] == 0}] "all $spare_flops spare flops are off the chains, scan input and enable tied [lrange $spare_chained 0 4]"
 }

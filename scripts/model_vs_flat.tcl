@@ -1,5 +1,7 @@
 cd [file dirname [file dirname [file normalize [info script]]]]
 set build_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/laudar_acq"}]
+set design [expr {[llength $argv] > 1 ? [lindex $argv 1] : "laudar_acq"}]
+set ::env(VIEW_DESIGN) $design
 set out_dir $build_dir/model_vs_flat
 set tolerance 5.0 ;# ps, beyond which a difference is listed
 file mkdir $out_dir
@@ -63,7 +65,7 @@ set openroad {openroad -no_splash -exit -no_init -threads 2}
 set sta {sta -no_splash -exit -no_init -threads 2}
 set beyond {}
 foreach corner {SS FF} {
-  foreach view [list $build_dir/views/laudar_acq_$corner.lib $build_dir/views/laudar_acq.v] {
+  foreach view [list $build_dir/views/${design}_$corner.lib $build_dir/views/$design.v] {
     if {![file exists $view]} {
       fail "$view is missing: make views first"
     }

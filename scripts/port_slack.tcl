@@ -3,6 +3,7 @@ set corner $::env(VIEW_CORNER)
 set build_dir $::env(BUILD_DIR)
 set out_dir $::env(PORT_SLACK_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set view_design [expr {[info exists ::env(VIEW_DESIGN)] ? $::env(VIEW_DESIGN) : "laudar_acq"}]
 
 # PORT GROUPS
 # Ports, direction and the checks that must find paths. The clock pins
@@ -111,6 +112,7 @@ proc write_wrapper_sdc {source target references_name} {
 }
 
 proc write_wrapper_netlist {netlist target} {
+  global view_design
   set channel [open $netlist]
   set declarations {}
   set names {}
@@ -131,9 +133,9 @@ proc write_wrapper_netlist {netlist target} {
     lappend connections ".$name\($name\)"
   }
   set channel [open $target w]
-  puts $channel "module laudar_acq_wrapper ([join $names {, }]);"
+  puts $channel "module ${view_design}_wrapper ([join $names {, }]);"
   puts $channel [join $declarations \n]
-  puts $channel "  laudar_acq block ([join $connections {, }]);"
+  puts $channel "  $view_design block ([join $connections {, }]);"
   puts $channel "endmodule"
   close $channel
 }
@@ -154,11 +156,11 @@ if {$role eq "flat"} {
 } elseif {$role eq "model"} {
   # The block is timed through its model alone. The buffer library only
   # supplies the driving cell that the SDC names.
-  read_liberty $build_dir/views/laudar_acq_$corner.lib
+  read_liberty $build_dir/views/${view_design}_$corner.lib
   read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*]
-  write_wrapper_netlist $build_dir/views/laudar_acq.v $out_dir/laudar_acq_wrapper.v
-  read_verilog $out_dir/laudar_acq_wrapper.v
-  link_design laudar_acq_wrapper
+  write_wrapper_netlist $build_dir/views/$view_design.v $out_dir/${view_design}_wrapper.v
+  read_verilog $out_dir/${view_design}_wrapper.v
+  link_design ${view_design}_wrapper
   read_sdc $out_dir/wrapper_$corner.sdc
 } else {
   error "PORT_SLACK_ROLE must be flat or model"

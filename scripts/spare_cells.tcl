@@ -248,4 +248,19 @@ foreach entry [lsort -dictionary -index 0 $reach] {
   puts [format "INFO    %-22s free %6.1f um (%s, %d flops), any %6.1f um (%s)" $name [um $free_distance] $free_leaf $free_fanout [um $any_distance] $any_branch]
 }
 
+# A design that sets a reach holds every spare flop within it of a leaf of
+# any branch.
+set spare_reach [design_setting spare_flop_reach 0]
+if {$spare_reach > 0} {
+  set beyond {}
+  foreach entry $reach {
+    lassign $entry name nearest
+    set distance [tcl::mathfunc::min {*}[lmap item [dict values $nearest] {lindex $item 0}]]
+    if {[um $distance] > $spare_reach} {
+      lappend beyond [format "%s %.1f um" $name [um $distance]]
+    }
+  }
+  verdict [expr {[llength $beyond] == 0}] "every spare flop within $spare_reach um of a leaf of any branch, [llength $beyond] beyond [lrange $beyond 0 5]"
+}
+
 exit [expr {$failures > 0}]

@@ -1,0 +1,246 @@
+# BALANCE OF EACH BUTTERFLY AND OF BOTH
+# With two butterflies the stages are balanced three times over: each
+# butterfly's stages 1 to 5, and stages 1 to 6 with each stage's worst
+# slack over both. A group whose spread exceeds the target first loses
+# slack on its fastest stage, by a swap to the slower threshold twin on
+# that stage's worst path (leakage recovery), and only where none is left
+# gains it on its slowest stage, by a swap to the SLVT twin. No cell is
+# swapped twice, no delay cell or wire is added, and a swap that raises
+# the total excess over the target, takes worst setup below 10 ps (or
+# lower than it was) or hold at the swapped cell below 3 ps is undone.
+set max_swaps [design_setting stage_balance_swaps 2000]
+
+set key_pins {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set name [get_full_name $cell]
+  if {![regexp {bf_st(\d+)_} $name -> stage]} continue
+  set butterfly all
+  regexp {g_butterfly\[(\d+)\]} $name -> butterfly
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin is_clock]} continue
+    dict lappend key_pins "$butterfly $stage" $pin
+  }
+}
+set butterflies [lsort -unique [lmap key [dict keys $key_pins] {lindex $key 0}]]
+set butterflies [lsearch -all -inline -not -exact $butterflies all]
+puts $report "butterflies: $butterflies, [dict size $key_pins] stage groups of endpoints"
+
+# Worst slack and its pin for each butterfly and stage.
+proc key_slacks {} {
+  global key_pins
+  set worst {}
+  dict for {key pins} $key_pins {
+    set best ""
+    set best_pin ""
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack eq ""} continue
+      if {$best eq "" || $slack < $best} {
+        set best $slack
+        set best_pin $pin
+      }
+    }
+    if {$best eq ""} {
+      error "stage $key has no timed endpoint"
+    }
+    dict set worst $key [list $best $best_pin]
+  }
+  return $worst
+}
+
+# Each group maps a stage to the butterfly and stage that set its worst
+# slack.
+proc groups_of {worst} {
+  global butterflies
+  set groups {}
+  foreach butterfly $butterflies {
+    set group {}
+    foreach key [dict keys $worst] {
+      lassign $key owner stage
+      if {$owner eq $butterfly} {
+        dict set group $stage $key
+      }
+    }
+    dict set groups "butterfly $butterfly" $group
+  }
+  set group {}
+  foreach key [dict keys $worst] {
+    set stage [lindex $key 1]
+    if {![dict exists $group $stage] || [lindex [dict get $worst $key] 0] < [lindex [dict get $worst [dict get $group $stage]] 0]} {
+      dict set group $stage $key
+    }
+  }
+  dict set groups both $group
+  return $groups
+}
+
+# Spread of each group, with the keys of its slowest and fastest stages.
+proc spreads_of {worst} {
+  set result {}
+  dict for {name group} [groups_of $worst] {
+    set low ""
+    set high ""
+    foreach key [dict values $group] {
+      set slack [lindex [dict get $worst $key] 0]
+      if {$low eq "" || $slack < [lindex [dict get $worst $low] 0]} {
+        set low $key
+      }
+      if {$high eq "" || $slack > [lindex [dict get $worst $high] 0]} {
+        set high $key
+      }
+    }
+    dict set result $name [list [expr {[lindex [dict get $worst $high] 0] - [lindex [dict get $worst $low] 0]}] $low $high]
+  }
+  return $result
+}
+
+proc excess_of {spreads} {
+  global target
+  set excess 0.0
+  foreach entry [dict values $spreads] {
+    set excess [expr {$excess + max(0.0, [lindex $entry 0] - $target)}]
+  }
+  return $excess
+}
+
+proc put_groups {label worst} {
+  global report
+  dict for {name group} [groups_of $worst] {
+    set row {}
+    foreach stage [lsort -integer [dict keys $group]] {
+      lappend row [format "%d: %.1f" $stage [lindex [dict get $worst [dict get $group $stage]] 0]]
+    }
+    set spread [lindex [dict get [spreads_of $worst] $name] 0]
+    puts $report [format "%s %-12s %s, spread %.1f ps" $label $name [join $row {, }] $spread]
+  }
+}
+
+# Threshold twins of the same footprint, one step slower or straight to
+# SLVT.
+proc twin_of {master_name direction} {
+  set steps [expr {$direction eq "slower" ? {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+                                           : {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_SL}}]
+  foreach {from to} $steps {
+    if {[string match *$from $master_name]} {
+      set twin [string map [list $from $to] $master_name]
+      set db [ord::get_db]
+      set old [$db findMaster $master_name]
+      set new [$db findMaster $twin]
+      if {$new ne "NULL" && [$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} {
+        return $twin
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# The cell of the largest arc on the worst path into a pin that has a
+# twin in the direction and was never swapped.
+proc path_choice {endpoint direction} {
+  global swapped
+  set path [[lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0] path]
+  set pins [$path pins]
+  set choice ""
+  set choice_delay -1.0
+  for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+    set pin [lindex $pins $i]
+    set input [lindex $pins [expr {$i + 1}]]
+    if {[get_property $input is_clock]} break
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $swapped [get_full_name $cell]]} continue
+    set twin [twin_of [get_property $cell ref_name] $direction]
+    if {$twin eq ""} continue
+    set arc [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])
+                   - max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
+    if {$arc > $choice_delay} {
+      set choice_delay $arc
+      set choice [list $cell $twin $pin $choice_delay]
+    }
+  }
+  return $choice
+}
+
+set worst [key_slacks]
+put_groups before $worst
+set swapped {}
+set swaps {}
+set stuck {}
+set undone 0
+while {[llength $swaps] < $max_swaps} {
+  set spreads [spreads_of $worst]
+  set excess [excess_of $spreads]
+  if {$excess <= 0.0} break
+
+  # The group furthest over the target that still has a move
+  set order [lsort -real -decreasing -index 1 [lmap {name entry} $spreads {list $name [lindex $entry 0]}]]
+  set move ""
+  foreach item $order {
+    lassign $item name spread
+    if {$spread <= $target} break
+    lassign [dict get $spreads $name] spread low high
+    foreach {direction key} [list slower $high faster $low] {
+      if {[dict exists $stuck "$direction $key"]} continue
+      set endpoint [lindex [dict get $worst $key] 1]
+      set choice [path_choice $endpoint $direction]
+      if {$choice eq ""} {
+        dict set stuck "$direction $key" 1
+        continue
+      }
+      set move [list $name $direction $key {*}$choice]
+      break
+    }
+    if {$move ne ""} break
+  }
+  if {$move eq ""} {
+    puts $report "FAIL  no swap left in any group over the target"
+    break
+  }
+
+  lassign $move group direction key cell twin output arc
+  set name [get_full_name $cell]
+  set old [get_property $cell ref_name]
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [hold_at $output]
+  replace_cell $cell $twin
+  dict set swapped $name 1
+  set after [key_slacks]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [hold_at $output]
+  set keep 1
+  if {[excess_of [spreads_of $after]] > $excess + 0.05} {
+    set keep 0
+  } elseif {$setup_after < $setup_before && $setup_after < 10.0} {
+    set keep 0
+  } elseif {$hold_after < $hold_before && $hold_after < 3.0} {
+    set keep 0
+  }
+  if {!$keep} {
+    replace_cell $cell $old
+    incr undone
+    set worst [key_slacks]
+    continue
+  }
+  lappend swaps [list $name $old $twin $group $key $arc $hold_before $hold_after]
+  set worst $after
+  set stuck {}
+}
+if {[llength $swaps] >= $max_swaps} {
+  puts $report "FAIL  $max_swaps swaps and the groups are still [format %.1f [excess_of [spreads_of $worst]]] ps over the target in all"
+}
+
+foreach swap $swaps {
+  lassign $swap name old new group key arc hold_before hold_after
+  puts $report [format "swapped  %s %s -> %s, %s stage %s, arc %.1f ps, hold at its output %.1f -> %.1f ps, wires kept" \
+    $name $old $new $group [lindex $key 1] $arc $hold_before $hold_after]
+}
+put_groups after $worst
+puts $report "swapped in place [llength $swaps], undone $undone"
+set excess [excess_of [spreads_of $worst]]
+puts "stage balance: [llength $swaps] swaps ($undone undone), [format %.1f $excess] ps over the target in all"
+if {$excess > 0.0 && $stops} {
+  close $report
+  error "stage balance: the groups stay over the target"
+}
+close $report
