@@ -41,9 +41,12 @@ $(call x2stamp,$(addprefix $(X2_SRC)/,$(X2_RTL))): $(X2_SRC)/design.json
 $(X2)/1_2_yosys.v: $(call x2stamp,$(addprefix $(X2_SRC)/,$(X2_RTL)) $(FLOW_SDC) flow/config.mk flow/config_x2.mk flow/synth_butterfly_abc.tcl)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(X2)/reports
+	@rm -f $(X2)/reports/synth_butterfly_abc.txt
 	@start=$$(date +%s); \
 	$(ORFS_X2) synth || exit 1; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(X2)/reports/run_time.txt
+	@# The butterflies' own ABC run hangs on the stock script calling abc.
+	@grep -q '^butterfly logic: ' $(X2)/logs/1_2_yosys.log || { echo "synthesis mapped the butterflies with the rest"; rm -f $@; exit 1; }
 
 # STAGES
 # The released stage scripts, with DESIGN_TOP naming the derivative so that
@@ -81,7 +84,7 @@ x2-place: $(X2)/3_place.odb
 $(X2)/3_1_global_place.odb: $(call x2stamp,flow/global_place.tcl $(FLOW_SDC)) $(X2)/2_5_scan.odb $(STAMPS)/place_effort.txt
 	$(x2_stage)
 
-$(X2)/3_place.odb: $(call x2stamp,flow/detail_place.tcl) $(X2)/3_1_global_place.odb
+$(X2)/3_place.odb: $(call x2stamp,flow/detail_place.tcl flow/scan_enable_tree.tcl) $(X2)/3_1_global_place.odb
 	$(x2_stage)
 
 # SPARES

@@ -1030,3 +1030,130 @@ The reviewer found the outline (52.06% at 1.61:1, both sides on the grid),
 the pin edges and pitches, the bank pins (40-bit buses take 5.64 um of a
 33.6 um edge), the bank scheme at two butterflies (hold 583 by the formula
 and 585 measured, D = 7) and the shared routing and power limits sound.
+
+Ninth review
+============
+
+The derivative's closure changes were reviewed against the requirements
+and the changed scripts (commit a633dc4 and the specification's sections
+Synthesis, Clock tree and scan enable, and Stage balance), while run D4
+stood at global routing. The reviewer read the scripts, the logs and
+reports of D4's first attempt and small Tcl models of the balance loop,
+and ran no timing on the databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Y1
+     - The scan enable tree named each buffer and the net that it drives
+       alike (``scan_enable_0_0`` in COMPONENTS and NETS). A netlist
+       written from such a database declares a wire and an instance of one
+       name, which Icarus, Yosys and Verilator refuse, so gate-level
+       simulation, equivalence and the hand-off netlist would fail.
+     - high
+     - The nets are named ``<buffer>_net``. D4 was stopped in detailed
+       routing and restarted from detailed placement.
+     - sign-off's gate-level simulation and equivalence on D4's final
+       netlist
+     - fixed
+   * - Y2
+     - The balance kept a swap that only moved excess from one group to
+       another (both butterflies' spread 100 to 90 ps while butterfly 1's
+       rose 70 to 80 ps, total unchanged), so one path could be slowed
+       for one group and sped up for another.
+     - medium
+     - A swap is also undone if any group's spread rises above both its
+       old value and the target.
+     - ``reports/5_5_balance.rpt`` of D4
+     - fixed
+   * - Y3
+     - Spare flops that move beside a leaf after the tree (up to 16.6 um)
+       widened their cluster's box, whose centre the 25 um spread check
+       measures from, with 1.0 um of margin in run D3.
+     - medium
+     - Where a design moves spare flops, the cluster's box is taken from
+       its gates alone.
+     - spare check of the own checks
+     - fixed
+   * - Y4
+     - The first feed repeater hung on the branch input net, so bank 1
+       sat one buffer deeper than the other banks and lost the lead over
+       the flops that write it, which the released plan keeps for the
+       macros' 50 ps input hold. The log also printed the distance to the
+       leaf as the feed length.
+     - low
+     - The repeater hangs on the net above the feeding buffer and takes
+       its place, so the bank keeps its depth, and the distance is
+       measured from the feeding buffer and printed as such.
+     - clock check of the own checks, hold of D4
+     - fixed
+   * - Y5
+     - No sign-off mode times a change of ``scan_en``, and the tree has
+       far less delay than the 32-buffer series had (about 70 to 90 ps at
+       FF, estimated).
+     - low
+     - ``scan_en`` must change only while the clocks are stopped
+       (specification, section Clock tree and scan enable). The flow's
+       constraints leave it free, so repair meets hold from the pin to
+       every enable.
+     - flow hold repair, D4's ``4_3_cts`` report
+     - reason given
+   * - Y6
+     - A change of the tree script rebuilt no placement, since the
+       placement stage's stamp left it out.
+     - low
+     - The script joined the placement stage's stamp in ``x2.mk``.
+     - ``make -n x2-place``
+     - fixed
+   * - Y7
+     - The balance report's hold after each swap was taken at the swap
+       and never read again, the text gave the setup and hold rules
+       loosely, and the derivative lets the stage end over the target.
+     - low
+     - Hold is read again at every swapped output at the end, and the
+       stage fails if any fell below 3 ps. The text matches the code. The
+       stage goes on over the target because the own checks judge the
+       spread of each butterfly and of both, and list a miss.
+     - ``reports/5_5_balance.rpt``, own checks
+     - fixed
+   * - Y8
+     - The specification gave D1's synthesis as 82,096 cells beside the
+       Size table's 82,088, put stage 6 under butterfly 0, and described
+       stage 1 of butterfly 1 as a macro read alone.
+     - low
+     - Corrected (82,096 is the synthesis report's count, 82,088
+       sign-off's).
+     - specification
+     - fixed
+   * - Y9
+     - The specification's new sections and the pending rows lagged the
+       flow commit.
+     - low
+     - Both land with D4's results.
+     - this commit
+     - fixed
+   * - Y10
+     - The synthesis wrapper works only while the stock script calls
+       ``abc``. With ``SYNTH_WRAPPED_OPERATORS`` it would call ``abc_new``
+       and map everything in one run without notice, and a stale report
+       would look valid.
+     - low
+     - ``x2.mk`` deletes the report before synthesis and fails unless the
+       log holds the wrapper's line.
+     - the synthesis stage of ``x2.mk``
+     - fixed
+
+The reviewer found the butterfly cone sound: the only sequential cells at
+mapping are the scan-less flops, one clock gate type and the two macros,
+which the cone stops at, and no combinational path crosses its edge, so
+mapping it apart changes neither function nor the timing of paths across
+it. The tree's size (546, 69, 9 and 2 buffers), the balance loop's end,
+the swaps' reach (no clock buffer, no spare) and the released block's
+build with ``DESIGN_TOP`` unset were also found sound.

@@ -2511,6 +2511,125 @@ clocks the registers it works with, so the check after the tree measures
 each spare flop's distance to the nearest leaf buffer of any branch, which
 must stay within the 10 um of a new clock wire.
 
+Synthesis
+---------
+
+The derivative maps the logic of its butterflies by an ABC run of its own
+(``flow/synth_butterfly_abc.tcl``, which wraps the stock synthesis
+script). ABC's speed script maps for the least delay and then trades
+every faster path for area up to the latest arrival of the netlist that
+it is given. The script holds no delay target, so ``-D`` changes nothing.
+In the released block the carry of stage 5 is already a ripple of 12
+majority cells, half of them SLVT, and keeps 306.7 ps at synthesis. At two
+butterflies the latest arrival lies in the pilot unit (741 ps against
+693 ps with one butterfly), the whole chain came out RVT, and stage 5 kept
+176.8 ps. The fan-in of the butterfly stage registers (``bf_st1`` to
+``bf_st6``), up to registers, clock gates and macros, is therefore mapped
+first and alone, 26,675 of 111,481 cells before mapping, and the rest of
+the netlist after it. Worst setup slack at SS on the synthesized netlist,
+with ideal clocks and no wires, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Netlist
+     - Stage 1
+     - Stage 2
+     - Stage 3
+     - Stage 4
+     - Stage 5
+     - Stage 6
+   * - One butterfly (run R3)
+     - 391.7
+     - 356.6
+     - 341.7
+     - 259.7
+     - 306.7
+     - 384.4
+   * - Two, one ABC run, butterfly 0 (run D1)
+     - 423.7
+     - 355.5
+     - 248.9
+     - 259.3
+     - 176.8
+     - 381.1
+   * - Two, one ABC run, butterfly 1 (run D1)
+     - 546.9
+     - 355.8
+     - 292.9
+     - 214.7
+     - 176.8
+     -
+   * - Two, butterflies mapped alone, butterfly 0 (run D4)
+     - 460.1
+     - 470.0
+     - 483.8
+     - 494.6
+     - 487.4
+     - 432.5
+   * - Two, butterflies mapped alone, butterfly 1 (run D4)
+     - 546.8
+     - 470.2
+     - 487.3
+     - 468.3
+     - 487.4
+     -
+
+Stage 6 is the write crossbar's register, which both butterflies share,
+so its figure stands in the butterfly 0 rows. In the synthesis report the
+netlist grows from 82,096 to 85,481 cells and from 17,580 to 17,859 um2
+(1.6%), and its worst slack rises from 112.6 to 163.5 ps. Stage 1 of
+butterfly 1 keeps the most slack, because its crossbar slot carries no
+frame point. Its paths are a macro read through one OR of four, and the
+twiddle's Booth digits through the rotate multiplexer.
+
+Clock tree and scan enable
+--------------------------
+
+- Each SRAM clock pin has a buffer of its own beside it, fed from the net
+  above the branch buffer that drives the nearest leaf of its clock, as in
+  the released block. The east banks' pins lie among flops of the FFT's
+  gated clock, so the buffer that drives that net lay 61 to 92 um from
+  them. Where it lies beyond 60 um (``macro_feed_repeat``), a repeater
+  halfway along the feed takes its place for the bank, on the net above
+  it, so the bank keeps its depth in the tree. The two pins of a bank
+  share it.
+- A spare flop that lies beyond 10 um of every leaf buffer after the tree
+  moves beside the nearest one before the tree's repair
+  (``spare_flop_reach``).
+- The scan enable is built as a tree after global placement and before any
+  repair (``flow/scan_enable_tree.tcl``). The timing-driven placer's
+  buffers on it go first. Each level cuts its loads across the longer side
+  of their box, in proportion to the buffers that each part needs, until a
+  group fits one buffer at its centre: up to 24 enable pins a leaf and 8
+  buffers a branch. The 13,099 enable pins take 626 buffers in four levels,
+  and the floorplan check allows no path deeper than 10 buffers
+  (``scan_enable_depth``), to leave room for repair and hold buffers.
+- No sign-off mode times a change of ``scan_en``, since both hold it
+  constant, so it must change only while the clocks are stopped. The
+  flow's constraints leave it free as an input of the compute clock, so
+  repair meets setup and hold from the pin to every enable after the tree
+  is built.
+
+Stage balance
+-------------
+
+The balance stage runs after the ECO stage on extracted parasitics, for
+each butterfly's stages 1 to 5 and for stages 1 to 6 with each stage's
+worst slack over both butterflies (``flow/stage_balance_butterflies.tcl``).
+A group beyond the 50 ps target first swaps a cell on the worst path of its
+fastest stage to the next slower threshold twin, which recovers leakage,
+and only where no such cell is left swaps one on its slowest stage to the
+SLVT twin. A swap keeps the footprint and the wires. No cell is swapped
+twice. A swap is undone if it raises the total excess over the target,
+raises any group's spread above both its old value and the target, or
+lowers worst setup or the hold at the swapped cell's output to below 10 ps
+or 3 ps. No delay cell or wire is added for the balance. Fill and the
+final extraction follow, which leave the stage slacks as they are, so the
+10 ps between the target and the requirement's 60 ps is kept for the
+difference between the flow's timer and sign-off's.
+
 First pass
 ----------
 

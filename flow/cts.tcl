@@ -116,26 +116,30 @@ foreach entry $macro_clocks {
   set parent [[$branch findITerm A] getNet]
   set name "clkbuf_macro_$macro_index"
 
-  # A macro whose feeding branch lies farther than the repeat distance
-  # gets a repeater halfway along the feed, which the macros of one
-  # branch share. No leaf of its own clock need lie beside a bank: the
-  # derivative's east banks sit among flops of the FFT's gated clock only.
+  # A macro whose feeding buffer lies farther than the repeat distance gets
+  # a repeater of its own halfway along the feed, which the two pins of a
+  # bank share. The repeater hangs on the net above the feeding buffer and
+  # takes its place, so the macro keeps its depth in the tree. No leaf of
+  # its own clock lies beside the derivative's east banks, which sit among
+  # flops of the FFT's gated clock only.
   set repeat_distance [design_setting macro_feed_repeat 0]
-  lassign [[$branch findITerm A] getAvgXY] ok branch_x branch_y
-  set feed_distance [expr {abs($branch_x - $pin_x) + abs($branch_y - $pin_y)}]
-  if {$repeat_distance > 0 && $feed_distance > [ord::microns_to_dbu $repeat_distance]} {
-    set repeater_key [list [$parent getName] [[$iterm getInst] getName]]
+  set feeder [[$parent getFirstOutput] getInst]
+  lassign [[$feeder findITerm Y] getAvgXY] ok feeder_x feeder_y
+  set feed_distance [expr {abs($feeder_x - $pin_x) + abs($feeder_y - $pin_y)}]
+  if {$repeat_distance > 0 && $feed_distance > [ord::microns_to_dbu $repeat_distance] && [regexp {^BUF} [[$feeder getMaster] getName]]} {
+    set trunk [[$feeder findITerm A] getNet]
+    set repeater_key [list [$trunk getName] [[$iterm getInst] getName]]
     if {![dict exists $macro_repeaters $repeater_key]} {
       set repeater_name "clkbuf_macro_feed_[dict size $macro_repeaters]"
       set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $repeater_name]
       set repeater_net [odb::dbNet_create $block "${repeater_name}_net"]
       $repeater_net setSigType CLOCK
-      [$repeater findITerm A] connect $parent
+      [$repeater findITerm A] connect $trunk
       [$repeater findITerm Y] connect $repeater_net
-      $repeater setLocation [expr {($branch_x + $pin_x) / 2}] [expr {($branch_y + $pin_y) / 2}]
+      $repeater setLocation [expr {($feeder_x + $pin_x) / 2}] [expr {($feeder_y + $pin_y) / 2}]
       $repeater setPlacementStatus PLACED
       dict set macro_repeaters $repeater_key $repeater_net
-      puts [format "%s halfway between %s and %s, %.1f um apart" $repeater_name [$branch getName] [[$iterm getInst] getName] [ord::dbu_to_microns $feed_distance]]
+      puts [format "%s halfway between %s and %s, %.1f um apart, on %s" $repeater_name [$feeder getName] [[$iterm getInst] getName] [ord::dbu_to_microns $feed_distance] [$trunk getName]]
     }
     set parent [dict get $macro_repeaters $repeater_key]
   }

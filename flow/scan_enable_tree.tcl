@@ -70,7 +70,7 @@ foreach entry $tree_levels {
   foreach group [scan_enable_groups $loads $size] {
     set name "scan_enable_${level}_[llength $drivers]"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm A] connect $scan_enable_net
     [$buffer findITerm Y] connect $net
     set sum_x 0.0

@@ -5,9 +5,10 @@
 # slack on its fastest stage, by a swap to the slower threshold twin on
 # that stage's worst path (leakage recovery), and only where none is left
 # gains it on its slowest stage, by a swap to the SLVT twin. No cell is
-# swapped twice, no delay cell or wire is added, and a swap that raises
-# the total excess over the target, takes worst setup below 10 ps (or
-# lower than it was) or hold at the swapped cell below 3 ps is undone.
+# swapped twice, and no delay cell or wire is added. A swap is undone if it
+# raises the total excess over the target, raises any group's spread above
+# both its old value and the target, or lowers worst setup or the hold at
+# the swapped cell's output to below 10 ps or 3 ps.
 set max_swaps [design_setting stage_balance_swaps 2000]
 
 set key_pins {}
@@ -209,7 +210,14 @@ while {[llength $swaps] < $max_swaps} {
   set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_after [hold_at $output]
   set keep 1
-  if {[excess_of [spreads_of $after]] > $excess + 0.05} {
+  set spreads_after [spreads_of $after]
+  foreach {group_name entry} $spreads_after {
+    set old_spread [lindex [dict get $spreads $group_name] 0]
+    if {[lindex $entry 0] > max($old_spread, $target) + 0.05} {
+      set keep 0
+    }
+  }
+  if {[excess_of $spreads_after] > $excess + 0.05} {
     set keep 0
   } elseif {$setup_after < $setup_before && $setup_after < 10.0} {
     set keep 0
@@ -222,7 +230,7 @@ while {[llength $swaps] < $max_swaps} {
     set worst [key_slacks]
     continue
   }
-  lappend swaps [list $name $old $twin $group $key $arc $hold_before $hold_after]
+  lappend swaps [list $name $old $twin $group $key $arc $hold_before $output]
   set worst $after
   set stuck {}
 }
@@ -230,15 +238,27 @@ if {[llength $swaps] >= $max_swaps} {
   puts $report "FAIL  $max_swaps swaps and the groups are still [format %.1f [excess_of [spreads_of $worst]]] ps over the target in all"
 }
 
+# Later swaps can move the hold at an earlier one's output, so each is read
+# again at the end.
+set hold_failures 0
 foreach swap $swaps {
-  lassign $swap name old new group key arc hold_before hold_after
+  lassign $swap name old new group key arc hold_before output
+  set hold_after [hold_at $output]
   puts $report [format "swapped  %s %s -> %s, %s stage %s, arc %.1f ps, hold at its output %.1f -> %.1f ps, wires kept" \
     $name $old $new $group [lindex $key 1] $arc $hold_before $hold_after]
+  if {$hold_after < $hold_before && $hold_after < 3.0} {
+    puts $report "FAIL  hold at [get_full_name $output] fell below 3 ps"
+    incr hold_failures
+  }
 }
 put_groups after $worst
 puts $report "swapped in place [llength $swaps], undone $undone"
 set excess [excess_of [spreads_of $worst]]
 puts "stage balance: [llength $swaps] swaps ($undone undone), [format %.1f $excess] ps over the target in all"
+if {$hold_failures} {
+  close $report
+  error "stage balance: the swaps cost hold"
+}
 if {$excess > 0.0 && $stops} {
   close $report
   error "stage balance: the groups stay over the target"

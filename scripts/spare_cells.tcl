@@ -61,6 +61,10 @@ set driven_outputs {}
 set touchable {}
 set unplaced {}
 set centres {}
+
+# A design that moves spare flops to clock leaves after the tree takes each
+# cluster's box from its gates alone.
+set spare_reach [design_setting spare_flop_reach 0]
 dict for {cluster insts} $by_cluster {
   set counts [dict create]
   set tie_net [$block findNet [format "spare_c%02d_lo" $cluster]]
@@ -74,9 +78,10 @@ dict for {cluster insts} $by_cluster {
       lappend unplaced [$inst getName]
     }
     set box [$inst getBBox]
-    if {$x_min eq ""} {
+    set in_box [expr {!($spare_reach > 0 && [string match SDF* [[$inst getMaster] getName]])}]
+    if {$in_box && $x_min eq ""} {
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
-    } else {
+    } elseif {$in_box} {
       set x_min [expr {min($x_min, [$box xMin])}]
       set y_min [expr {min($y_min, [$box yMin])}]
       set x_max [expr {max($x_max, [$box xMax])}]
@@ -250,7 +255,6 @@ foreach entry [lsort -dictionary -index 0 $reach] {
 
 # A design that sets a reach holds every spare flop within it of a leaf of
 # any branch.
-set spare_reach [design_setting spare_flop_reach 0]
 if {$spare_reach > 0} {
   set beyond {}
   foreach entry $reach {
