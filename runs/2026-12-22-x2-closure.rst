@@ -1,0 +1,155 @@
+==================================================
+Derivative laudar_acq_x2: closure (runs D4 and D5)
+==================================================
+
+Run D4 was the derivative's development run: ``make THREADS=8`` of its
+final GDS and SPEF into an empty build folder, with every fix below. It
+reached the final database, and was lost with its build folder when the
+machine was replaced, before its sign-off ran. Its figures below are from
+its logs as they were read then. Run D5 repeats it from the same
+commit's flow. Runs E1 and B1 tried the ECO and balance stages on the
+first pass's routed database (run D3) before D4 reached them.
+
+Stage 5's ripple
+================
+
+The first pass blamed the two-butterfly synthesis for rippling stage 5's
+adder. The released netlist ripples it too. On both synthesized netlists
+the carry into ``bf_st5_carry[0]`` is 12 majority cells in series, but
+the released block's alternate SLVT and RVT (arrival 539.4 ps) and the
+derivative's are all RVT (669.2 ps)::
+
+    released  _114749_ MAJx2_ASAP7_75t_SL 35.7   _114750_ MAJx2_ASAP7_75t_R 48.7   ...
+    D1        _129823_ MAJx2_ASAP7_75t_R  56.1   _129824_ MAJx2_ASAP7_75t_R 49.5   ...
+
+The stock speed script (``abc_speed.script``) maps with ``&nf`` for the
+least delay and then recovers area on every path up to the latest arrival
+of the whole netlist, and it holds no ``{D}``, so the ``-D 700`` of the
+first pass reached nothing. At two butterflies the latest arrival moved
+outside the FFT (the pilot's accumulator, 741.0 ps against the released
+693.0 ps in the correlator), which gave the adders room to fall back to
+RVT.
+
+``flow/synth_butterfly_abc.tcl`` wraps the stock script and maps the
+fan-in of the butterfly stage registers, up to registers, clock gates and
+macros, by an ABC run of its own before the rest of the netlist (26,675
+of 111,481 cells). The cone's stops are the netlist's cell types by name,
+and the script stops if the cone takes more than half of the cells, which
+a missing type would cause. Worst setup slack at SS on the synthesized
+netlists, ideal clocks and no wires, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - D1, butterfly 0
+     - 423.7
+     - 355.5
+     - 248.9
+     - 259.3
+     - 176.8
+     - 381.1
+   * - D1, butterfly 1
+     - 546.9
+     - 355.8
+     - 292.9
+     - 214.7
+     - 176.8
+     -
+   * - D4, butterfly 0
+     - 460.1
+     - 470.0
+     - 483.8
+     - 494.6
+     - 487.4
+     - 432.5
+   * - D4, butterfly 1
+     - 546.8
+     - 470.2
+     - 487.3
+     - 468.3
+     - 487.4
+     -
+
+D4's synthesis has 85,481 cells and 17,858.6 um2 against D1's 82,096 and
+17,580.2 um2, and its worst slack is 163.5 ps against 112.6 ps.
+
+Placement and global routing
+============================
+
+Stage slacks at SS in ps (``scripts/stage_slack.tcl``), placement-estimated
+wires on the placed and globally routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Butterfly 0, stages 1 to 5
+     - Butterfly 1, stages 1 to 5
+     - Stage 6
+     - Spread of all
+   * - D2 placed
+     - 312.5, 187.9, 211.4, 203.4, 67.8
+     - 467.2, 201.3, 238.7, 122.2, 46.2
+     - 163.7
+     - 266.4
+   * - D4 placed
+     - 346.5, 292.1, 360.3, 401.5, 346.5
+     - 427.3, 305.6, 422.2, 408.5, 394.5
+     - 305.2
+     - 109.5
+   * - D4 globally routed
+     - 308.3, 268.8, 328.3, 355.6, 318.3
+     - 403.7, 278.5, 405.0, 386.6, 372.4
+     - 264.0
+     - 91.5
+
+D4 placed 83,286 cells (12,136.6 um2, 52.6%) at +7.5 ps. After the tree,
+global routing had no overflow (wire 631,664 um; M2 46.6%, M3 32.4%, M4
+24.6%) and the flow's worst setup at SS was +10.3 ps and hold at FF
++5.0 ps.
+
+Scan enable, SRAM clocks and spare flops
+========================================
+
+- The timing-driven global placer had strung 444 buffers onto
+  ``scan_en``. ``flow/scan_enable_tree.tcl`` removes them and builds the
+  enable as a tree before repair: 13,099 enable pins, 626 buffers in four
+  levels, deepest path 4 buffers on the placed database.
+- The feed of bank 1's clock buffers was 63.8 um from its branch, and got
+  a repeater halfway (``clkbuf_macro_feed_0``). Bank 3's, at 47 um, did
+  not. After global routing bank 1's pins are clocked at 345.0 and
+  343.9 ps with placement-estimated wires, the latest of the twelve macro
+  pins, with 20.8 ps of slew on the feed.
+- Four spare flops lay beyond 10 um of every leaf after the tree (10.3 to
+  16.6 um) and moved beside the nearest leaf.
+
+ECO and balance on the first pass (runs E1 and B1)
+==================================================
+
+Run E1 ran the ECO stage on D3's routed database on 8 threads, beside
+D4's synthesis and placement. It added 42 hold buffers and rerouted 129
+nets (25 min, 33.1 GB at the router's peak)::
+
+    before worst slack max 10.68
+    before worst slack min -3.24
+    after worst slack max 6.86
+    after worst slack min 2.55
+
+Run B1 ran the new balance stage on E1's database on 4 threads (10 min).
+With D3's rippled synthesis it made 420 swaps (26 undone) and left
+butterfly 0 at 49.3 ps and both butterflies together at 56.9 ps, but
+butterfly 1 at 159.0 ps, since stage 1 of butterfly 1 (a macro read and
+one OR of four) gave up only 11 ps to slower twins::
+
+    before butterfly 1  1: 423.9, 2: 168.5, 3: 222.6, 4: 96.9, 5: 22.1, spread 401.8 ps
+    after butterfly 1  1: 412.6, 2: 253.6, 3: 254.5, 4: 254.1, 5: 253.6, spread 159.0 ps
+
+The first version of the stage's hook ended with ``return`` at the top
+level, which OpenROAD refuses, so B1 ran from E1's database after the fix.

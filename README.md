@@ -345,7 +345,10 @@ derivative, not yet signed off) is a sign-off.
 | `make early`, `make check-floorplan` | the early constraint check and the floorplan check on the placed database |
 | `make x2-synth`, `make x2-floorplan`, `make x2-place` | the derivative `laudar_acq_x2`: its patched sources (`flow/x2_source.py`), synthesis, floorplan and placement, into `build/laudar_acq_x2` |
 | `make x2-cts`, `make x2-route`, `make x2-gds`, `make x2-image` | the derivative's spares, cloning, scan and clock tree, routing, final database and GDS, and its pictures |
-| `make x2-signoff`, `make x2-own-checks` | `signoff run signoff/laudar_acq_x2.toml`, and the derivative's own checks (`scripts/own_checks_x2.sh`) |
+| `make x2-signoff` | the derivative from synthesis to its final database, its views, `signoff run signoff/laudar_acq_x2.toml` with `--record` (or `--release` with `RELEASE=1`), its own checks and its view reports, into `build/laudar_acq_x2` |
+| `make x2-views`, `make x2-view-reports`, `make x2-own-checks` | the derivative's hand-off views, its abstract, model and clock reports, and its own checks (`scripts/own_checks_x2.sh`) alone |
+| `scripts/bench_extra_checks.sh SOURCES` | the bench's five extra checks (`desc_ready` every cycle, a write in a compute reset, a burst at the frame clip, the answer order, a one-beat window) at one butterfly on a patched copy of the sources, against the listed misses in `tests/cases/extra_check_misses.txt` |
+| `scripts/mutant_ports.sh SOURCES OUT PATCHES` | the bench's runs on the sources with each hand-applied mutant in `tests/cases/mutants/`, every port change compared with the unmutated run |
 
 OpenROAD runs each stage on 8 threads unless `THREADS` is given
 (`make place THREADS=4`). The detailed router holds 28 to 30 GB on either
@@ -362,9 +365,10 @@ and a quarter of `CI_THREADS` (default 8):
   of the released block, then the four-state reset check
   (`scripts/xcheck_reset.sh`);
 - the same function checks and reset check of release 1.2's patched copy,
-  with `signoff/laudar_acq_eco.toml`, then the function checks of the
-  derivative `laudar_acq_x2` at two butterflies, with
-  `signoff/laudar_acq_x2.toml`;
+  with `signoff/laudar_acq_eco.toml`, the bench's extra checks at one
+  butterfly on that copy (`scripts/bench_extra_checks.sh`, about 25 s),
+  then the function checks of the derivative `laudar_acq_x2` at two
+  butterflies, with `signoff/laudar_acq_x2.toml`;
 - the flow through detailed placement, in `build/ci/laudar_acq`.
 
 When the lanes have ended, three steps share the threads: `signoff run
