@@ -238,9 +238,108 @@ if {[llength $swaps] >= $max_swaps} {
   puts $report "FAIL  $max_swaps swaps and the groups are still [format %.1f [excess_of [spreads_of $worst]]] ps over the target in all"
 }
 
+set hold_failures 0
+# SETUP RECOVERY
+# The ECO stage's rerouted nets can leave setup misses outside the
+# butterflies (run D4: -15.6 ps at SS on the correlator's sample broadcast
+# after the ECO, +17.7 ps before it). Below a margin (5 ps at SS unless
+# the design sets setup_recovery_margin, empty to leave it out), the
+# worst path's largest arc with an SLVT twin of the same footprint is
+# swapped to it, one cell at a time, until worst setup at SS reaches the
+# margin. A swap keeps the footprint and the pin shapes, so no wire
+# changes. It is undone if the path's endpoint gains nothing, if the
+# butterfly groups go further over the target, or if the hold at its
+# output falls below 3 ps. No cell is swapped twice.
+set recovery_margin [design_setting setup_recovery_margin 5.0]
+set recovered {}
+if {$recovery_margin ne ""} {
+  set recovery_limit [design_setting setup_recovery_swaps 400]
+  set recovery_undone 0
+  set blocked {}
+  set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts $report [format "setup recovery: worst setup %.2f ps, margin %.1f ps" $setup_start $recovery_margin]
+  while {[llength $recovered] < $recovery_limit} {
+    set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup_now >= $recovery_margin} break
+    set path_end ""
+    foreach candidate [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set pins [[$candidate path] pins]
+      if {![dict exists $blocked [get_full_name [lindex $pins 0]]]} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $recovery_margin} {
+      puts $report "FAIL  setup recovery: no path below the margin has a swap left"
+      break
+    }
+    set pins [[$path_end path] pins]
+    set endpoint [lindex $pins 0]
+    set endpoint_slack [sta::time_sta_ui [$path_end slack]]
+    set choice ""
+    set choice_delay -1.0
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+      set pin [lindex $pins $i]
+      set input [lindex $pins [expr {$i + 1}]]
+      if {[get_property $input is_clock]} break
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $swapped [get_full_name $cell]]} continue
+      set twin [twin_of [get_property $cell ref_name] faster]
+      if {$twin eq ""} continue
+      set arc [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])
+                     - max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
+      if {$arc > $choice_delay} {
+        set choice_delay $arc
+        set choice [list $cell $twin $pin]
+      }
+    }
+    if {$choice eq ""} {
+      dict set blocked [get_full_name $endpoint] 1
+      continue
+    }
+    lassign $choice cell twin output
+    set name [get_full_name $cell]
+    set old [get_property $cell ref_name]
+    set excess_before [excess_of [spreads_of $worst]]
+    set hold_before [hold_at $output]
+    replace_cell $cell $twin
+    dict set swapped $name 1
+    set endpoint_after [get_property $endpoint slack_max]
+    set after [key_slacks]
+    set hold_after [hold_at $output]
+    if {$endpoint_after <= $endpoint_slack + 0.05
+        || [excess_of [spreads_of $after]] > $excess_before + 0.05
+        || ($hold_after < $hold_before && $hold_after < 3.0)} {
+      replace_cell $cell $old
+      incr recovery_undone
+      continue
+    }
+    set worst $after
+    lappend recovered [list $name $old $twin [get_full_name $endpoint] $choice_delay $hold_before $output]
+  }
+  set setup_end [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  foreach swap $recovered {
+    lassign $swap name old new endpoint arc hold_before output
+    set hold_after [hold_at $output]
+    puts $report [format "recovered  %s %s -> %s, path to %s, arc %.1f ps, hold at its output %.1f -> %.1f ps, wires kept" \
+      $name $old $new $endpoint $arc $hold_before $hold_after]
+    if {$hold_after < $hold_before && $hold_after < 3.0} {
+      puts $report "FAIL  hold at [get_full_name $output] fell below 3 ps"
+      incr hold_failures
+    }
+  }
+  puts $report [format "setup recovery: %d swaps (%d undone), worst setup %.2f -> %.2f ps" \
+    [llength $recovered] $recovery_undone $setup_start $setup_end]
+  puts [format "setup recovery: %d swaps, worst setup %.2f -> %.2f ps" [llength $recovered] $setup_start $setup_end]
+  if {$setup_end < 0.0 && $stops} {
+    close $report
+    error "setup recovery: worst setup stays below zero"
+  }
+}
+
 # Later swaps can move the hold at an earlier one's output, so each is read
 # again at the end.
-set hold_failures 0
 foreach swap $swaps {
   lassign $swap name old new group key arc hold_before output
   set hold_after [hold_at $output]

@@ -153,3 +153,50 @@ one OR of four) gave up only 11 ps to slower twins::
 
 The first version of the stage's hook ended with ``return`` at the top
 level, which OpenROAD refuses, so B1 ran from E1's database after the fix.
+
+Run D5 and the ECO stage's setup loss
+=====================================
+
+Run D5 repeated D4 from commit 2eb6b68 on 8 threads into an empty build
+folder (``make THREADS=8 build/laudar_acq_x2/5_4_eco.spef``; detailed
+routing 2,927 s, ECO 107 s, ECO routing 1,751 s in one attempt). The ECO
+stage's report (``reports/5_4_eco.rpt``)::
+
+    before worst slack max 15.29
+    before worst slack min -9.97
+    cells added 20, changed 75, swapped in place 0, removed 0, nets rerouted 168
+    after worst slack max -9.86
+    after tns max -76.77
+    after worst slack min 3.09
+
+Setup at SS fell by 25.2 ps, as in D4 (by 33.3 ps). The cause, read from
+the stage's log and report: ``repair_design`` on the extracted
+parasitics found one slew violation and inserted one buffer,
+``wire9307`` (BUFx16f_ASAP7_75t_R), into the correlator's sample
+broadcast behind ``load_slew6855``; ``clone9235`` and ``clone9241`` on the
+same broadcast lost part of their loads to it. The setup repair that
+follows found no violation on the estimated wires of the new nets, and
+after rerouting the worst paths, ``corr_sample_s`` into the taps' sums
+(``g_tap[15]``, ``g_tap[21]``), run through the new RVT buffer::
+
+    u_acq.u_correlator.g_tap[15].u_tap.sum_re[17]$_DFF_P_/D  1124.77  1134.63  -9.86 (VIOLATED)
+    u_acq.u_correlator.g_tap[21].u_tap.sum_re[21]$_DFF_P_/D  1122.61  1131.53  -8.92 (VIOLATED)
+
+The other 19 added cells are the hold repair's BUFx2_ASAP7_75t_R; the 75
+changed cells kept their master and place and changed only the nets on
+their pins.
+
+The fix written after D5, not yet run: the derivative's balance stage
+(``flow/stage_balance_butterflies.tcl``) ends with a setup recovery
+that swaps the largest arc with an SLVT twin on the worst path, one cell
+at a time, until worst setup at SS reaches 5 ps, and undoes a swap that
+gains its endpoint nothing, takes the butterfly groups further over the
+target or takes the hold at its output below 3 ps. A scratch trial of
+the balance stage on D5's routed database (without the ECO) stopped
+with a crash (signal 11 in ``sta::Properties::getProperty``) before it
+wrote its first table, so neither the balance nor the recovery was
+reached there; the crash is not yet explained. A fix at the cause, in
+the ECO stage, would keep ``repair_design`` from inserting a slow buffer
+into a net whose paths have under a margin of setup, or repair setup
+again on the rerouted wires; that changes a shared script and needs the
+base release run after it.

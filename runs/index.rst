@@ -479,6 +479,50 @@ which the start checks compare the rebuilt databases.
      - 85,189 routed, and 1,008 spares
      - 12,590.9
      - SIGNOFF FAIL (27 passed; failed: slack, record); IR 1.46%, power 87.86 mW; own checks 3 of 5 (stage spread 250.4 ps, scan enable chain), `first pass of the derivative <2026-12-22-x2-first-pass.rst>`_
+   * - E1
+     - a633dc4 flow, on D3's routed database
+     - ECO stage alone, 8 threads (25 min, 33.1 GB at the router's peak)
+     - +6.86 (flow extraction)
+     - 
+     - +2.55 (flow extraction)
+     - 
+     - 
+     - 
+     - 
+     - 42 hold buffers, 129 nets rerouted, `closure of the derivative <2026-12-22-x2-closure.rst>`_
+   * - B1
+     - a633dc4 flow, on E1's database
+     - stage balance alone, 4 threads (10 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 420 swaps (26 undone): butterfly 0 49.3 ps, both 56.9 ps, butterfly 1 159.0 ps (D3's rippled synthesis), `closure of the derivative <2026-12-22-x2-closure.rst>`_
+   * - D4
+     - d34f4b2, derivative ``laudar_acq_x2``
+     - synthesis to final database and SPEF, 8 threads; lost with its build folder before sign-off
+     - -15.61 after the ECO (flow extraction); +17.65 before it
+     - -251.04 after the ECO
+     - +3.06 after the ECO
+     - 
+     - 0 router
+     - 83,286 placed
+     - 12,136.6 placed
+     - not signed off; balance met (butterfly 0 47.6, butterfly 1 49.8, both 47.6 ps), `closure of the derivative <2026-12-22-x2-closure.rst>`_
+   * - D5
+     - 2eb6b68, derivative ``laudar_acq_x2``
+     - synthesis to the ECO stage, 8 threads (detailed routing 2,927 s, ECO routing 1,751 s); stopped there
+     - -9.86 after the ECO (flow extraction); +15.29 before it
+     - -76.77 after the ECO
+     - +3.09 after the ECO; -9.97 before it
+     - 
+     - not read
+     - 
+     - 
+     - not signed off; the ECO's repair_design put an RVT BUFx16f into the correlator's sample broadcast (one slew repair), `closure of the derivative <2026-12-22-x2-closure.rst>`_
    * - U1
      - f2698de flow, -no_obstruction_aware
      - clock tree alone on run G1's scan database, 4 threads
@@ -699,3 +743,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 9 of 9 steps, in 758 s on 8 threads (the derivative's function checks 473 s on 4), beside no other job
+   * - C20
+     - 2eb6b68
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=8, with the bench's extra checks at one butterfly
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 10 of 10 steps, in 644 s on 8 threads, beside run D5

@@ -288,32 +288,38 @@ Its sign-off, on the first pass's final database (run D3, flow of commit
   them.
 
 ### Open for the derivative
-Every miss stands in `signoff/pending`, by class:
-- Hold at FF: 23 port-input endpoints, worst -5.0 ps. The first pass left
-  out the ECO stage (`X2_FINAL_START=5_2_route`), which repairs hold on
-  extracted parasitics.
+The figures above are run D3's (commit 15f7566). Every miss of D3 stands
+in `signoff/pending`, by class. Since then (runs E1, B1, D4 and D5,
+`runs/2026-12-22-x2-closure.rst`, flow at commit 2eb6b68 and later):
+- Butterfly stage spread: cause found and fixed in the derivative's
+  synthesis (the stock speed script relaxes every path to the netlist's
+  latest arrival and ignores `-D`; the butterflies now get an ABC run of
+  their own). Run D4 met the 60 ps balance on its routed database after
+  the balance stage (butterfly 0 47.6, butterfly 1 49.8, both 47.6 ps,
+  flow extraction); not yet signed off.
+- Hold at FF: the ECO stage repairs it (D5: -9.97 to +3.09 ps, flow
+  extraction), but its `repair_design` puts an RVT buffer into the
+  correlator's sample broadcast and setup at SS falls to -9.86 ps (D5)
+  and -15.61 ps (D4). Open: a setup recovery by SLVT swaps at the end of
+  the derivative's balance stage is written and not yet run; a fix in the
+  ECO stage itself would change a shared script.
+- Scan enable built as a tree (D4: 4 levels, depth 7 after repair), SRAM
+  feeds beyond 60 um repeated, spare flops within 10 um of a leaf (D4: 0
+  beyond): from D4's logs, not yet on a signed-off database.
 - Record: no `laudar_acq_x2` rows in `runs/signoff.csv` until a
-  development run writes them.
-- Butterfly stage spread of 250.4 ps: synthesis chose a ripple of 12
-  majority cells for stage 5's adder in both butterflies, although the RTL
-  writes a prefix adder, and ABC's delay target does not move it.
-- The scan enable reaches the far butterfly flops through 32 buffers in
-  series, which `repair_design` strung, one more than the floorplan check
-  traces.
+  development run to sign-off writes them; then the release run of
+  `laudar_acq_x2` 1.0, and the base release run that shows releases 1.0,
+  1.1 and 1.2.1 unchanged by the shared scripts changed for the
+  derivative (not yet run).
 
 Further weaknesses, not misses of a check:
 - The detailed router holds about 30 GB, so the derivative can't route
   beside another routing run on this machine.
-- The east FFT banks' SRAM clock buffers hang up to 91.5 um from their
-  feeding branch, and 6 of 84 spare flops lie beyond 10 um of a leaf.
-- IR drop has sign-off's figure only, and the own IR check is not written.
-- The bench's extra checks of the derivative (`desc_ready`, a write in
-  reset, a burst at the frame clip) run only at two butterflies, so that
-  the released bench prints what it printed before. Mutants 8, 19 and 25
-  survive at two butterflies (8 shows only inside the correlator), and the
-  control draw meets its bar exactly.
-- The outline is not yet frozen into the derivative's limits as a die-area
-  goal.
+- Mutants 8, 19 and 25 (all draw) and 96, 102 and 110 (control draw)
+  are shown by runs to change nothing at the ports
+  (`scripts/mutant_ports.sh`, `runs/2026-12-22-x2-bench.rst`) and are
+  listed as survivors; the control draw is 17 of 20 at two butterflies.
+- The outline is frozen as the die-area goal in the derivative's limits.
 
 ## Building and testing
 
