@@ -754,3 +754,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 10 of 10 steps, in 644 s on 8 threads, beside run D5
+   * - C21
+     - 0ef1250
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 10 of 10 steps, in 573 s on 12 threads, beside no other job
