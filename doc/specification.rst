@@ -2630,6 +2630,18 @@ final extraction follow, which leave the stage slacks as they are, so the
 10 ps between the target and the requirement's 60 ps is kept for the
 difference between the flow's timer and sign-off's.
 
+The ECO stage's ``repair_design`` can put a buffer into a long net on
+estimated wires, and on the extracted wires after the ECO's routing setup
+at SS fell from +15.3 to -9.9 ps (run D5, an RVT ``BUFx16f`` in the
+correlator's sample broadcast). The balance stage therefore ends with a
+setup recovery on the same extracted parasitics: while worst setup at SS
+lies below 5 ps (``setup_recovery_margin``), the largest arc with an SLVT
+twin of the same footprint on the worst path is swapped to it, one cell
+at a time, up to 400 swaps (``setup_recovery_swaps``). A swap is undone if
+its path's endpoint gains nothing, if the butterfly groups go further over
+the target, or if the hold at its output falls below 3 ps. No cell is
+swapped twice, and no wire changes.
+
 First pass
 ----------
 

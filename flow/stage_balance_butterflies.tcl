@@ -95,6 +95,19 @@ proc spreads_of {worst} {
   return $result
 }
 
+# Worst setup slack over every path group, in ps, from the worst path
+# that the search finds. sta::worst_slack_cmd is not used: after the first
+# threshold swap of this stage, run on the released block's ECO
+# database it read -375.0 ps while the search, report_checks and a fresh
+# session found +13.1 ps.
+proc worst_setup {} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "worst_setup: no constrained path"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 proc excess_of {spreads} {
   global target
   set excess 0.0
@@ -165,6 +178,7 @@ proc path_choice {endpoint direction} {
 
 set worst [key_slacks]
 put_groups before $worst
+flush $report
 set swapped {}
 set swaps {}
 set stuck {}
@@ -202,12 +216,12 @@ while {[llength $swaps] < $max_swaps} {
   lassign $move group direction key cell twin output arc
   set name [get_full_name $cell]
   set old [get_property $cell ref_name]
-  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_before [worst_setup]
   set hold_before [hold_at $output]
   replace_cell $cell $twin
   dict set swapped $name 1
   set after [key_slacks]
-  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_after [worst_setup]
   set hold_after [hold_at $output]
   set keep 1
   set spreads_after [spreads_of $after]
@@ -256,10 +270,12 @@ if {$recovery_margin ne ""} {
   set recovery_limit [design_setting setup_recovery_swaps 400]
   set recovery_undone 0
   set blocked {}
-  set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_start [worst_setup]
   puts $report [format "setup recovery: worst setup %.2f ps, margin %.1f ps" $setup_start $recovery_margin]
+  puts [format "setup recovery: worst setup %.2f ps, margin %.1f ps" $setup_start $recovery_margin]
+  flush $report
   while {[llength $recovered] < $recovery_limit} {
-    set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_now [worst_setup]
     if {$setup_now >= $recovery_margin} break
     set path_end ""
     foreach candidate [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
@@ -318,7 +334,7 @@ if {$recovery_margin ne ""} {
     set worst $after
     lappend recovered [list $name $old $twin [get_full_name $endpoint] $choice_delay $hold_before $output]
   }
-  set setup_end [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_end [worst_setup]
   foreach swap $recovered {
     lassign $swap name old new endpoint arc hold_before output
     set hold_after [hold_at $output]
