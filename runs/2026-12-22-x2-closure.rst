@@ -200,3 +200,39 @@ the ECO stage, would keep ``repair_design`` from inserting a slow buffer
 into a net whose paths have under a margin of setup, or repair setup
 again on the rerouted wires; that changes a shared script and needs the
 base release run after it.
+
+The balance stage's worst setup (run B2)
+========================================
+
+Run B2 ran the balance stage of the derivative, in a scratch copy of the
+repository with ``stage_balance_butterflies`` on and a recovery margin of
+30 ps, on the released block's ECO database and parasitics from the base
+release run R4 (``5_4_eco.odb``, ``5_4_eco.spef``) on 4 threads. It was
+run to reach the setup recovery, which the released block's +13.1 ps
+starts below that margin; nothing of it enters a build.
+
+With the stage as committed at 3f649d5 it did not crash, but its first
+swap (``_114815_``, MAJx2 SLVT to LVT, stage 5) took the worst setup
+that ``sta::worst_slack_cmd`` returns from +13.14 to -375.05 ps, and
+undoing it left -375.32 ps. ``report_checks`` and
+``find_timing_paths -sort_by_slack`` in the same session, after the same
+swap, found +13.1 ps on ``u_fft.power_st1_rows[17]``, and so did a fresh
+session that made the same swap alone. That figure guards every swap
+of the balance (a swap is undone if worst setup falls below 10 ps), so
+the guard undid two good swaps and, once the figure was wrong, could no
+longer see a real loss; D4's balance ran with it too. The recovery then
+took -497.00 ps as its start, swapped 15 cells and stopped with no path
+left to swap, still at -382.97 ps by that figure.
+
+The stage now reads worst setup from the worst path that
+``find_timing_paths -sort_by_slack`` finds (commit a63c0db). Run again
+on the same files::
+
+    setup recovery: worst setup 13.14 ps, margin 30.0 ps
+    setup recovery: 15 swaps (0 undone), worst setup 13.14 -> 30.49 ps
+    after both         1: 188.3, 2: 172.7, 3: 182.5, 4: 148.2, 5: 190.5, 6: 162.4, spread 42.3 ps
+    swapped in place 3, undone 0
+
+The 15 recovery swaps are RVT or LVT gates and buffers to their SLVT
+twins on the power stage's and the scheduler's paths, and the hold at
+each swapped output fell by 3.5 to 10.7 ps, staying at 67.0 ps or more.

@@ -765,3 +765,25 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 10 of 10 steps, in 573 s on 12 threads, beside no other job
+   * - R4
+     - 3f649d5, clean clone, empty build folder
+     - release run of 1.2.1 again, ``make signoff THREADS=8 RELEASE=1``, after the shared scripts changed for the derivative: releases 1.0 (``FINAL_START`` at its default) and 1.1 with their start checks, the fix stage, views, sign-off of ``laudar_acq_eco`` with the release bars, own checks (2 h 38 min)
+     - +13.1
+     - 0
+     - +1.75 ps at FF (record equal)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 72,545 and 1,008 spares, 12 of them used
+     - 10,752.3 with spares
+     - SIGNOFF PASS (29 passed, record 20 of 20; lock not applicable in a clone under ``/var/cache``); both start checks 18 of 18; own checks 10 of 10; releases 1.1 and 1.2.1 byte-identical to R3's and the seed runs' (DEF, netlist, GDS with zero dates), `released builds after the derivative's changes <2026-12-22-release-rebuild.rst>`_
+   * - B2
+     - 3f649d5 and a63c0db, scratch copy, on R4's ECO database
+     - the derivative's balance stage with a 30 ps recovery margin, 4 threads (about 5 min each)
+     - +13.14 to +30.49 (flow extraction, a63c0db)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``sta::worst_slack_cmd`` read -375.05 ps after the first swap where the path search read +13.1 ps; worst setup now from the path search, 15 recovery swaps, `closure of the derivative <2026-12-22-x2-closure.rst>`_

@@ -65,6 +65,10 @@ commit rebuilds its database from its own files.
        (``runs/2026-12-22-release-1.2.1.rst``). Its fix stage wrote the
        development run X2's final DEF, byte for byte. Its record is the
        ``laudar_acq_eco`` rows of ``runs/signoff.csv`` (run X2, equal to
-       X1's). It replaces release 1.2 for hand-off.
+       X1's). It replaces release 1.2 for hand-off. Run R4, the same
+       command on a clean clone of 3f649d5 after the shared scripts
+       changed for the derivative, rebuilt releases 1.1 and 1.2.1 byte
+       for byte, with release 1.0's ``FINAL_START`` at its default
+       (``runs/2026-12-22-release-rebuild.rst``).
      - ``SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
        rebuilt, levels, faults``
