@@ -943,8 +943,9 @@ placement behind them.
      - The cluster is centred at 0.70 of the core width (far corner at
        352 um), and the register port's pins end at 0.55 of the die width.
      - clock check of the own checks (run D2's tree: 361.9 ps with
-       placement-estimated wires, above 350 ps)
-     - changed, still failing
+       placement-estimated wires; run D6's final database: 323.0 ps and
+       skew 44.3 ps at SS on extracted wires)
+     - fixed on run D6; closes with the release run
    * - X2
      - The channel was sized from the butterflies alone over the cluster's
        planned height (69.36 um), ignoring the halos, the pin-edge strips,
@@ -965,8 +966,11 @@ placement behind them.
      - Judged at placement, per butterfly. If stage 1 falls short, the
        bank read data can be registered (D = 8, hold 591 cycles within
        610), which needs a reason from a report under the RTL freeze.
-     - stage check of the own checks, per butterfly
-     - open
+     - stage check of the own checks, per butterfly (run D6: stage 1
+       keeps 293.5 and 344.8 ps, stage 6 255.0 ps, every group within
+       49.8 ps after the balance stage, so the bank read stays
+       unregistered)
+     - met on run D6 without the RTL change; closes with the release run
    * - X4
      - No drop estimate for the cluster. The released block used 9.7 of
        its 12.6 mV on VSS beside bank 0, and the last bump pad ended 30 um
@@ -975,8 +979,8 @@ placement behind them.
      - The bump columns are centred across the core, so the east banks lie
        under a column of pads, and the cluster moved west (X1). The 0.288
        um M6 strap is held in reserve.
-     - sign-off's drop check on the first full pass
-     - changed, not yet measured
+     - sign-off's drop check (runs D3 and D6: 1.46%, 9.2 mV, against 2%)
+     - measured on runs D3 and D6; closes with the release run
    * - X5
      - Grid points that fell on a macro moved 2.5 um out from its edge,
        which for buffer 2's east edge lands on buffer 3 (0.128 um away),

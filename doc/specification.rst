@@ -2655,6 +2655,24 @@ synthesis rippled stage 5's adder, and the scan enable became a series of
 32 buffers. These are the misses that the next pass addresses, with the
 outline kept as it is.
 
+Closure pass
+------------
+
+The closure pass (run D6, ``runs/2026-12-22-x2-closure.rst``) built the
+derivative with the butterflies' own ABC run, the scan enable tree, the
+ECO stage and the balance stage with its setup recovery. Sign-off met
+setup (+6.0 ps at SS) and hold (+3.1 ps at FF) in both modes at every
+corner, the goals (die area 37,564.6 um2, FFT hold 585 cycles, two
+butterflies) and the drop (1.46%), and the own checks passed 5 of 5:
+insertion delay 323.0 ps and skew 44.3 ps at SS, SLVT 14.5%, butterfly
+stages within 47.6 ps (butterfly 0), 49.8 ps (butterfly 1) and 47.6 ps
+(both), the scan enable at most 7 buffers deep, every spare flop within
+10 um of a leaf. It missed one electrical limit: the buffer that the ECO
+stage's ``repair_design`` inserts into the correlator's sample broadcast
+drives 56 loads, and its routed wire reaches two of them at 329.7 and
+323.7 ps of slew, over the 320 ps of the FF libraries. That net needs
+new buffering and a reroute before the derivative can be released.
+
 
 References
 ==========

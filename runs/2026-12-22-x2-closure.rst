@@ -236,3 +236,118 @@ on the same files::
 The 15 recovery swaps are RVT or LVT gates and buffers to their SLVT
 twins on the power stage's and the scheduler's paths, and the hold at
 each swapped output fell by 3.5 to 10.7 ps, staying at 67.0 ps or more.
+
+Run D6: development run to sign-off
+===================================
+
+Run D6 built the derivative from commit 3f649d5 (the balance stage from
+a63c0db, whose file no earlier stage reads) on 12 threads into an empty
+build folder: ``make THREADS=12`` to the clock tree beside run R4, global
+routing once R4's routers had ended, and detailed routing after R4 ended,
+since a first attempt beside R4's sign-off was stopped by the kernel for
+want of memory (28.0 GB resident when killed). Then ``make THREADS=12
+x2-signoff``, which ran ``signoff run signoff/laudar_acq_x2.toml
+--record`` on 10 cores, the own checks and the view reports.
+
+.. list-table:: Stage times on 12 threads (``reports/run_time.txt``)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis, floorplan to scan flops
+     - 177, 18
+   * - global placement, detailed placement, spares
+     - 637, 47, 4
+   * - cloning, clone removal, scan stitching, clock tree
+     - 61, 48, 32, 162
+   * - global route, detailed route
+     - 508, 2,105
+   * - extraction, ECO, ECO routing, stage balance, final database
+     - 38, 130, 1,440, 225, 19
+   * - sign-off (10 cores)
+     - 1,069
+
+Placement (83,286 cells, 12,136.6 um2, 52.6%, +7.5 ps), the tree (2,276
+hold buffers), the ECO stage's four figures and the balance tables equal
+D4's; global routing had no overflow (631,594 um). Four spare flops moved
+beside a leaf (10.3 to 16.6 um away), and bank 1's feed got its repeater
+at 62.7 um. The ECO stage repeated D4's loss::
+
+    before worst slack max 17.65
+    before worst slack min -9.66
+    cells added 15, changed 70, swapped in place 0, removed 0, nets rerouted 147
+    after worst slack max -15.61
+    after tns max -251.04
+    after worst slack min 3.06
+
+The balance stage's recovery then brought worst setup back, in 28 SLVT
+swaps on the correlator taps' sum paths (1 undone), and the balance kept
+105 swaps (0 undone)::
+
+    setup recovery: 28 swaps (1 undone), worst setup -15.61 -> 6.00 ps
+    after butterfly 0  1: 293.5, 2: 253.2, 3: 300.8, 4: 300.8, 5: 300.4, spread 47.6 ps
+    after butterfly 1  1: 344.8, 2: 315.7, 3: 365.5, 4: 358.7, 5: 356.4, spread 49.8 ps
+    after both         1: 293.5, 2: 253.2, 3: 300.8, 4: 300.8, 5: 300.4, 6: 255.0, spread 47.6 ps
+
+Sign-off::
+
+    FAIL  electrical   11 of 13 items passed, 354 s
+            fail slew/func/FF: 2 pins over; worst clone9235/A 0.3297 ns (at most 0.32), clone9241/A 0.3237 ns (at most 0.32)
+            fail slew/shift/FF: 2 pins over; worst clone9235/A 0.3297 ns (at most 0.32), clone9241/A 0.3237 ns (at most 0.32)
+    FAIL  slack        36 of 37 items passed, 356 s
+            fail pending/*: nothing fails under the pending row laudar_acq_x2:slack: remove the row
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row laudar_acq_x2:record: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL laudar_acq_x2 (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Slack and record failed only on their pending rows: setup and hold are
+met in both modes at every corner, and the record was written. The 18
+rows were not committed, since a database with an electrical miss is not
+a release candidate; the record row stays pending.
+
+.. list-table:: Sign-off figures of D6
+   :header-rows: 1
+
+   * - Figure
+     - D6
+   * - Setup, functional mode, SS / TT / FF
+     - +6.0 / +138.6 / +195.2 ps
+   * - Hold, functional mode, SS / TT / FF
+     - +19.3 / +8.9 / +3.1 ps
+   * - Setup, shift mode, SS
+     - +676.3 ps
+   * - Cells: synthesized, placed (taps aside), final database
+     - 85,473; 83,286; 88,367 with the 1,008 spares
+   * - Cell area, utilization of the core
+     - 12,771.8 um2, 54.8% (53.3% at the start)
+   * - Wire, vias, router markers, DRC
+     - 489,946 um, 885,294, 0, 0 outside the stock rules
+   * - Static IR drop at SS
+     - 1.46% (9.2 mV)
+   * - Power on the workload at SS
+     - 88.94 mW, of which the SRAM macros 55.52 mW (estimate)
+   * - Coverage, mutants
+     - 99.9% lines, 99.5% branches; 90% all, 85% control
+   * - FFT hold, header latency
+     - 585 cycles (limit 610), 840 cycles (hold + 255)
+
+Own checks, 5 of 5 passed: starting utilization 53.3%; scan enable at
+most 7 buffers deep; SLVT share 14.5% of 88,367 cells; insertion delay
+323.0 ps and skew 44.3 ps at SS on extracted wires (bank clocks 278.7 to
+292.6 ps); butterfly stages within 47.6 ps; every spare flop within 10 um
+of a leaf, spare spread 23.9 um.
+
+The cause of the electrical miss, read from sign-off's setup report and
+a session on the final database: ``wire9307``, the BUFx16f_ASAP7_75t_R
+that the ECO stage's ``repair_design`` inserted on one slew repair, drives
+56 loads of the correlator's sample broadcast (60.9 fF) behind
+``wire6857``. Its routed wire reaches ``clone9235/A`` at 329.7 ps of slew
+and ``clone9241/A`` at 323.7 ps, and the FF libraries' limit is 320 ps.
+The same wire makes ``clone9235`` take 183.9 ps at SS, which is why the
+ECO cost setup. The recovery's swaps fixed the setup but can't fix the
+slew: swapping ``wire9307`` to its SLVT twin in a session on D6's final
+database gave 327.2 ps, because the wire sets it. That swap alone also
+raised worst setup to +17.6 ps. The fix needs new buffering on that net
+and a reroute, in the ECO stage or a stage after it.

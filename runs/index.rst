@@ -787,3 +787,25 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - ``sta::worst_slack_cmd`` read -375.05 ps after the first swap where the path search read +13.1 ps; worst setup now from the path search, 15 recovery swaps, `closure of the derivative <2026-12-22-x2-closure.rst>`_
+   * - D6
+     - 3f649d5 with the balance stage of a63c0db, derivative ``laudar_acq_x2``
+     - synthesis to sign-off, ``make THREADS=12`` then ``make THREADS=12 x2-signoff`` (detailed routing 2,105 s, ECO routing 1,440 s, sign-off 1,069 s on 10 cores); the first detailed routing attempt was stopped by the kernel out of memory beside R4's sign-off
+     - +6.0
+     - 0
+     - +3.1 ps at FF
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 85,473 synthesized, 83,286 placed, 88,367 with the 1,008 spares
+     - 12,771.8
+     - SIGNOFF FAIL (26 passed; failed: electrical, slew 329.7 ps at FF on ``clone9235/A`` behind the ECO's ``wire9307``, limit 320; slack and record only on obsolete pending rows); IR 1.46%, power 88.94 mW; own checks 5 of 5 (insertion 323.0 ps, skew 44.3 ps, SLVT 14.5%, stages 47.6 / 49.8 / 47.6 ps); record rows not committed, `closure of the derivative <2026-12-22-x2-closure.rst>`_
+   * - C22
+     - 5b58226
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 10 of 10 steps, in 1,205 s on 4 threads, beside run D6's detailed routing

@@ -238,83 +238,96 @@ release 1.2.1's patches, so its function is release 1.2.1's and its FFT
 holds 585 cycles an acquisition instead of 1,097. The flow runs the
 released stage scripts with the derivative's settings
 (`flow/laudar_acq_x2.tcl`), and its limits are
-`signoff/laudar_acq_x2.limits.toml`. It has had one full pass, not yet
-clean, and is not signed off.
+`signoff/laudar_acq_x2.limits.toml`. **It is not signed off**: its
+development run D6 misses one electrical limit on two pins.
 
-![laudar_acq_x2 routed, by unit, with its spare clusters, run D3](doc/layout_x2_units.png)
+![laudar_acq_x2 routed, by unit, with its spare clusters, run D6](doc/layout_x2_units.png)
 
-The picture is the final database of run D3, drawn as for the released
+The picture is the final database of run D6, drawn as for the released
 block, with the 42 spare clusters as black squares. The FFT cluster is
 centred at 0.70 of the core width with a channel of 63.5 um between the
 banks' pin edges, because every bank is read and written by both
-butterflies in every cycle. `doc/layout_x2_placed.png` shows the placed
-database of run D2 and `doc/layout_x2_routed.png` the routed wiring of D3.
+butterflies in every cycle. `doc/layout_x2_placed.png` shows D6's placed
+database and `doc/layout_x2_routed.png` its routed wiring.
 
-Its sign-off, on the first pass's final database (run D3, flow of commit
-15f7566, `runs/2026-12-22-x2-first-pass.rst`):
+Its sign-off on run D6's final database (flow of commit 3f649d5 with the
+balance stage of a63c0db, `make THREADS=12 x2-signoff`,
+`runs/2026-12-22-x2-closure.rst`):
 
-    SIGNOFF FAIL laudar_acq_x2 (not signed off): 27 passed; failed: slack,
-    record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL laudar_acq_x2 (not signed off): 26 passed; failed: slack,
+    electrical, record; not applicable: frozen, antenna, rebuilt, levels,
+    faults
 
-| Figure | Limit or target | Measured (runs D1 to D3) |
+Slack and record failed only because their pending rows had nothing left
+to cover: timing is met in both modes at every corner, and the record
+was written (not committed, see below). The one miss is electrical.
+
+| Figure | Limit or target | Measured (run D6) |
 |---|---|---|
-| Cells | at most 176,000 | 82,088 synthesized, 80,301 placed, 85,189 routed, with 1,008 spares |
-| Starting utilization | 52% | 52.1% (52.5% with taps); 54.3% routed |
-| Outline | about 1.6:1 | 240.624 x 149.040 um core, 1.614:1; die 37,564.6 um2 |
-| Setup, functional mode | no violation | +10.7 ps at SS, +214.6 ps at FF |
-| Hold, both modes | no violation | -5.0 ps at FF (miss, 23 port-input endpoints), +17.9 ps at SS |
-| Global routing overflow | 0 | 0 |
-| Clock insertion delay and skew at SS | 350 ps and 80 ps | 333.5 ps and 58.1 ps |
-| SLVT share | at most 35% | 9.4% |
-| Static IR drop at SS | 2% per rail | 1.46% |
-| Power on the workload at SS | none | 87.86 mW |
-| Butterfly stages | within 60 ps | 250.4 ps (miss): stage 5 is a carry ripple in both butterflies |
-| FFT hold at full load | at most 610 cycles | 585 |
+| Cells | at most 176,000 | 85,473 synthesized, 83,286 placed (taps aside), 88,367 in the final database with 1,008 spares |
+| Starting utilization | 52% | 53.3% (own check); 54.8% in the final database |
+| Die area | at most 37,564.7 um2 (goal) | 37,564.6 um2, core 240.624 x 149.040 um, 1.614:1 |
+| Setup, functional mode | no violation | +6.0 ps at SS, +195.2 ps at FF; shift mode +676.3 ps at SS |
+| Hold, both modes | no violation | +3.1 ps at FF, +19.3 ps at SS |
+| Electrical | Liberty limits | **miss**: slew 329.7 and 323.7 ps at FF on `clone9235/A` and `clone9241/A` (limit 320 ps) |
+| Global routing overflow | 0 | 0 (631,594 um) |
+| Clock insertion delay and skew at SS, extracted | 350 ps and 80 ps | 323.0 ps and 44.3 ps |
+| SLVT share | at most 35% | 14.5% |
+| Static IR drop at SS | 2% per rail (sign-off) | 1.46% |
+| Power on the workload at SS | none | 88.94 mW, of which the SRAMs 55.52 mW (estimate) |
+| Butterfly stages (own check) | within 60 ps, each butterfly and both | butterfly 0 47.6, butterfly 1 49.8, both 47.6 ps |
+| FFT hold at full load | at most 610 cycles (goal) | 585 |
+| Header latency | hold + 400 (goal) | 840 (hold + 255) |
+| Scan enable | tree, at most 10 buffers deep | 626 buffers in 4 levels, 7 deep after repair |
+| Spare flops | within 10 um of a leaf | all 84; spread 23.9 um (limit 25) |
 | DRC, LVS, routing | clean | clean |
-| Spare spread | 25 um | 24.0 um |
-| Coverage, mutants at two butterflies | 90%; 26 of 30 and 14 of 20 | 99.9% lines, 99.5% branches; 27 of 30 and 14 of 20 |
+| Coverage, mutants at two butterflies | 90%; 26 of 30 and 14 of 20 | 99.9% lines, 99.5% branches; 27 of 30 and 17 of 20 |
 
 ### Closed for the derivative
-- Its RTL top, design JSON, sources, bench width and sign-off
-  configuration, and its function checks in CI.
-- Its floorplan from the first synthesis, reviewed before placement (X1 to
-  X9 in `doc/design_review.rst`), with the changes that the review asked.
-- One full pass at full size: placement with the spares designed in
-  before the tree, the tree, routing without overflow or markers, GDS,
-  sign-off in both modes at every corner, and its own checks.
-- The shared scripts take the derivative's settings with the released
-  values as defaults. Release run R3 rebuilt release 1.0's netlist and
-  final DEF, and release 1.1's final DEF, byte-identical to run R2's with
-  them.
+- Its RTL top, design JSON, sources, bench width, sign-off configuration
+  and function checks in CI; its floorplan, reviewed before placement (X1
+  to X9 in `doc/design_review.rst`).
+- Butterfly stage balance, at its cause: the stock ABC speed script
+  relaxed stage 5's carry into a ripple; the butterflies get an ABC run of
+  their own, and the balance stage swaps thresholds on extracted wires
+  (D6: 47.6 / 49.8 / 47.6 ps, own check on the final database).
+- Hold at FF: the ECO stage repairs it (D6: +3.1 ps at FF in sign-off).
+- Setup after the ECO: the balance stage's setup recovery by SLVT swaps
+  (D6: -15.61 to +6.00 ps in the flow, +6.0 ps in sign-off).
+- Scan enable as a planned tree, SRAM feeds beyond 60 um repeated, spare
+  flops within 10 um of a leaf: own checks pass on D6's final database.
+- The balance stage reads worst setup from the path search, since
+  `sta::worst_slack_cmd` read -375 ps after a swap where the path search
+  read +13.1 ps (run B2).
+- The shared scripts changed for the derivative build the released blocks
+  as before: run R4 (`make signoff THREADS=8 RELEASE=1` on a clean clone
+  of 3f649d5) rebuilt releases 1.1 and 1.2.1 byte for byte, with release
+  1.0's `FINAL_START` at its default, and printed SIGNOFF PASS
+  laudar_acq_eco (`runs/2026-12-22-release-rebuild.rst`).
 
 ### Open for the derivative
-The figures above are run D3's (commit 15f7566). Every miss of D3 stands
-in `signoff/pending`, by class. Since then (runs E1, B1, D4 and D5,
-`runs/2026-12-22-x2-closure.rst`, flow at commit 2eb6b68 and later):
-- Butterfly stage spread: cause found and fixed in the derivative's
-  synthesis (the stock speed script relaxes every path to the netlist's
-  latest arrival and ignores `-D`; the butterflies now get an ABC run of
-  their own). Run D4 met the 60 ps balance on its routed database after
-  the balance stage (butterfly 0 47.6, butterfly 1 49.8, both 47.6 ps,
-  flow extraction); not yet signed off.
-- Hold at FF: the ECO stage repairs it (D5: -9.97 to +3.09 ps, flow
-  extraction), but its `repair_design` puts an RVT buffer into the
-  correlator's sample broadcast and setup at SS falls to -9.86 ps (D5)
-  and -15.61 ps (D4). Open: a setup recovery by SLVT swaps at the end of
-  the derivative's balance stage is written and not yet run; a fix in the
-  ECO stage itself would change a shared script.
-- Scan enable built as a tree (D4: 4 levels, depth 7 after repair), SRAM
-  feeds beyond 60 um repeated, spare flops within 10 um of a leaf (D4: 0
-  beyond): from D4's logs, not yet on a signed-off database.
-- Record: no `laudar_acq_x2` rows in `runs/signoff.csv` until a
-  development run to sign-off writes them; then the release run of
-  `laudar_acq_x2` 1.0, and the base release run that shows releases 1.0,
-  1.1 and 1.2.1 unchanged by the shared scripts changed for the
-  derivative (not yet run).
+- Electrical (`signoff/pending`): `wire9307`, the RVT BUFx16f that the
+  ECO stage's `repair_design` inserts on one slew repair, drives 56 loads
+  of the correlator's sample broadcast, and its routed wire gives 329.7 ps
+  of slew at FF where 320 ps is the limit. A threshold swap gives
+  327.2 ps, since the wire sets the slew. The fix needs new buffering on
+  that net and a reroute, in the ECO stage (a shared script, after which
+  the base release run must be repeated) or in a stage of the
+  derivative's own after it.
+- Record: D6's 18 figures were written by `--record` and not committed,
+  since its database misses a limit. A development run that passes writes
+  the `laudar_acq_x2` rows; then the release run of `laudar_acq_x2` 1.0
+  (`make x2-signoff THREADS=12 RELEASE=1` on a clean clone into an empty
+  build folder, about 3 hours, beside no other router), its views and
+  integration notes.
+- Review rows X1 (insertion delay) and X4 (drop) are measured on D6 (323.0
+  ps, 1.46%) and X3 (stage 1 and 6 wire budgets) met by the balance; they
+  close with the release run.
 
 Further weaknesses, not misses of a check:
-- The detailed router holds about 30 GB, so the derivative can't route
-  beside another routing run on this machine.
+- The detailed router holds about 33 GB, so the derivative can't route
+  beside another routing run or beside a sign-off on this machine (D6's
+  first attempt was stopped by the kernel beside R4's sign-off).
 - Mutants 8, 19 and 25 (all draw) and 96, 102 and 110 (control draw)
   are shown by runs to change nothing at the ports
   (`scripts/mutant_ports.sh`, `runs/2026-12-22-x2-bench.rst`) and are
