@@ -123,13 +123,15 @@ $(X2)/5_2_route.odb: $(call x2stamp,flow/detail_route.tcl) $(X2)/5_1_grt.odb
 	$(x2_stage)
 
 # ECO, STAGE BALANCE AND FINAL DATABASE
+# The ECO runs the released script under flow/eco_x2.tcl, which gives its
+# repair_design a slew margin.
 $(X2)/5_3_route.spef: $(call x2stamp,flow/extract.tcl) $(X2)/5_2_route.odb
 	@mkdir -p $(X2)/logs
 	@start=$$(date +%s); \
 	BUILD_DIR=$(X2) DESIGN_TOP=laudar_acq_x2 EXTRACT_FROM=5_2_route EXTRACT_TO=5_3_route $(OPENROAD) -log $(X2)/logs/5_3_extract.log flow/extract.tcl || exit 1; \
 	echo "5_3_route.spef $$(( $$(date +%s) - start )) s" >> $(X2)/reports/run_time.txt
 
-$(X2)/5_4_eco.odb: $(call x2stamp,flow/eco.tcl flow/eco_route.tcl) $(X2)/5_2_route.odb $(X2)/5_3_route.spef
+$(X2)/5_4_eco.odb: $(call x2stamp,flow/eco_x2.tcl flow/eco.tcl flow/eco_route.tcl) $(X2)/5_2_route.odb $(X2)/5_3_route.spef
 	$(x2_stage)
 	@for attempt in 1 2 3 4; do \
 	  start=$$(date +%s); \
