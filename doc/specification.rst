@@ -2612,6 +2612,20 @@ Clock tree and scan enable
   repair meets setup and hold from the pin to every enable after the tree
   is built.
 
+ECO stage
+---------
+
+The derivative runs the released ECO stage (``flow/eco.tcl``) under
+``flow/eco_x2.tcl``, which gives its ``repair_design`` a slew margin of
+20% of the limit on the extracted parasitics of the routed database. With
+no margin, the repair buffers a net only until the flow's parasitics put
+its slew at the limit: in run D6 its one buffer on the correlator's sample
+broadcast (``wire9307``, 56 loads) then reached 329.7 ps at FF on its
+routed wire in sign-off, over the 320 ps of the FF libraries. The margin
+of 20% is the one that global routing already repairs with
+(``flow/global_route.tcl``). The released script is read unchanged, so the
+released builds and their stamps don't see the setting.
+
 Stage balance
 -------------
 

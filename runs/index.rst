@@ -809,3 +809,25 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 10 of 10 steps, in 1,205 s on 4 threads, beside run D6's detailed routing
+   * - C23
+     - 1fb88bd
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no result: the machine was replaced while it ran, and its log was lost with it
+   * - C24
+     - bcf8b42
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 10 of 10 steps, in 2,153 s on 4 threads, beside run D7's synthesis and placement

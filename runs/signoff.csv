@@ -35,3 +35,21 @@ laudar_acq_eco,setup_slack_ns,0.013138
 laudar_acq_eco,synth_cells,69322
 laudar_acq_eco,timed_endpoints,48273
 laudar_acq_eco,wire_length_um,431103
+laudar_acq_x2,bench_fft_butterflies,2
+laudar_acq_x2,bench_fft_hold_cycles,585
+laudar_acq_x2,bench_header_latency_cycles,840
+laudar_acq_x2,cell_area_um2,12773.1
+laudar_acq_x2,core_area_um2,35862.6
+laudar_acq_x2,die_area_um2,37564.6
+laudar_acq_x2,excepted_endpoints,328
+laudar_acq_x2,exceptions,17
+laudar_acq_x2,fft_hold_overhead_cycles,73
+laudar_acq_x2,header_latency_over_hold,255
+laudar_acq_x2,hold_slack_ns,0.003042
+laudar_acq_x2,max_delays_ns,0.889
+laudar_acq_x2,period_ns,0.889
+laudar_acq_x2,power_mw,88.9355
+laudar_acq_x2,setup_slack_ns,0.017644
+laudar_acq_x2,synth_cells,85473
+laudar_acq_x2,timed_endpoints,54429
+laudar_acq_x2,wire_length_um,489954
