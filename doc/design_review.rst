@@ -944,8 +944,10 @@ placement behind them.
        352 um), and the register port's pins end at 0.55 of the die width.
      - clock check of the own checks (run D2's tree: 361.9 ps with
        placement-estimated wires; run D6's final database: 323.0 ps and
-       skew 44.3 ps at SS on extracted wires)
-     - fixed on run D6; closes with the release run
+       skew 44.3 ps at SS on extracted wires; run D7, which signed off:
+       323.1 ps and 44.4 ps)
+     - fixed on runs D6 and D7; open until the release run of
+       ``laudar_acq_x2`` 1.0, which has not been run
    * - X2
      - The channel was sized from the butterflies alone over the cluster's
        planned height (69.36 um), ignoring the halos, the pin-edge strips,
@@ -969,8 +971,9 @@ placement behind them.
      - stage check of the own checks, per butterfly (run D6: stage 1
        keeps 293.5 and 344.8 ps, stage 6 255.0 ps, every group within
        49.8 ps after the balance stage, so the bank read stays
-       unregistered)
-     - met on run D6 without the RTL change; closes with the release run
+       unregistered; run D7 the same figures)
+     - met on runs D6 and D7 without the RTL change; open until the
+       release run, which has not been run
    * - X4
      - No drop estimate for the cluster. The released block used 9.7 of
        its 12.6 mV on VSS beside bank 0, and the last bump pad ended 30 um
@@ -979,8 +982,10 @@ placement behind them.
      - The bump columns are centred across the core, so the east banks lie
        under a column of pads, and the cluster moved west (X1). The 0.288
        um M6 strap is held in reserve.
-     - sign-off's drop check (runs D3 and D6: 1.46%, 9.2 mV, against 2%)
-     - measured on runs D3 and D6; closes with the release run
+     - sign-off's drop check (runs D3, D6 and D7: 1.46%, 9.2 mV, against
+       2%; D7's VSS 1.36%)
+     - measured on runs D3, D6 and D7; open until the release run, which
+       has not been run
    * - X5
      - Grid points that fell on a macro moved 2.5 um out from its edge,
        which for buffer 2's east edge lands on buffer 3 (0.128 um away),

@@ -2684,8 +2684,18 @@ stages within 47.6 ps (butterfly 0), 49.8 ps (butterfly 1) and 47.6 ps
 10 um of a leaf. It missed one electrical limit: the buffer that the ECO
 stage's ``repair_design`` inserts into the correlator's sample broadcast
 drives 56 loads, and its routed wire reaches two of them at 329.7 and
-323.7 ps of slew, over the 320 ps of the FF libraries. That net needs
-new buffering and a reroute before the derivative can be released.
+323.7 ps of slew, over the 320 ps of the FF libraries.
+
+Run D7 repeated D6 with the ECO's slew margin (section ECO stage). The
+repair put five buffers where D6's put one, setup after the ECO's routing
+fell to -9.36 ps instead of -15.61 ps, and the balance stage's recovery
+took it to +17.64 ps in 8 SLVT swaps. Sign-off printed SIGNOFF PASS
+laudar_acq_x2 with 28 checks passed: setup +17.6 ps at SS, hold +3.0 ps
+at FF, worst slew 269.6 ps at FF, drop 1.46% (VDD) and 1.36% (VSS), and
+the own checks passed 5 of 5 (insertion delay 323.1 ps, skew 44.4 ps,
+SLVT 14.5%, butterfly stages 47.6, 49.8 and 47.6 ps). D7 wrote the
+derivative's record. The release run of ``laudar_acq_x2`` 1.0 has not
+been run.
 
 
 References

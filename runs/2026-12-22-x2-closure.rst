@@ -351,3 +351,150 @@ slew: swapping ``wire9307`` to its SLVT twin in a session on D6's final
 database gave 327.2 ps, because the wire sets it. That swap alone also
 raised worst setup to +17.6 ps. The fix needs new buffering on that net
 and a reroute, in the ECO stage or a stage after it.
+
+Run D7: the ECO's slew margin, development run to SIGNOFF PASS
+==============================================================
+
+D6's one miss was a net that the ECO stage itself made: its
+``repair_design`` runs with no margin on the extracted parasitics, and
+the buffer that it put on the correlator's sample broadcast
+(``wire9307``, 56 loads) came out of the ECO's routing at 329.7 ps of
+slew at FF in sign-off, with the limit at 320 ps. The slew is set by the
+wire: an SLVT twin of the buffer gave 327.2 ps. The derivative's ECO
+stage now runs the released script under ``flow/eco_x2.tcl``, which gives
+``repair_design`` a slew margin of 20% of the limit, the margin that global
+routing already repairs with (commit bcf8b42). ``flow/eco.tcl`` is read as
+it is, so the released builds and their stamps don't see the change, and
+run R4's rebuild of the released blocks still stands.
+
+Run D7 built the derivative on 12 threads into an empty build folder on a
+new machine: ``make THREADS=12 build/laudar_acq_x2/5_3_route.spef`` from
+commit 1fb88bd, whose stage files up to the extraction equal bcf8b42's,
+then ``make THREADS=12 x2-signoff`` at bcf8b42 with the two pending rows
+taken out of ``signoff/pending`` before sign-off started. CI run C24 ran
+beside its synthesis and placement. This machine ran the stages about
+twice as slowly as the one of D6 (the clock tree 431 s alone, against
+162 s).
+
+.. list-table:: Stage times on 12 threads (``reports/run_time.txt``)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis, floorplan to scan flops (beside CI run C24)
+     - 454, 42
+   * - global placement, detailed placement, spares (beside C24)
+     - 1,809, 144, 11
+   * - cloning, clone removal, scan stitching, clock tree
+     - 163, 98, 57, 431
+   * - global route, detailed route
+     - 1,035, 4,093
+   * - extraction, ECO, ECO routing (two attempts), stage balance, final database
+     - 62, 265, 2,443 + 2,753, 386, 28
+   * - sign-off (10 cores)
+     - 2,066 (routing check last)
+
+Placement (83,286 cells, 12,136.6 um2, 52.6%, +7.5 ps at SS), global
+routing (631,594 um, no overflow) and the ECO stage's starting slacks
+(+17.65 ps setup, -9.66 ps hold) equal D6's. With the margin, the repair
+found five slew violations where D6's found one::
+
+    repair_design -slew_margin 20
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 5 nets.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    cells added 19, changed 283, swapped in place 0, removed 0, nets rerouted 679
+
+The five are ``wire9307``, ``load_slew9308``, ``wire9309``,
+``load_slew9310`` and ``wire9311``, all RVT ``BUFx16f``; the 283 changed
+cells keep their master and place and changed only the net on an input.
+The router stopped once after 2,443 s on a pin without access point
+(DRT-1231) on ``scan_enable_0_94_net``, a net that the repair had not
+touched; the stage took that net's wires off too and routed again, in
+2,753 s. After the ECO::
+
+    after worst slack max -9.36
+    after tns max -32.99
+    after worst slack min 3.04
+
+so the split broadcast costs setup less than D6's one buffer did (-15.61
+ps, TNS -251.04). The balance stage's recovery took it to +17.64 ps in 8
+SLVT swaps, seven on the correlator taps' sum paths and one of the new
+buffers (``wire9311``), and the balance kept its 105 swaps (0 undone),
+with D6's stage slacks::
+
+    setup recovery: 8 swaps (0 undone), worst setup -9.36 -> 17.64 ps
+    after butterfly 0  1: 293.6, 2: 253.2, 3: 300.8, 4: 300.8, 5: 300.4, spread 47.6 ps
+    after butterfly 1  1: 344.8, 2: 315.7, 3: 365.5, 4: 358.7, 5: 356.4, spread 49.8 ps
+    after both         1: 293.6, 2: 253.2, 3: 300.8, 4: 300.8, 5: 300.4, 6: 255.1, spread 47.6 ps
+
+Sign-off (``signoff run signoff/laudar_acq_x2.toml --record``)::
+
+    PASS  electrical   13 of 13 items passed, 846 s
+    PASS  slack        36 of 36 items passed, 867 s
+    PASS  ir           2 of 2 items passed, 1509 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS laudar_acq_x2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of run D7
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, functional mode
+     - +17.6 ps at SS (``entry_state[13]`` to ``pil_p3[4]`` in the
+       scheduler), +138.4 ps at TT, +194.4 ps at FF
+   * - Hold, both modes
+     - +19.3 ps at SS, +8.9 ps at TT, +3.0 ps at FF (a scan path into the
+       register file's ``pilot[15]``)
+   * - Setup, shift mode
+     - +676.3 ps at SS
+   * - Worst slew, both modes
+     - 255.6 ps at SS, 269.6 ps at FF (``clone9235/A``, D6: 329.7), limit
+       320 ps
+   * - Worst capacitance
+     - 13.09 fF at FF, limit 23.04 fF
+   * - Static IR drop at SS
+     - VDD 1.46% (9.2 mV at FFT bank 0), VSS 1.36% (8.57 mV at bank 1),
+       with 147 VDD and 132 VSS feed points
+   * - Power on the workload at SS
+     - 88.94 mW
+   * - Port skew of ``clk`` at SS
+     - 15.4 ps over 344 port registers (limit 44.45 ps)
+   * - Cells
+     - 85,473 synthesized; 88,371 in the final database with the 1,008
+       spares (own check), 78,997 with buffers and ties aside; 88,443
+       signal nets routed
+   * - Wire
+     - 489,954 um
+   * - Coverage, mutants
+     - 99.9% lines, 99.5% branches; 27 of 30 (all draw) and 17 of 20
+       (control draw), survivors 8, 19, 25 and 96, 102, 110 as in D6
+   * - FFT hold, header latency
+     - 585 cycles, 840 cycles (hold + 255)
+
+The own checks (``scripts/own_checks_x2.sh`` on the final database and
+its extraction) passed 5 of 5::
+
+    PASS  utilization at the start 53.3% (52% +/- 1.5)
+    PASS  scan_en reaches every flop through at most 10 buffers (deepest 7, ...)
+    PASS  SLVT share 14.5 % of 88371 cells, at most 35 %
+    PASS  insertion delay 323.1 ps, at most 350 ps
+    PASS  skew 44.4 ps, at most 80 ps
+    butterfly 0 by stage: 293.6, 253.2, 300.8, 300.8, 300.4, - ps
+    butterfly 1 by stage: 344.8, 315.7, 365.5, 358.7, 356.4, - ps
+    spread 47.6 ps over 6 stages, within 60 ps
+    PASS  spread: of 87363 design cells the farthest lies 23.9 um from its nearest cluster centre, limit 25 um
+    PASS  every spare flop within 10 um of a leaf of any branch, 0 beyond
+
+Butterfly 0 spreads over 47.6 ps and butterfly 1 over 49.8 ps. The SRAM
+clock pins are clocked at 278.7 to 292.6 ps, each bank's buffer 15.2 to
+48.3 um from its feeding buffer, bank 1's through the repeater
+``clkbuf_macro_feed_0``.
+
+The placed picture (``doc/layout_x2_placed.png``) came out byte-identical
+to D6's, and D7's placement, global routing and the ECO's starting slacks
+equal D6's, so the flow repeats itself on 12 threads across the two
+machines up to the ECO. The release run of ``laudar_acq_x2`` 1.0 was not
+started: it repeats the whole run, about 5 h on this machine.

@@ -809,6 +809,17 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 10 of 10 steps, in 1,205 s on 4 threads, beside run D6's detailed routing
+   * - D7
+     - 1fb88bd to the routed extraction, bcf8b42 from the ECO stage on, derivative ``laudar_acq_x2``
+     - synthesis to sign-off, ``make THREADS=12 build/laudar_acq_x2/5_3_route.spef`` then ``make THREADS=12 x2-signoff`` (detailed routing 4,093 s, ECO routing 2,443 + 2,753 s after one DRT-1231 stop, sign-off 2,066 s on 10 cores) on a machine about twice as slow as D6's
+     - +17.6
+     - 0
+     - +3.0 ps at FF
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 85,473 synthesized, 83,286 placed, 88,371 with the 1,008 spares
+     - 12,773.1
+     - SIGNOFF PASS (28 passed; record written, 18 figures); worst slew 269.6 ps at FF; IR 1.46% VDD, 1.36% VSS; power 88.94 mW; own checks 5 of 5 (insertion 323.1 ps, skew 44.4 ps, SLVT 14.5%, stages 47.6 / 49.8 / 47.6 ps), `closure of the derivative <2026-12-22-x2-closure.rst>`_
    * - C23
      - 1fb88bd
      - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=4

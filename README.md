@@ -238,48 +238,44 @@ release 1.2.1's patches, so its function is release 1.2.1's and its FFT
 holds 585 cycles an acquisition instead of 1,097. The flow runs the
 released stage scripts with the derivative's settings
 (`flow/laudar_acq_x2.tcl`), and its limits are
-`signoff/laudar_acq_x2.limits.toml`. **It is not signed off**: its
-development run D6 misses one electrical limit on two pins.
+`signoff/laudar_acq_x2.limits.toml`. **Its development run D7 prints
+SIGNOFF PASS; it is not released**: the release run of `laudar_acq_x2` 1.0
+from a clean clone has not been run.
 
-![laudar_acq_x2 routed, by unit, with its spare clusters, run D6](doc/layout_x2_units.png)
+![laudar_acq_x2 routed, by unit, with its spare clusters, run D7](doc/layout_x2_units.png)
 
-The picture is the final database of run D6, drawn as for the released
+The picture is the final database of run D7, drawn as for the released
 block, with the 42 spare clusters as black squares. The FFT cluster is
 centred at 0.70 of the core width with a channel of 63.5 um between the
 banks' pin edges, because every bank is read and written by both
-butterflies in every cycle. `doc/layout_x2_placed.png` shows D6's placed
+butterflies in every cycle. `doc/layout_x2_placed.png` shows D7's placed
 database and `doc/layout_x2_routed.png` its routed wiring.
 
-Its sign-off on run D6's final database (flow of commit 3f649d5 with the
-balance stage of a63c0db, `make THREADS=12 x2-signoff`,
-`runs/2026-12-22-x2-closure.rst`):
+Its sign-off on run D7's final database (commit bcf8b42, `make THREADS=12
+x2-signoff`, `runs/2026-12-22-x2-closure.rst`), which wrote the
+`laudar_acq_x2` rows of `runs/signoff.csv`:
 
-    SIGNOFF FAIL laudar_acq_x2 (not signed off): 26 passed; failed: slack,
-    electrical, record; not applicable: frozen, antenna, rebuilt, levels,
-    faults
+    SIGNOFF PASS laudar_acq_x2: 28 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
 
-Slack and record failed only because their pending rows had nothing left
-to cover: timing is met in both modes at every corner, and the record
-was written (not committed, see below). The one miss is electrical.
-
-| Figure | Limit or target | Measured (run D6) |
+| Figure | Limit or target | Measured (run D7) |
 |---|---|---|
-| Cells | at most 176,000 | 85,473 synthesized, 83,286 placed (taps aside), 88,367 in the final database with 1,008 spares |
-| Starting utilization | 52% | 53.3% (own check); 54.8% in the final database |
+| Cells | at most 176,000 | 85,473 synthesized, 83,286 placed (taps aside), 88,371 in the final database with 1,008 spares (78,997 with buffers and ties aside) |
+| Starting utilization | 52% | 53.3% (own check); 54.8% as placed in the final database |
 | Die area | at most 37,564.7 um2 (goal) | 37,564.6 um2, core 240.624 x 149.040 um, 1.614:1 |
-| Setup, functional mode | no violation | +6.0 ps at SS, +195.2 ps at FF; shift mode +676.3 ps at SS |
-| Hold, both modes | no violation | +3.1 ps at FF, +19.3 ps at SS |
-| Electrical | Liberty limits | **miss**: slew 329.7 and 323.7 ps at FF on `clone9235/A` and `clone9241/A` (limit 320 ps) |
+| Setup, functional mode | no violation | +17.6 ps at SS, +138.4 ps at TT, +194.4 ps at FF; shift mode +676.3 ps at SS |
+| Hold, both modes | no violation | +19.3 ps at SS, +8.9 ps at TT, +3.0 ps at FF |
+| Electrical | Liberty limits | worst slew 269.6 ps at FF (limit 320), capacitance 13.09 fF (limit 23.04) |
 | Global routing overflow | 0 | 0 (631,594 um) |
-| Clock insertion delay and skew at SS, extracted | 350 ps and 80 ps | 323.0 ps and 44.3 ps |
-| SLVT share | at most 35% | 14.5% |
-| Static IR drop at SS | 2% per rail (sign-off) | 1.46% |
-| Power on the workload at SS | none | 88.94 mW, of which the SRAMs 55.52 mW (estimate) |
-| Butterfly stages (own check) | within 60 ps, each butterfly and both | butterfly 0 47.6, butterfly 1 49.8, both 47.6 ps |
+| Clock insertion delay and skew at SS, extracted | 350 ps and 80 ps | 323.1 ps and 44.4 ps (own check) |
+| SLVT share | at most 35% | 14.5% of 88,371 cells (own check) |
+| Static IR drop at SS | 2% per rail (sign-off) | VDD 1.46%, VSS 1.36% |
+| Power on the workload at SS | none | 88.94 mW (SRAMs estimated) |
+| Butterfly stages (own check) | within 60 ps, each butterfly and both | butterfly 0 47.6 ps (stage 2 253.2 to stage 3 300.8), butterfly 1 49.8 ps (315.7 to 365.5), both 47.6 ps over stages 1 to 6 |
 | FFT hold at full load | at most 610 cycles (goal) | 585 |
 | Header latency | hold + 400 (goal) | 840 (hold + 255) |
-| Scan enable | tree, at most 10 buffers deep | 626 buffers in 4 levels, 7 deep after repair |
-| Spare flops | within 10 um of a leaf | all 84; spread 23.9 um (limit 25) |
+| Scan enable | tree, at most 10 buffers deep | 626 buffers in 4 levels, 7 deep after repair (own check) |
+| Spare flops | within 10 um of a leaf | all 84 (0 beyond); spread 23.9 um (limit 25) |
 | DRC, LVS, routing | clean | clean |
 | Coverage, mutants at two butterflies | 90%; 26 of 30 and 14 of 20 | 99.9% lines, 99.5% branches; 27 of 30 and 17 of 20 |
 
@@ -289,45 +285,46 @@ was written (not committed, see below). The one miss is electrical.
   to X9 in `doc/design_review.rst`).
 - Butterfly stage balance, at its cause: the stock ABC speed script
   relaxed stage 5's carry into a ripple; the butterflies get an ABC run of
-  their own, and the balance stage swaps thresholds on extracted wires
-  (D6: 47.6 / 49.8 / 47.6 ps, own check on the final database).
-- Hold at FF: the ECO stage repairs it (D6: +3.1 ps at FF in sign-off).
+  their own, and the balance stage swaps thresholds on extracted wires.
+- Hold at FF: the ECO stage repairs it (D7: +3.0 ps at FF in sign-off).
+- Slew after the ECO: the ECO stage's `repair_design` runs with a slew
+  margin of 20% (`flow/eco_x2.tcl`, which reads the released
+  `flow/eco.tcl` unchanged); D6's buffer on the correlator's sample
+  broadcast reached 329.7 ps at FF, and D7's five buffers leave 269.6 ps.
 - Setup after the ECO: the balance stage's setup recovery by SLVT swaps
-  (D6: -15.61 to +6.00 ps in the flow, +6.0 ps in sign-off).
+  (D7: -9.36 to +17.64 ps in 8 swaps in the flow, +17.6 ps in sign-off).
 - Scan enable as a planned tree, SRAM feeds beyond 60 um repeated, spare
-  flops within 10 um of a leaf: own checks pass on D6's final database.
-- The balance stage reads worst setup from the path search, since
-  `sta::worst_slack_cmd` read -375 ps after a swap where the path search
-  read +13.1 ps (run B2).
+  flops within 10 um of a leaf.
+- The record: D7 wrote the 18 `laudar_acq_x2` figures of
+  `runs/signoff.csv`, which the release run compares with.
 - The shared scripts changed for the derivative build the released blocks
   as before: run R4 (`make signoff THREADS=8 RELEASE=1` on a clean clone
   of 3f649d5) rebuilt releases 1.1 and 1.2.1 byte for byte, with release
   1.0's `FINAL_START` at its default, and printed SIGNOFF PASS
-  laudar_acq_eco (`runs/2026-12-22-release-rebuild.rst`).
+  laudar_acq_eco (`runs/2026-12-22-release-rebuild.rst`). No shared
+  script changed after 3f649d5: the derivative's balance stage and
+  `flow/eco_x2.tcl` are its own.
 
 ### Open for the derivative
-- Electrical (`signoff/pending`): `wire9307`, the RVT BUFx16f that the
-  ECO stage's `repair_design` inserts on one slew repair, drives 56 loads
-  of the correlator's sample broadcast, and its routed wire gives 329.7 ps
-  of slew at FF where 320 ps is the limit. A threshold swap gives
-  327.2 ps, since the wire sets the slew. The fix needs new buffering on
-  that net and a reroute, in the ECO stage (a shared script, after which
-  the base release run must be repeated) or in a stage of the
-  derivative's own after it.
-- Record: D6's 18 figures were written by `--record` and not committed,
-  since its database misses a limit. A development run that passes writes
-  the `laudar_acq_x2` rows; then the release run of `laudar_acq_x2` 1.0
-  (`make x2-signoff THREADS=12 RELEASE=1` on a clean clone into an empty
-  build folder, about 3 hours, beside no other router), its views and
-  integration notes.
-- Review rows X1 (insertion delay) and X4 (drop) are measured on D6 (323.0
-  ps, 1.46%) and X3 (stage 1 and 6 wire budgets) met by the balance; they
-  close with the release run.
+- The release run of `laudar_acq_x2` 1.0, `make x2-signoff THREADS=12
+  RELEASE=1` on a clean clone of a commit on main into an empty build
+  folder, beside no other router, has not been run. On the machine of
+  run D7 the development run took 4 h 40 min from synthesis to the end of
+  sign-off (detailed routing 4,093 s against D6's 2,105 s, and two ECO
+  routing attempts), and the release run repeats all of it. Until then
+  there is no release table row, and review rows X1, X3 and X4 stay open
+  with the figures of D7.
+- Integration notes for the derivative and the report excerpts of the
+  release run follow that run; the section in `doc/integration.rst` gives
+  D7's views.
 
 Further weaknesses, not misses of a check:
 - The detailed router holds about 33 GB, so the derivative can't route
   beside another routing run or beside a sign-off on this machine (D6's
   first attempt was stopped by the kernel beside R4's sign-off).
+- The ECO's detailed routing can stop on a pin without access point on a
+  net that the repair did not touch (D7, `scan_enable_0_94_net`), and the
+  stage then routes again: 5,196 s of ECO routing in D7.
 - Mutants 8, 19 and 25 (all draw) and 96, 102 and 110 (control draw)
   are shown by runs to change nothing at the ports
   (`scripts/mutant_ports.sh`, `runs/2026-12-22-x2-bench.rst`) and are
@@ -341,7 +338,7 @@ OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator 5 and
 Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
 (releases 1.0 and 1.1), `signoff run signoff/laudar_acq_eco.toml`
 (releases 1.2 and 1.2.1) or `signoff run signoff/laudar_acq_x2.toml` (the
-derivative, not yet signed off) is a sign-off.
+derivative, not yet released) is a sign-off.
 
 | Command | What it does |
 |---|---|
