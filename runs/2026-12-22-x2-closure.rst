@@ -498,3 +498,44 @@ to D6's, and D7's placement, global routing and the ECO's starting slacks
 equal D6's, so the flow repeats itself on 12 threads across the two
 machines up to the ECO. The release run of ``laudar_acq_x2`` 1.0 was not
 started: it repeats the whole run, about 5 h on this machine.
+
+Report excerpts of run D7
+-------------------------
+
+Worst setup path at SS, functional mode (sign-off's
+``timing/func/SS/setup.rpt``, data path only; times in ns)::
+
+    0.3134 ^ u_acq.u_scheduler.entry_state[13]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.3849 ^ u_acq.u_scheduler.entry_state[13]$_SDFFE_PP0P_/QN
+    0.4891 v _137471_/Y (OR4x2_ASAP7_75t_SL)             fanout 9
+    0.7042 ^ place3549/Y (BUFx2_ASAP7_75t_L)              fanout 8
+    0.8429 v place3371/Y (BUFx6f_ASAP7_75t_L)             fanout 72, 58.0 fF
+    0.9470 v _137879_/Y (AND3x1_ASAP7_75t_R)
+    1.0907 ^ u_acq.u_scheduler.pil_p3[4]$_DFFE_PP_/D
+    1.1083   data required time (capture clock 1.1428, uncertainty -0.0270,
+             pessimism +0.0248, setup -0.0323)
+    0.0176   slack (MET)
+
+The scheduler's pilot-slot select fans out to 72 loads behind one
+``BUFx6f``; the path is the derivative's worst at +17.6 ps and was not
+worked on further.
+
+Worst hold path at FF, functional mode (``timing/func/FF/hold.rpt``)::
+
+    0.1800 ^ u_acq.u_scheduler.header_peak[22]$_DFF_P_/CLK
+    0.2119 v u_acq.u_scheduler.header_peak[22]$_DFF_P_/QN
+    0.2125 v u_acq.u_regfile.pilot[15]$_SDFFE_PP0P_/SI    (scan link, no cell between)
+    0.2095   data required time (capture clock 0.2007 through the register
+             file's clock gate, uncertainty +0.0080, hold +0.0047)
+    0.0030   slack (MET)
+
+Global routing congestion (``logs/5_1_grt.log``, GRT-0096)::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2        429098   199963     46.60%    0
+    M3        782457   253870     32.45%    0
+    M4        812447   199988     24.62%    0
+    M5        883364    66284      7.50%    0
+    M6        761330   111006     14.58%    0
+    M7        804486     1422      0.18%    0
+    Total    4473182   832533     18.61%    0
