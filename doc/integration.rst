@@ -883,3 +883,325 @@ hand at the block's port registers beyond the model differences above,
 and time the block flat at FF before tape-out. An internal hold miss found
 there goes back to the block's ECO stage.
 
+Derivative laudar_acq_x2
+========================
+
+``laudar_acq_x2`` is the block with two FFT butterflies a cycle
+(specification, section Derivative laudar_acq_x2). Its ports, their
+behaviour, its clocks, resets, modes and test ports are those of
+``laudar_acq`` release 1.2.1, and its FFT holds 585 cycles an acquisition
+at full load instead of 1,097. **It is not released**: the figures below
+come from its development run D7, which printed SIGNOFF PASS
+laudar_acq_x2 (``runs/2026-12-22-x2-closure.rst``); the release run of
+``laudar_acq_x2`` 1.0 has not been run, and these notes are checked
+against it once it has.
+
+``make x2-views`` builds its views into ``build/laudar_acq_x2/views``,
+with the released view scripts: ``laudar_acq_x2.gds``,
+``laudar_acq_x2.lef``, ``laudar_acq_x2_SS.lib`` and
+``laudar_acq_x2_FF.lib`` (one corner a session, without a driving cell at
+the inputs), ``laudar_acq_x2.v``, ``laudar_acq_x2_SS.spef`` and
+``laudar_acq_x2_FF.spef`` (one extraction under two names), and
+``laudar_acq_x2_func.sdc`` and ``laudar_acq_x2_shift.sdc``.
+``make x2-view-reports`` writes the tables below to
+``build/laudar_acq_x2/reports`` (``lef_summary.rst`` and
+``clock_latency.rst``), from which they are copied.
+
+What differs for a chip that holds both blocks
+----------------------------------------------
+
+- Every view, module and cell name is ``laudar_acq_x2``; its instances lie
+  under ``u_acq``. Both blocks can stand in one netlist and one GDS.
+- The outline is 244.944 x 153.360 um against 231.552 x 146.880 um, 10.4%
+  larger, so the pin positions of every bus differ (tables below).
+- Insertion delay of ``clk`` is about 3 ps lower at SS (mean 303.6 against
+  307.0 ps), and it has 13,055 sinks against 11,516.
+- Power on sign-off's workload at SS is 88.94 mW against 80.3 mW, and it
+  takes 147 VDD and 132 VSS bump feed points on its M9 straps.
+- A chip that picks one block for a band must allow for the FFT hold:
+  585 cycles at two butterflies, 1,097 at one.
+
+Clock insertion delay
+---------------------
+
+On D7's final database with its extraction and sign-off's derates, one
+corner a session (``scripts/clock_latency.tcl``):
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest, early path
+     - Mean, late path
+     - Latest, late path
+   * - ``clk``
+     - SS
+     - 13055
+     - 243.3
+     - 303.6
+     - 323.1
+   * - ``reg_clk``
+     - SS
+     - 87
+     - 43.5
+     - 54.5
+     - 57.1
+   * - ``clk``
+     - FF
+     - 13055
+     - 163.7
+     - 203.0
+     - 218.0
+   * - ``reg_clk``
+     - FF
+     - 87
+     - 27.7
+     - 34.6
+     - 37.3
+
+Power
+-----
+
+The grid has the released layers, widths and pitches. Sign-off's drop
+analysis fed it at the bump sites of the specification on the new outline
+(``reports/power_sources.toml``): 147 VDD and 132 VSS source points on
+M9. On D7, VDD drops 1.46% (9.2 mV, at FFT bank 0) and VSS 1.36%
+(8.57 mV, at FFT bank 1) at SS against the 2% limit, with 88.94 mW on the
+workload at SS (the SRAMs' share is an estimate). The chip's bumps must
+land on the M9 straps at least that densely.
+
+Abstract
+--------
+
+The abstract (``laudar_acq_x2.lef``) measures 244.944 x 153.360 um, with
+the released block's layers and obstructions. Each bus lies in one run
+along its edge, counted from the south-west
+corner (west and east edges upwards, north and south edges eastwards);
+the pitch is the smallest distance between neighbouring pins of the bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Side
+     - Signal pins
+     - Layers
+   * - west
+     - 143
+     - M4
+   * - east
+     - 132
+     - M4
+   * - south
+     - 34
+     - M5
+   * - north
+     - 144
+     - M5
+   * - total
+     - 453
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 16 16 16
+
+   * - Side
+     - Bus
+     - Pins
+     - From (um)
+     - To (um)
+     - Pitch (um)
+   * - west
+     - ``clk``
+     - 1
+     - 3.036
+     - 3.036
+     -
+   * - west
+     - ``rst_n``
+     - 1
+     - 5.004
+     - 5.004
+     -
+   * - west
+     - ``s_axis_tdata``
+     - 128
+     - 12.492
+     - 134.412
+     - 0.96
+   * - west
+     - ``s_axis_tlast``
+     - 1
+     - 135.372
+     - 135.372
+     -
+   * - west
+     - ``s_axis_tready``
+     - 1
+     - 136.332
+     - 136.332
+     -
+   * - west
+     - ``s_axis_tuser``
+     - 10
+     - 137.292
+     - 145.932
+     - 0.96
+   * - west
+     - ``s_axis_tvalid``
+     - 1
+     - 146.892
+     - 146.892
+     -
+   * - north
+     - ``desc_data``
+     - 64
+     - 11.340
+     - 74.844
+     - 1.008
+   * - north
+     - ``desc_ready``
+     - 1
+     - 75.852
+     - 75.852
+     -
+   * - north
+     - ``desc_valid``
+     - 1
+     - 76.860
+     - 76.860
+     -
+   * - north
+     - ``reg_ack``
+     - 1
+     - 84.972
+     - 84.972
+     -
+   * - north
+     - ``reg_addr``
+     - 8
+     - 85.596
+     - 89.964
+     - 0.624
+   * - north
+     - ``reg_clk``
+     - 1
+     - 90.588
+     - 90.588
+     -
+   * - north
+     - ``reg_err``
+     - 1
+     - 91.212
+     - 91.212
+     -
+   * - north
+     - ``reg_rdata``
+     - 32
+     - 91.836
+     - 111.180
+     - 0.624
+   * - north
+     - ``reg_req``
+     - 1
+     - 111.804
+     - 111.804
+     -
+   * - north
+     - ``reg_rst_n``
+     - 1
+     - 112.428
+     - 112.428
+     -
+   * - north
+     - ``reg_wdata``
+     - 32
+     - 113.052
+     - 132.396
+     - 0.624
+   * - north
+     - ``reg_we``
+     - 1
+     - 133.020
+     - 133.020
+     -
+   * - east
+     - ``m_axis_tdata``
+     - 128
+     - 7.500
+     - 141.612
+     - 1.056
+   * - east
+     - ``m_axis_tlast``
+     - 1
+     - 142.668
+     - 142.668
+     -
+   * - east
+     - ``m_axis_tready``
+     - 1
+     - 143.724
+     - 143.724
+     -
+   * - east
+     - ``m_axis_tuser``
+     - 1
+     - 144.780
+     - 144.780
+     -
+   * - east
+     - ``m_axis_tvalid``
+     - 1
+     - 145.836
+     - 145.836
+     -
+   * - south
+     - ``scan_en``
+     - 1
+     - 138.636
+     - 138.636
+     -
+   * - south
+     - ``scan_in``
+     - 16
+     - 141.516
+     - 184.716
+     - 2.88
+   * - south
+     - ``scan_mode``
+     - 1
+     - 187.596
+     - 187.596
+     -
+   * - south
+     - ``scan_out``
+     - 16
+     - 190.476
+     - 233.676
+     - 2.88
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Supply pin
+     - Layers
+     - Shapes
+   * - VSS
+     - M9
+     - 40
+   * - VDD
+     - M9
+     - 40
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Obstruction layers
+     - Extent
+   * - LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9, RVTN, RVTP, SLVTN, SLVTP
+     - whole outline

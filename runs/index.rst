@@ -842,3 +842,14 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 10 of 10 steps, in 2,153 s on 4 threads, beside run D7's synthesis and placement
+   * - C25
+     - 17de4c7
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 10 of 10 steps, in 1,119 s on 8 threads, beside run D7's own checks and view reports
