@@ -945,9 +945,8 @@ placement behind them.
      - clock check of the own checks (run D2's tree: 361.9 ps with
        placement-estimated wires; run D6's final database: 323.0 ps and
        skew 44.3 ps at SS on extracted wires; run D7, which signed off:
-       323.1 ps and 44.4 ps)
-     - fixed on runs D6 and D7; open until the release run of
-       ``laudar_acq_x2`` 1.0, which has not been run
+       323.1 ps and 44.4 ps; the release run XR1: the same)
+     - fixed, closed by the release run XR1 of ``laudar_acq_x2`` 1.0
    * - X2
      - The channel was sized from the butterflies alone over the cluster's
        planned height (69.36 um), ignoring the halos, the pin-edge strips,
@@ -971,9 +970,8 @@ placement behind them.
      - stage check of the own checks, per butterfly (run D6: stage 1
        keeps 293.5 and 344.8 ps, stage 6 255.0 ps, every group within
        49.8 ps after the balance stage, so the bank read stays
-       unregistered; run D7 the same figures)
-     - met on runs D6 and D7 without the RTL change; open until the
-       release run, which has not been run
+       unregistered; runs D7 and XR1 the same figures)
+     - met without the RTL change, closed by the release run XR1
    * - X4
      - No drop estimate for the cluster. The released block used 9.7 of
        its 12.6 mV on VSS beside bank 0, and the last bump pad ended 30 um
@@ -982,10 +980,9 @@ placement behind them.
      - The bump columns are centred across the core, so the east banks lie
        under a column of pads, and the cluster moved west (X1). The 0.288
        um M6 strap is held in reserve.
-     - sign-off's drop check (runs D3, D6 and D7: 1.46%, 9.2 mV, against
-       2%; D7's VSS 1.36%)
-     - measured on runs D3, D6 and D7; open until the release run, which
-       has not been run
+     - sign-off's drop check (runs D3, D6, D7 and XR1: 1.46%, 9.2 mV,
+       against 2%; D7's and XR1's VSS 1.36%)
+     - met, closed by the release run XR1
    * - X5
      - Grid points that fell on a macro moved 2.5 um out from its edge,
        which for buffer 2's east edge lands on buffer 3 (0.128 um away),
@@ -996,8 +993,10 @@ placement behind them.
      - The released 8 by 5 grid is kept (42 clusters, 1,008 cells, 1.1%).
        A displaced point moves to the nearest place 5 um from the macro
        edge that is clear of every macro, halo and strip.
-     - spare check of the own checks
-     - fixed, distance not yet measured
+     - spare check of the own checks (runs D7 and XR1: the farthest of
+       87,363 design cells lies 23.9 um from its nearest cluster centre,
+       limit 25 um)
+     - fixed
    * - X6
      - Spare flops were to be checked only against leaves of the free tree,
        but nothing draws a leaf towards a tied flop, and the released

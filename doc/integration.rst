@@ -890,11 +890,13 @@ Derivative laudar_acq_x2
 (specification, section Derivative laudar_acq_x2). Its ports, their
 behaviour, its clocks, resets, modes and test ports are those of
 ``laudar_acq`` release 1.2.1, and its FFT holds 585 cycles an acquisition
-at full load instead of 1,097. **It is not released**: the figures below
-come from its development run D7, which printed SIGNOFF PASS
-laudar_acq_x2 (``runs/2026-12-22-x2-closure.rst``); the release run of
-``laudar_acq_x2`` 1.0 has not been run, and these notes are checked
-against it once it has.
+at full load instead of 1,097. These notes describe release
+``laudar_acq_x2`` 1.0. Their figures come from the views of the
+development run D7 (``runs/2026-12-22-x2-closure.rst``), and the release
+run XR1 (``runs/2026-12-23-release-x2.rst``) rebuilt them: its GDS, LEF, both Liberty
+views, netlist and the clock latency, LEF summary and model reports are
+byte-identical to D7's, its SPEF differ only in their date line and its
+mode SDCs only in the order of the macros' derate lines.
 
 ``make x2-views`` builds its views into ``build/laudar_acq_x2/views``,
 with the released view scripts: ``laudar_acq_x2.gds``,

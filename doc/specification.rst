@@ -2694,8 +2694,14 @@ laudar_acq_x2 with 28 checks passed: setup +17.6 ps at SS, hold +3.0 ps
 at FF, worst slew 269.6 ps at FF, drop 1.46% (VDD) and 1.36% (VSS), and
 the own checks passed 5 of 5 (insertion delay 323.1 ps, skew 44.4 ps,
 SLVT 14.5%, butterfly stages 47.6, 49.8 and 47.6 ps). D7 wrote the
-derivative's record. The release run of ``laudar_acq_x2`` 1.0 has not
-been run.
+derivative's record.
+
+The release run XR1 (``make x2-signoff THREADS=12 RELEASE=1`` on a clean
+clone of d2208b0 into an empty build folder) rebuilt D7's final DEF,
+netlist and GDS byte for byte, with the same ECO routing stop and
+restart, and printed SIGNOFF PASS laudar_acq_x2 (29 passed, the lock and the record
+among them) with the release bars against
+D7's record: ``laudar_acq_x2`` 1.0 is released as built above.
 
 
 References

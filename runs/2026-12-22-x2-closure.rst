@@ -502,6 +502,9 @@ started: it repeats the whole run, about 5 h on this machine.
 Report excerpts of run D7
 -------------------------
 
+The release run XR1 wrote the same reports, byte for byte
+(``runs/2026-12-23-release-x2.rst``).
+
 Worst setup path at SS, functional mode (sign-off's
 ``timing/func/SS/setup.rpt``, data path only; times in ns)::
 

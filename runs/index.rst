@@ -853,3 +853,25 @@ which the start checks compare the rebuilt databases.
      - 
      - 
      - passed, 10 of 10 steps, in 1,119 s on 8 threads, beside run D7's own checks and view reports
+   * - C26
+     - d2208b0
+     - ``.ci/run`` on a clean checkout of main, as the landing of d2208b0 ran it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, in 1,137 s
+   * - XR1
+     - d2208b0, derivative ``laudar_acq_x2``
+     - release run of ``laudar_acq_x2`` 1.0, ``make x2-signoff THREADS=12 RELEASE=1`` on a clean clone beside the locked limits into an empty build folder, alone on the machine (detailed routing 4,338 s, ECO routing 2,565 + 3,207 s after the same DRT-1231 stop as D7, sign-off 2,316 s), 5 h 8 min
+     - +17.6
+     - 0
+     - +3.0 ps at FF
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 85,473 synthesized, 83,286 placed, 88,371 with the 1,008 spares
+     - 12,773.1
+     - SIGNOFF PASS (29 passed, lock and record among them); final DEF, netlist, GDS, LEF and Liberty byte-identical to D7's; own checks 5 of 5 with logs equal to D7's, `release run of laudar_acq_x2 1.0 <2026-12-23-release-x2.rst>`_

@@ -72,3 +72,18 @@ commit rebuilds its database from its own files.
        (``runs/2026-12-22-release-rebuild.rst``).
      - ``SIGNOFF PASS laudar_acq_eco: 30 passed; not applicable: antenna,
        rebuilt, levels, faults``
+   * - ``laudar_acq_x2`` 1.0
+     - d2208b0
+     - XR1: ``make x2-signoff THREADS=12 RELEASE=1`` on a clean clone of
+       d2208b0 beside the locked limits, into an empty build folder. It
+       ran the derivative from its patched sources to its final database
+       and views, the sign-off of ``signoff/laudar_acq_x2.toml`` with the
+       release bars against the ``laudar_acq_x2`` rows of
+       ``runs/signoff.csv`` (written by run D7) and the own checks (5 of
+       5), in 5 h 8 min (``runs/2026-12-23-release-x2.rst``). Its final
+       DEF, netlist, GDS, LEF and Liberty views are byte-identical to
+       D7's. The released builds of ``laudar_acq`` are unchanged by it:
+       no shared script changed after 3f649d5, whose run R4 rebuilt
+       releases 1.1 and 1.2.1 byte for byte.
+     - ``SIGNOFF PASS laudar_acq_x2: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``

@@ -68,6 +68,15 @@ fix uses 12 spares and reroutes 25 nets, so its masks differ from release
 1.2's views (11 spares, 23 nets) in those nets on M1 to M4 and V1 to V3.
 The figures of release 1.2.1 below come from run R3 on commit 41b231d.
 
+**Release `laudar_acq_x2` 1.0, the derivative with two butterflies, is
+signed off on commit d2208b0** (run XR1, `make x2-signoff THREADS=12
+RELEASE=1` on a clean clone into an empty build folder, 5 h 8 min on 12
+threads, `runs/2026-12-23-release-x2.rst`; section Derivative
+laudar_acq_x2 below):
+
+    SIGNOFF PASS laudar_acq_x2: 29 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
 **Release 1.0 is signed off on commit e7dbf07** (run F7R, `make signoff
 THREADS=8 RELEASE=1` with the build of run F7):
 
@@ -238,13 +247,21 @@ release 1.2.1's patches, so its function is release 1.2.1's and its FFT
 holds 585 cycles an acquisition instead of 1,097. The flow runs the
 released stage scripts with the derivative's settings
 (`flow/laudar_acq_x2.tcl`), and its limits are
-`signoff/laudar_acq_x2.limits.toml`. **Its development run D7 prints
-SIGNOFF PASS; it is not released**: the release run of `laudar_acq_x2` 1.0
-from a clean clone has not been run.
+`signoff/laudar_acq_x2.limits.toml`. **Release `laudar_acq_x2` 1.0 is
+signed off on commit d2208b0** (run XR1, `make x2-signoff THREADS=12
+RELEASE=1` on a clean clone into an empty build folder, 5 h 8 min on 12
+threads, `runs/2026-12-23-release-x2.rst`):
+
+    SIGNOFF PASS laudar_acq_x2: 29 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+XR1 rebuilt the development run D7's final DEF, netlist and GDS byte for
+byte, so D7's figures, pictures and views below are the release's.
 
 ![laudar_acq_x2 routed, by unit, with its spare clusters, run D7](doc/layout_x2_units.png)
 
-The picture is the final database of run D7, drawn as for the released
+The picture is the final database of run D7, byte-identical to XR1's
+and drawn again from it, as for the released
 block, with the 42 spare clusters as black squares. The FFT cluster is
 centred at 0.70 of the core width with a channel of 63.5 um between the
 banks' pin edges, because every bank is read and written by both
@@ -258,7 +275,7 @@ x2-signoff`, `runs/2026-12-22-x2-closure.rst`), which wrote the
     SIGNOFF PASS laudar_acq_x2: 28 passed; not applicable: frozen,
     antenna, rebuilt, levels, faults, record
 
-| Figure | Limit or target | Measured (run D7) |
+| Figure | Limit or target | Measured (run D7, equal in the release run XR1) |
 |---|---|---|
 | Cells | at most 176,000 | 85,473 synthesized, 83,286 placed (taps aside), 88,371 in the final database with 1,008 spares (78,997 with buffers and ties aside) |
 | Starting utilization | 52% | 53.3% (own check); 54.8% as placed in the final database |
@@ -296,7 +313,12 @@ x2-signoff`, `runs/2026-12-22-x2-closure.rst`), which wrote the
 - Scan enable as a planned tree, SRAM feeds beyond 60 um repeated, spare
   flops within 10 um of a leaf.
 - The record: D7 wrote the 18 `laudar_acq_x2` figures of
-  `runs/signoff.csv`, which the release run compares with.
+  `runs/signoff.csv`; the release run XR1 found them equal (record, 20
+  of 20 items).
+- The release: run XR1 printed SIGNOFF PASS laudar_acq_x2 with the lock,
+  the goals and the record among 29 passed checks, and rebuilt D7's
+  final DEF, netlist, GDS, LEF and Liberty views byte for byte; release
+  table row `laudar_acq_x2` 1.0 in `runs/releases.rst`.
 - The shared scripts changed for the derivative build the released blocks
   as before: run R4 (`make signoff THREADS=8 RELEASE=1` on a clean clone
   of 3f649d5) rebuilt releases 1.1 and 1.2.1 byte for byte, with release
@@ -306,17 +328,11 @@ x2-signoff`, `runs/2026-12-22-x2-closure.rst`), which wrote the
   `flow/eco_x2.tcl` are its own.
 
 ### Open for the derivative
-- The release run of `laudar_acq_x2` 1.0, `make x2-signoff THREADS=12
-  RELEASE=1` on a clean clone of a commit on main into an empty build
-  folder, beside no other router, has not been run. On the machine of
-  run D7 the development run took 4 h 40 min from synthesis to the end of
-  sign-off (detailed routing 4,093 s against D6's 2,105 s, and two ECO
-  routing attempts), and the release run repeats all of it. Until then
-  there is no release table row, and review rows X1, X3 and X4 stay open
-  with the figures of D7.
-- Integration notes for the derivative and the report excerpts of the
-  release run follow that run; the section in `doc/integration.rst` gives
-  D7's views.
+- Nothing of its release: run XR1 closed the release run, the review rows
+  X1, X3 and X4, and the integration notes' figures, which XR1's views
+  repeat (`doc/integration.rst`, section Derivative laudar_acq_x2).
+- The released builds of `laudar_acq` were not rebuilt in this part after
+  3f649d5 (run R4), since no shared script changed after it.
 
 Further weaknesses, not misses of a check:
 - The detailed router holds about 33 GB, so the derivative can't route
@@ -324,7 +340,8 @@ Further weaknesses, not misses of a check:
   first attempt was stopped by the kernel beside R4's sign-off).
 - The ECO's detailed routing can stop on a pin without access point on a
   net that the repair did not touch (D7, `scan_enable_0_94_net`), and the
-  stage then routes again: 5,196 s of ECO routing in D7.
+  stage then routes again: 5,196 s of ECO routing in D7, and 5,772 s in
+  the release run XR1, which stopped on the same pin.
 - Mutants 8, 19 and 25 (all draw) and 96, 102 and 110 (control draw)
   are shown by runs to change nothing at the ports
   (`scripts/mutant_ports.sh`, `runs/2026-12-22-x2-bench.rst`) and are
@@ -338,7 +355,7 @@ OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator 5 and
 Icarus Verilog 13. Only SIGNOFF PASS from `signoff run signoff/laudar_acq.toml`
 (releases 1.0 and 1.1), `signoff run signoff/laudar_acq_eco.toml`
 (releases 1.2 and 1.2.1) or `signoff run signoff/laudar_acq_x2.toml` (the
-derivative, not yet released) is a sign-off.
+derivative, release `laudar_acq_x2` 1.0) is a sign-off.
 
 | Command | What it does |
 |---|---|
