@@ -875,3 +875,14 @@ which the start checks compare the rebuilt databases.
      - 85,473 synthesized, 83,286 placed, 88,371 with the 1,008 spares
      - 12,773.1
      - SIGNOFF PASS (29 passed, lock and record among them); final DEF, netlist, GDS, LEF and Liberty byte-identical to D7's; own checks 5 of 5 with logs equal to D7's, `release run of laudar_acq_x2 1.0 <2026-12-23-release-x2.rst>`_
+   * - C27
+     - 7d70a3a
+     - ``bash .ci/run`` on a clean clone with an empty HOME, CI_THREADS=12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 10 of 10 steps, in 1,068 s on 12 threads, beside no other job
