@@ -26,8 +26,9 @@ Clocks
      - enters at the south-west corner, under the package's clock bump.
        Insertion delay target 350 ps, skew 80 ps.
    * - ``reg_clk``
-     - 4.0 ns (250 MHz)
-     - asynchronous to ``clk``, pin on the north edge
+     - 4.0 ns (250 MHz), at most 4.6 ns
+     - asynchronous to ``clk``, pin on the north edge. The limit comes from
+       the compute reset (interface specification, section Ports).
 
 The chip balances its own clock tree against the block's insertion delay
 below: the arrival at the block's flop and SRAM clock pins, counted from
@@ -75,7 +76,8 @@ the chip's own registers that talk to the block.
 In shift mode the tester drives both clocks at 5.0 ns, in phase from one
 source, because the shift constraints time the two domains together. Both
 clocks must run whenever a
-reset is asserted, because every flop is reset synchronously.
+reset is asserted, because every flop is reset synchronously. Outside a
+reset either clock may stop (interface specification, section Resets).
 
 Resets
 ======
@@ -94,23 +96,25 @@ After a compute reset the controller must:
 1. treat every descriptor accepted before the reset as lost without an
    answer, and discard an output packet cut by the reset (it has no TLAST,
    and the next beat with ``m_axis_tuser`` set starts a new packet),
-2. rewrite UW_LOW, UW_HIGH, PILOT, both thresholds and the layouts, which
+2. write CONTROL = 0, because a write left without an acknowledge before
+   the reset can still be performed after it,
+3. rewrite UW_LOW, UW_HIGH, PILOT, both thresholds and the layouts, which
    the reset cleared,
-3. set CONTROL.enable,
-4. resend the descriptors of windows that have not yet started.
+4. set CONTROL.enable,
+5. resend the descriptors of windows that have not yet started.
 
 A register transfer that meets a compute reset is acknowledged once, before
 or after the reset. A write acknowledged before the reset, or in its first
-three ``reg_clk`` cycles, was cleared by it and belongs to step 2. Repeat any
+three ``reg_clk`` cycles, was cleared by it and belongs to step 3. Repeat any
 transfer that a register reset left without an acknowledge. Reads have no
 side effects and writes set fixed values, so a repeat is safe.
 
 A request that is held high through a register reset, or raised during
-it, is not taken, and gets no acknowledge until the master lowers
-``reg_req`` and starts a new transfer (interface specification, section
-Resets). A master that gives
-up a transfer by lowering ``reg_req`` early gets no acknowledge for it, and
-its next request waits until the block has finished the abandoned one.
+it before its last cycle, is not taken, and gets no acknowledge until the
+master lowers ``reg_req`` and starts a new transfer (interface
+specification, section Resets). A master that gives up a transfer by
+lowering ``reg_req`` early gets no acknowledge for it, and its next request
+waits until the block has finished the abandoned one.
 
 To change the configuration in operation, clear CONTROL.enable, wait for
 STATUS.busy to read 0, then write. A descriptor whose window never arrives

@@ -37,7 +37,9 @@ Ports
      - in
      - 1
      -
-     - register clock, 4 ns, asynchronous to ``clk``
+     - register clock, 4.0 ns (250 MHz) and at most 4.6 ns, because the
+       compute reset's stretch covers four ``reg_clk`` cycles. Asynchronous
+       to ``clk``.
    * - ``reg_rst_n``
      - in
      - 1
@@ -182,7 +184,10 @@ Output values while nothing is valid:
      - 0 in every cycle of a compute reset, the first included, until the
        rules below raise them
    * - ``reg_ack``
-     - 0 during a register reset, until the rules below raise it
+     - 0 from the second cycle of a register reset until the rules below
+       raise it. In its first cycle it can still be high, with a valid
+       result, for a transfer that completed before the reset or at the
+       edge that asserts it.
    * - ``scan_out``
      - 0 outside shift mode
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
@@ -200,9 +205,11 @@ beat carries four consecutive samples of one carrier, the carrier in
 beat, and each carrier is framed on its own.
 
 A carrier's window starts with its first beat after a TLAST of that carrier,
-or its first beat after a compute reset. The window's tag is that first
-beat's ``s_axis_tuser[9:6]``, and the tag of every later beat is ignored. The
-window has L/2 beats, two samples a symbol.
+or its first beat after a compute reset. Every beat of a window carries the
+window's tag in ``s_axis_tuser[9:6]``. The engine reads it at the window's
+first beat, and after a compute reset at the carrier's next beat, so the
+rest of a cut window finds no descriptor. The window has L/2 beats, two
+samples a symbol.
 
 
 Descriptors
@@ -305,9 +312,17 @@ An answer becomes pending only when its burst finishes or fails, so headers
 of one carrier can leave out of the order of their descriptors. A testbench
 must match each header to its descriptor by carrier, tag and time stamp.
 Egress sends one packet at a time. When several answers wait, the packet of
-the oldest descriptor goes next, except that an answer that becomes pending
-just as egress takes the next one can be passed by a younger one. With
-egress stalled, eight answers wait in the queue and one more in egress.
+the oldest descriptor goes next. An older answer that becomes pending in
+cycle h - 2 or later is still sent after a younger header that is first
+valid in cycle h, and one pending in cycle h - 3 or earlier goes first. An
+answer with status 1, 2, 3 or 6 becomes pending in the fourth cycle after
+the beat that fixes its status is accepted. That beat is the window's first
+beat for status 1 and 3, the first beat of the later window for status 6,
+and the closing beat for status 2. Such an answer therefore goes before a
+younger header only if that header is first valid seven or more cycles
+after the beat is accepted. Status 0, 4 and 5 answers become pending in a
+cycle that the ports do not show. With egress stalled, eight answers wait
+in the queue and one more in egress.
 
 Header
 ------
@@ -480,12 +495,47 @@ Symbols use the 2-bit QPSK code of the specification (section Burst format).
 The thresholds are in the units of the powers they are compared with: the
 correlator power (bits 43 to 12 of the sum of squares) and the FFT power.
 Busy means that a descriptor has transferred and the last beat of its packet
-has not yet been accepted. ``STATUS.busy`` rises two ``clk`` cycles after a
-descriptor transfers and falls three cycles after the last beat of the last
-such packet is accepted. The header counters count header beats accepted on
-``m_axis``, and DROPPED_BEATS dropped beats accepted on ``s_axis``. Each
-counts four ``clk`` cycles after the acceptance, so a read performed from
-that cycle on includes it.
+has not yet been accepted. The STATUS fields follow the engine with the
+delays below, in ``clk`` cycles from an event at the ports in cycle t. A
+queue entry or buffer is counted from the cycle in the row that counts it
+up to the cycle before the one in the row that ends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 54 28
+
+   * - Field
+     - Event in cycle t
+     - Seen from cycle
+   * - busy rises
+     - a descriptor transfers
+     - t + 2
+   * - busy falls
+     - the last beat of the last outstanding packet is accepted
+     - t + 3
+   * - [5:2] counts an entry
+     - its descriptor transfers
+     - t + 3
+   * - [5:2] ends it
+     - its header is first valid
+     - t + 1
+   * - [9:6] counts a buffer
+     - the first beat of the window that takes it is accepted
+     - t + 5
+   * - [9:6] ends it, status 0
+     - the packet's last beat is accepted
+     - t + 4
+   * - [9:6] ends it, status 2
+     - the window's TLAST beat is accepted
+     - t + 5
+   * - [9:6] ends it, status 4 or 5
+     - the answer becomes pending, which the ports do not show
+     - t + 1, and at least two cycles before the header is first valid
+
+The header counters count header beats accepted on ``m_axis``, and
+DROPPED_BEATS dropped beats accepted on ``s_axis``. Each counts four ``clk``
+cycles after the acceptance, so a read performed from that cycle on
+includes it.
 
 Access rules:
 
@@ -577,10 +627,15 @@ Resets
 Each reset pin is synchronized and stretched. The compute reset is asserted
 at the third ``clk`` edge, counting from the first that samples ``rst_n``
 low. It lasts until 24 ``clk`` cycles after the synchronized pin rises, and
-at least 24 cycles for any pulse. The register reset does the same on ``reg_clk`` with 8 cycles. A pin
-must be held low for at least two cycles of its clock to be seen, and both
-clocks must run during reset. "In reset" below means the stretched internal
-reset. No port accepts a transfer while the logic behind it is in reset.
+at least 24 cycles for any pulse. It ends at the 26th ``clk`` edge that
+samples ``rst_n`` high. The register reset does the same on ``reg_clk``
+with 8 cycles, and ends at the tenth ``reg_clk`` edge that samples
+``reg_rst_n`` high. A pin must be held low for at least two cycles of its
+clock to be seen, and both clocks must run during reset. Either clock may be
+stopped outside a reset. A register transfer then waits for both, and the
+12-cycle bound on ``reg_ack`` counts only cycles in which ``clk`` runs. "In
+reset" below means the stretched internal reset. No port accepts a transfer
+while the logic behind it is in reset.
 
 Compute reset alone
 -------------------
@@ -596,7 +651,8 @@ Compute reset alone
 - A packet cut by the reset is not finished. The next packet starts with a
   header beat.
 - After it, every carrier's next beat starts a new window. The remainder of a
-  cut window normally finds no descriptor and is dropped and counted.
+  cut window finds no descriptor and is dropped and counted (section Sample
+  stream).
   ``desc_ready`` stays low until CONTROL.enable is written.
 - A register transfer that meets it either completes before it or is
   performed again after it. A transfer that has completed (``reg_ack``
@@ -607,12 +663,13 @@ Register reset alone
 
 - It clears only the port's side of the handshake. The register file,
   bursts, streams and counters carry on.
-- While it lasts ``reg_ack`` is low and no request is taken.
+- While it lasts no request is taken.
 - A transfer that the port had taken completes on the compute side, and its
   write takes effect, unless the compute domain is in reset too. A request
   not yet taken is lost, whether the master lowers ``reg_req`` during the
-  reset or holds it high. The port gives no acknowledge for a transfer taken
-  before the reset.
+  reset or holds it high. A transfer taken before the reset gets an
+  acknowledge only if ``reg_ack`` rises by the edge that asserts the reset
+  (table of output values in section Ports).
 
 After either reset
 ------------------
@@ -624,26 +681,22 @@ request it took. A register reset clears this record (``request_dropped``)
 at every edge at which it samples ``reg_req`` high, and a low sample sets it
 again, in reset or not. After a register reset, the first one at power-up
 included, the port therefore takes no request until it has seen ``reg_req``
-low:
+low. A request that an edge of the reset before the tenth samples high is
+not taken until ``reg_req`` has been low. One first sampled high at the
+tenth edge, which ends the reset, is taken. In particular:
 
 - A request held high through the reset is not taken again, or at all, and
   gets no ``reg_ack`` until the master has lowered ``reg_req``. If the port
   had taken it before the reset, it has been performed exactly once, or not
   at all if the compute domain was in reset as well. Otherwise it has not
   been performed.
-- A request raised during the reset is taken only after ``reg_req`` has gone
-  low and high again.
+- A request raised during the reset, before its last cycle, is taken only
+  after ``reg_req`` has gone low and high again.
 - A request held high from power-up through the first register reset is not
   performed until ``reg_req`` has been low.
-- A master that lowers ``reg_req`` during the reset starts afresh, and a
-  request raised in the first cycle after the reset is taken. So is a
-  request raised in the last cycle of the reset, because the port first
-  samples it at the edge that ends the reset.
+- A master that lowers ``reg_req`` during the reset starts afresh.
 
-The register reset ends at the tenth ``reg_clk`` edge that samples
-``reg_rst_n`` high. A master that raises ``reg_req`` before then must lower
-it and raise it again. These rules were set after RTL freeze (section
-Changes since RTL freeze).
+These rules were set after RTL freeze (section Changes since RTL freeze).
 
 
 Requests that meet
@@ -738,8 +791,9 @@ the RTL of commit e48947a with ``signoff run --only design,bench``.
        once, because ``req_level`` was high for at least one ``reg_clk``
        cycle (4.5 ``clk`` cycles), which the compute synchronizer catches
        while the compute domain is out of reset. A request not yet taken,
-       or raised during the reset, is not performed. The same holds for a
-       request held high from power-up. This rule was set after RTL freeze.
+       or raised during the reset before its last cycle, is not
+       performed. The same holds for a request held high from power-up.
+       This rule was set after RTL freeze.
      - ``test=reset_register`` (a held write, 14 phases, locked and
        unlocked; a write raised at 14 times from the fall of ``reg_rst_n``
        through the reset; a write held behind an abandoned one, 8 phases;
@@ -747,9 +801,10 @@ the RTL of commit e48947a with ``signoff run --only design,bench``.
    * - Register port
      - a transfer and a register reset, with ``reg_req`` lowered
      - The reset clears ``req_level``, ``reg_ack`` and ``abandoned``. A
-       request taken before it is performed without an acknowledge (with the
-       compute domain out of reset), and one not yet taken is lost. A request raised in the first cycle after the
-       reset is taken.
+       request taken before it, and not acknowledged by the edge that
+       asserts it, is performed without an acknowledge (with the compute
+       domain out of reset), and one not yet taken is lost. A request raised
+       in the first cycle after the reset is taken.
      - ``test=reset_register`` (reads and writes, 14 phases each, then an
        access in the first cycle after the reset)
    * - Register port
@@ -825,7 +880,11 @@ the RTL of commit e48947a with ``signoff run --only design,bench``.
        cycle after the packet's last beat is accepted, and the buffer of a
        short window one accepted from two cycles after its TLAST beat. An
        earlier first beat finds the buffer taken and is answered with
-       status 3 if no other buffer is free. A buffer is never taken and
+       status 3 if no other buffer is free. The buffer of a status 4 or 5
+       burst is released when its answer becomes pending, before its header
+       leaves, in a cycle that the ports do not show. A first beat accepted
+       before that header leaves therefore takes the buffer or, if no other
+       is free, is answered with status 3. A buffer is never taken and
        released in one cycle.
      - Buffers are reused in ``test=overload`` and ``test=thresholds``, but
        the bench accepts status 3 or an acquisition for a window that starts
@@ -959,6 +1018,9 @@ Latency and throughput
    * - Header latency
      - FFT hold + 400 cycles
      - FFT free, ``m_axis_tready`` high
+   * - Header latency
+     - none promised beyond the oldest-first grants
+     - other bursts in the engine, ``m_axis_tready`` high
    * - Sustained rate
      - one FFT burst per FFT hold
      - full load
@@ -972,6 +1034,11 @@ the cycle in which the window's last beat is accepted to the first cycle in
 which its header is valid on ``m_axis``, with no other burst in the engine.
 At 1.125 GHz and B = 1 the bound gives at least 1.0 million acquisitions a
 second.
+
+Under load a burst waits at the correlator, the pilot unit and the FFT for
+a burst already running there, which can be younger, and for every older
+burst that waits for the same unit. At egress it waits for the packets of
+the older pending answers.
 
 
 Changes since RTL freeze

@@ -158,9 +158,10 @@ Grants go oldest first:
 
 At most one burst ever waits for the FFT, because the running FFT holds one
 of the two frame slots. A window takes the free buffer of lowest index. A
-buffer is owned from the window's first beat until its burst is answered
-with status 2, 4 or 5, or until egress has accepted the last beat of its
-status-0 packet (the header when it has no data beats).
+buffer is owned from the window's first beat until the answer of its burst
+becomes pending with status 2, 4 or 5, before its header leaves, or until
+egress has accepted the last beat of its status-0 packet (the header when
+it has no data beats).
 
 The scheduler offers the oldest pending answer on ``ans_*`` in every cycle,
 from registers. Egress takes the answer offered in a cycle with
@@ -283,9 +284,10 @@ beats. The buffer read path crosses the die and is pipelined.
 Beats pass through a FIFO of four entries. A read is made only with a place
 reserved for its pair, and nine pairs in flight fill the four entries and the
 half beat. They also cover the nine-cycle round trip from the request to the
-release of the place, so one pair a cycle is sustained. In steady state a
-data beat leaves every two cycles, and the first data beat follows the header
-by 9 to 10 cycles.
+release of the place, so one pair a cycle is sustained. Within a segment a
+data beat leaves every two cycles. The first beat of a segment can follow
+the previous one by three, and the first data beat follows the header by 9
+to 10 cycles.
 
 The output register is the port register. ``m_axis_tready`` drives only the
 enables of its 131 flops and one flop that records it (``ready_seen``), and
