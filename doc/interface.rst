@@ -681,9 +681,10 @@ request it took. A register reset clears this record (``request_dropped``)
 at every edge at which it samples ``reg_req`` high, and a low sample sets it
 again, in reset or not. After a register reset, the first one at power-up
 included, the port therefore takes no request until it has seen ``reg_req``
-low. A request that an edge of the reset before the tenth samples high is
-not taken until ``reg_req`` has been low. One first sampled high at the
-tenth edge, which ends the reset, is taken. In particular:
+low. A request that an edge of the reset samples high, before the tenth
+edge that samples ``reg_rst_n`` high, is not taken until ``reg_req`` has
+been low. One first sampled high at that tenth edge, which ends the reset,
+is taken. In particular:
 
 - A request held high through the reset is not taken again, or at all, and
   gets no ``reg_ack`` until the master has lowered ``reg_req``. If the port
